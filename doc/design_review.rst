@@ -1,0 +1,135 @@
+Design review
+=============
+
+The plan was reviewed before design work began, by reviewers who had only the
+requirements and the plan, and again later on the plan and requirements
+alone. Each row below is a failing case that the review showed, the fix that
+was taken into the plan, and the test or run that covers it. A run that has
+not been made yet is named and marked as not yet run.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - R1
+     - A disabled port or a gain-0 tone gave a reference of 0. P's entry for
+       that lane then grew every symbol until the other entries underflowed
+       under the shared exponent and adaptation stopped.
+     - high
+     - A disabled port or masked tone sends its raw sample as the reference.
+       The update caps each diagonal entry of P at ``delta``.
+     - Bench run ``disabled``; model test ``test_disabled_port_and_gain0_band``.
+   * - R2
+     - A tone accepted off the interval grid read its state in the cycle of the
+       previous tone's write-back, and the CMAC slots of two tones overlapped.
+     - high
+     - Tone beats are accepted only in the first cycle of the free-running tone
+       interval, so every read, write and multiplier slot has a fixed phase.
+     - Bench run ``gaps`` (random gaps and back-pressure). The SRAM wrapper
+       asserts that read and write are never high together, in every run.
+   * - R3
+     - A clear accepted while a tone was in flight let the tone's write-back
+       overwrite a cleared row. A tone right after a clear read state before
+       the top saw ``init_busy``. After reset ``eq_ready`` could rise while the
+       partitions were still in reset.
+     - high
+     - Clear, lambda and enable commands wait for the last write-back.
+       ``init_busy`` resets to 1, and the top waits to see each busy port's
+       ``init_busy`` rise and fall.
+     - Bench runs ``clear`` (tone offered in the next cycle) and ``reset``
+       (8-cycle reset in mid-traffic, beat offered in the first cycle after).
+   * - R4
+     - A combinational ``eq_ready`` left 0.64 ns between the input and output
+       budgets for a 9-bit compare of about 1.1 ns.
+     - medium
+     - ``eq_ready`` is a flop, and the input stage judges the beat offered in the
+       previous cycle.
+     - Placed timing at the slow corner shows no input-to-output path. The bench
+       checks the link rule at the output link in every run.
+   * - R5
+     - With ``out_ready`` low a read-back was accepted with no room left for its
+       response, which was lost.
+     - medium
+     - Tone and read-back beats are accepted only while the output FIFO has room
+       for everything in flight and for the beat itself.
+     - Bench run ``fifo``.
+   * - R6
+     - ``NUM_CMAC`` lived only in the partition, so a change of it left the top
+       admitting tones at the old rate.
+     - medium
+     - ``NUM_CMAC``, the tone interval and the write-back cycle live in
+       ``straiten_pkg``, which both levels import.
+     - Bench runs ``repeat`` and ``workload`` at the chosen ``NUM_CMAC``.
+   * - R7
+     - The clock to ``u_port3`` crosses about 6.5 mm, and at default wire and
+       buffering insertion came to 4.8 to 5.1 ns against 5.1.
+     - medium
+     - Trunk on TopMetal1 down the west margin and Metal5 with a double-width
+       rule along the spine, an H to the four partition pins; budgets of 2.5 ns
+       in the top and 1.8 ns in a partition.
+     - Flat timing over both levels with insertion and skew to every flop and
+       SRAM, in all four contexts. Not yet run: it needs the routed levels.
+   * - R8
+     - The top's own estimate of 10,000 cells is below the plan's own count of
+       its registers and multipliers, and could mislead the sizing rule.
+     - medium
+     - Cells are counted at the first synthesis, buffers and ties aside;
+       ``NUM_CMAC`` follows the rule and the top's planned size is corrected in
+       the plan if it is off.
+     - First synthesis of both levels, recorded in the run table.
+   * - R9
+     - The broadcast ran east-west on TopMetal1, which is a vertical layer.
+     - low
+     - East-west spine runs use Metal5 and Metal3; TopMetal1 only vertical.
+     - Routed top with layer use read from the layout. Not yet run.
+   * - R10
+     - 343 port flops within 50 um of the pin group came to about 80% density.
+     - low
+     - The port band is about 80 um deep.
+     - Placed partition, with the band's density read from the placement.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - S1
+     - With only the diagonal of P capped, common noise on two references
+       (r = (1, 1, 0)) kept growing the off-diagonal entry past the cap. P went
+       indefinite, alpha turned negative and the taps were destroyed.
+     - high
+     - When the cap acts on a lane, the factor 1/lambda is left off that lane's
+       off-diagonal entries, so P stays positive semidefinite.
+     - Model test ``test_correlated_references_stay_psd``; bench run
+       ``correlated``.
+   * - S2
+     - After strong ingress a small diagonal mantissa rounded its growth by
+       1/lambda away and the lane stopped adapting.
+     - medium
+     - Each stored diagonal entry is held at or above a floor of at least
+       0.5 lambda / (1 - lambda) LSB, a power of two derived from lambda; the
+       largest lambda is 1 - 2^-10.
+     - Model test ``test_ingress_recovery``; bench run ``ingress``.
+   * - S3
+     - A tone emptied by a bit swap has gain 0, so its victim sample is 0 and
+       every update pulled the taps towards zero.
+     - medium
+     - The top broadcasts a mute flag per lane, and a partition whose victim is
+       muted writes no state for that tone. This adds the partition input
+       ``bc_mute``.
+     - Model test ``test_muted_victim_keeps_state``; bench run ``muted``.

@@ -1,0 +1,287 @@
+Straiten-NC design plan
+=======================
+
+Straiten-NC is the upstream noise-whitening canceller of a VDSL2 line-card
+receiver. It sits behind FEXT cancellation and removes the residual ingress
+and alien noise that is correlated across the chip's four ports. One beat of
+the equalizer link carries one tone for all four ports. For each port we
+predict that port's noise from the other three ports' decision errors, subtract
+the prediction, and update a per-tone 3x3 predictor by recursive least squares
+(RLS).
+
+The block is built in IHP SG13G2 at 115 MHz (8.70 ns) as a top level,
+``straiten_nc``, with four copies of one hardened partition, ``port_canceller``
+(``u_port0`` to ``u_port3``, west to east). Ports, command encoding and the
+outcome of colliding requests are in :doc:`interface`. The floorplan, power
+grid, clock tree and port budgets are derived in :doc:`physical`.
+
+Data flow
+---------
+
+The top holds the input stage, the bit loading and gain SRAM, the gain
+multiply and first-pass slicer of all four ports, the broadcast, the output
+merge with its FIFO, and the packet decoder. For each accepted tone beat it
+reads the tone's 64-bit bit loading and gain word, scales each port's sample by
+its gain, slices it and forms the decision error. The scaled samples, the
+references, the bit loadings and a per-lane mute flag (gain of zero) are
+broadcast to all four partitions.
+
+Partition ``p`` takes lane ``p`` of the scaled samples as its victim and the
+other three lanes of the references, in ascending port order, as its reference
+vector ``r``. It reads the tone's 256-bit state word, predicts the victim's
+noise, subtracts it, and returns the cleaned sample. It then re-slices the
+cleaned sample with its own bit loading and updates the tone's state.
+
+Each partition holds the state of all 512 tones in four 512x64 SRAMs, read once
+and written once per tone. The top holds one more 512x64 SRAM for the bit
+loading and gain table. That makes 17 SRAMs.
+
+Pipeline
+--------
+
+Cycle 0 is the cycle in which a tone beat is accepted (``eq_valid`` and
+``eq_ready`` both high). A signal is said to be high in cycle ``n`` when it is
+high between clock edges ``n`` and ``n+1``. The offsets below are constants in
+``straiten_pkg`` and both levels use them.
+
+=====  ===============  =====================================================
+cycle  where            step
+=====  ===============  =====================================================
+0      top, west        beat accepted into the input register
+1      top, west        ``bc_tone`` register, bit loading SRAM read
+2      spine            ``bc_tone_valid`` at the partition pins
+3      partition        tone register, state SRAM read at the end of cycle 3
+4      partition        state word at the SRAM outputs, captured at the pins
+2-5    top, west        SRAM output captured, gain, slice, error, reference
+6      top, west        broadcast register
+7      spine            spine register, ``bc_valid`` at the partition pins
+8      partition        input register
+9-11   partition        three complex products and their sum
+12     partition        subtract, round and saturate
+13     partition        output register, ``clean_valid`` at the pins
+14     spine            merge register under each partition
+15     top, east        output register, ``out_valid``
+=====  ===============  =====================================================
+
+The latency from acceptance to ``out_valid`` is 15 cycles without
+back-pressure, against the specification's 18. Every stage that crosses a
+region boundary has a register at each end.
+
+Tone beats are accepted only in the first cycle of the tone interval, which is
+48, 24 or 16 cycles for ``NUM_CMAC`` of 1, 2 or 3. The interval counter runs
+freely from the end of reset. Every SRAM read, write-back and multiplier slot
+in a partition then has a fixed offset from the tone's acceptance. The state
+write-back of a tone happens at the end of cycle ``WRITEBACK_CYCLE``, which is
+later than the next tone's read. Its phase in the interval differs from the
+read's phase, so the single-port SRAM never gets two requests in one cycle.
+
+Word formats
+------------
+
+All samples are two's complement integers. Scales are given where they matter.
+
+=================  =====  ==========================================================
+quantity           bits   format
+=================  =====  ==========================================================
+sample I or Q      16     signed integer, full scale 2\ :sup:`15`
+gain ``G``         12     unsigned, value ``G`` / 1024
+bit loading ``b``  4      0 to 15 bits on the tone
+forgetting factor  16     unsigned ``L``, value ``L`` / 65536
+P diagonal ``D``   16     mantissa, 0 to 32767
+P upper ``O``      16+16  signed mantissa, real and imaginary
+tap ``W``          16+16  signed, value ``W`` / 8192 (range -4 to 4)
+exponent ``E``     16     0 to 63 in bits 5:0, bits 15:6 zero
+=================  =====  ==========================================================
+
+The true inverse covariance, in units of one over a sample step squared, is
+``P = M * 2^-(E+26)``, where ``M`` is the Hermitian mantissa matrix with
+``M[i][i] = D[i]``, ``M[i][j] = O[i][j]`` for ``i < j`` and ``M[j][i]`` the
+conjugate. The initial value is ``P = delta * I`` with ``delta = 2^-12``,
+stored as ``D = 16384``, ``O = 0``, ``W = 0`` and ``E = 0``.
+
+State word
+~~~~~~~~~~
+
+The 256-bit state word holds sixteen 16-bit fields. Field ``f`` occupies bits
+``16f+15`` to ``16f``, and SRAM ``k`` of the partition holds fields ``4k`` to
+``4k+3`` (bits ``64k+63`` to ``64k``).
+
+=====  ==============================
+field  content
+=====  ==============================
+0-2    ``D[0]``, ``D[1]``, ``D[2]``
+3-4    ``O[0][1]`` real, imaginary
+5-6    ``O[0][2]`` real, imaginary
+7-8    ``O[1][2]`` real, imaginary
+9-10   ``W[0]`` real, imaginary
+11-12  ``W[1]`` real, imaginary
+13-14  ``W[2]`` real, imaginary
+15     ``E``
+=====  ==============================
+
+Arithmetic
+----------
+
+The steps below are bit exact, and the reference model follows them. Notation:
+
+- ``>>>`` is an arithmetic right shift, which rounds towards minus infinity.
+- ``sat16(x)`` clamps ``x`` to -32768 to 32767.
+- ``bitlen(x)`` of a non-negative ``x`` is the number of bits of its binary
+  form, with ``bitlen(0) = 0``.
+- ``rshr(x, s)`` is ``(x + 2^(s-1)) >>> s`` for ``s > 0``, and ``x << -s`` for
+  ``s <= 0``.
+- A complex operation acts on the real and imaginary parts with ordinary
+  complex arithmetic on integers. Intermediate values are exact unless a step
+  says otherwise.
+
+Top: gain, slicer and reference
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each port ``q``, with raw sample ``x`` (I and Q separately), gain ``G`` and
+bit loading ``b`` from the tone's table word:
+
+1. Scaled sample: ``y = sat16((x * G + 512) >>> 10)``.
+2. Bits per axis: ``nI = (b + 1) >> 1`` on I and ``nQ = b >> 1`` on Q.
+3. Decision on an axis with ``n`` bits: ``d = 0`` if ``n = 0``, otherwise
+   ``d = ((y >>> (16-n)) << (16-n)) + 2^(15-n)``. The constellation is the
+   square (even ``b``) or rectangular (odd ``b``) grid of ``2^n`` equal cells
+   per axis over full scale.
+4. Decision error: ``e = y - d`` on each axis. It always fits in 16 bits.
+5. Reference: ``ref = e`` if port ``q`` is enabled and ``b`` is not 0,
+   otherwise ``ref = x``, the raw sample from before the gain. A disabled port
+   or a masked tone then still gives a reference that carries the noise.
+6. Mute flag: ``mute = 1`` if ``G = 0``.
+
+The broadcast carries ``y``, ``ref``, ``b`` and ``mute`` of all four lanes.
+
+Partition: prediction and cleaned sample
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Partition ``p`` takes the victim ``v = y[p]``, its bit loading ``b = b[p]``, and
+``r[0..2]``, the references of the other three ports in ascending port order.
+
+1. Prediction: ``acc = sum_i conj(W[i]) * r[i]`` (exact), and
+   ``n = (acc + 4096) >>> 13`` on each axis.
+2. Cleaned sample: ``c = sat16(v - n)`` on each axis.
+3. Output: ``c`` if port ``p`` is enabled, otherwise ``v`` unchanged.
+4. Prediction error: ``eps = c - d(c)``, with the decision ``d`` of the top's
+   slicer for bit loading ``b`` (``eps = c`` when ``b = 0``).
+
+Partition: update
+~~~~~~~~~~~~~~~~~~
+
+The update runs when port ``p`` is enabled and ``mute[p]`` is 0. Otherwise the
+state word is not written, so a disabled port keeps its state and a tone whose
+victim gain is 0 neither trains the taps towards zero nor ages ``P``. A victim
+with bit loading 0 and a non-zero gain is updated with a decision of 0.
+
+Let ``L`` be the forgetting factor and ``mu = 65536 - L`` (64 to 2048). Two
+values follow from it, and are recomputed only when ``L`` changes:
+
+- ``IL = 65536 + mu + ((mu * mu) >> 16)``, which approximates ``65536 / lambda``
+  with an error below 3 LSB.
+- The floor ``F = 2^f`` with the smallest ``f`` such that ``2^f * mu >= 32768``
+  (16 to 512).
+
+The steps, on the state read for the tone:
+
+1. ``U[i] = sum_j M[i][j] * r[j]`` (exact complex).
+2. ``su = max(0, bitlen(m) - 15)``, where ``m`` is the largest magnitude of the
+   real and imaginary parts of ``U[0..2]``; then ``u[i] = U[i] >>> su``
+   (16-bit).
+3. ``A = sum_i Re(conj(r[i]) * u[i])`` (exact); ``A = 0`` if negative.
+4. ``X = L + rshf(A, E + 10 - su)``, where ``rshf(x, s)`` is ``x >>> s`` for
+   ``s >= 0`` and ``x << -s`` otherwise. ``X`` is ``2^16 * (lambda + alpha)``
+   with ``alpha = r^H P r``.
+5. ``sx = bitlen(X) - 16`` and ``xm = X >> sx`` (32768 to 65535).
+6. Reciprocal: ``gm = floor(2^30 / xm)`` (16385 to 32768). Then
+   ``g = gm * 2^-(14+sx)``.
+7. Gain vector: ``k[i] = (gm * u[i]) >>> 15`` (16-bit).
+8. Taps: ``sw = sx + E + 12 - su``; ``W[i] = sat16(W[i] + rshr(k[i] *
+   conj(eps), sw))``, where a shifted term beyond 18 bits is first clamped
+   to -131072 to 131071.
+9. Rank-one term: ``sp = sx + E + 25 - 2*su``;
+   ``dM[i][j] = rshr(k[i] * conj(u[j]), sp)`` for ``i <= j`` (real part only
+   on the diagonal), each clamped to -131072 to 131071.
+   ``A[i][j] = M[i][j] - dM[i][j]``; a negative ``A[i][i]`` becomes 0.
+10. Diagonal with the factor ``1/lambda``: ``B[i][i] = (A[i][i] * IL + 32768)
+    >> 16``. The cap is ``C = 2^(14+E)``. If ``B[i][i] > C`` the lane is
+    capped and ``B[i][i] = C``. The cap holds each diagonal entry of ``P`` at
+    or below ``delta``. It can act only while ``E`` is 0 or 1.
+11. Off-diagonal: for ``i < j``, ``B[i][j] = A[i][j]`` if lane ``i`` or lane
+    ``j`` is capped, otherwise ``B[i][j] = (A[i][j] * IL + 32768) >>> 16``.
+    Leaving ``1/lambda`` off a capped lane's off-diagonal entries keeps ``P``
+    positive semidefinite when correlated references push it against the cap.
+12. Normalisation, with ``m = max(B[0][0], B[1][1], B[2][2])``:
+
+    - If ``m >= 32768``: every field ``B = (B + 1) >>> 1``, and ``E = E - 1``.
+    - Else if ``m < 16384`` and ``E < 63``: shift every field left by
+      ``s = min(15, 63 - E, z)``, where ``z`` is the smallest shift that brings
+      ``m`` to at least 16384 (``z = 15`` when ``m = 0``), and ``E = E + s``.
+    - Otherwise nothing changes.
+
+13. Floor: ``D[i] = max(B[i][i], F)``. A lane whose diagonal entry fell under
+    the floor after strong ingress can grow again by ``1/lambda`` each update,
+    since ``F * (1/lambda - 1) >= 0.5`` LSB.
+14. Write back ``D[i]``, ``O[i][j] = sat16(B[i][j])``, ``W[i]`` and ``E``.
+
+The largest forgetting factor is ``1 - 2^-10`` (``L = 65472``) and the
+smallest ``1 - 2^-5`` (``L = 63488``). The top clamps a written value into
+that range. At ``L = 65472`` the floor is 512 LSB, far below the
+normalised diagonal of 16384 or more.
+
+Reset and initialisation
+------------------------
+
+Reset is synchronous and active low. ``rst_n`` must stay low for at least 8
+clock cycles. The top registers it once, the spine bank under each partition
+once more, and each partition once more. Only control state is reset: valid
+flags, counters, state machines, configuration registers and the output FIFO's
+pointers. Data registers are not reset.
+
+During and after reset, and after a state clear, each affected partition writes
+the initial state word into all 512 tones, one tone a cycle, while its
+``init_busy`` output is high. ``init_busy`` resets to 1. After reset the top
+also writes zero into all 512 words of the bit loading and gain table, so every
+tone starts masked, with gain 0. The top keeps ``eq_ready`` low until it has
+seen every busy port's ``init_busy`` rise and then fall, so no beat is accepted
+while the logic behind the link is in reset or initialising.
+
+Eight cycles cover the reset pipeline of three registers, and the clearing of
+every valid flag in the spine and partition stages, before the top leaves
+reset.
+
+Configuration after reset: forgetting factor ``L = 64881`` (0.99) and all four
+ports enabled.
+
+Hazards
+-------
+
+The input stage decides every hazard from registers. ``eq_ready`` is a flop.
+The stage judges the beat offered in the previous cycle, which the link holds
+stable until it is accepted, so a beat takes at least two cycles. A beat is
+accepted only when all of these hold:
+
+- no port is initialising;
+- a tone beat: the cycle is the first of a tone interval, no tone with the same
+  index is still being updated (read-after-write interlock), and the output
+  FIFO has room for every tone and response in flight and for this one;
+- a read-back command: the output FIFO has room as above;
+- a forgetting-factor, enable or clear command: the last tone in flight has
+  been written back in every partition.
+
+Bit loading and gain writes go through the top's SRAM in order with tone reads
+and need no wait.
+
+Sizing
+------
+
+``NUM_CMAC`` complex multiply-accumulate units serve the update in a fixed
+schedule. The prediction has its own complex multiplier, so its latency does
+not depend on ``NUM_CMAC``. ``NUM_CMAC``, the tone interval and the write-back
+cycle live in ``straiten_pkg``, which both levels import, and the top
+instantiates ``port_canceller`` with no parameter override.
+
+Cells are counted at the first synthesis as the sign-off counts them, logic
+cells with buffers and ties aside. ``NUM_CMAC`` is then set to the value whose
+count comes nearest the partition's planned 20,000.
