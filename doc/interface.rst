@@ -64,7 +64,7 @@ opcode  command         action
                         clamped to 63488 to 65472
 0x3     enable write    set the port enables to ``eq_data[3:0]``
 0x4     clear           initialise the state of every port whose bit is set in
-                        ``eq_data[3:0]``
+                        ``eq_data[3:0]``; with no bit set nothing changes
 0x5     tone read       return the table word of tone ``eq_tone``
 0x6     register read   return register ``eq_data[3:0]``
 other   none            accepted and ignored

@@ -70,7 +70,9 @@ region boundary has a register at each end.
 Tone beats are accepted only in the first cycle of the tone interval, which is
 48, 24 or 16 cycles for ``NUM_CMAC`` of 1, 2 or 3. The interval counter runs
 freely from the end of reset. Every SRAM read, write-back and multiplier slot
-in a partition then has a fixed offset from the tone's acceptance. The state
+in a partition then has a fixed offset from the tone's acceptance. A clear
+does not restart the counter, and since no beat is accepted before
+initialisation ends, the phase at which it ends has no effect on results. The state
 write-back of a tone happens at the end of cycle ``WRITEBACK_CYCLE``, which is
 later than the next tone's read. Its phase in the interval differs from the
 read's phase, so the single-port SRAM never gets two requests in one cycle.
@@ -189,17 +191,18 @@ The steps, on the state read for the tone:
 2. ``su = max(0, bitlen(m) - 15)``, where ``m`` is the largest magnitude of the
    real and imaginary parts of ``U[0..2]``; then ``u[i] = U[i] >>> su``
    (16-bit).
-3. ``A = sum_i Re(conj(r[i]) * u[i])`` (exact); ``A = 0`` if negative.
-4. ``X = L + rshf(A, E + 10 - su)``, where ``rshf(x, s)`` is ``x >>> s`` for
+3. ``S = sum_i Re(conj(r[i]) * u[i])`` (exact); ``S = 0`` if negative.
+4. ``X = L + rshf(S, E + 10 - su)``, where ``rshf(x, s)`` is ``x >>> s`` for
    ``s >= 0`` and ``x << -s`` otherwise. ``X`` is ``2^16 * (lambda + alpha)``
    with ``alpha = r^H P r``.
 5. ``sx = bitlen(X) - 16`` and ``xm = X >> sx`` (32768 to 65535).
-6. Reciprocal: ``gm = floor(2^30 / xm)`` (16385 to 32768). Then
+6. Reciprocal: ``gm = floor(2^30 / xm)`` (16384 to 32768). Then
    ``g = gm * 2^-(14+sx)``.
 7. Gain vector: ``k[i] = (gm * u[i]) >>> 15`` (16-bit).
 8. Taps: ``sw = sx + E + 12 - su``; ``W[i] = sat16(W[i] + rshr(k[i] *
    conj(eps), sw))``, where a shifted term beyond 18 bits is first clamped
-   to -131072 to 131071.
+   to -131072 to 131071. The clamp bounds the adder and never changes a
+   result, since a clamped term saturates the tap anyway.
 9. Rank-one term: ``sp = sx + E + 25 - 2*su``;
    ``dM[i][j] = rshr(k[i] * conj(u[j]), sp)`` for ``i <= j`` (real part only
    on the diagonal), each clamped to -131072 to 131071.

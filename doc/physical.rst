@@ -1,0 +1,264 @@
+Straiten-NC physical design
+===========================
+
+Straiten-NC is built in two levels. The partition ``port_canceller`` is
+hardened once and placed four times in the top ``straiten_nc``, side by side
+along the north edge, over a spine that carries the top's own logic. Both
+levels run on OpenROAD-flow-scripts for IHP SG13G2 with our own hooks under
+``flow/``. This note derives the outline, floorplan, power grid, clock plan and
+port budgets. Every coordinate in the scripts is computed from the rules below
+and from the objects found in the database, so a change of RTL size only needs
+``make outline``.
+
+Sizes from the first synthesis
+------------------------------
+
+The outline follows from the partition's measured cell area. We synthesize the
+partition at full size (``NUM_CMAC`` = 2) with the area ABC script, which maps
+for delay on this kit, and count cells as sign-off does, with the ABC buffers
+and ties aside. ``scripts/size_outline.tcl`` (``make outline``) reads the
+synthesized database and writes ``flow/outline.mk``.
+
+==================================  ==============  ================================
+quantity                            value           rule
+==================================  ==============  ================================
+logic cells                         49,255          measured
+logic cell area                     610,945 um2     measured
+flops                               3,679           measured
+scan flops over plain flops         +53,401 um2     each flop against its scan twin
+clock tree, repair, port buffers    +18%            planning allowance
+final cell area                     783,929 um2
+SRAM area                           600,410 um2     4 x 784.48 x 191.34 um
+partition core                      2,662,189 um2   (cells + SRAMs) / 0.52
+==================================  ==============  ================================
+
+Figures from the first synthesis of the partition (``make synth-port_canceller``).
+The planned partition of 20,000 cells came out at 49,255 logic cells. The
+partition is sized from this measurement and nothing was added or cut.
+
+Outline
+-------
+
+The die is a 3:1 rectangle made of four partitions, three channels, two side
+margins, a north margin and the spine. With a partition of width ``w`` and
+height ``h``::
+
+   die width  = 2 x 39.84 + 4 w + 3 x 30.24
+   die height = 20 + h + 260
+   die width  = 3 x die height
+
+So one width fixes the whole die. The script finds the ``w`` whose core (the
+partition less a core margin of 9.60 um on each side and 11.34 um at top and
+bottom) has the area above, then rounds the core to whole sites (0.48 um) and
+rows (3.78 um).
+
+=====================  =====================  ====================================
+item                   size                   reason
+=====================  =====================  ====================================
+partition              1,517.28 x 1,803.06 um  core at 52% utilization
+partition core margin  9.60 / 11.34 um         20 sites, 3 rows, no ring
+channel                30.24 um                30 um on whole sites, limit 40
+west and east margin   39.84 um                40 um on whole sites
+north margin           20.00 um
+spine                  260.00 um
+die                    6,239.52 x 2,083.06 um  2.995:1
+top core margin        10.00 um                core must enclose the partitions
+=====================  =====================  ====================================
+
+Channels and side margins are whole sites, so each partition sits on the
+top's Metal2 tracks and its pins stay on track.
+
+Partition floorplan
+-------------------
+
+The four state SRAMs stand in one column at the northwest corner of the core,
+flush with its west and north edges. They form two facing pairs, R0 above MX,
+so that each pair's pins face one shared channel of 100 um that opens east
+onto the update datapath. The backs of the two pairs are 20 um apart, which is
+two keep-outs. The column is 784.48 um wide and
+4 x 191.34 + 2 x 100 + 20 = 985.36 um tall, which leaves a south band of
+about 790 um under it for the prediction path and the port registers.
+
+Rows are cut 10 um around every SRAM (``MACRO_HALO``). The kit has no tap or
+end cells.
+
+Every partition pin is on the south edge, in one group on its east half, from
+the die's centre line (758.64 um) to the east edge of the core (1,507.68 um).
+
+==================  ========================================================
+pin group           value
+==================  ========================================================
+signal pins         359
+length              749.04 um
+pitch               1.92 um (4 Metal2 tracks, the widest whole-track pitch)
+pins span           689 um
+layer               Metal2
+==================  ========================================================
+
+Each port register (the flop that captures an input or launches an output)
+is kept in a band 80 um deep along the pin group by an inclusive region. The
+floorplan hook finds them by tracing each port through at most one gate. At
+the first placement the band held 348 registers (about 22,100 um2) in
+51,400 um2, so 43% dense. ``bc_symbol`` drives nothing in the partition and
+has no register.
+
+Top floorplan
+-------------
+
+The partitions ``u_port0`` to ``u_port3`` are placed west to east in R0 at
+``x = 39.84 + p x 1,547.52`` and ``y = 260``. Only the spine holds standard
+cells. The rows left in the channels and in the margins beside the partitions
+are removed, because they are too narrow for the grid to reach.
+
+The bit loading SRAM stands at the west end of the spine in MX, so its pins
+face north towards the partitions. It starts 100 um east of the core's west
+edge. That column holds the input stage beside the equalizer pins: 141 input
+registers of about 64 um2 each, at 50% density over the SRAM's height of
+191 um, need about 95 um.
+
+Under each partition's pin group, an inclusive region of the spine holds the
+registers that drive that partition or take its outputs (the spine bank). The
+macro placement hook finds them from the partition's pins.
+
+===========================  ===============================================
+top pins                     place
+===========================  ===============================================
+``clk``                      north edge on TopMetal1, x = 24.92 um, midway
+                             between the core's west edge and ``u_port0``
+``rst_n``, equalizer link    west edge, within the spine's height
+output link                  east edge, within the spine's height
+scan                         south edge
+===========================  ===============================================
+
+Power grid
+----------
+
+The partition is fed at its TopMetal1 straps, which are its supply pins.
+Metal1 rails join them through via stacks. The SRAMs' supply pins (``VDD!``,
+``VDDARRAY!`` and ``VSS!``) stand upright on Metal4, so a Metal5 grid over each
+SRAM crosses them and joins the TopMetal1 straps above. Metal5 straps in the
+standard cell grid itself would run parallel to the Metal1 rails and leave
+rails between them unconnected (PDN-0179), so Metal5 is kept to the SRAMs.
+
+=======================  ===========  ========  ===============================
+partition grid           width (um)   pitch     joined to
+=======================  ===========  ========  ===============================
+Metal1 rails             0.44         3.78      TopMetal1
+TopMetal1 straps (pins)  2.2          75.6      partition supply pins
+Metal5 over each SRAM    2.2          12.0      SRAM Metal4 pins, TopMetal1
+=======================  ===========  ========  ===============================
+
+The pitch of 12 um over the SRAMs puts three VDD straps over the 38.8 um band
+of ``VDD!`` pins at the SRAM's pin edge.
+
+The top's own grid has Metal1 rails and TopMetal1 straps in the spine, and
+TopMetal2 straps across the whole die, which are the top's supply pins. A
+macro grid over each partition joins the TopMetal2 straps to the partition's
+TopMetal1 pins with vias only. The bit loading SRAM has the same Metal5 grid as
+in the partition. No ring is drawn.
+
+========================  ===========  ========  =============================
+top grid                  width (um)   pitch     joined to
+========================  ===========  ========  =============================
+Metal1 rails (spine)      0.44         3.78      TopMetal1
+TopMetal1 straps (spine)  2.2          75.6      TopMetal2
+TopMetal2 straps (pins)   4.0          75.6      partition TopMetal1 pins
+========================  ===========  ========  =============================
+
+Every TopMetal2 line is 4 um wide. The kit's TM2.bR spacing of 5 um applies
+only to lines wider than 5 um, so it does not arise. The static IR-drop limit
+of 3% is shared as 2.0% inside a partition and 1.0% in the top. The drop has
+not been analysed yet.
+
+Clock plan
+----------
+
+The clock enters at the northwest corner, on TopMetal1, in the west margin.
+Since the partitions' TopMetal1 grid blocks the top over them, the trunk
+descends the west margin on TopMetal1, runs east along the spine on Metal5 at
+double width and spacing, and fans out as a balanced H to the four partition
+clock pins, which sit in the partition pin groups. The budgets are 2.5 ns of
+insertion in the top and 1.8 ns inside a partition, against the limit of
+5.1 ns. The four partition clock pins are balanced to each other within 100 ps,
+and the top's own registers hang at the latency that the partition's timing
+view gives.
+
+The floorplan keeps room for this. The west margin has no rows, so the trunk
+runs there as wire, and the spine rows start at its foot. The tree builder
+gets clusters of at most 8 sinks (the fanout limit of the kit's Liberty) and a
+buffer every 100 um on the root. An SRAM's clock must not arrive later than
+its capture flops', because its read takes 6.48 ns of the 8.70 ns period.
+The clock tree itself is not built yet.
+
+Port budgets
+------------
+
+Top port budgets are the specification's and count from the mean clock arrival
+at the registers (``at_mean_arrival clk``).
+
+=========  ==========================  ==========================
+mode       inputs (max / min)          outputs (max / min)
+=========  ==========================  ==========================
+``func``   3.5 / 0.0 ns                4.3 / 0.0 ns
+``shift``  16.0 / 0.0 ns (40%)         20.0 / 0.0 ns (50%)
+=========  ==========================  ==========================
+
+Every partition port meets a spine register directly under the pin group,
+clocked with the partition's registers. The partition's budget is the part of
+the path outside it, also counted from the mean clock arrival.
+
+==============================================  ===========  ===========
+outside the partition, slow corner              input        output
+==============================================  ===========  ===========
+spine register clock to output (30 fF, +5%)     0.50 ns
+wire of up to 250 um and one buffer             0.30 ns      0.30 ns
+spine register setup (scan flop)                             0.70 ns
+skew between spine and partition registers      0.30 ns      0.30 ns
+margin                                          0.90 ns      0.70 ns
+budget (max)                                    2.0 ns       2.0 ns
+==============================================  ===========  ===========
+
+That leaves 8.70 - 0.26 - 2.0 = 6.44 ns for a path of under 80 um inside, so
+the port band, not the budget, decides these paths. The hold budgets count the
+fastest outside path: the spine register's clock to output at the fast corner
+(about 0.2 ns) less a skew of 0.1 ns gives an input minimum of 0.1 ns, and the
+merge register's hold needs an output minimum of 0.0 ns.
+
+In ``shift`` the top passes its scan ports straight to the partition, so the
+partition budget is the top's share plus 2 ns for the wire across the spine:
+18.0 ns on inputs and 22.0 ns on outputs.
+
+These budgets are checked by flat timing over both levels in all four copies
+and revised once from that run.
+
+Constraints and scan
+--------------------
+
+Each level has one SDC per mode in ``flow/sdc``. The flow reads the ``func``
+file with ``SCAN_EN_FREE`` set. It then leaves ``scan_en`` free, so that the
+shift paths get hold repair, and gives the paths from ``scan_en`` four
+functional cycles, because the shift clock is 40 ns. Sign-off reads the same
+file without the variable and holds ``scan_en`` low by case analysis.
+
+Flops are swapped for their scan twins right after the floorplan, because
+``scan_replace`` crashes on this kit once the power grid exists. After the
+first global placement the chains are stitched by location between the scan
+ports that stand in the RTL. Each chain takes an equal share of the flops from
+west to east, cut into an even number of upright lanes that run north and
+south in turn, so every chain starts and ends at the south edge.
+
+==============  ======  ====================  =================
+level           chains  scan bits             flops per chain
+==============  ======  ====================  =================
+partition       4       ``scan_in[3:0]``      919 to 920
+top             4       ``scan_in[19:16]``    see the top's run
+==============  ======  ====================  =================
+
+Checks
+------
+
+``scripts/check_floorplan.tcl`` (``make check-floorplan-LEVEL``) holds a placed
+database to the rules above and prints one line per check: utilization,
+keep-outs, pin edges, SRAM column or partition row, channels, the die's aspect,
+the port band, scan flops and chains, the routing layer limit and the supply
+pin layer. It exits 1 on any failure or on a check that cannot run.

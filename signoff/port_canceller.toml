@@ -1,0 +1,24 @@
+include = "signoff/port_canceller.limits.toml"
+design = "designs/port_canceller.json"
+
+[files]
+synth = "build/port_canceller/results/ihp-sg13g2/port_canceller/base/1_2_yosys.v"
+odb = "build/port_canceller/results/ihp-sg13g2/port_canceller/base/6_final.odb"
+gds = "build/port_canceller/results/ihp-sg13g2/port_canceller/base/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/port_canceller_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/port_canceller_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement"

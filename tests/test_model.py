@@ -1,0 +1,481 @@
+"""Checks of the Straiten-NC reference model: exact steps and adaptive behaviour."""
+
+import pathlib
+import random
+import sys
+
+import numpy as np
+import pytest
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "model"))
+sys.path.insert(0, str(ROOT / "tests"))
+
+import gen_cases  # noqa: E402
+import straiten_model as sm  # noqa: E402
+
+
+# HELPERS
+
+def config_beat(opcode, value=0, tone=0):
+    return sm.Beat(sm.TYPE_CONFIG, 0, tone, sm.command(opcode, value))
+
+
+def configured_model(lines, enables=0xF, lam=sm.LAMBDA_RESET):
+    """A model after reset with the lines' table words, enables and lambda written by beats."""
+    model = sm.StraitenModel()
+    for tone, line in lines.items():
+        model.beat(config_beat(sm.OP_TONE_WRITE, line.word(), tone))
+    model.beat(config_beat(sm.OP_ENABLE_WRITE, enables))
+    model.beat(config_beat(sm.OP_LAMBDA_WRITE, lam))
+    return model
+
+
+def power(value, point):
+    return (value[0] - point[0]) ** 2 + (value[1] - point[1]) ** 2
+
+
+def drive(model, lines, symbols, observe=None):
+    """Run symbols over the lines; returns per-symbol records.
+
+    A record maps tone to a list, per port, of (uncancelled, residual) noise
+    power: the scaled sample and the output against the transmitted point.
+    ``observe(symbol, tone, model)`` is called after every tone.
+    """
+    history = []
+    for symbol in range(symbols):
+        record = {}
+        for tone in sorted(lines):
+            raw, points = lines[tone].symbol()
+            model.beat(sm.Beat(sm.TYPE_TONE, 0, tone, sm.pack_lanes(raw)))
+            trace = model.trace
+            record[tone] = [(power(trace.top.scaled[port], points[port]),
+                             power(trace.cleaned[port], points[port]))
+                            for port in range(sm.NUM_PORTS)]
+            if observe is not None:
+                observe(symbol, tone, model)
+        history.append(record)
+    return history
+
+
+def mean_powers(history, tone, port, first, last=None):
+    records = history[first:last]
+    uncancelled = np.mean([record[tone][port][0] for record in records])
+    residual = np.mean([record[tone][port][1] for record in records])
+    return uncancelled, residual
+
+
+def eigenvalues(state):
+    matrix = np.array([[complex(*entry) for entry in row] for row in state.matrix()])
+    return np.linalg.eigvalsh(matrix)
+
+
+# TOP STEPS
+
+def grid_error(sample, bits):
+    """Error against the nearest centre of 2^bits equal cells over full scale."""
+    if bits == 0:
+        return sample
+    cell = 1 << (16 - bits)
+    index = (sample + 32768) // cell
+    return sample - (-32768 + index * cell + cell // 2)
+
+
+@pytest.mark.parametrize("bitload", range(16))
+def test_slicer_matches_grid_for_every_bitload(bitload):
+    rng = random.Random(bitload)
+    bits_i, bits_q = (bitload + 1) // 2, bitload // 2
+    samples = [-32768, -32767, -1, 0, 1, 32767] + [rng.randrange(-32768, 32768) for _ in range(300)]
+    for value in samples:
+        error = sm.slice_error((value, -value - 1), bitload)
+        assert error == (grid_error(value, bits_i), grid_error(-value - 1, bits_q))
+        for part, bits in zip(error, (bits_i, bits_q)):
+            if bits:
+                assert -(1 << (15 - bits)) <= part < (1 << (15 - bits))
+
+
+def test_slicer_examples():
+    assert sm.slice_error((1234, -5678), 0) == (1234, -5678)
+    assert sm.slice_error((1000, 1000), 1) == (-15384, 1000)
+    assert sm.slice_error((-1000, 50), 1) == (15384, 50)
+    assert sm.slice_error((300, 300), 15) == (-84, 44)
+    assert sm.slice_error((-32768, 32767), 15) == (-128, 255)
+    assert sm.slice_error((32767, -32768), 2) == (16383, -16384)
+
+
+def test_gain_rounding():
+    assert sm.scaled_sample(1, 512) == 1
+    assert sm.scaled_sample(1, 511) == 0
+    assert sm.scaled_sample(-1, 512) == 0
+    assert sm.scaled_sample(-1, 513) == -1
+    assert sm.scaled_sample(-3, 1536) == -4
+    assert sm.scaled_sample(1000, 1024) == 1000
+    assert sm.scaled_sample(12345, 0) == 0
+
+
+def test_gain_saturation():
+    assert sm.scaled_sample(32767, 4095) == 32767
+    assert sm.scaled_sample(-32768, 4095) == -32768
+    assert sm.scaled_sample(16384, 2048) == 32767
+    assert sm.scaled_sample(-16384, 2048) == -32768
+    assert sm.scaled_sample(-16385, 2047) == -32754
+
+
+def test_reference_and_mute_rules():
+    raw = [(100, -50), (2000, 3000), (-7, 9), (0, 0)]
+    word = sm.table_word([4, 0, 4, 6], [1024, 1500, 0, 2048])
+    top = sm.top_stage(raw, word, 0b1011)
+    assert top.scaled == [(100, -50), (2930, 4395), (0, 0), (0, 0)]
+    assert top.refs[0] == (100 - 8192, -50 + 8192)
+    assert top.refs[1] == (2000, 3000)          # bit loading 0: raw sample
+    assert top.refs[2] == (-7, 9)               # disabled: raw sample, not gain x sample
+    assert top.refs[3] == (-4096, -4096)
+    assert top.mutes == [False, False, True, False]
+    assert sm.partition_refs(top.refs, 2) == [top.refs[0], top.refs[1], top.refs[3]]
+
+
+# PARTITION STEPS
+
+def test_lambda_clamp():
+    model = sm.StraitenModel()
+    cases = [(0, 63488), (63487, 63488), (63488, 63488), (64000, 64000),
+             (65472, 65472), (65473, 65472), (65535, 65472)]
+    for written, expected in cases:
+        model.beat(config_beat(sm.OP_LAMBDA_WRITE, (0xABCD << 16) | written))
+        response = model.beat(config_beat(sm.OP_REGISTER_READ, sm.REGISTER_LAMBDA))
+        assert response.data == sm.command(sm.OP_REGISTER_READ, expected)
+
+
+def test_inverse_lambda_and_floor_values():
+    assert sm.forgetting_constants(65472) == (65600, 512)
+    assert sm.forgetting_constants(63488) == (67648, 16)
+    assert sm.forgetting_constants(64881) == (66197, 64)
+    assert sm.forgetting_constants(65405) == (65667, 256)
+
+
+def test_inverse_lambda_accuracy_and_floor_growth():
+    for lam in range(sm.LAMBDA_MIN, sm.LAMBDA_MAX + 1):
+        inverse, floor = sm.forgetting_constants(lam)
+        assert abs(inverse - 65536 * 65536 / lam) < 3
+        assert 16 <= floor <= 512
+        assert floor * (65536 - lam) >= 32768
+        assert floor == 16 or (floor // 2) * (65536 - lam) < 32768
+        assert (floor * inverse + 32768) >> 16 > floor
+
+
+def test_vector_scaling_and_quadratic_form():
+    vector, shift = sm.scale_vector([(40000, -3), (5, 70000), (0, 0)])
+    assert (vector, shift) == ([(10000, -1), (1, 17500), (0, 0)], 2)
+    assert sm.scale_vector([(32767, -32767), (0, 0), (0, 0)]) == ([(32767, -32767), (0, 0), (0, 0)], 0)
+    assert sm.scale_vector([(-32768, 0), (0, 0), (0, 0)]) == ([(-16384, 0), (0, 0), (0, 0)], 1)
+    assert sm.quadratic_form([(2, 1), (0, 0), (1, 1)], [(3, 4), (9, 9), (0, 0)]) == 10
+    assert sm.quadratic_form([(1, 0), (0, 0), (0, 0)], [(-5, 0), (0, 0), (0, 0)]) == 0
+
+
+def test_denominator_and_reciprocal():
+    assert sm.denominator(64881, 2560000, 0, 6) == 224881
+    assert sm.denominator(65000, 3, 0, 12) == 65012
+    assert sm.denominator(65000, 1023, 0, 0) == 65000
+    assert sm.normalise_denominator(224881) == (56220, 2)
+    assert sm.normalise_denominator(65535) == (65535, 0)
+    assert sm.reciprocal(56220) == 19098
+    assert sm.reciprocal(32768) == 32768
+    assert sm.reciprocal(65535) == 16384
+    assert sm.gain_vector(19098, [(25600, -25600), (0, 1), (-1, 0)]) == [(14920, -14921), (0, 0), (-1, 0)]
+
+
+def test_rank_one_update_by_hand():
+    matrix = sm.PartitionState((100, 20000, 20000), ((0, 0),) * 3, ((0, 0),) * 3, 0).matrix()
+    diagonal, upper = sm.rank_one_update(matrix, [(300, 0), (0, 0), (0, 0)],
+                                         [(200, 0), (0, 1000), (0, 0)], 1, 0, 13)
+    assert diagonal == [0, 20000, 20000]
+    assert upper == [(0, 131072), (0, 0), (0, 0)]
+    diagonal, upper = sm.rank_one_update(matrix, [(7, 0), (0, 0), (0, 0)],
+                                         [(3, 0), (0, 0), (0, 0)], 3, 0, 13)
+    assert diagonal == [95, 20000, 20000]
+
+
+def test_normalise_down():
+    diagonal, upper, exponent = sm.normalise(
+        [40000, 100, 3], [(5, -5), (-3, 7), (1, 1)], 4)
+    assert diagonal == [20000, 50, 2]
+    assert upper == [(3, -2), (-1, 4), (1, 1)]
+    assert exponent == 3
+
+
+def test_normalise_up():
+    diagonal, upper, exponent = sm.normalise([1000, 20, 0], [(-3, 2), (0, 1), (7, -7)], 5)
+    assert diagonal == [32000, 640, 0]
+    assert upper == [(-96, 64), (0, 32), (224, -224)]
+    assert exponent == 10
+    assert sm.normalise([0, 0, 0], [(0, 0)] * 3, 10) == ([0, 0, 0], [(0, 0)] * 3, 25)
+    assert sm.normalise([16383, 1, 1], [(1, 1)] * 3, 0)[2] == 1
+
+
+def test_normalise_limits():
+    assert sm.normalise([1000, 20, 0], [(1, 1)] * 3, 61) == ([4000, 80, 0], [(4, 4)] * 3, 63)
+    assert sm.normalise([1000, 20, 0], [(1, 1)] * 3, 63) == ([1000, 20, 0], [(1, 1)] * 3, 63)
+    for largest in (16384, 20000, 32767):
+        assert sm.normalise([largest, 5, 6], [(1, 2)] * 3, 7) == ([largest, 5, 6], [(1, 2)] * 3, 7)
+
+
+def test_cap_and_capped_lane_rule():
+    diagonal, capped = sm.scale_diagonal([16384, 16000, 100], 66197, 0)
+    assert diagonal == [16384, 16161, 101]
+    assert capped == [True, False, False]
+    upper = sm.scale_off_diagonal([(1000, -1000), (-500, 20), (2000, -3)], 66197, capped)
+    assert upper == [(1000, -1000), (-500, 20), (2020, -3)]
+    diagonal, capped = sm.scale_diagonal([32767, 30000, 16384], 66197, 1)
+    assert diagonal == [32768, 30303, 16549]
+    assert capped == [True, False, False]
+    diagonal, capped = sm.scale_diagonal([32767, 30000, 16384], 66197, 2)
+    assert diagonal == [33097, 30303, 16549]
+    assert capped == [False, False, False]
+
+
+def test_floor():
+    assert sm.apply_floor([10, 300, 0], 64) == [64, 300, 64]
+    assert sm.apply_floor([16, 15, 17], 16) == [16, 16, 17]
+
+
+def test_zero_references_keep_initial_state():
+    result = sm.process_tone(sm.INITIAL_WORD, (1234, -4321), [(0, 0)] * 3, 6,
+                             sm.LAMBDA_RESET, True, False)
+    assert result.cleaned == (1234, -4321)
+    assert result.word == sm.INITIAL_WORD
+
+
+def test_single_update_by_hand():
+    state = sm.update(sm.INITIAL_STATE, [(100, 0), (0, 0), (0, 0)], (500, -300), 64881)
+    assert state.diagonal == (4776, 16384, 16384)
+    assert state.upper == ((0, 0), (0, 0), (0, 0))
+    assert state.taps == ((29141, 17484), (0, 0), (0, 0))
+    assert state.exponent == 0
+
+
+def test_prediction_rounding_and_saturation():
+    taps = [(8192, 0), (0, 8192), (4096, 0)]
+    refs = [(100, 7), (10, 10), (3, -3)]
+    # conj(W) r: (100, 7) + (10, -10) + (1.5, -1.5), rounded half up
+    assert sm.predict(taps, refs) == (112, -4)
+    assert sm.clean((-32768, 32767), (1, -1)) == (-32768, 32767)
+    assert sm.clean((100, 100), (-20, 30)) == (120, 70)
+
+
+def test_state_word_layout():
+    state = sm.PartitionState((1, 2, 3), ((4, -5), (6, -7), (8, -9)),
+                              ((10, -11), (12, -13), (-14, 15)), 63)
+    word = sm.pack_state(state)
+    fields = [(word >> (16 * index)) & 0xFFFF for index in range(16)]
+    assert fields == [1, 2, 3, 4, 0xFFFB, 6, 0xFFF9, 8, 0xFFF7, 10, 0xFFF5, 12, 0xFFF3,
+                      0xFFF2, 15, 63]
+    assert sm.unpack_state(word) == state
+    assert sm.state_memory_words(sm.INITIAL_WORD) == [0x4000_4000_4000, 0, 0, 0]
+
+
+def test_lane_layout():
+    data = sm.pack_lanes([(1, 2), (-1, 3), (4, -32768), (32767, 0)])
+    assert data == 0x00007FFF_80000004_0003FFFF_00020001
+    assert sm.unpack_lanes(data) == [(1, 2), (-1, 3), (4, -32768), (32767, 0)]
+
+
+# BEAT LEVEL
+
+def test_commands_and_responses():
+    model = sm.StraitenModel()
+    assert model.beat(config_beat(sm.OP_TONE_WRITE, (0x5A5A << 64) | 0x1234_5678_9ABC_DEF0, 77)) is None
+    response = model.beat(config_beat(sm.OP_TONE_READ, 0, 77))
+    assert response == sm.Beat(1, 0, 77, (0x5 << 124) | 0x1234_5678_9ABC_DEF0)
+    assert model.beat(config_beat(sm.OP_ENABLE_WRITE, 0xF5)) is None
+    assert model.beat(config_beat(sm.OP_REGISTER_READ, 1, 9)) == sm.Beat(1, 0, 9, (0x6 << 124) | 0x5)
+    assert model.beat(config_beat(sm.OP_REGISTER_READ, 0)).data == (0x6 << 124) | 64881
+    for address in (2, 3, 15):
+        assert model.beat(config_beat(sm.OP_REGISTER_READ, address)).data == 0x6 << 124
+    before = (list(model.table), model.lam, model.enables)
+    for opcode in (0x0, 0x7, 0x8, 0xF):
+        assert model.beat(config_beat(opcode, (1 << 64) - 1, 77)) is None
+    assert (list(model.table), model.lam, model.enables) == before
+
+
+def test_reset_and_clear():
+    rng = random.Random(3)
+    lines = {tone: gen_cases.plain_line(rng) for tone in (5, 6)}
+    model = configured_model(lines, enables=0xF, lam=64000)
+    drive(model, lines, 5)
+    assert all(model.words[port][5] != sm.INITIAL_WORD for port in range(4))
+    model.beat(config_beat(sm.OP_CLEAR, 0xF0 | 0b0101))
+    assert [model.words[port][5] == sm.INITIAL_WORD for port in range(4)] == [True, False, True, False]
+    model.reset()
+    assert model.table == [0] * sm.NUM_TONES
+    assert (model.lam, model.enables) == (sm.LAMBDA_RESET, 0xF)
+    assert all(word == sm.INITIAL_WORD for words in model.words for word in words)
+    # After reset every tone is masked with gain 0, so nothing is updated.
+    output = model.beat(sm.Beat(0, 1, 5, sm.pack_lanes([(900, -900)] * 4)))
+    assert output == sm.Beat(0, 1, 5, 0)
+    assert model.trace.updated == [False] * 4
+
+
+def test_disabled_port_passes_victim_and_keeps_state():
+    rng = random.Random(4)
+    lines = {9: gen_cases.plain_line(rng)}
+    model = configured_model(lines)
+    drive(model, lines, 10)
+    trained = model.words[0][9]
+    model.beat(config_beat(sm.OP_ENABLE_WRITE, 0b1110))
+    for _ in range(5):
+        raw, _ = lines[9].symbol()
+        model.beat(sm.Beat(sm.TYPE_TONE, 0, 9, sm.pack_lanes(raw)))
+        top = model.trace.top
+        kept = sm.unpack_state(trained)
+        assert model.trace.cleaned[0] == top.scaled[0]
+        assert model.trace.cleaned[0] != sm.clean(top.scaled[0], sm.predict(kept.taps, sm.partition_refs(top.refs, 0)))
+        assert model.trace.updated == [False, True, True, True]
+    assert model.words[0][9] == trained
+
+
+def test_zero_bitload_victim_updates_with_zero_decision():
+    word = sm.table_word([0, 4, 4, 4], [1024] * 4)
+    model = sm.StraitenModel()
+    model.beat(config_beat(sm.OP_TONE_WRITE, word, 3))
+    model.beat(sm.Beat(0, 0, 3, sm.pack_lanes([(300, -200), (10, 20), (-30, 40), (50, 60)])))
+    assert model.trace.updated == [True] * 4
+    assert model.trace.errors[0] == model.trace.cleaned[0]
+
+
+def test_repeated_tone_uses_updated_state():
+    word = sm.table_word([4] * 4, [1024] * 4)
+    raw = [(500, 100), (4000, 200), (-300, 4500), (1000, -3000)]
+    model = sm.StraitenModel()
+    model.beat(config_beat(sm.OP_TONE_WRITE, word, 11))
+    first = model.beat(sm.Beat(0, 0, 11, sm.pack_lanes(raw)))
+    second = model.beat(sm.Beat(0, 0, 11, sm.pack_lanes(raw)))
+    assert first != second
+    top = sm.top_stage(raw, word, 0xF)
+    for port in range(4):
+        refs = sm.partition_refs(top.refs, port)
+        once = sm.process_tone(sm.INITIAL_WORD, top.scaled[port], refs, 4, sm.LAMBDA_RESET, True, False)
+        twice = sm.process_tone(once.word, top.scaled[port], refs, 4, sm.LAMBDA_RESET, True, False)
+        assert sm.unpack_lanes(second.data)[port] == twice.cleaned
+
+
+# ADAPTIVE BEHAVIOUR
+
+def test_correlated_noise_converges():
+    rng = random.Random(21)
+    mix = [[0.6, 0.5j, -0.4], [1.0, 0.0, 0.0], [0.0, 1.0, 0.0], [0.0, 0.0, 1.0]]
+    lines = {tone: gen_cases.Line(rng, [6, 8, 4, 6], [1024, 1300, 1800, 1100], mix, 300.0,
+                                  [10.0, 6.0, 6.0, 6.0])
+             for tone in (40, 41)}
+    model = configured_model(lines)
+    history = drive(model, lines, 80)
+    for tone in lines:
+        uncancelled, residual = mean_powers(history, tone, 0, 50)
+        assert residual < uncancelled / 100
+        early_uncancelled, early_residual = mean_powers(history, tone, 0, 0, 1)
+        assert early_residual > early_uncancelled / 2
+
+
+def test_disabled_port_and_gain0_band():
+    rng = random.Random(707)
+    lines = gen_cases.disabled_lines(rng)
+    exponents = []
+
+    def observe(symbol, tone, model):
+        for port in range(3):
+            state = model.state(port, tone)
+            exponents.append(state.exponent)
+            assert max(state.diagonal) < 32768
+
+    model = configured_model(lines, enables=0x7)
+    history = drive(model, lines, 300, observe)
+    for tone in lines:
+        victims = (0, 1) if lines[tone].gains[2] == 0 else (0, 1, 2)
+        for port in victims:
+            uncancelled, residual = mean_powers(history, tone, port, 240)
+            assert residual < uncancelled / 10, (tone, port)
+    assert max(exponents) <= 16
+    assert model.words[2][20] == sm.INITIAL_WORD
+
+
+def test_correlated_references_stay_psd():
+    rng = random.Random(7)
+    lines = {tone: line for tone, line in gen_cases.correlated_lines(rng).items() if tone in (60, 61)}
+    worst = []
+    largest_tap = []
+
+    def observe(symbol, tone, model):
+        for port in range(3):
+            state = model.state(port, tone)
+            worst.append(eigenvalues(state)[0])
+            largest_tap.append(max(abs(part) for tap in state.taps for part in tap))
+
+    model = configured_model(lines)
+    history = drive(model, lines, 400, observe)
+    assert min(worst) > -2.0
+    assert max(largest_tap) < 16384
+    for tone in lines:
+        uncancelled, residual = mean_powers(history, tone, 0, 350)
+        assert residual < uncancelled / 100
+
+
+def test_ingress_recovery():
+    rng = random.Random(5)
+    line = gen_cases.ingress_line(rng)
+    lines = {70: line}
+    model = configured_model(lines, lam=gen_cases.INGRESS_LAMBDA)
+    _, floor = sm.forgetting_constants(gen_cases.INGRESS_LAMBDA)
+    diagonal = []
+    exponents = []
+
+    def observe(symbol, tone, model):
+        state = model.state(0, tone)
+        diagonal.append(state.diagonal)
+        exponents.append(state.exponent)
+
+    drive(model, lines, 400, observe)
+    before = np.mean([entry[1] for entry in diagonal[300:400]])
+    assert before > 2 * floor
+    line.burst[2] = 100.0
+    drive(model, lines, 3, observe)
+    assert diagonal[-1][1] <= floor
+    line.burst[2] = 1.0
+    drive(model, lines, 500, observe)
+    assert diagonal[-1][1] >= before / 2
+    assert set(exponents) == {0}
+    assert all(entry[2] == 16384 for entry in diagonal)
+
+
+def test_muted_victim_keeps_state():
+    rng = random.Random(12)
+    line = gen_cases.plain_line(rng)
+    line.gains[0] = 1024
+    lines = {80: line}
+    model = configured_model(lines)
+    history = drive(model, lines, 60)
+    _, converged = mean_powers(history, 80, 0, 40)
+    kept = model.words[0][80]
+
+    saved = (line.bitloads[0], line.gains[0])
+    line.bitloads[0], line.gains[0] = 0, 0
+    model.beat(config_beat(sm.OP_TONE_WRITE, line.word(), 80))
+
+    def observe(symbol, tone, model):
+        assert model.words[0][tone] == kept
+
+    drive(model, lines, 40, observe)
+    line.bitloads[0], line.gains[0] = saved
+    model.beat(config_beat(sm.OP_TONE_WRITE, line.word(), 80))
+    history = drive(model, lines, 3)
+    uncancelled, residual = mean_powers(history, 80, 0, 0)
+    assert residual < 3 * converged
+    assert residual < uncancelled / 10
+
+
+# CASE FILES
+
+def test_case_files_are_current():
+    for builder in gen_cases.BUILDERS:
+        for name, text in builder().files().items():
+            path = gen_cases.CASES / name
+            assert path.exists(), name
+            assert path.read_text() == text, f"{name} is stale, run tests/gen_cases.py"
