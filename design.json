@@ -2,6 +2,7 @@
   "top": "straiten_nc",
   "files": [
     "rtl/straiten_pkg.sv",
+    "rtl/bit_length.sv",
     "rtl/bitload_table.sv",
     "rtl/broadcast_stage.sv",
     "rtl/clock_gate.sv",

@@ -287,4 +287,20 @@ instantiates ``port_canceller`` with no parameter override.
 
 Cells are counted at the first synthesis as the sign-off counts them, logic
 cells with buffers and ties aside. ``NUM_CMAC`` is then set to the value whose
-count comes nearest the partition's planned 20,000.
+count comes nearest the partition's planned 20,000. The first synthesis gave
+37,516, 49,558 and 61,102 logic cells for one, two and three units (run R01),
+so ``NUM_CMAC`` is 1. The tone interval is then 48 cycles, and a 512-tone
+symbol takes 24,576 cycles, or 214 us of its 250 us.
+
+The top's own logic came to 18,335 cells in the same run, against the 10,000
+first planned. The four gain multipliers take about 3,000 cells each. We take
+18,300 cells as the top's planned size from here on. Nothing was added or cut
+to meet either estimate.
+
+=====================  ===========  ===============
+level                  planned      first synthesis
+=====================  ===========  ===============
+``port_canceller``     20,000       37,516
+``straiten_nc`` own    10,000       18,335
+whole design           90,000       168,399
+=====================  ===========  ===============

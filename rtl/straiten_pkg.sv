@@ -2,7 +2,7 @@
 package straiten_pkg;
 
   // SIZING
-  localparam int NUM_CMAC = 2;                    // complex MAC units per partition, 1 to 3
+  localparam int NUM_CMAC = 1;                    // complex MAC units per partition, 1 to 3
   localparam int NUM_PORTS = 4;
   localparam int NUM_TONES = 512;
   localparam int TONE_BITS = 9;
