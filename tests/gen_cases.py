@@ -10,8 +10,9 @@ A stimulus entry has 160 bits (40 hex digits):
 bits     field
 =======  ===================================================================
 159:156  kind: 0 beat, 1 reset point, 2 after reset, 3 stall, 4 idle, 5 drain,
-         15 end
-155:140  argument: reset window, stall or idle length in cycles
+         6 throttle, 15 end
+155:140  argument: reset window, stall or idle length in cycles, or throttle
+         period
 138      beat type
 137      symbol marker
 136:128  tone index
@@ -23,7 +24,9 @@ its window, while the entries after it are still offered. When the countdown
 expires the bench holds rst_n low for 8 cycles and goes on after the next
 after-reset entry. A stall holds out_ready low for its length while beats are
 still offered, an idle entry holds eq_valid low before the next beat, and a
-drain waits until every beat accepted so far has left.
+drain waits until every beat accepted so far has left. A throttle of period N
+keeps out_ready high in only one cycle of every N from then on, and a period
+of 0 ends it.
 
 An expected entry has 144 bits (36 hex digits), with its kind in bits 143:140
 (0 beat, 1 reset, 15 end) and the beat fields in the same places as above.
@@ -50,6 +53,7 @@ KIND_AFTER_RESET = 2
 KIND_STALL = 3
 KIND_IDLE = 4
 KIND_DRAIN = 5
+KIND_THROTTLE = 6
 KIND_END = 15
 
 FULL_SCALE = 32768
@@ -204,6 +208,9 @@ class Case:
     def drain(self):
         self.stimulus.append((KIND_DRAIN, 0, None))
 
+    def throttle(self, period):
+        self.stimulus.append((KIND_THROTTLE, period, None))
+
     def symbols(self, lines, count, marker=True):
         """``count`` symbols over ``lines`` ({tone: Line}), in tone order."""
         for _ in range(count):
@@ -345,8 +352,11 @@ def build_reset():
     return case
 
 
+THROTTLE_PERIODS = (4, 12, 20)
+
+
 def build_fifo():
-    """out_ready held low while tones and read-backs are offered."""
+    """out_ready held low, or high one cycle in a few, while tones and read-backs are offered."""
     rng = random.Random(505)
     case = Case("fifo")
     tones = [7, 8, 40, 41]
@@ -378,6 +388,23 @@ def build_fifo():
     case.symbols(lines, 3)
     case.read_tone(tones[0])
     case.symbols(lines, 2)
+
+    # Read-backs back to back while out_ready is high one cycle in a few. From
+    # a period of about ten the output credit keeps the FIFO full, so stored
+    # entries are held while the write pointer wraps round.
+    for period in THROTTLE_PERIODS:
+        case.throttle(period)
+        for index in range(24):
+            tone = tones[index % len(tones)]
+            if index % 8 == 5:
+                raw, _ = lines[tone].symbol()
+                case.tone(tone, raw)
+            elif index % 3 == 2:
+                case.read_register(index % 2, tone=100 + index)
+            else:
+                case.read_tone(tone)
+        case.drain()
+    case.throttle(0)
     return case
 
 
@@ -468,11 +495,28 @@ def build_config():
             if index == 5 and symbol % 6 == 3:
                 case.config(rng.choice([0x0, 0x7, 0x8, 0xF]), rng.getrandbits(64), tone)
                 case.read_register(rng.choice([2, 3, 15]), tone)
+
+    # Tone beats whose opcode field (the top nibble of lane 3 Q) takes every
+    # value, each followed at once by a beat that needs no wait.
+    unknown = [0x0, 0x7, 0x8, 0x9, 0xA, 0xB, 0xC, 0xD, 0xE, 0xF]
+    for nibble in range(16):
+        tone = tones[nibble % len(tones)]
+        raw, _ = lines[tone].symbol()
+        raw[3] = (raw[3][0], sm.to_signed16((nibble << 12) | rng.randrange(1 << 12)))
+        case.tone(tone, raw, 1 if nibble == 0 else 0)
+        if nibble % 2:
+            case.write_tone(tone, lines[tone].word())
+        else:
+            case.config(unknown[nibble // 2 % len(unknown)], rng.getrandbits(124), tone)
+    case.read_register(sm.REGISTER_LAMBDA)
+    case.read_register(sm.REGISTER_ENABLES)
+    for tone in tones:
+        case.read_tone(tone)
     return case
 
 
 def build_limits():
-    """Saturation, zero and loud references, every bit loading and both lambda limits."""
+    """Saturation, zero and loud references, every bit loading, lambda limits and largest X."""
     rng = random.Random(909)
     case = Case("limits")
     extremes = [-32768, -32767, -1, 0, 1, 32767]
@@ -521,6 +565,20 @@ def build_limits():
         case.tone(silent, silent_raw())
     for symbol in range(6):
         case.tone(loud, [(0, 0), (0, 0), (0, 0), (0, 0)])
+
+    # Largest X of partition 0: full-scale references right after a clear,
+    # where E is 0, and again once references that always sum to zero have
+    # grown P along (1, 1, 1) up to the cap.
+    full_scale = [(0, 0)] + [(-32768, -32768)] * 3
+    case.clear(0x1)
+    case.tone(loud, full_scale)
+    case.clear(0x1)
+    case.set_lambda(sm.LAMBDA_MIN)
+    for symbol in range(40):
+        first = (rng.randrange(-300, 300), rng.randrange(-300, 300))
+        second = (rng.randrange(-300, 300), rng.randrange(-300, 300))
+        case.tone(loud, [(0, 0), first, second, (-first[0] - second[0], -first[1] - second[1])])
+    case.tone(loud, full_scale)
     case.read_register(sm.REGISTER_LAMBDA)
     return case
 
