@@ -29,7 +29,30 @@ mutants:
 	done
 
 # CONTINUOUS INTEGRATION
-ci: model-test bench
+# The function checks and the partition's flow run side by side.
+CI_THREADS ?= 6
+PARTITION_RESULTS := build/port_canceller/results/ihp-sg13g2/port_canceller/base
+TOP_RESULTS := build/straiten_nc/results/ihp-sg13g2/straiten_nc/base
+
+.PHONY: ci-function ci-flow ci-early
+ci:
+	$(MAKE) --no-print-directory model-test
+	$(MAKE) --no-print-directory -j2 ci-function ci-flow
+	$(MAKE) --no-print-directory ci-early
+
+ci-function:
+	for level in $(LEVELS); do \
+		$(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,goals,mutants -j $(CI_THREADS) \
+			--out build/signoff/$$level.function || exit 1; \
+	done
+
+ci-flow:
+	$(MAKE) --no-print-directory ci-place FLOW_THREADS=$(CI_THREADS)
+	$(MAKE) --no-print-directory synth-straiten_nc FLOW_THREADS=$(CI_THREADS)
+
+ci-early:
+	$(SIGNOFF) run signoff/port_canceller.toml --early $(PARTITION_RESULTS)/3_place.odb
+	$(SIGNOFF) run signoff/straiten_nc.toml --early $(TOP_RESULTS)/1_2_yosys.v
 
 clean:
 	rm -rf build/*

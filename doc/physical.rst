@@ -14,27 +14,28 @@ Sizes from the first synthesis
 ------------------------------
 
 The outline follows from the partition's measured cell area. We synthesize the
-partition at full size (``NUM_CMAC`` = 2) with the area ABC script, which maps
-for delay on this kit, and count cells as sign-off does, with the ABC buffers
-and ties aside. ``scripts/size_outline.tcl`` (``make outline``) reads the
+partition at full size (``NUM_CMAC`` as set in ``straiten_pkg``, now 1) with
+the area ABC script, which maps for delay on this kit, and count cells as
+sign-off does, with the ABC buffers and ties aside. ``scripts/size_outline.tcl`` (``make outline``) reads the
 synthesized database and writes ``flow/outline.mk``.
 
 ==================================  ==============  ================================
 quantity                            value           rule
 ==================================  ==============  ================================
-logic cells                         49,255          measured
-logic cell area                     610,945 um2     measured
-flops                               3,679           measured
-scan flops over plain flops         +53,401 um2     each flop against its scan twin
+logic cells                         37,555          measured
+logic cell area                     467,319 um2     measured
+flops                               3,078           measured
+scan flops over plain flops         +44,678 um2     each flop against its scan twin
 clock tree, repair, port buffers    +18%            planning allowance
-final cell area                     783,929 um2
+final cell area                     604,156 um2
 SRAM area                           600,410 um2     4 x 784.48 x 191.34 um
-partition core                      2,662,189 um2   (cells + SRAMs) / 0.52
+partition core                      2,316,472 um2   (cells + SRAMs) / 0.52
 ==================================  ==============  ================================
 
-Figures from the first synthesis of the partition (``make synth-port_canceller``).
-The planned partition of 20,000 cells came out at 49,255 logic cells. The
-partition is sized from this measurement and nothing was added or cut.
+Figures from the synthesis of the partition in the first placement run
+(``make synth-port_canceller``, recorded in ``runs/first_placement.rst``). The
+planned partition of 20,000 cells came out at 37,555 logic cells. The partition
+is sized from the measurement and nothing was added or cut.
 
 Outline
 -------
@@ -52,18 +53,18 @@ partition less a core margin of 9.60 um on each side and 11.34 um at top and
 bottom) has the area above, then rounds the core to whole sites (0.48 um) and
 rows (3.78 um).
 
-=====================  =====================  ====================================
-item                   size                   reason
-=====================  =====================  ====================================
-partition              1,517.28 x 1,803.06 um  core at 52% utilization
-partition core margin  9.60 / 11.34 um         20 sites, 3 rows, no ring
-channel                30.24 um                30 um on whole sites, limit 40
-west and east margin   39.84 um                40 um on whole sites
+=====================  =======================  ================================
+item                   size                     reason
+=====================  =======================  ================================
+partition              1,422.72 x 1,674.54 um   core at 52% utilization
+partition core margin  9.60 / 11.34 um          20 sites, 3 rows, no ring
+channel                30.24 um                 30 um on whole sites, limit 40
+west and east margin   39.84 um                 40 um on whole sites
 north margin           20.00 um
 spine                  260.00 um
-die                    6,239.52 x 2,083.06 um  2.995:1
-top core margin        10.00 um                core must enclose the partitions
-=====================  =====================  ====================================
+die                    5,861.28 x 1,954.54 um   2.999:1
+top core margin        10.00 um                 core must enclose the partitions
+=====================  =======================  ================================
 
 Channels and side margins are whole sites, so each partition sits on the
 top's Metal2 tracks and its pins stay on track.
@@ -77,57 +78,88 @@ so that each pair's pins face one shared channel of 100 um that opens east
 onto the update datapath. The backs of the two pairs are 20 um apart, which is
 two keep-outs. The column is 784.48 um wide and
 4 x 191.34 + 2 x 100 + 20 = 985.36 um tall, which leaves a south band of
-about 790 um under it for the prediction path and the port registers.
+about 670 um under it for the prediction path and the port registers.
 
 Rows are cut 10 um around every SRAM (``MACRO_HALO``). The kit has no tap or
 end cells.
 
+The SRAM's read takes 6.48 ns of the 8.70 ns period at the slow corner, so the
+registers that capture its outputs are held in a band beside its pin edge,
+just outside the keep-out, 30 um deep in the partition. In the partition that is the half of the
+shared channel on the SRAM's own side. Left free, the placer pulled these
+registers towards their loads: in a trial placement of the top they ended
+3.7 mm from the bit loading SRAM, and the read path missed by 1.3 ns.
+
 Every partition pin is on the south edge, in one group on its east half, from
-the die's centre line (758.64 um) to the east edge of the core (1,507.68 um).
+the die's centre line (711.36 um) to the east edge of the core (1,413.12 um).
 
 ==================  ========================================================
 pin group           value
 ==================  ========================================================
 signal pins         359
-length              749.04 um
+length              701.76 um
 pitch               1.92 um (4 Metal2 tracks, the widest whole-track pitch)
 pins span           689 um
 layer               Metal2
 ==================  ========================================================
 
 Each port register (the flop that captures an input or launches an output)
-is kept in a band 80 um deep along the pin group by an inclusive region. The
-floorplan hook finds them by tracing each port through at most one gate. At
-the first placement the band held 348 registers (about 22,100 um2) in
-51,400 um2, so 43% dense. ``bc_symbol`` drives nothing in the partition and
-has no register.
+is kept in a band 80 um deep along the pin group by a region, together with
+the port's buffer. The floorplan hook finds the registers by tracing each port
+through at most one gate, and buffers the ports itself so that the buffers can
+join the band. At the first placement the band held 348 registers and 349
+buffers (about 25,900 um2) in 48,200 um2, so 54% dense. ``bc_symbol`` drives
+nothing in the partition and has no register.
 
 Top floorplan
 -------------
 
 The partitions ``u_port0`` to ``u_port3`` are placed west to east in R0 at
-``x = 39.84 + p x 1,547.52`` and ``y = 260``. Only the spine holds standard
+``x = 39.84 + p x 1,452.96`` and ``y = 260``. Only the spine holds standard
 cells. The rows left in the channels and in the margins beside the partitions
 are removed, because they are too narrow for the grid to reach.
 
 The bit loading SRAM stands at the west end of the spine in MX, so its pins
 face north towards the partitions. It starts 100 um east of the core's west
-edge. That column holds the input stage beside the equalizer pins: 141 input
-registers of about 64 um2 each, at 50% density over the SRAM's height of
-191 um, need about 95 um.
+edge, which leaves a column for the buffers of the 142 west-edge ports. Its
+capture registers are held above its pins as in the partition, in a band of
+15 um. Only 37 um of spine are left above the SRAM, and the band leaves room
+there for the SRAM's tie cells and buffers.
 
-Under each partition's pin group, an inclusive region of the spine holds the
-registers that drive that partition or take its outputs (the spine bank). The
-macro placement hook finds them from the partition's pins.
+The rest of the spine is laid out by regions, all found by query. The placer
+treats every region as a fence that keeps other cells out, so each one holds
+whole groups of cells and leaves room for the buffers around it.
+
+==============  ===================================  =========================
+region          contents                             place
+==============  ===================================  =========================
+spine bank      registers on a partition's pins      80 um at the top of the
+                (340 for each partition)             spine, under its pin group
+west end        input stage, bit loading table,      below the banks, east of
+                decoder and broadcast stage, with    the SRAM, 2,427 um long
+                the logic that feeds their           (15,837 cells at 65%)
+                registers
+east end        output merge and FIFO, likewise      below the banks at the
+                                                     east edge, 826 um long
+                                                     (3,020 cells at 65%)
+==============  ===================================  =========================
+
+The first bank stops at the SRAM's keep-out. The two ends stop 20 um below
+the banks, which leaves a corridor for the banks' fanout buffers and register
+copies. The ends are sized from their cells' area at the floorplan. Without
+them the placer put the broadcast registers at the median of the four banks
+and stretched the gain and slicer stages over the spine (see
+``runs/first_placement.rst``).
 
 ===========================  ===============================================
 top pins                     place
 ===========================  ===============================================
-``clk``                      north edge on TopMetal1, x = 24.92 um, midway
-                             between the core's west edge and ``u_port0``
+``clk``                      north edge on TopMetal1, x = 24.26 um, the
+                             track nearest the midpoint between the core's
+                             west edge and ``u_port0``
 ``rst_n``, equalizer link    west edge, within the spine's height
 output link                  east edge, within the spine's height
-scan                         south edge
+scan                         south edge, east of the bit loading SRAM
 ===========================  ===============================================
 
 Power grid
@@ -250,8 +282,8 @@ south in turn, so every chain starts and ends at the south edge.
 ==============  ======  ====================  =================
 level           chains  scan bits             flops per chain
 ==============  ======  ====================  =================
-partition       4       ``scan_in[3:0]``      919 to 920
-top             4       ``scan_in[19:16]``    see the top's run
+partition       4       ``scan_in[3:0]``      769 to 770
+top             4       ``scan_in[19:16]``    923 to 924
 ==============  ======  ====================  =================
 
 Checks
@@ -260,5 +292,5 @@ Checks
 ``scripts/check_floorplan.tcl`` (``make check-floorplan-LEVEL``) holds a placed
 database to the rules above and prints one line per check: utilization,
 keep-outs, pin edges, SRAM column or partition row, channels, the die's aspect,
-the port band, scan flops and chains, the routing layer limit and the supply
-pin layer. It exits 1 on any failure or on a check that cannot run.
+the port band, the SRAM capture bands, scan flops and chains, the routing
+layer limit and the supply pin layer. It exits 1 on any failure or on a check that cannot run.

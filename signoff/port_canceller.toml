@@ -22,3 +22,24 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement"
+
+# PORT BUDGETS
+# Each partition port meets a spine register under the pin group; the
+# derivation is in doc/physical.rst (Port budgets).
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.1, 2.0]
+output_ns = [0.0, 2.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+against = "mean"
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 18.0]
+output_ns = [0.0, 22.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+against = "mean"

@@ -1,0 +1,105 @@
+# OpenROAD-flow-scripts per level, one work folder each under build/
+
+FLOW_MK := $(abspath $(lastword $(MAKEFILE_LIST)))
+PROJECT_DIR := $(abspath $(dir $(FLOW_MK))..)
+FLOW_THREADS ?= 8
+FLOW_WORK ?= $(PROJECT_DIR)/build
+RTL_DIR ?= $(PROJECT_DIR)/rtl
+FLOW_VARIANT ?= base
+OPENROAD ?= openroad
+
+# ORFS runs from its own folder because its platform scripts use relative paths
+flow_make = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(PROJECT_DIR)/flow/$(1)/config.mk \
+	WORK_HOME=$(FLOW_WORK)/$(1) \
+	FLOW_VARIANT=$(FLOW_VARIANT) \
+	NUM_CORES=$(FLOW_THREADS) \
+	RTL_DIR=$(RTL_DIR) \
+	PROJECT_DIR=$(PROJECT_DIR) \
+	FLOW_WORK=$(FLOW_WORK)
+
+flow_results = $(FLOW_WORK)/$(1)/results/ihp-sg13g2/$(1)/$(FLOW_VARIANT)
+flow_objects = $(FLOW_WORK)/$(1)/objects/ihp-sg13g2/$(1)/$(FLOW_VARIANT)
+
+# STAGES
+# ORFS keeps each stage's database, so a stage that is up to date is not run again.
+define flow_level
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1)
+synth-$(1): $(2)
+	$$(call flow_make,$(1)) synth
+
+floorplan-$(1): synth-$(1)
+	$$(call flow_make,$(1)) floorplan
+
+place-$(1): floorplan-$(1)
+	$$(call flow_make,$(1)) place
+
+cts-$(1): place-$(1)
+	$$(call flow_make,$(1)) cts
+
+.PHONY: redo-floorplan-$(1) redo-place-$(1)
+redo-floorplan-$(1):
+	$$(call flow_make,$(1)) clean_floorplan clean_place
+	$$(call flow_make,$(1)) place
+
+redo-place-$(1):
+	$$(call flow_make,$(1)) clean_place
+	$$(call flow_make,$(1)) place
+
+.PHONY: check-floorplan-$(1)
+check-floorplan-$(1):
+	rm -f $$(call flow_objects,$(1))/vars.*
+	$$(call flow_make,$(1)) vars
+	CHECK_LEVEL=$(1) \
+	CHECK_VARS=$$(call flow_objects,$(1))/vars.tcl \
+	CHECK_ODB=$$(or $$(CHECK_ODB),$$(call flow_results,$(1))/3_place.odb) \
+	CHECK_OUTLINE=$(PROJECT_DIR)/flow/outline.mk \
+	$$(OPENROAD) -exit -no_init -no_splash -threads $$(FLOW_THREADS) \
+		$(PROJECT_DIR)/scripts/check_floorplan.tcl
+
+.PHONY: report-place-$(1)
+report-place-$(1):
+	rm -f $$(call flow_objects,$(1))/vars.*
+	$$(call flow_make,$(1)) vars
+	REPORT_VARS=$$(call flow_objects,$(1))/vars.tcl \
+	REPORT_IMAGE=$$(FLOW_WORK)/$(1)/place.png \
+	QT_QPA_PLATFORM=offscreen \
+	$$(OPENROAD) -exit -no_init -no_splash -threads $$(FLOW_THREADS) \
+		$(PROJECT_DIR)/scripts/place_report.tcl | tee $$(FLOW_WORK)/$(1)/place_report.txt
+
+.PHONY: clean-flow-$(1)
+clean-flow-$(1):
+	rm -rf $$(FLOW_WORK)/$(1)
+endef
+
+$(eval $(call flow_level,port_canceller,))
+$(eval $(call flow_level,straiten_nc,abstract-port_canceller))
+
+# PARTITION ABSTRACT
+# Each timing view is written in a session of its own, because with several
+# corners loaded the fast view gets the slow clock-to-output.
+ABSTRACT_SOURCE ?= 3_place
+
+.PHONY: abstract-port_canceller
+abstract-port_canceller: place-port_canceller
+	$(call flow_make,port_canceller) do-generate_abstract ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=slow
+	$(call flow_make,port_canceller) do-generate_abstract ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=fast
+	$(call flow_make,port_canceller) do-generate_abstract ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=
+
+# OUTLINE
+# Sizes the partition and the die from the synthesized partition and rewrites
+# flow/outline.mk, which is committed.
+.PHONY: outline
+outline: synth-port_canceller
+	rm -f $(call flow_objects,port_canceller)/vars.*
+	$(call flow_make,port_canceller) vars
+	OUTLINE_NETLIST=$(call flow_results,port_canceller)/1_synth.odb \
+	OUTLINE_VARS=$(call flow_objects,port_canceller)/vars.tcl \
+	OUTLINE_FILE=$(PROJECT_DIR)/flow/outline.mk \
+	$(OPENROAD) -exit -no_init -no_splash -threads $(FLOW_THREADS) \
+		$(PROJECT_DIR)/scripts/size_outline.tcl
+
+# CI
+.PHONY: ci-place
+ci-place: place-port_canceller
+	$(MAKE) --no-print-directory -f $(FLOW_MK) check-floorplan-port_canceller

@@ -1,0 +1,81 @@
+LEVEL_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR ?= $(abspath $(LEVEL_DIR)/../..)
+RTL_DIR ?= $(PROJECT_DIR)/rtl
+export COMMON_DIR := $(PROJECT_DIR)/flow/common
+
+include $(PROJECT_DIR)/flow/outline.mk
+
+# DESIGN
+export DESIGN_NAME = port_canceller
+export DESIGN_NICKNAME = port_canceller
+export PLATFORM = ihp-sg13g2
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(RTL_DIR)/straiten_pkg.sv $(filter-out %/straiten_pkg.sv %/straiten_nc.sv,$(wildcard $(RTL_DIR)/*.sv))
+export SDC_FILE = $(PROJECT_DIR)/flow/sdc/port_canceller_func.sdc
+export LEVEL_SDC = $(SDC_FILE)
+export SCAN_EN_FREE = 1
+
+# SRAM VIEWS
+SRAM_NAME = RM_IHPSG13_1P_512x64_c2_bm_bist
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export SRAM_MASTER = $(SRAM_NAME)
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_NAME).lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM_NAME).gds
+export ADDITIONAL_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
+export CORNERS = slow fast
+
+# The platform's value carries its own quotes, which break the flow's vars.tcl.
+export REMOVE_CELLS_FOR_LEC = bondpad_70* sg13g2*
+
+# SYNTHESIS
+# The area script maps for delay on this kit and gives faster logic than the speed script.
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+
+# FLOORPLAN
+export DIE_AREA = $(PARTITION_DIE_AREA)
+export CORE_AREA = $(PARTITION_CORE_AREA)
+export MAKE_TRACKS = $(COMMON_DIR)/make_tracks.tcl
+export FASTROUTE_TCL = $(COMMON_DIR)/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macro_place.tcl
+export POST_MACRO_PLACE_TCL = $(COMMON_DIR)/sram_capture.tcl
+export SRAM_CAPTURE_DEPTH = 30
+export MACRO_HALO = 10
+export PORT_BAND_DEPTH = 80
+export DONT_BUFFER_PORTS = 1
+export SRAM_CHANNEL = 100
+export TAPCELL_TCL = $(COMMON_DIR)/cut_rows.tcl
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+
+# PINS
+export PRE_IO_PLACEMENT_TCL = $(LEVEL_DIR)/pins.tcl
+export IO_PLACER_V = Metal2
+export IO_PLACER_H = Metal3
+
+# PLACEMENT
+# Timing-driven global placement stays off, the setting under which scan
+# insertion is known to work on this kit.
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/place_repair.tcl
+# Repair works on the worst fifth of the failing endpoints to bound its runtime.
+export TNS_END_PERCENT = 20
+export SCAN_CHAINS = 4
+
+# CLOCK TREE
+# The fanout limit of 8 in the kit's Liberty binds the clock tree too.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.05
+
+# ROUTING
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

@@ -1,0 +1,48 @@
+set clk_period 8.70
+
+# CLOCK
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 0.26 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# OCV
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# MODE
+if {![info exists ::env(SCAN_EN_FREE)]} {
+  # Scan shift is off in this mode.
+  set_case_analysis 0 [get_ports scan_en]
+} else {
+  # The flow leaves scan_en free so that the shift paths get hold repair too.
+  # Its own paths are then timed in one functional cycle, which is stricter
+  # than either mode needs.
+}
+
+# PORT DRIVE AND LOAD
+set_driving_cell -lib_cell sg13g2_buf_4 [all_inputs]
+set_load 0.010 [all_outputs]                  ;# pF
+
+# PORT BUDGETS
+# Each port meets a spine register of the top under the pin group, clocked
+# with the partition's registers. Delays count from their mean clock arrival.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# BROADCAST AND CONFIGURATION IN
+set broadcast [get_ports {rst_n port_id[*] bc_* cfg_*}]
+set_input_delay {*}$outside -max 2.0 $broadcast
+set_input_delay {*}$outside -min 0.1 $broadcast
+
+# CLEANED OUT
+set cleaned [get_ports {clean_valid clean_data[*] init_busy}]
+set_output_delay {*}$outside -max 2.0 $cleaned
+set_output_delay {*}$outside -min 0.0 $cleaned
+
+# SCAN
+set_input_delay {*}$outside -max 2.0 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -min 0.1 [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$outside -max 2.0 [get_ports scan_out[*]]
+set_output_delay {*}$outside -min 0.0 [get_ports scan_out[*]]

@@ -1,0 +1,51 @@
+set clk_period 40.0
+
+# CLOCK
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 0.26 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# OCV
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# MODE
+# Scan shift: every scan flop takes its scan input.
+set_case_analysis 1 [get_ports scan_en]
+
+# PORT DRIVE AND LOAD
+set_driving_cell -lib_cell sg13g2_buf_4 [all_inputs]
+set_load 0.010 [all_outputs]                  ;# pF
+
+# PORT BUDGETS
+# 40% of the period on inputs and 50% on outputs
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set input_budget [expr {0.40 * $clk_period}]
+set output_budget [expr {0.50 * $clk_period}]
+
+# RESET
+set_input_delay {*}$outside -max $input_budget [get_ports rst_n]
+set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
+
+# EQUALIZER LINK
+set equalizer [get_ports {eq_valid eq_type eq_symbol eq_tone[*] eq_data[*]}]
+set_input_delay {*}$outside -max $input_budget $equalizer
+set_input_delay {*}$outside -min 0.0 $equalizer
+set_output_delay {*}$outside -max $output_budget [get_ports eq_ready]
+set_output_delay {*}$outside -min 0.0 [get_ports eq_ready]
+
+# OUTPUT LINK
+set output_link [get_ports {out_valid out_type out_symbol out_tone[*] out_data[*]}]
+set_output_delay {*}$outside -max $output_budget $output_link
+set_output_delay {*}$outside -min 0.0 $output_link
+set_input_delay {*}$outside -max $input_budget [get_ports out_ready]
+set_input_delay {*}$outside -min 0.0 [get_ports out_ready]
+
+# SCAN
+set_input_delay {*}$outside -max $input_budget [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$outside -max $output_budget [get_ports scan_out[*]]
+set_output_delay {*}$outside -min 0.0 [get_ports scan_out[*]]

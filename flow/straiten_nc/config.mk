@@ -1,0 +1,90 @@
+LEVEL_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR ?= $(abspath $(LEVEL_DIR)/../..)
+RTL_DIR ?= $(PROJECT_DIR)/rtl
+FLOW_WORK ?= $(PROJECT_DIR)/build
+export COMMON_DIR := $(PROJECT_DIR)/flow/common
+
+include $(PROJECT_DIR)/flow/outline.mk
+
+# DESIGN
+export DESIGN_NAME = straiten_nc
+export DESIGN_NICKNAME = straiten_nc
+export PLATFORM = ihp-sg13g2
+export SYNTH_HDL_FRONTEND = slang
+# The partition is a black box here, known from its Liberty view. Its RTL is
+# left out, because slang would give the black box the parameters of its body.
+export VERILOG_FILES = $(RTL_DIR)/straiten_pkg.sv $(filter-out %/straiten_pkg.sv %/port_canceller.sv,$(wildcard $(RTL_DIR)/*.sv))
+export SDC_FILE = $(PROJECT_DIR)/flow/sdc/straiten_nc_func.sdc
+export LEVEL_SDC = $(SDC_FILE)
+export SCAN_EN_FREE = 1
+# The platform's value carries its own quotes, which break the flow's vars.tcl.
+export REMOVE_CELLS_FOR_LEC = bondpad_70* sg13g2*
+
+# MACRO VIEWS
+# The partition is read as the abstract of its own run (make abstract-port_canceller).
+SRAM_NAME = RM_IHPSG13_1P_512x64_c2_bm_bist
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+PARTITION_RESULTS = $(FLOW_WORK)/port_canceller/results/ihp-sg13g2/port_canceller/$(FLOW_VARIANT)
+export SRAM_MASTER = $(SRAM_NAME)
+export PARTITION_MASTER = port_canceller
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_NAME).lef $(PARTITION_RESULTS)/port_canceller.lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM_NAME).gds
+export ADDITIONAL_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib $(PARTITION_RESULTS)/port_canceller_typ.lib
+export ADDITIONAL_TYP_LIBS = $(ADDITIONAL_LIBS)
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib $(PARTITION_RESULTS)/port_canceller_slow.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib $(PARTITION_RESULTS)/port_canceller_fast.lib
+export CORNERS = slow fast
+
+# SYNTHESIS
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+
+# FLOORPLAN
+export DIE_AREA = $(TOP_DIE_AREA)
+export CORE_AREA = $(TOP_CORE_AREA)
+export CHANNEL_WIDTH WEST_MARGIN NORTH_MARGIN
+export MAKE_TRACKS = $(COMMON_DIR)/make_tracks.tcl
+export FASTROUTE_TCL = $(COMMON_DIR)/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macro_place.tcl
+export POST_MACRO_PLACE_TCL = $(COMMON_DIR)/sram_capture.tcl
+# Only 37 um of spine are left above the SRAM, and the placer keeps other cells
+# out of a region, so the band is kept to 15 um to leave room for its ties.
+export SRAM_CAPTURE_DEPTH = 15
+export MACRO_HALO = 10
+export INPUT_COLUMN = 100
+export BANK_DEPTH = 80
+export END_DENSITY = 0.65
+export END_GAP = 20
+export TAPCELL_TCL = $(LEVEL_DIR)/rows.tcl
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+
+# PINS
+export PRE_IO_PLACEMENT_TCL = $(LEVEL_DIR)/pins.tcl
+export IO_PLACER_V = Metal2
+export IO_PLACER_H = Metal3 Metal5
+
+# PLACEMENT
+# Timing-driven global placement stays off, the setting under which scan
+# insertion is known to work on this kit.
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/place_repair.tcl
+# Repair works on the worst fifth of the failing endpoints to bound its runtime.
+export TNS_END_PERCENT = 20
+export SCAN_CHAINS = 4
+export SCAN_FIRST_BIT = 16
+
+# CLOCK TREE
+# The fanout limit of 8 in the kit's Liberty binds the clock tree too.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.05
+
+# ROUTING
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
