@@ -52,8 +52,10 @@ First review
      - medium
      - ``eq_ready`` is a flop, and the input stage judges the beat offered in the
        previous cycle.
-     - Placed timing at the slow corner shows no input-to-output path. The bench
-       checks the link rule at the output link in every run.
+     - Synthesized top timed in OpenSTA: every output comes from a flop and no
+       input reaches an output. The bench checks the link rule at the output
+       link in every run. The placed-timing check is repeated with the
+       routed top.
    * - R5
      - With ``out_ready`` low a read-back was accepted with no room left for its
        response, which was lost.
@@ -84,7 +86,9 @@ First review
      - Cells are counted at the first synthesis, buffers and ties aside;
        ``NUM_CMAC`` follows the rule and the top's planned size is corrected in
        the plan if it is off.
-     - First synthesis of both levels, recorded in the run table.
+     - First synthesis of both levels, run R01: 37,516 logic cells for one
+       unit, so ``NUM_CMAC`` = 1; the top's own 18,335 cells replace its
+       planned 10,000.
    * - R9
      - The broadcast ran east-west on TopMetal1, which is a vertical layer.
      - low
@@ -94,7 +98,8 @@ First review
      - 343 port flops within 50 um of the pin group came to about 80% density.
      - low
      - The port band is about 80 um deep.
-     - Placed partition, with the band's density read from the placement.
+     - Placed partition (first placement run): 348 port registers in an
+       80 um band at 46% density.
 
 Second review
 -------------

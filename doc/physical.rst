@@ -269,7 +269,10 @@ Constraints and scan
 Each level has one SDC per mode in ``flow/sdc``. The flow reads the ``func``
 file with ``SCAN_EN_FREE`` set. It then leaves ``scan_en`` free, so that the
 shift paths get hold repair, and gives the paths from ``scan_en`` four
-functional cycles, because the shift clock is 40 ns. Sign-off reads the same
+functional cycles, because the shift clock is 40 ns. The bench asserts in
+every run that ``scan_en`` holds for at least four cycles after each change.
+Timed in one cycle instead, ``scan_en`` missed by 4.59 ns at the top's
+partition pins, since it crosses the whole spine. Sign-off reads the same
 file without the variable and holds ``scan_en`` low by case analysis.
 
 Flops are swapped for their scan twins right after the floorplan, because
@@ -292,5 +295,12 @@ Checks
 ``scripts/check_floorplan.tcl`` (``make check-floorplan-LEVEL``) holds a placed
 database to the rules above and prints one line per check: utilization,
 keep-outs, pin edges, SRAM column or partition row, channels, the die's aspect,
-the port band, the SRAM capture bands, scan flops and chains, the routing
-layer limit and the supply pin layer. It exits 1 on any failure or on a check that cannot run.
+the port band, the SRAM capture bands, scan flops and chains, macro legality
+(fixed, inside the core, on the 5 nm grid, no overlap), the supply connection
+of every cell and macro, the routing layer limit and the supply pin layer. It
+exits 1 on any failure or on a check that cannot run.
+
+The supply check found 7,122 supply pins of repair buffers unconnected on its
+first run, because the placement repair added buffers after the flow's last
+``global_connect``. The repair hook now connects them. The macro check was
+seen to fail on a copy of the partition with one SRAM moved onto another.

@@ -47,12 +47,13 @@ high between clock edges ``n`` and ``n+1``. The offsets below are constants in
 =====  ===============  =====================================================
 cycle  where            step
 =====  ===============  =====================================================
-0      top, west        beat accepted into the input register
-1      top, west        ``bc_tone`` register, bit loading SRAM read
+0      top, west        beat accepted; bit loading SRAM read at the end of
+                        cycle 0
+1      top, west        ``bc_tone`` register, SRAM output captured at its pins
 2      spine            ``bc_tone_valid`` at the partition pins
 3      partition        tone register, state SRAM read at the end of cycle 3
 4      partition        state word at the SRAM outputs, captured at the pins
-2-5    top, west        SRAM output captured, gain, slice, error, reference
+2-5    top, west        gain, slice, error, reference
 6      top, west        broadcast register
 7      spine            spine register, ``bc_valid`` at the partition pins
 8      partition        input register
@@ -62,6 +63,10 @@ cycle  where            step
 14     spine            merge register under each partition
 15     top, east        output register, ``out_valid``
 =====  ===============  =====================================================
+
+The input register copies the link in every cycle. Since the link holds an
+offered beat until it is taken, it already holds the beat in the accepting
+cycle, and ``eq_ready`` is that cycle's flop.
 
 The latency from acceptance to ``out_valid`` is 15 cycles without
 back-pressure, against the specification's 18. Every stage that crosses a

@@ -43,8 +43,8 @@ Worst paths, both inside a multiplier stage:
 - top: ``u_table.word[43]`` to
   ``u_broadcast.g_lane[2].u_scaler.product_high_q[19]``, 26 cells deep.
 
-Layouts: ``first_placement_port_canceller.png`` and
-``first_placement_straiten_nc.png``.
+The layouts of run R02, which repeated these figures from the committed
+scripts, are ``placement_port_canceller.png`` and ``placement_straiten_nc.png``.
 
 What went wrong on the way
 --------------------------

@@ -2,8 +2,10 @@ Run table
 =========
 
 One row per run that decided something. Slack is at the slow corner with 5%
-OCV and 0.26 ns setup uncertainty unless the record says otherwise. Cell area
-is standard cells only, without the SRAMs.
+OCV and 0.26 ns setup uncertainty unless the record says otherwise, with
+ideal clocks before the tree; hold is the worst of both corners. Where two
+figures stand, they are the partition's and the top's. Cell area is standard
+cells only, without the SRAMs.
 
 .. list-table::
    :header-rows: 1
@@ -30,3 +32,25 @@ is standard cells only, without the SRAMs.
      - n/a
      - n/a
      - ``r01_first_synthesis.rst``
+   * - R01b
+     - cd4191c
+     - both
+     - placement
+     - -0.163 / -0.216
+     - -0.746 / -0.312
+     - -0.475 / -0.595
+     - n/a
+     - n/a
+     - 570,800 / n/a
+     - ``first_placement.rst``
+   * - R02
+     - 678e21d
+     - both
+     - placement
+     - -0.163 / -0.216
+     - -0.746 / -0.312
+     - -0.475 / -0.595
+     - n/a
+     - n/a
+     - 570,800 / 436,400
+     - ``r02_placement.rst``

@@ -289,6 +289,52 @@ check scan-chains {
   list [expr {$spread <= 1 && $stitched == $total}] "lengths $lengths, $stitched of $total scan flops"
 }
 
+# MACRO LEGALITY
+check macro-legality {
+  set grid [expr {int(round([ord::microns_to_dbu 0.005]))}]
+  set bad {}
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    lappend macros $inst
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { lappend bad "[$inst getName] not fixed" }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend bad "[$inst getName] outside the core"
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} { lappend bad "[$inst getName] off the grid" }
+  }
+  foreach first $macros {
+    foreach second $macros {
+      if {[$first getName] >= [$second getName]} continue
+      set a [$first getBBox]
+      set b [$second getBBox]
+      if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+        lappend bad "[$first getName] overlaps [$second getName]"
+      }
+    }
+  }
+  list [expr {[llength $macros] > 0 && ![llength $bad]}] "[llength $macros] macros fixed, inside the core, on the 5 nm grid, apart [lrange $bad 0 2]"
+}
+
+# SUPPLY CONNECTIONS
+check supply-nets {
+  set open {}
+  set checked 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [$iterm getSigType]
+      if {$type ni {POWER GROUND}} continue
+      incr checked
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $type} {
+        lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  list [expr {$checked > 0 && ![llength $open]}] "$checked supply pins on a net of their kind, [llength $open] not [lrange $open 0 2]"
+}
+
 # LAYERS
 set limits {port_canceller {Metal5 TopMetal1} straiten_nc {TopMetal1 TopMetal2}}
 lassign [dict get $limits $level] signal_limit supply_limit

@@ -3,4 +3,8 @@
 estimate_parasitics -placement
 repair_timing_helper -setup
 detailed_placement
+
+# New buffers join the supply nets here, since the flow connects them only at
+# the floorplan.
+global_connect
 estimate_parasitics -placement

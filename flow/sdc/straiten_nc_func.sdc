@@ -17,8 +17,12 @@ if {![info exists ::env(SCAN_EN_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
 } else {
   # The flow leaves scan_en free so that the shift paths get hold repair too.
-  # Its own paths are then timed in one functional cycle, which is stricter
-  # than either mode needs.
+  # scan_en changes only between shift and capture, with the clock at 40 ns,
+  # so its paths get four functional cycles (34.8 ns). The bench asserts that
+  # scan_en holds for at least four cycles after every change. Sign-off reads
+  # this file without SCAN_EN_FREE and never sees this exception.
+  set_multicycle_path -setup 4 -from [get_ports scan_en]
+  set_multicycle_path -hold 3 -from [get_ports scan_en]
 }
 
 # PORT DRIVE AND LOAD
