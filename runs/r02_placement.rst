@@ -1,8 +1,9 @@
 R02 placement from the committed scripts
 ========================================
 
-Both levels were cleaned and run again through placement on commit 678e21d's
-RTL, with two changes to the flow that the run before had shown to be needed::
+Both levels were cleaned and run again through placement with the scripts of
+commit c90e67a, which carry two changes that the run before had shown to be
+needed::
 
    make clean-flow-straiten_nc
    make redo-floorplan-port_canceller place-straiten_nc FLOW_THREADS=8

@@ -44,7 +44,7 @@ cells only, without the SRAMs.
      - 570,800 / n/a
      - ``first_placement.rst``
    * - R02
-     - 678e21d
+     - c90e67a
      - both
      - placement
      - -0.163 / -0.216

@@ -17,12 +17,12 @@ clock trees, routing, GDS and the whole sign-off run come next.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| clock, slow corner with OCV | 8.70 ns | placed WNS -0.216 ns (top), -0.163 ns (partition), before the clock tree | R02, 678e21d |
+| clock, slow corner with OCV | 8.70 ns | placed WNS -0.216 ns (top), -0.163 ns (partition), before the clock tree | R02, c90e67a |
 | tone rate | one tone every 24 cycles | 48 cycles (`NUM_CMAC` = 1), open | bench `workload`, R01, cd4191c |
 | latency without back-pressure | 18 cycles | 15 cycles | bench `workload`, 6b4757c |
 | mutants caught (all / control) | 85% / 70% | top 26 of 30 / 20 of 20, partition 29 of 30 / 19 of 20 | 6b4757c |
-| partition utilization | 52% | 50.5% at placement | R02, 678e21d |
-| channels between partitions | 40 um | 30.24 um | R02, 678e21d |
+| partition utilization | 52% | 50.5% at placement | R02, c90e67a |
+| channels between partitions | 40 um | 30.24 um | R02, c90e67a |
 | insertion delay | 5.1 ns | not measured (no clock tree yet) | |
 | skew | 0.7 ns | not measured | |
 | static IR drop | 3% (1.0% top, 2.0% partition) | not measured | |
