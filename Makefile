@@ -46,9 +46,11 @@ ci-function:
 			--out build/signoff/$$level.function || exit 1; \
 	done
 
+# The flow's own make runs its steps one at a time; sharing the jobserver of
+# the parallel ci target let two steps of one stage race.
 ci-flow:
-	$(MAKE) --no-print-directory ci-place FLOW_THREADS=$(CI_THREADS)
-	$(MAKE) --no-print-directory synth-straiten_nc FLOW_THREADS=$(CI_THREADS)
+	$(MAKE) --no-print-directory -j1 ci-place FLOW_THREADS=$(CI_THREADS)
+	$(MAKE) --no-print-directory -j1 synth-straiten_nc FLOW_THREADS=$(CI_THREADS)
 
 ci-early:
 	$(SIGNOFF) run signoff/port_canceller.toml --early $(PARTITION_RESULTS)/3_place.odb
