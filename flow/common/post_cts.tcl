@@ -5,4 +5,7 @@ read_sdc $::env(LEVEL_SDC)
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
+
+# Repair buffers join the supply nets, as after placement.
+global_connect
 estimate_parasitics -placement
