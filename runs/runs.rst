@@ -54,3 +54,14 @@ cells only, without the SRAMs.
      - n/a
      - 570,800 / 436,400
      - ``r02_placement.rst``
+   * - R03
+     - 549041d
+     - partition
+     - clock tree (trial)
+     - -0.52
+     - -21.88
+     - 1,541 violations
+     - n/a
+     - n/a
+     - n/a
+     - ``r03_partition_cts_trial.rst``

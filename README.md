@@ -36,7 +36,9 @@ uncertainty, before the clock tree. Records of each run are in `runs/`.
 
 - The locked throughput goal of 24 cycles a tone is missed: the sizing rule
   gives `NUM_CMAC` = 1 and 48 cycles (`signoff/pending`, `runs/r01_first_synthesis.rst`).
-- No clock tree, routing, GDS, parasitics, flat timing, IR drop, DRC or LVS yet.
+- No clock tree of the plan, routing, GDS, parasitics, flat timing, IR drop,
+  DRC or LVS yet. A trial of the stock tree in the partition (run R03) gave
+  2.51 ns of insertion against its 1.8 ns budget and 1.51 ns of skew.
 - Coverage, gate-level simulation, the scan shift simulation and the
   four-state reset simulation are not yet in the checks.
 
