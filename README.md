@@ -52,7 +52,7 @@ uncertainty, before the clock tree. Records of each run are in `runs/`.
 | `tests/` | model tests, case generator, generated cases in `tests/cases/` |
 | `flow/` | OpenROAD-flow-scripts configuration and hooks of both levels, SDC by mode |
 | `signoff/` | sign-off configurations, locked limits, pending list |
-| `scripts/` | own checks and flow helpers |
+| `scripts/` | own checks and flow scripts |
 | `doc/` | plan, interface, physical design, verification, review, integration |
 | `runs/` | run table, run records, layout pictures |
 
