@@ -55,6 +55,13 @@ ci-flow:
 ci-early:
 	$(SIGNOFF) run signoff/port_canceller.toml --early $(PARTITION_RESULTS)/3_place.odb
 	$(SIGNOFF) run signoff/straiten_nc.toml --early $(TOP_RESULTS)/1_2_yosys.v
+	$(MAKE) --no-print-directory fourstate
+
+# FOUR-STATE RESET CHECK
+# Icarus on the synthesized netlists: no control output unknown after reset.
+.PHONY: fourstate
+fourstate:
+	tests/fourstate/run.sh
 
 clean:
 	rm -rf build/*

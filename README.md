@@ -39,8 +39,9 @@ uncertainty, before the clock tree. Records of each run are in `runs/`.
 - No clock tree of the plan, routing, GDS, parasitics, flat timing, IR drop,
   DRC or LVS yet. A trial of the stock tree in the partition (run R03) gave
   2.51 ns of insertion against its 1.8 ns budget and 1.51 ns of skew.
-- Coverage, gate-level simulation, the scan shift simulation and the
-  four-state reset simulation are not yet in the checks.
+- Coverage, the sign-off's gate-level simulation and the scan shift
+  simulation are not yet in the checks. The four-state reset check runs on
+  the synthesized netlists.
 
 ## Layout of the repository
 
@@ -71,7 +72,8 @@ The test command that `.ci/run` calls:
 
 It runs the model tests, `signoff run --only lock,design,bench,goals,mutants`
 at both levels, the partition's flow through placement with the floorplan
-check, the top's synthesis, and `signoff run --early` at both levels.
+check, the top's synthesis, `signoff run --early` at both levels and the
+four-state reset check (`make fourstate`).
 
 Other targets: `make place-port_canceller`, `make place-straiten_nc`,
 `make cases` (regenerates `tests/cases`), `make model-test`.
