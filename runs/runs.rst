@@ -65,3 +65,14 @@ cells only, without the SRAMs.
      - n/a
      - n/a
      - ``r03_partition_cts_trial.rst``
+   * - R04
+     - a8d126a
+     - partition
+     - global route (stopped)
+     - n/a
+     - n/a
+     - n/a
+     - 1,506 at iteration 15
+     - n/a
+     - n/a
+     - ``r04_partition_grt_trial.rst``

@@ -38,7 +38,9 @@ uncertainty, before the clock tree. Records of each run are in `runs/`.
   gives `NUM_CMAC` = 1 and 48 cycles (`signoff/pending`, `runs/r01_first_synthesis.rst`).
 - No clock tree of the plan, routing, GDS, parasitics, flat timing, IR drop,
   DRC or LVS yet. A trial of the stock tree in the partition (run R03) gave
-  2.51 ns of insertion against its 1.8 ns budget and 1.51 ns of skew.
+  2.51 ns of insertion against its 1.8 ns budget and 1.51 ns of skew. A first
+  global route of the partition (run R04) did not converge: overflow under and
+  beside the SRAM column.
 - Coverage, the sign-off's gate-level simulation and the scan shift
   simulation are not yet in the checks. The four-state reset check runs on
   the synthesized netlists.
