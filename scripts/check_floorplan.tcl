@@ -167,8 +167,9 @@ if {$level eq "port_canceller"} {
     foreach inst $srams {
       if {[[$inst getBBox] xMin] != [$core xMin]} { set ok 0 }
     }
-    if {[[[lindex $srams 0] getBBox] yMax] != [$core yMax]} { set ok 0 }
-    list $ok "north to south $orients, pin channels of $::env(SRAM_CHANNEL) um, west edge of the core"
+    set top_gap [expr {[$core yMax] - [[[lindex $srams 0] getBBox] yMax]}]
+    if {$top_gap < 0 || $top_gap > [ord::microns_to_dbu $::env(ROUTER_TILE)]} { set ok 0 }
+    list $ok "north to south $orients, pin channels of $::env(SRAM_CHANNEL) um, west edge of the core, [ord::dbu_to_microns $top_gap] um below its north edge"
   }
 
   check port-band {

@@ -47,8 +47,12 @@ export SRAM_CAPTURE_DEPTH = 30
 export MACRO_HALO = 10
 export PORT_BAND_DEPTH = 80
 export DONT_BUFFER_PORTS = 1
-export SRAM_CHANNEL = 100
-export TAPCELL_TCL = $(COMMON_DIR)/cut_rows.tcl
+# The plan's 100 um overflowed where two SRAMs' words leave a channel (run R04).
+# 142.8 um is 19 router tiles plus 6 um, which puts both pin edges of a pair
+# just inside a tile.
+export SRAM_CHANNEL = 142.8
+export ROUTER_TILE = 7.2
+export TAPCELL_TCL = $(LEVEL_DIR)/rows.tcl
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 
 # PINS
@@ -71,11 +75,24 @@ export SCAN_CHAINS = 4
 # CLOCK TREE
 # The fanout limit of 8 in the kit's Liberty binds the clock tree too.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# Buffers every 100 um gave 16 stages on the longest branch (run R03).
+export CTS_BUF_DISTANCE = 200
+# Level balancing evens out the gated branches against the free ones. The
+# flags repeat the two settings above, because CTS_ARGS replaces them.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+  -distance_between_buffers $(CTS_BUF_DISTANCE) -balance_levels
+export PRE_CTS_TCL = $(LEVEL_DIR)/clock_gates.tcl
+export CLOCK_PAD_BUFFER = sg13g2_buf_2
+export CLOCK_PAD_DELAY = 0.10
+export SRAM_CLOCK_LEAD = 0.20
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
+export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# FINISHING
+# Fill only, because the decap cells break the kit's Metal1 rules after routing.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

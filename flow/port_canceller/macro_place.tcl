@@ -23,11 +23,21 @@ set top [ord::dbu_to_microns [$core yMax]]
 set channel $::env(SRAM_CHANNEL)
 set back_gap [expr {2 * $::env(MACRO_HALO)}]
 
-set y(0) [expr {$top - $sram_height}]
+# Each pin edge is put just inside one of the router's tiles, so that the
+# tile holding the pins is nearly all outside the SRAM. An edge that cut a
+# tile near its lower end left the pins in a tile with almost no capacity,
+# which overflowed by hundreds of tracks (run R05). SRAM_CHANNEL is sized so
+# that both pin edges of a pair land like this.
+set tile $::env(ROUTER_TILE)
+proc tile_below {y tile offset} {
+  return [expr {floor(($y - $offset) / $tile) * $tile + $offset}]
+}
+set y(0) [tile_below [expr {$top - $sram_height}] $tile [expr {$tile - 0.6}]]
 set y(1) [expr {$y(0) - $channel - $sram_height}]
-set y(2) [expr {$y(1) - $back_gap - $sram_height}]
+set y(2) [tile_below [expr {$y(1) - $back_gap - $sram_height}] $tile [expr {$tile - 0.6}]]
 set y(3) [expr {$y(2) - $channel - $sram_height}]
 foreach name $srams index {0 1 2 3} orientation {R0 MX R0 MX} {
   place_macro -macro_name $name -location [list $x $y($index)] -orientation $orientation -exact
   [$block findInst $name] setPlacementStatus FIRM
 }
+

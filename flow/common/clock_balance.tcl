@@ -1,0 +1,135 @@
+# CLOCK BALANCE
+# The tree builder balances the branches below the clock gates only coarsely
+# against the free registers (0.45 ns apart in the partition), and knows
+# nothing of the partitions' own trees at the top. Every branch is therefore
+# padded with buffers at its root until its mean arrival meets the latest
+# one. A branch is a clock gate, the free registers of one root or group net,
+# an SRAM, or a partition with PARTITION_CLOCK_LATENCY added at its pin. SRAMs aim SRAM_CLOCK_LEAD earlier, so that their clock is never
+# later than their capture registers'.
+set block [ord::get_db_block]
+set pad_cell $::env(CLOCK_PAD_BUFFER)
+
+# Where clock nets are held to Metal5 and TopMetal1, they are estimated on
+# Metal5 and not at the platform's mean clock wire. The repair that follows
+# keeps this setting.
+if {[info exists ::env(CLOCK_ROUTING_LAYERS)]} {
+  set_wire_rc -clock -layer Metal5
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc pin_arrival {pin} {
+  return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+# Walks up through the tree's buffers from a register's clock pin to the
+# root of its branch: a clock gate's input, or the buffer on a group net.
+proc branch_root {iterm} {
+  while {1} {
+    set net [$iterm getNet]
+    if {[string match "clock_group_*" [$net getName]] && ![string match "*_regs" [$net getName]]} {
+      return $iterm
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return $iterm
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match "*slgcp*" $master]} {
+      return [$inst findITerm CLK]
+    }
+    if {![string match "sg13g2_buf*" $master]} {
+      return $iterm
+    }
+    set iterm [$inst findITerm A]
+  }
+}
+
+proc full_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc measure_branches {} {
+  set block [ord::get_db_block]
+  set branches {}
+  foreach inst [$block getInsts] {
+    if {![info exists ::env(PARTITION_MASTER)] || [[$inst getMaster] getName] ne $::env(PARTITION_MASTER)} continue
+    set iterm [$inst findITerm clk]
+    set arrival [pin_arrival [full_name $iterm]]
+    dict set branches [full_name $iterm] [list $iterm [expr {$arrival + $::env(PARTITION_CLOCK_LATENCY)}] 1]
+  }
+  foreach pin [get_pins -of_objects [all_registers] -filter "is_clock==1"] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match "*slgcp*" [$master getName]]} continue
+    if {[info exists ::env(PARTITION_MASTER)] && [$master getName] eq $::env(PARTITION_MASTER)} continue
+    set arrival [pin_arrival [get_full_name $pin]]
+    if {$arrival < -1e9} continue
+    if {[$master isBlock]} {
+      dict set branches [full_name $iterm] [list $iterm [expr {$arrival + $::env(SRAM_CLOCK_LEAD)}] 1]
+    } else {
+      set root [branch_root $iterm]
+      set key [full_name $root]
+      if {[dict exists $branches $key]} {
+        lassign [dict get $branches $key] found sum count
+        dict set branches $key [list $root [expr {$sum + $arrival}] [expr {$count + 1}]]
+      } else {
+        dict set branches $key [list $root $arrival 1]
+      }
+    }
+  }
+  set result {}
+  dict for {key value} $branches {
+    lassign $value root sum count
+    dict set result $key [list $root [expr {$sum / $count}]]
+  }
+  return $result
+}
+
+proc pad_branch {iterm stages} {
+  lassign [$iterm getAvgXY] found x y
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set name "clock_pad_$::pad_count"
+    incr ::pad_count
+    insert_buffer -buffer_cell $::pad_cell -net [[$iterm getNet] getName] -load_pins [list [full_name $iterm]] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name "${name}_net"
+  }
+}
+
+# PAD TO THE LATEST BRANCH
+# A second round corrects for the load that the first round's pads add.
+set ::pad_count 0
+set ::pad_cell $pad_cell
+set step $::env(CLOCK_PAD_DELAY)
+for {set round 1} {$round <= 2} {incr round} {
+  estimate_parasitics -placement
+  set branches [measure_branches]
+  set latest -1e9
+  set earliest 1e9
+  dict for {key value} $branches {
+    set latest [expr {max($latest, [lindex $value 1])}]
+    set earliest [expr {min($earliest, [lindex $value 1])}]
+  }
+  utl::info FLW 980 [format "Round %d: %d branches, mean arrivals %.3f to %.3f ns." $round [dict size $branches] $earliest $latest]
+  set added 0
+  dict for {key value} $branches {
+    lassign $value root arrival
+    set stages [expr {int(round(($latest - $arrival) / $step))}]
+    if {$stages > 0} {
+      pad_branch $root $stages
+      incr added $stages
+    }
+  }
+  utl::info FLW 981 "Round $round: $added pad buffers."
+}
+set branches [measure_branches]
+set latest -1e9
+set earliest 1e9
+dict for {key value} $branches {
+  set latest [expr {max($latest, [lindex $value 1])}]
+  set earliest [expr {min($earliest, [lindex $value 1])}]
+}
+utl::info FLW 982 [format "Balanced: mean arrivals %.3f to %.3f ns, %d pad buffers." $earliest $latest $::pad_count]
+detailed_placement
