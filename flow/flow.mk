@@ -24,7 +24,7 @@ flow_objects = $(FLOW_WORK)/$(1)/objects/ihp-sg13g2/$(1)/$(FLOW_VARIANT)
 # STAGES
 # ORFS keeps each stage's database, so a stage that is up to date is not run again.
 define flow_level
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) finish-$(1)
 synth-$(1): $(2)
 	$$(call flow_make,$(1)) synth
 
@@ -36,6 +36,15 @@ place-$(1): floorplan-$(1)
 
 cts-$(1): place-$(1)
 	$$(call flow_make,$(1)) cts
+
+grt-$(1): cts-$(1)
+	$$(call flow_make,$(1)) grt
+
+route-$(1): grt-$(1)
+	$$(call flow_make,$(1)) route
+
+finish-$(1): route-$(1)
+	$$(call flow_make,$(1)) finish
 
 .PHONY: redo-floorplan-$(1) redo-place-$(1)
 redo-floorplan-$(1):
@@ -78,13 +87,36 @@ $(eval $(call flow_level,straiten_nc,abstract-port_canceller))
 # PARTITION ABSTRACT
 # Each timing view is written in a session of its own, because with several
 # corners loaded the fast view gets the slow clock-to-output.
-ABSTRACT_SOURCE ?= 3_place
+ABSTRACT_SOURCE ?= 6_final
+ABSTRACT_STAGE_abstract-port_canceller = $(firstword $(subst _, ,$(filter %_$(ABSTRACT_SOURCE),place_3_place cts_4_cts route_5_route finish_6_final)))-port_canceller
+timing_view = $(call flow_make,$(1)) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/timing_view.tcl \
+	RUN_LOG_NAME_STEM=timing_view_$(or $(2),typ) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=$(2)
 
-.PHONY: abstract-port_canceller
-abstract-port_canceller: place-port_canceller
-	$(call flow_make,port_canceller) do-generate_abstract ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=slow
-	$(call flow_make,port_canceller) do-generate_abstract ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=fast
-	$(call flow_make,port_canceller) do-generate_abstract ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=
+.PHONY: abstract-port_canceller views-port_canceller views-straiten_nc
+abstract-port_canceller: $(ABSTRACT_STAGE_abstract-port_canceller)
+	$(MAKE) --no-print-directory -f $(FLOW_MK) views-port_canceller
+
+views-port_canceller views-straiten_nc: views-%:
+	$(call timing_view,$*,slow)
+	$(call timing_view,$*,fast)
+	$(call timing_view,$*,)
+
+# HAND-OFF VIEWS
+# GDS, LEF, Liberty by corner, netlist, SPEF and SDC of both levels, gathered
+# from the finished flow into one folder.
+HANDOFF_DIR ?= $(FLOW_WORK)/handoff
+
+.PHONY: handoff
+handoff: finish-straiten_nc
+	$(MAKE) --no-print-directory -f $(FLOW_MK) views-straiten_nc
+	for level in port_canceller straiten_nc; do \
+		results=$(FLOW_WORK)/$$level/results/ihp-sg13g2/$$level/$(FLOW_VARIANT); \
+		mkdir -p $(HANDOFF_DIR)/$$level; \
+		cp $$results/6_final.gds $$results/6_final.v $$results/6_final.spef $$results/$$level.lef \
+			$$results/$${level}_slow.lib $$results/$${level}_fast.lib $$results/$${level}_typ.lib \
+			$(HANDOFF_DIR)/$$level/ || exit 1; \
+		cp $(PROJECT_DIR)/flow/sdc/$${level}_func.sdc $(PROJECT_DIR)/flow/sdc/$${level}_shift.sdc $(HANDOFF_DIR)/$$level/ || exit 1; \
+	done
 
 # OUTLINE
 # Sizes the partition and the die from the synthesized partition and rewrites

@@ -28,7 +28,7 @@ PARTITION_RESULTS = $(FLOW_WORK)/port_canceller/results/ihp-sg13g2/port_cancelle
 export SRAM_MASTER = $(SRAM_NAME)
 export PARTITION_MASTER = port_canceller
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_NAME).lef $(PARTITION_RESULTS)/port_canceller.lef
-export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM_NAME).gds
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM_NAME).gds $(PARTITION_RESULTS)/6_final.gds
 export ADDITIONAL_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib $(PARTITION_RESULTS)/port_canceller_typ.lib
 export ADDITIONAL_TYP_LIBS = $(ADDITIONAL_LIBS)
 export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib $(PARTITION_RESULTS)/port_canceller_slow.lib
@@ -78,13 +78,37 @@ export SCAN_CHAINS = 4
 export SCAN_FIRST_BIT = 16
 
 # CLOCK TREE
-# The fanout limit of 8 in the kit's Liberty binds the clock tree too.
+# The trunk is placed by its own script, and the tree builder only builds the
+# clusters below the top's group nets. The fanout limit of 8 in the kit's
+# Liberty binds the clock tree too.
+export PRE_CTS_TCL = $(LEVEL_DIR)/clock_trunk.tcl
+export CLOCK_TRUNK_BUFFER = sg13g2_buf_16
+export CLOCK_TRUNK_SPACING = 900
+export CLOCK_CHAIN_BUFFER = sg13g2_buf_2
+export CLOCK_GROUP_STAGES = 0
+export CLOCK_PAD_BUFFER = sg13g2_buf_2
+export CLOCK_PAD_DELAY = 0.10
+export SRAM_CLOCK_LEAD = 0.20
+# Mean clock arrival at the partition's registers from its clock pin, as its
+# slow timing view was written.
+-include $(PARTITION_RESULTS)/clock_latency.mk
+export PARTITION_CLOCK_LATENCY
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 200
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+  -distance_between_buffers $(CTS_BUF_DISTANCE) -balance_levels
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
+export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
+# Clock nets run on Metal5 east to west and on TopMetal1 north to south.
+export CLOCK_ROUTING_LAYERS = Metal5-TopMetal1
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/boundary_antennas.tcl
+export BOUNDARY_DIODE = sg13g2_antennanp
+
+# FINISHING
+# Fill only, because the decap cells break the kit's Metal1 rules after routing.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
