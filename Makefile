@@ -5,10 +5,11 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 LEVELS := port_canceller straiten_nc
 
-.PHONY: all ci model-test cases bench mutants early clean
+.PHONY: all ci model-test cases bench mutants clean
 all: ci
 
 include flow/flow.mk
+include $(sort $(wildcard mk/*.mk))
 
 # MODEL AND CASES
 model-test:
@@ -42,7 +43,7 @@ ci:
 
 ci-function:
 	for level in $(LEVELS); do \
-		$(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,goals,mutants -j $(CI_THREADS) \
+		$(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,goals,mutants,coverage -j $(CI_THREADS) \
 			--out build/signoff/$$level.function || exit 1; \
 	done
 
@@ -50,12 +51,32 @@ ci-function:
 # the parallel ci target let two steps of one stage race.
 ci-flow:
 	$(MAKE) --no-print-directory -j1 ci-place FLOW_THREADS=$(CI_THREADS)
-	$(MAKE) --no-print-directory -j1 synth-straiten_nc FLOW_THREADS=$(CI_THREADS)
+	$(MAKE) --no-print-directory -j1 synth-straiten_nc FLOW_THREADS=$(CI_THREADS) ABSTRACT_SOURCE=3_place
 
 ci-early:
 	$(SIGNOFF) run signoff/port_canceller.toml --early $(PARTITION_RESULTS)/3_place.odb
 	$(SIGNOFF) run signoff/straiten_nc.toml --early $(TOP_RESULTS)/1_2_yosys.v
 	$(MAKE) --no-print-directory fourstate
+
+# FULL BUILD AND SIGN-OFF
+# Rebuilds both levels from a clean checkout to GDS and the hand-off views,
+# then runs the sign-off command on each level, partition first, and the
+# project's own checks. Every check runs even when one before it fails, and
+# the target fails if any did.
+SIGNOFF_THREADS ?= 8
+
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory -j1 -f flow/flow.mk handoff FLOW_THREADS=$(SIGNOFF_THREADS)
+	status=0; \
+	for level in $(LEVELS); do \
+		$(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_THREADS) || status=1; \
+	done; \
+	$(MAKE) --no-print-directory flat-timing || status=1; \
+	$(MAKE) --no-print-directory scan-shift || status=1; \
+	$(MAKE) --no-print-directory check-layout || status=1; \
+	$(MAKE) --no-print-directory fourstate || status=1; \
+	exit $$status
 
 # FOUR-STATE RESET CHECK
 # Icarus on the synthesized netlists: no control output unknown after reset.

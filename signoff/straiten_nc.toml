@@ -28,3 +28,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement"
+
+# COVERAGE EXCLUSIONS
+[[coverage.exclude]]
+module = "result_scaler"
+text = ["if (shift < -8'sd11) begin"]
+reason = "the scalers get only sw = sx + E + 12 - su, sp = sx + E + 25 - 2 su and 16; with 16-bit M and r every part of U is below 5 * 2^30, so su <= 18, and with sx >= 0 and E >= 0 no shift is below -11"
+
+[[coverage.exclude]]
+module = "matrix_normaliser"
+text = ["if (headroom < 6'(needed)) begin"]
+reason = "63 - E limits the shift only when E >= 49 and the largest diagonal entry is below 2^(E-49); from E = 39 on a rank-one term is below 16 LSB, so the diagonal falls only in a collapse to 0 at E <= 38, which leaves E <= 53 with every entry at the floor F >= 16 and a shift of at most 10"

@@ -305,7 +305,7 @@ def build_clear():
     lines = {tone: plain_line(rng) for tone in tones}
     case.load(lines)
     case.symbols(lines, 15)
-    for mask in (0xF, 0x5, 0x0, 0x8):
+    for mask in (0xF, 0x5, 0x0, 0x8, 0x2, 0x4):
         for tone in tones[:3]:
             raw, _ = lines[tone].symbol()
             case.tone(tone, raw)
