@@ -138,3 +138,31 @@ Second review
        muted writes no state for that tone. This adds the partition input
        ``bc_mute``.
      - Model test ``test_muted_victim_keeps_state``; bench run ``muted``.
+
+Found during verification
+-------------------------
+
+These were found by model runs during implementation, not by a review. Each
+stays open until the specification changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - V1
+     - Six symbols of full-scale samples at the smallest forgetting factor
+       saturate ``O`` at +-32767 while ``D`` sits at the floor. ``M`` goes
+       indefinite, every update zeroes the three diagonals and ``E`` climbs to
+       about 55. After 3,000 symbols of normal traffic the tone had not
+       recovered, with 30 to 500 times the prediction error power of a fresh
+       state.
+     - medium
+     - None yet. Only a state clear recovers the tone. A fix changes the
+       update rule of the specification, the model and the RTL together.
+     - Model probe recorded in :doc:`verification` (Known weakness of the
+       update); no test, since RTL and model agree.

@@ -73,12 +73,24 @@ Partition floorplan
 -------------------
 
 The four state SRAMs stand in one column at the northwest corner of the core,
-flush with its west and north edges. They form two facing pairs, R0 above MX,
-so that each pair's pins face one shared channel of 100 um that opens east
-onto the update datapath. The backs of the two pairs are 20 um apart, which is
-two keep-outs. The column is 784.48 um wide and
-4 x 191.34 + 2 x 100 + 20 = 985.36 um tall, which leaves a south band of
-about 670 um under it for the prediction path and the port registers.
+flush with its west edge. They form two facing pairs, R0 above MX, so that
+each pair's pins face one shared channel that opens east onto the update
+datapath. The plan's channel of 100 um overflowed at global route where the
+words leave it (run R04), so the channel is 142.8 um. That is 19 of the
+router's 7.2 um tiles plus 6 um, and the column script puts every pin edge
+0.6 um inside a tile, so that the tile which holds an SRAM's pins lies more
+than 90% outside it. A pin edge that cut its tile near the end gave single
+tiles hundreds of tracks over (run R05). The top SRAM therefore stands up to
+one tile below the core's north edge. The backs of the two pairs are at least
+20 um apart, which is two keep-outs. The column is 784.48 um wide and about
+4 x 191.34 + 2 x 142.8 + 20 = 1,071 um tall.
+
+No cell is placed under the column west of the pin group: the rows there stop
+at the die's centre line (``flow/port_canceller/rows.tcl``). The SRAMs block
+Metal1 to Metal4, so logic under the column could only be reached from a
+channel across the lower SRAMs, and it drew hundreds of vertical tracks over
+them (run R05). Every word therefore leaves its channel eastwards, and the
+logic fills the east half and the south band beside the pins.
 
 Rows are cut 10 um around every SRAM (``MACRO_HALO``). The kit has no tap or
 end cells.
@@ -211,16 +223,53 @@ descends the west margin on TopMetal1, runs east along the spine on Metal5 at
 double width and spacing, and fans out as a balanced H to the four partition
 clock pins, which sit in the partition pin groups. The budgets are 2.5 ns of
 insertion in the top and 1.8 ns inside a partition, against the limit of
-5.1 ns. The four partition clock pins are balanced to each other within 100 ps,
-and the top's own registers hang at the latency that the partition's timing
-view gives.
+5.1 ns, and the whole design must stay within 0.7 ns of skew. An SRAM's clock
+must not arrive later than its capture registers', because its read takes
+6.48 ns of the 8.70 ns period.
 
-The floorplan keeps room for this. The west margin has no rows, so the trunk
-runs there as wire, and the spine rows start at its foot. The tree builder
-gets clusters of at most 8 sinks (the fanout limit of the kit's Liberty) and a
-buffer every 100 um on the root. An SRAM's clock must not arrive later than
-its capture flops', because its read takes 6.48 ns of the 8.70 ns period.
-The clock tree itself is not built yet.
+Partition tree
+~~~~~~~~~~~~~~
+
+The tree builder makes the partition's tree with clusters of at most 8 sinks
+(the fanout limit of the kit's Liberty) and a buffer every 200 um. Two hooks
+shape it:
+
+- Before the tree, the clock gate of the SRAM capture registers is copied once
+  for each SRAM, with the same enable and test enable, and placed among that
+  SRAM's registers (``flow/port_canceller/clock_gates.tcl``). One gate for all
+  four channels spread its registers over 0.53 ns.
+- After the tree, every branch (each clock gate, the free registers, each
+  SRAM) is padded at its root with buffers until its mean arrival meets the
+  latest one, and each SRAM is held 0.2 ns earlier than the rest
+  (``flow/common/clock_balance.tcl``). The builder had left the branch means
+  0.55 ns apart.
+
+The mean arrival at the partition's registers, from its clock pin at the slow
+corner, is written with its slow timing view (``clock_latency.mk`` beside the
+views), and the top reads it.
+
+Top trunk
+~~~~~~~~~
+
+``flow/straiten_nc/clock_trunk.tcl`` builds the trunk before the tree builder
+runs. The clock port's net is the run down the west margin. A root buffer
+stands at the foot of the margin, and repeaters at most 900 um apart carry the
+trunk east to the midpoint of the four partition clock pins, in the corridor
+between the banks and the spine's ends. From the midpoint one repeater on each
+side leads to a branch buffer midway between two pins, and each branch feeds
+two leaf buffers under the pins. The two halves are mirror images, so the four
+pins see the same number of stages and the same wire.
+
+Each leaf buffer drives its partition's clock pin alone and one group net,
+which carries the top's own registers, clock gates and SRAM in that quarter of
+the spine. The tree builder only builds the clusters under the group nets and
+the gated nets below them. The trunk nets get a rule of double width and
+spacing on Metal5 and TopMetal1, and every clock net of the top is routed on
+Metal5 and TopMetal1 only.
+
+The same balance script then pads the top's branches, with each partition
+counted at its pin arrival plus its mean internal arrival, so that the top's
+registers sit at the partitions' mean latency.
 
 Port budgets
 ------------
