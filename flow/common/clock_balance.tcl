@@ -57,6 +57,10 @@ proc measure_branches {} {
     if {![info exists ::env(PARTITION_MASTER)] || [[$inst getMaster] getName] ne $::env(PARTITION_MASTER)} continue
     set iterm [$inst findITerm clk]
     set arrival [pin_arrival [full_name $iterm]]
+    if {$arrival < -1e9} {
+      utl::warn FLW 983 "No clock arrival at [full_name $iterm]."
+      continue
+    }
     dict set branches [full_name $iterm] [list $iterm [expr {$arrival + $::env(PARTITION_CLOCK_LATENCY)}] 1]
   }
   foreach pin [get_pins -of_objects [all_registers] -filter "is_clock==1"] {
@@ -83,7 +87,12 @@ proc measure_branches {} {
   set result {}
   dict for {key value} $branches {
     lassign $value root sum count
-    dict set result $key [list $root [expr {$sum / $count}]]
+    set mean [expr {$sum / $count}]
+    if {$mean < -1e9} {
+      utl::warn FLW 984 "No clock arrival on the branch at $key."
+      continue
+    }
+    dict set result $key [list $root $mean]
   }
   return $result
 }

@@ -5,8 +5,8 @@
 # out as a balanced tree to one leaf buffer under each pin. The trunk's
 # buffers are placed here and the tree builder is told to leave their nets
 # alone. The top's own registers hang from the leaf buffer of their quarter
-# of the spine, behind a chain of CLOCK_GROUP_STAGES buffers that stands in
-# for the partition's internal tree.
+# of the spine, behind CLOCK_GROUP_STAGES buffers, and are brought to the
+# partitions' latency after the tree (clock_balance.tcl).
 set block [ord::get_db_block]
 set db [ord::get_db]
 set ::trunk_master [$db findMaster $::env(CLOCK_TRUNK_BUFFER)]
@@ -120,8 +120,12 @@ foreach half {west east} half_x [list $west_x $east_x] pair {{0 1} {2 3}} {
 }
 
 # LEAVES
-# Each leaf drives its partition's clock pin alone, and the chain that feeds
-# the top's registers in its quarter of the spine.
+# Each leaf drives its partition's clock pin and the chain that feeds the
+# top's registers in its quarter of the spine. The chain has at least one
+# buffer, so that the tree builder's group net is not the partition's.
+if {$::env(CLOCK_GROUP_STAGES) < 1} {
+  utl::error FLW 961 "CLOCK_GROUP_STAGES must be at least 1."
+}
 set group_nets {}
 foreach leaf $leaves iterm $partition_pins index {0 1 2 3} {
   set leaf_net [drive $leaf "clock_partition_$index"]
