@@ -75,6 +75,7 @@ signoff:
 	$(MAKE) --no-print-directory flat-timing || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory check-layout || status=1; \
+	$(MAKE) --no-print-directory antenna-strict || status=1; \
 	$(MAKE) --no-print-directory fourstate || status=1; \
 	exit $$status
 
