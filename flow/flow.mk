@@ -101,6 +101,21 @@ views-port_canceller views-straiten_nc: views-%:
 	$(call timing_view,$*,fast)
 	$(call timing_view,$*,)
 
+# TIMING ECO
+# Setup and hold repair on the routed database with extracted parasitics, as
+# a variant of its own that starts from the finished base variant. The final
+# report and GDS are then made again from its fill stage.
+ECO_VARIANT ?= eco
+
+.PHONY: eco-port_canceller eco-straiten_nc
+eco-port_canceller eco-straiten_nc: eco-%: finish-%
+	mkdir -p $(FLOW_WORK)/$*/results/ihp-sg13g2/$*/$(ECO_VARIANT)
+	cp $(call flow_results,$*)/6_final.odb $(call flow_results,$*)/6_final.sdc \
+		$(FLOW_WORK)/$*/results/ihp-sg13g2/$*/$(ECO_VARIANT)/
+	$(call flow_make,$*) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco_timing.tcl \
+		RUN_LOG_NAME_STEM=6_0_eco
+	$(call flow_make,$*) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty by corner, netlist, SPEF and SDC of both levels, gathered
 # from the finished flow into one folder.

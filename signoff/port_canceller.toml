@@ -17,6 +17,13 @@ sdc = ["flow/sdc/port_canceller_func.sdc"]
 name = "shift"
 sdc = ["flow/sdc/port_canceller_shift.sdc"]
 
+# The symbol marker is in the plan's partition port list, but the top carries
+# it to the output itself, so the partition reads it nowhere.
+[[allow]]
+what = "unread_input"
+names = ["bc_symbol"]
+reason = "kept for the plan's port list; the top returns the symbol marker without the partition"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

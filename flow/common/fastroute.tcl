@@ -18,3 +18,4 @@ foreach inst [$block getInsts] {
     [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
   set_global_routing_region_adjustment $area -layer Metal4 -adjustment 1.0
 }
+

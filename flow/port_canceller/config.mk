@@ -77,10 +77,9 @@ export SCAN_CHAINS = 4
 export CTS_CLUSTER_SIZE = 8
 # Buffers every 100 um gave 16 stages on the longest branch (run R03).
 export CTS_BUF_DISTANCE = 200
-# Level balancing evens out the gated branches against the free ones. The
-# flags repeat the two settings above, because CTS_ARGS replaces them.
+# The flags repeat the two settings above, because CTS_ARGS replaces them.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
-  -distance_between_buffers $(CTS_BUF_DISTANCE) -balance_levels
+  -distance_between_buffers $(CTS_BUF_DISTANCE)
 export PRE_CTS_TCL = $(LEVEL_DIR)/clock_gates.tcl
 export CLOCK_PAD_BUFFER = sg13g2_buf_2
 export CLOCK_PAD_DELAY = 0.10
@@ -88,6 +87,9 @@ export SRAM_CLOCK_LEAD = 0.20
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
+# The ECO repairs against one nominal extraction, so setup keeps a margin for
+# the slow corner's own extraction.
+export ECO_SETUP_MARGIN = 0.10
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2

@@ -176,7 +176,11 @@ set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets [join $tree_nets " 
 utl::info FLW 960 "Clock trunk: $stages spine stages, [llength $tree_nets] nets left to the tree builder."
 
 # DOUBLE-WIDTH RULE
-create_ndr -name clock_trunk -width {Metal5 *2 TopMetal1 *2} -spacing {Metal5 *2 TopMetal1 *2}
+# Every layer is given, because a layer left out gets a spacing of 0, and the
+# router then counted hundreds of tracks for one wire (run R06).
+create_ndr -name clock_trunk \
+  -width {Metal1 *1 Metal2 *1 Metal3 *1 Metal4 *1 Metal5 *2 TopMetal1 *1 TopMetal2 *1} \
+  -spacing {Metal1 *1 Metal2 *1 Metal3 *1 Metal4 *1 Metal5 *2 TopMetal1 *1 TopMetal2 *1}
 foreach net [$block getNets] {
   if {[string match "clock_trunk_*" [$net getName]] || [string match "clock_partition_*" [$net getName]]} {
     assign_ndr -ndr clock_trunk -net [$net getName]

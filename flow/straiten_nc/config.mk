@@ -44,7 +44,7 @@ export DIE_AREA = $(TOP_DIE_AREA)
 export CORE_AREA = $(TOP_CORE_AREA)
 export CHANNEL_WIDTH WEST_MARGIN NORTH_MARGIN
 export MAKE_TRACKS = $(COMMON_DIR)/make_tracks.tcl
-export FASTROUTE_TCL = $(COMMON_DIR)/fastroute.tcl
+export FASTROUTE_TCL = $(LEVEL_DIR)/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macro_place.tcl
 export POST_MACRO_PLACE_TCL = $(COMMON_DIR)/sram_capture.tcl
@@ -95,8 +95,10 @@ export SRAM_CLOCK_LEAD = 0.20
 export PARTITION_CLOCK_LATENCY
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 200
+# The builder's own rule for root nets (double spacing on every layer) is
+# left off: with it the router counted 300 tracks for one wire (run R06).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
-  -distance_between_buffers $(CTS_BUF_DISTANCE) -balance_levels
+  -distance_between_buffers $(CTS_BUF_DISTANCE) -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
@@ -104,8 +106,11 @@ export HOLD_SLACK_MARGIN = 0.05
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
-# Clock nets run on Metal5 east to west and on TopMetal1 north to south.
-export CLOCK_ROUTING_LAYERS = Metal5-TopMetal1
+# Clock nets run east to west on Metal5 only, and north to south on Metal4
+# and TopMetal1; in the west margin, where the trunk descends, Metal4 is
+# closed to the router (fastroute.tcl). With TopMetal1 as the only upright
+# layer, the leaf nets overflowed the spine by 345,000 tracks (run R06).
+export CLOCK_ROUTING_LAYERS = Metal4-TopMetal1
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/boundary_antennas.tcl
 export BOUNDARY_DIODE = sg13g2_antennanp
 

@@ -26,7 +26,10 @@ add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
 
 # SRAM GRID
 # The SRAM supply pins stand upright on Metal4, so Metal5 straps cross them.
+# Metal5 is the only free layer along the spine over the SRAM, where the
+# equalizer link and the SRAM's own words run east, so the straps stand 48 um
+# apart. At 12 um they left too few tracks there (run R06).
 define_pdn_grid -name sram -macro -cells $::env(SRAM_MASTER) -voltage_domains CORE
-add_pdn_stripe -grid sram -layer Metal5 -width 2.2 -pitch 12.0 -offset 3.0
+add_pdn_stripe -grid sram -layer Metal5 -width 2.2 -pitch 48.0 -offset 3.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
