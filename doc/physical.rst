@@ -263,9 +263,16 @@ pins see the same number of stages and the same wire.
 Each leaf buffer drives its partition's clock pin alone and one group net,
 which carries the top's own registers, clock gates and SRAM in that quarter of
 the spine. The tree builder only builds the clusters under the group nets and
-the gated nets below them. The trunk nets get a rule of double width and
-spacing on Metal5 and TopMetal1, and every clock net of the top is routed on
-Metal5 and TopMetal1 only.
+the gated nets below them. Every clock net of the top is routed on Metal4,
+Metal5 and TopMetal1, with Metal4 closed to the router in the west margin, so
+that the trunk descends there on TopMetal1 and runs east on Metal5, the only
+horizontal clock layer.
+
+The plan's double-width rule on the Metal5 trunk is not applied. The global
+router counted a wire under a non-default rule at about a hundred times its
+tracks (a usage of 200 in a tile for a rule two tracks wide, run R06), routed
+the trunk through the partitions' blocked area and did not converge. The
+tree builder's own rule for root nets is left off for the same reason.
 
 The same balance script then pads the top's branches, with each partition
 counted at its pin arrival plus its mean internal arrival, so that the top's

@@ -55,6 +55,23 @@ module bitload_table (
     .rdata   (memory_word)
   );
 
+  // SINGLE PORT CHECK
+  // The state is arbitrary until a reset has acted, so the check waits for
+  // the first one. This register has no load and synthesis removes it.
+  logic unchecked;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      unchecked <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n && !unchecked) begin
+      assert (!(memory_read && memory_write)) else $error("bitload_table: SRAM read and write in one cycle");
+    end
+  end
+
   // CAPTURE AT THE SRAM PINS
   // The SRAM output arrives late in its cycle, so it goes straight into a
   // clock-gated register with nothing in front.

@@ -260,11 +260,21 @@ module input_stage
     end
   end
 
+  logic unchecked;
+
+  // The state is arbitrary until a reset has acted, so the checks below wait
+  // for the first one. This register has no load and synthesis removes it.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      unchecked <= 1'b0;
+    end
+  end
+
   // LINK RULE
   // A sender may withdraw its beat when it asserts reset, one cycle before
   // reset_n reaches this stage. The beat taken then is cleared by the reset.
   always_ff @(posedge clk) begin
-    if (reset_n && eq_reset_n && ready_q) begin
+    if (reset_n && !unchecked && eq_reset_n && ready_q) begin
       assert (eq_valid && eq_type == beat_type && eq_symbol == beat_symbol && eq_tone == beat_tone &&
               eq_data == beat_data)
         else $error("input_stage: beat changed or withdrawn before the transfer");

@@ -118,9 +118,19 @@ module output_fifo #(
     end
   end
 
+  logic unchecked;
+
+  // The state is arbitrary until a reset has acted, so the checks below wait
+  // for the first one. This register has no load and synthesis removes it.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      unchecked <= 1'b0;
+    end
+  end
+
   // OVERFLOW CHECK
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && !unchecked) begin
       assert (!(store && stored == COUNT_BITS'(STORE_DEPTH) && !unload))
         else $error("output_fifo: write into a full FIFO");
     end

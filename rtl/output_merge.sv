@@ -104,9 +104,19 @@ module output_merge
   assign write_tone   = entry_tone;
   assign write_data   = response_arrival ? {entry_opcode, 60'd0, entry_value} : clean_data;
 
+  logic unchecked;
+
+  // The state is arbitrary until a reset has acted, so the checks below wait
+  // for the first one. This register has no load and synthesis removes it.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      unchecked <= 1'b0;
+    end
+  end
+
   // LOCKSTEP CHECKS
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && !unchecked) begin
       assert (clean_valid == 4'h0 || clean_valid == 4'hF)
         else $error("output_merge: partitions returned a tone in different cycles");
       assert (!(tone_arrival && response_arrival))

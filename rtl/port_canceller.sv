@@ -160,9 +160,19 @@ module port_canceller
   // The chains are stitched after synthesis.
   assign scan_out = '0;
 
+  logic unchecked;
+
+  // The state is arbitrary until a reset has acted, so the checks below wait
+  // for the first one. This register has no load and synthesis removes it.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      unchecked <= 1'b0;
+    end
+  end
+
   // INTERFACE CHECK
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && !unchecked) begin
       assert (data_valid_pin == tone_age[8])
         else $error("port_canceller: bc_valid does not follow bc_tone_valid by five cycles");
     end

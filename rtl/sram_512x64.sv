@@ -14,11 +14,6 @@ module sram_512x64 (
   // Memory is idle during scan shift so that shifted data never reaches it.
   assign enable = (read | write) & ~scan_en;
 
-  // SINGLE PORT CHECK
-  always_ff @(posedge clk) begin
-    assert (!(read && write)) else $error("sram_512x64: read and write in one cycle");
-  end
-
   RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (enable),

@@ -66,6 +66,23 @@ module state_store (
     );
   end
 
+  // SINGLE PORT CHECK
+  // The state is arbitrary until a reset has acted, so the check waits for
+  // the first one. This register has no load and synthesis removes it.
+  logic unchecked;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      unchecked <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n && !unchecked) begin
+      assert (!(read && memory_write)) else $error("state_store: SRAM read and write in one cycle");
+    end
+  end
+
   // READ CAPTURE
   // The macro's clock-to-output leaves no room for logic, so its data goes
   // straight into flops whose clock runs only after a read.

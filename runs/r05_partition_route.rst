@@ -88,3 +88,43 @@ clock arrivals, spread          1.26 to 2.51    1.83 to 2.49    2.39 to 2.48
                                                                 (branch means)
 WNS at global route             n/a             n/a             -0.41 ns
 ==============================  ==============  ==============  ==============
+
+Detailed route, GDS and the first whole sign-off run
+----------------------------------------------------
+
+Detailed routing of the third attempt ended clean (``[INFO DRT-0199] Number
+of violations = 0``, no antenna violation), and the flow wrote the GDS. Its
+final report gave a WNS of -0.75 ns (TNS -5.20 ns) at the slow corner and 4
+hold violations. The whole sign-off run on this layout (``signoff run
+signoff/port_canceller.toml -j 4``, 41 minutes, commit 25344b7 with the
+partition's files at the base variant) ended::
+
+   SIGNOFF FAIL port_canceller (not signed off): 23 passed; failed: gatesim,
+   structure, slack, clocks, electrical, record
+
+==================  ==========================================================
+check               what failed
+==================  ==========================================================
+slack               setup -1.375 ns at slow, 237 of 6,495 endpoints, TNS
+                    -63.1 ns; hold -0.045 ns at fast (6 endpoints, SRAM data
+                    inputs); hold -0.003 ns in shift at typical
+electrical          14 slew and 25 capacitance pins over at slow, worst
+                    3.009 ns and 378.6 fF
+clocks              5 register clock pins at 188 ps against 150 ps (typical)
+gatesim             every run from an all-ones start: an RTL assertion fired
+                    before the first reset had acted; the random starts passed
+structure           ``bc_symbol`` unread and not yet listed as allowed
+record              no figures recorded yet
+==================  ==========================================================
+
+DRC, LVS, antenna, IR drop, routing, equivalence, coverage and mutants
+passed. The worst setup paths run through chains of ``sg13g2_buf_1`` fanout
+buffers into loads of 170 to 300 fF, which the flow's own report had
+underestimated: sign-off's slow extraction read 0.6 ns worse.
+
+A timing ECO on this layout (``flow/common/eco_timing.tcl`` with sign-off's
+SPEF) repaired setup to +0.10 ns on its own parasitics, but after rerouting
+the flow's report read -1.08 ns (TNS -80.6 ns): buffers that the ECO's design
+repair added stood far from their loads. That result was not used. The
+partition was built again with repair on every failing endpoint and a setup
+margin of 0.3 ns (run R07).

@@ -38,14 +38,14 @@ iteration, with a total overflow of 349,350, nearly all vertical and all
 along the spine. Two changes were tried one at a time on a copy of the tree's
 database, with ten extra iterations each:
 
-=======================================  ================
+=======================================  ==========================
 setting                                  total overflow
-=======================================  ================
+=======================================  ==========================
 as built                                 349,350 (iteration 15)
 clock nets on Metal4 to TopMetal1        262,765 (iteration 15)
 no non-default rule on any net           4,582
-trunk rule given on every layer          4,584
-=======================================  ================
+trunk rule given on every layer          4,584 (see below)
+=======================================  ==========================
 
 The congestion report showed single wires with a usage of 300 tracks::
 
@@ -55,9 +55,18 @@ The congestion report showed single wires with a usage of 300 tracks::
 Such nets carried the tree builder's own rule for root nets, and the trunk
 nets carried the project's rule, which named only Metal5 and TopMetal1 and so
 gave every other layer a spacing of 0. The tree builder now runs with
-``-apply_ndr none``, and the trunk's rule names every layer, doubling width
-and spacing on Metal5 only. Clock nets run on Metal4 to TopMetal1, with
-Metal4 closed in the west margin so that the trunk descends on TopMetal1.
+``-apply_ndr none``. Clock nets run on Metal4 to TopMetal1, with Metal4 closed
+in the west margin so that the trunk descends on TopMetal1.
+
+The trial with the trunk's rule named on every layer looked clean, but the
+next full run (with the straps below) showed the trunk nets again at 200
+tracks a tile, detouring through the first partition's blocked area::
+
+   (200, '928.8000', '309.6000', ['clock_trunk_spine_2'], 'capacity:0 usage:200')
+
+The router counts a wire under a non-default rule at about a hundred times its
+tracks, so the trunk is now routed without the rule. The plan's double-width
+Metal5 trunk is therefore not built.
 
 The overflow that remained lay over the bit loading SRAM (x = 400 to 1,000
 um), where Metal5 is the only layer left to the equalizer link and the SRAM's
