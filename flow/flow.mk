@@ -6,7 +6,13 @@ FLOW_THREADS ?= 8
 FLOW_WORK ?= $(PROJECT_DIR)/build
 RTL_DIR ?= $(PROJECT_DIR)/rtl
 FLOW_VARIANT ?= base
+ECO_VARIANT ?= eco
 OPENROAD ?= openroad
+
+# The top reads the partition's views from the partition's variant of the
+# same name. The timing ECO's variant is not part of the chain (run R05).
+ABSTRACT_SOURCE ?= 6_final
+PARTITION_VARIANT ?= $(FLOW_VARIANT)
 
 # ORFS runs from its own folder because its platform scripts use relative paths
 flow_make = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
@@ -16,7 +22,8 @@ flow_make = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefil
 	NUM_CORES=$(FLOW_THREADS) \
 	RTL_DIR=$(RTL_DIR) \
 	PROJECT_DIR=$(PROJECT_DIR) \
-	FLOW_WORK=$(FLOW_WORK)
+	FLOW_WORK=$(FLOW_WORK) \
+	PARTITION_VARIANT=$(PARTITION_VARIANT)
 
 flow_results = $(FLOW_WORK)/$(1)/results/ihp-sg13g2/$(1)/$(FLOW_VARIANT)
 flow_objects = $(FLOW_WORK)/$(1)/objects/ihp-sg13g2/$(1)/$(FLOW_VARIANT)
@@ -87,14 +94,13 @@ $(eval $(call flow_level,straiten_nc,abstract-port_canceller))
 # PARTITION ABSTRACT
 # Each timing view is written in a session of its own, because with several
 # corners loaded the fast view gets the slow clock-to-output.
-ABSTRACT_SOURCE ?= 6_final
 ABSTRACT_STAGE_abstract-port_canceller = $(firstword $(subst _, ,$(filter %_$(ABSTRACT_SOURCE),place_3_place cts_4_cts route_5_route finish_6_final)))-port_canceller
 timing_view = $(call flow_make,$(1)) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/timing_view.tcl \
 	RUN_LOG_NAME_STEM=timing_view_$(or $(2),typ) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=$(2)
 
 .PHONY: abstract-port_canceller views-port_canceller views-straiten_nc
 abstract-port_canceller: $(ABSTRACT_STAGE_abstract-port_canceller)
-	$(MAKE) --no-print-directory -f $(FLOW_MK) views-port_canceller
+	$(MAKE) --no-print-directory -f $(FLOW_MK) views-port_canceller FLOW_VARIANT=$(PARTITION_VARIANT)
 
 views-port_canceller views-straiten_nc: views-%:
 	$(call timing_view,$*,slow)
@@ -104,8 +110,9 @@ views-port_canceller views-straiten_nc: views-%:
 # TIMING ECO
 # Setup and hold repair on the routed database with extracted parasitics, as
 # a variant of its own that starts from the finished base variant. The final
-# report and GDS are then made again from its fill stage.
-ECO_VARIANT ?= eco
+# report and GDS are then made again from its fill stage. ECO_SPEF_DIR may
+# name a folder of sign-off's extraction, one SPEF a corner.
+ECO_SPEF_DIR ?=
 
 .PHONY: eco-port_canceller eco-straiten_nc
 eco-port_canceller eco-straiten_nc: eco-%: finish-%
@@ -113,8 +120,14 @@ eco-port_canceller eco-straiten_nc: eco-%: finish-%
 	cp $(call flow_results,$*)/6_final.odb $(call flow_results,$*)/6_final.sdc \
 		$(FLOW_WORK)/$*/results/ihp-sg13g2/$*/$(ECO_VARIANT)/
 	$(call flow_make,$*) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco_timing.tcl \
-		RUN_LOG_NAME_STEM=6_0_eco
+		RUN_LOG_NAME_STEM=6_0_eco ECO_SPEF_DIR=$(ECO_SPEF_DIR)
 	$(call flow_make,$*) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+
+# LAYOUT PICTURES
+.PHONY: image-port_canceller image-straiten_nc
+image-port_canceller image-straiten_nc: image-%:
+	IMAGE_ODB=$(call flow_results,$*)/6_final.odb IMAGE_FILE=$(FLOW_WORK)/$*/layout.png IMAGE_WIDTH=1200 \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -no_splash -threads 2 $(PROJECT_DIR)/scripts/layout_image.tcl
 
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty by corner, netlist, SPEF and SDC of both levels, gathered
@@ -125,7 +138,7 @@ HANDOFF_DIR ?= $(FLOW_WORK)/handoff
 handoff: finish-straiten_nc
 	$(MAKE) --no-print-directory -f $(FLOW_MK) views-straiten_nc
 	for level in port_canceller straiten_nc; do \
-		results=$(FLOW_WORK)/$$level/results/ihp-sg13g2/$$level/$(FLOW_VARIANT); \
+		results=$(call flow_results,$$level); \
 		mkdir -p $(HANDOFF_DIR)/$$level; \
 		cp $$results/6_final.gds $$results/6_final.v $$results/6_final.spef $$results/$$level.lef \
 			$$results/$${level}_slow.lib $$results/$${level}_fast.lib $$results/$${level}_typ.lib \

@@ -1,10 +1,15 @@
 include = "signoff/port_canceller.limits.toml"
 design = "designs/port_canceller.json"
 
+
+# The flow variant that holds the final layout.
+[vars]
+variant = "base"
+
 [files]
 synth = "build/port_canceller/results/ihp-sg13g2/port_canceller/base/1_2_yosys.v"
-odb = "build/port_canceller/results/ihp-sg13g2/port_canceller/base/6_final.odb"
-gds = "build/port_canceller/results/ihp-sg13g2/port_canceller/base/6_final.gds"
+odb = "build/port_canceller/results/ihp-sg13g2/port_canceller/$variant/6_final.odb"
+gds = "build/port_canceller/results/ihp-sg13g2/port_canceller/$variant/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

@@ -1,19 +1,25 @@
 include = "signoff/straiten_nc.limits.toml"
 design = "design.json"
 
+
+# The flow variant that holds the final layout.
+[vars]
+variant = "base"
+partition_variant = "base"
+
 [files]
 synth = "build/straiten_nc/results/ihp-sg13g2/straiten_nc/base/1_2_yosys.v"
-odb = "build/straiten_nc/results/ihp-sg13g2/straiten_nc/base/6_final.odb"
-gds = "build/straiten_nc/results/ihp-sg13g2/straiten_nc/base/6_final.gds"
+odb = "build/straiten_nc/results/ihp-sg13g2/straiten_nc/$variant/6_final.odb"
+gds = "build/straiten_nc/results/ihp-sg13g2/straiten_nc/$variant/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "port_canceller"
-lef = "build/port_canceller/results/ihp-sg13g2/port_canceller/base/port_canceller.lef"
-gds = "build/port_canceller/results/ihp-sg13g2/port_canceller/base/6_final.gds"
-lib = { slow = "build/port_canceller/results/ihp-sg13g2/port_canceller/base/port_canceller_slow.lib", typical = "build/port_canceller/results/ihp-sg13g2/port_canceller/base/port_canceller_typ.lib", fast = "build/port_canceller/results/ihp-sg13g2/port_canceller/base/port_canceller_fast.lib" }
+lef = "build/port_canceller/results/ihp-sg13g2/port_canceller/$partition_variant/port_canceller.lef"
+gds = "build/port_canceller/results/ihp-sg13g2/port_canceller/$partition_variant/6_final.gds"
+lib = { slow = "build/port_canceller/results/ihp-sg13g2/port_canceller/$partition_variant/port_canceller_slow.lib", typical = "build/port_canceller/results/ihp-sg13g2/port_canceller/$partition_variant/port_canceller_typ.lib", fast = "build/port_canceller/results/ihp-sg13g2/port_canceller/$partition_variant/port_canceller_fast.lib" }
 
 [[mode]]
 name = "func"

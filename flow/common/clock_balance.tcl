@@ -107,6 +107,22 @@ proc pad_branch {iterm stages} {
   }
 }
 
+# WITHOUT THE BUILDER'S DELAY BUFFERS
+# The tree builder balances its register tree against the SRAMs and gates
+# with chains of delay buffers, which delayed the SRAM clocks by up to 11
+# buffers and put every register near 3.3 ns (run R07). The pads below do that
+# balance at each branch's root, so the builder's delay buffers are removed.
+set delay_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match "delaybuf_*" [$inst getName]]} {
+    lappend delay_buffers [$inst getName]
+  }
+}
+if {[llength $delay_buffers]} {
+  remove_buffers {*}$delay_buffers
+}
+utl::info FLW 985 "Delay buffers of the tree builder removed: [llength $delay_buffers]."
+
 # PAD TO THE LATEST BRANCH
 # A second round corrects for the load that the first round's pads add.
 set ::pad_count 0

@@ -68,8 +68,12 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/place_repair.tcl
-# Repair works on the worst fifth of the failing endpoints to bound its runtime.
-export TNS_END_PERCENT = 20
+# Repair works on every failing endpoint, and aims 0.3 ns beyond the flow's
+# estimates: at the worst fifth and no margin, the routed partition missed by
+# 1.38 ns at sign-off's slow extraction, 0.6 ns more than the flow's own
+# report (run R05).
+export TNS_END_PERCENT = 100
+export SETUP_SLACK_MARGIN = 0.3
 export SCAN_CHAINS = 4
 
 # CLOCK TREE

@@ -51,6 +51,29 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
+# TIE CELLS BESIDE THEIR LOADS
+# The regions kept each tie cell out of its register's band, so the ties of
+# the SRAM's capture registers stood up to 540 um away, and their nets
+# crossed the SRAM along the spine (run R06). Each tie now moves to its load;
+# the tree's legalisation places it beside it.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match "sg13g2_tie*" [[$inst getMaster] getName]]} continue
+  set loads {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal]} { lappend loads $load }
+      }
+    }
+  }
+  if {[llength $loads] != 1} continue
+  lassign [[lindex $loads 0] getAvgXY] found x y
+  $inst setLocation $x $y
+  incr moved
+}
+utl::info FLW 962 "Tie cells moved to their loads: $moved."
+
 # PARTITION CLOCK PINS
 set partitions {}
 foreach inst [$block getInsts] {
@@ -174,15 +197,3 @@ foreach net $group_nets {
 }
 set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets [join $tree_nets " "]]]
 utl::info FLW 960 "Clock trunk: $stages spine stages, [llength $tree_nets] nets left to the tree builder."
-
-# DOUBLE-WIDTH RULE
-# Every layer is given, because a layer left out gets a spacing of 0, and the
-# router then counted hundreds of tracks for one wire (run R06).
-create_ndr -name clock_trunk \
-  -width {Metal1 *1 Metal2 *1 Metal3 *1 Metal4 *1 Metal5 *2 TopMetal1 *1 TopMetal2 *1} \
-  -spacing {Metal1 *1 Metal2 *1 Metal3 *1 Metal4 *1 Metal5 *2 TopMetal1 *1 TopMetal2 *1}
-foreach net [$block getNets] {
-  if {[string match "clock_trunk_*" [$net getName]] || [string match "clock_partition_*" [$net getName]]} {
-    assign_ndr -ndr clock_trunk -net [$net getName]
-  }
-}

@@ -24,7 +24,8 @@ export REMOVE_CELLS_FOR_LEC = bondpad_70* sg13g2*
 # The partition is read as the abstract of its own run (make abstract-port_canceller).
 SRAM_NAME = RM_IHPSG13_1P_512x64_c2_bm_bist
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-PARTITION_RESULTS = $(FLOW_WORK)/port_canceller/results/ihp-sg13g2/port_canceller/$(FLOW_VARIANT)
+PARTITION_VARIANT ?= base
+PARTITION_RESULTS = $(FLOW_WORK)/port_canceller/results/ihp-sg13g2/port_canceller/$(PARTITION_VARIANT)
 export SRAM_MASTER = $(SRAM_NAME)
 export PARTITION_MASTER = port_canceller
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_NAME).lef $(PARTITION_RESULTS)/port_canceller.lef
@@ -112,6 +113,14 @@ export MAX_ROUTING_LAYER = TopMetal1
 # layer, the leaf nets overflowed the spine by 345,000 tracks (run R06).
 export CLOCK_ROUTING_LAYERS = Metal4-TopMetal1
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/boundary_antennas.tcl
+# The global route ends with a few hundred tracks over at the east end of the
+# bit loading SRAM, where its words and the first bank's broadcast turn
+# (run R06). The detailed router is left to resolve them.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# The repair after global route added buffers there and its incremental route
+# then stopped (GRT-0232, run R09), so the top keeps the repair after the
+# tree and goes to detailed routing without a second one.
+export SKIP_INCREMENTAL_REPAIR = 1
 export BOUNDARY_DIODE = sg13g2_antennanp
 
 # FINISHING

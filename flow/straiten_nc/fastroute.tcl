@@ -1,5 +1,10 @@
 source [file join $::env(COMMON_DIR) fastroute.tcl]
 
+# The spine's long east-west runs, not pin access, fill Metal3 here, and at
+# the partition's derating of one half the west end of the spine overflowed
+# on Metal3 (run R06).
+set_global_routing_layer_adjustment Metal3 0.25
+
 # The clock trunk descends the west margin beside the first partition on
 # TopMetal1, so Metal4, the other upright clock layer, is closed there.
 set margin_east [[$block getDieArea] xMax]

@@ -1,0 +1,2 @@
+read_db $::env(IMAGE_ODB)
+save_image -width $::env(IMAGE_WIDTH) $::env(IMAGE_FILE)
