@@ -309,3 +309,27 @@ level                  planned      first synthesis
 ``straiten_nc`` own    10,000       18,335
 whole design           90,000       168,399
 =====================  ===========  ===============
+
+RTL freeze
+----------
+
+The RTL is frozen from commit 78c42b5 on. That commit made the last changes
+that the first full pass called for: every assertion waits for the first
+reset, and the single-port SRAM check moved from the wrapper into the state
+store and the bit loading table. Both change no logic. From here on an RTL
+change needs a reason from a report, a review or a failing test, and is
+recorded with it.
+
+The outline is the one of ``flow/outline.mk``, sized from the first
+synthesis for 52% utilization. The final layouts of the first full pass
+measure as follows (``make check-layout``, and the sign-off's placement
+figures):
+
+=============================  ======================  ====================
+quantity                       value                   run
+=============================  ======================  ====================
+partition outline              1,422.72 x 1,674.54 um  ``flow/outline.mk``
+die outline                    5,861.28 x 1,954.54 um  ``flow/outline.mk``
+partition cell area            648,566 um2             R08
+partition utilization          53.9%                   R08
+=============================  ======================  ====================

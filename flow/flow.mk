@@ -28,6 +28,12 @@ flow_make = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefil
 flow_results = $(FLOW_WORK)/$(1)/results/ihp-sg13g2/$(1)/$(FLOW_VARIANT)
 flow_objects = $(FLOW_WORK)/$(1)/objects/ihp-sg13g2/$(1)/$(FLOW_VARIANT)
 
+# A level with its own global route script runs it in place of the flow's
+# stage, whenever the clock tree database is newer than its result.
+GRT_SCRIPT_straiten_nc = $(PROJECT_DIR)/flow/common/global_route.tcl
+own_grt = [ $(call flow_results,$(1))/5_1_grt.odb -nt $(call flow_results,$(1))/4_cts.odb ] || \
+	$(call flow_make,$(1)) run RUN_SCRIPT=$(GRT_SCRIPT_$(1)) RUN_LOG_NAME_STEM=5_1_grt
+
 # STAGES
 # ORFS keeps each stage's database, so a stage that is up to date is not run again.
 define flow_level
@@ -45,13 +51,13 @@ cts-$(1): place-$(1)
 	$$(call flow_make,$(1)) cts
 
 grt-$(1): cts-$(1)
-	$$(call flow_make,$(1)) grt
+	$$(if $$(GRT_SCRIPT_$(1)),$$(call own_grt,$(1)),$$(call flow_make,$(1)) grt)
 
 route-$(1): grt-$(1)
 	$$(call flow_make,$(1)) route
 
 finish-$(1): route-$(1)
-	$$(call flow_make,$(1)) finish
+	$$(call flow_make,$(1)) finish gds
 
 .PHONY: redo-floorplan-$(1) redo-place-$(1)
 redo-floorplan-$(1):

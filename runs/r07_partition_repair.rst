@@ -37,3 +37,36 @@ pad buffers                         211             383             347
 The latest branch before the pads is now an SRAM with its lead: the SRAMs
 stand farthest from the clock pin. The mean arrival at the registers that the
 slow view gives the top is 2.738 ns.
+
+Route and sign-off of R08
+-------------------------
+
+R08 routed clean (``[INFO DRT-0199] Number of violations = 0``) and its whole
+sign-off run (``signoff run signoff/port_canceller.toml -j 5``, 28 minutes)
+ended::
+
+   SIGNOFF FAIL port_canceller (not signed off): 25 passed; failed: slack,
+   clocks, electrical, record
+
+==============================  ==============  ==============
+figure (sign-off)               R05             R08
+==============================  ==============  ==============
+setup slack, slow               -1.375 ns       -1.000 ns
+failing setup endpoints         237             135
+setup TNS                       -63.1 ns        -35.2 ns
+hold slack, worst corner        -0.045 ns       -0.060 ns
+cell area                       633,380 um2     648,570 um2
+gate-level runs passed          0 of 24         24 of 24
+==============================  ==============  ==============
+
+The gate-level runs pass now that the RTL assertions wait for a reset. What
+still fails stands in ``signoff/pending``: setup on the same long nets,
+hold at the SRAM data inputs (20 endpoints, by up to 60 ps at fast), slew
+and capacitance on a few dozen pins, and two new faults of the clock
+balance. Removing every delay buffer of the tree builder at once merged the
+loads of four of them onto their drivers, which then drove 16 loads against
+the fanout limit of 8; the balance script now removes only a delay buffer
+that is the single load of its driver, which keeps every fanout, but the
+partition has not been rebuilt with it. Four register clock pins of the
+normaliser see 497 ps of slew at typical against 150 ps; that leaf was not
+traced. DRC, LVS, antenna, IR drop, equivalence, coverage and mutants pass.

@@ -76,3 +76,58 @@ cells only, without the SRAMs.
      - n/a
      - n/a
      - ``r04_partition_grt_trial.rst``
+   * - R05
+     - 25344b7
+     - partition
+     - GDS, whole sign-off run
+     - -1.375
+     - -63.1
+     - -0.045
+     - 0
+     - 0
+     - 633,380
+     - ``r05_partition_route.rst``
+   * - R05 ECO
+     - 61d4ef8
+     - partition
+     - timing ECO on the routed layout (not used)
+     - -1.08 (flow report)
+     - -80.6 (flow report)
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - ``r05_partition_route.rst``
+   * - R06
+     - 61d4ef8
+     - top
+     - global route trials (stopped)
+     - n/a
+     - n/a
+     - n/a
+     - 349,350 to 3,325
+     - n/a
+     - n/a
+     - ``r06_top_route.rst``
+   * - R07
+     - 78c42b5
+     - partition
+     - global route (stopped, clock latency 3.3 ns)
+     - -0.94 (repair, global route)
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - ``r07_partition_repair.rst``
+   * - R08
+     - 1688e0f
+     - partition
+     - GDS, whole sign-off run
+     - -1.000
+     - -35.2
+     - -0.060
+     - 0
+     - 0
+     - 648,570
+     - ``r07_partition_repair.rst``

@@ -112,16 +112,30 @@ proc pad_branch {iterm stages} {
 # with chains of delay buffers, which delayed the SRAM clocks by up to 11
 # buffers and put every register near 3.3 ns (run R07). The pads below do that
 # balance at each branch's root, so the builder's delay buffers are removed.
-set delay_buffers {}
-foreach inst [$block getInsts] {
-  if {[string match "delaybuf_*" [$inst getName]]} {
-    lappend delay_buffers [$inst getName]
+# Only a buffer that is the single load of its driver goes, one at a time,
+# so that no driver gains loads past the fanout limit of 8. Removing them all
+# at once left four clock buffers with 16 loads (run R08).
+proc lone_delay_buffer {block} {
+  foreach inst [$block getInsts] {
+    if {![string match "delaybuf_*" [$inst getName]]} continue
+    set input [$inst findITerm A]
+    set loads 0
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm isInputSignal]} { incr loads }
+    }
+    if {$loads == 1} {
+      return [$inst getName]
+    }
   }
+  return ""
 }
-if {[llength $delay_buffers]} {
-  remove_buffers {*}$delay_buffers
+
+set removed 0
+while {[set name [lone_delay_buffer $block]] ne ""} {
+  remove_buffers $name
+  incr removed
 }
-utl::info FLW 985 "Delay buffers of the tree builder removed: [llength $delay_buffers]."
+utl::info FLW 985 "Delay buffers of the tree builder removed: $removed."
 
 # PAD TO THE LATEST BRANCH
 # A second round corrects for the load that the first round's pads add.

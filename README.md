@@ -8,42 +8,59 @@ it, and updates a per-tone 3x3 RLS predictor. It is built in IHP SG13G2 at
 115 MHz as a top level, `straiten_nc`, with four copies of one hardened
 partition, `port_canceller`, and 17 512x64 SRAMs.
 
-![Top level after placement](runs/placement_straiten_nc.png)
+![Top level after routing](runs/layout_straiten_nc.png)
 
-The design is **not signed off**. The flow reaches placement at both levels;
-clock trees, routing, GDS and the whole sign-off run come next.
+The design is **not signed off**. Both levels are routed to GDS and each has
+a whole `signoff run`; the partition's run ends `SIGNOFF FAIL` on setup,
+hold, electrical limits and clock slew, and the top's is recorded in
+`runs/`. Every miss stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| clock, slow corner with OCV | 8.70 ns | placed WNS -0.216 ns (top), -0.163 ns (partition), before the clock tree | R02, c90e67a |
+| clock, slow corner with OCV, partition | 8.70 ns | setup slack -1.000 ns (135 endpoints), hold -0.060 ns at fast | R08, 1688e0f |
+| clock, slow corner with OCV, top | 8.70 ns | TOP_SETUP | R09, 1688e0f |
 | tone rate | one tone every 24 cycles | 48 cycles (`NUM_CMAC` = 1), open | bench `workload`, R01, cd4191c |
-| latency without back-pressure | 18 cycles | 15 cycles | bench `workload`, 6b4757c |
-| mutants caught (all / control) | 85% / 70% | top 26 of 30 / 20 of 20, partition 29 of 30 / 19 of 20 | 6b4757c |
-| partition utilization | 52% | 50.5% at placement | R02, c90e67a |
-| channels between partitions | 40 um | 30.24 um | R02, c90e67a |
-| insertion delay | 5.1 ns | not measured (no clock tree yet) | |
-| skew | 0.7 ns | not measured | |
-| static IR drop | 3% (1.0% top, 2.0% partition) | not measured | |
+| latency without back-pressure | 18 cycles | 15 cycles | bench `workload`, 78c42b5 |
+| mutants caught (all / control) | 26 of 30 / 14 of 20 | both levels pass | R08 sign-off, 78c42b5 |
+| coverage (lines / branches) | 90% / 90% | top 100% / 100%, partition 99.3% / 98.9% | `signoff run --only coverage`, 1688e0f |
+| partition utilization | 52% | 53.9% | R08, `make check-layout` |
+| channels between partitions | 40 um | 30.24 um | R09, `make check-layout` |
+| insertion delay, flat | 5.1 ns | FLAT_INSERTION | R09, `make flat-timing` |
+| skew, flat | 0.7 ns | FLAT_SKEW | R09, `make flat-timing` |
+| static IR drop | 3% (2.0% partition, 1.0% top) | partition passes its 2.0% | R08 sign-off |
+| DRC, LVS, antenna | clean | partition clean | R08 sign-off |
 | planned size, partition | 20,000 cells | 37,516 logic cells | R01, cd4191c |
 | planned size, top's own | 10,000 cells | 18,335 logic cells | R01, cd4191c |
 
-Slack is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.26 ns setup
-uncertainty, before the clock tree. Records of each run are in `runs/`.
+Slack is sign-off's, at the slow corner (1.08 V, 125 C) with 5% OCV and
+0.26 ns setup uncertainty on extracted parasitics. Records of each run are in
+`runs/`.
+
+## RTL freeze
+
+The RTL is frozen from commit 78c42b5 on, with the partition at 648,566 um2
+of cells (53.9% of its core with the SRAMs) and the die at 5,861.28 x
+1,954.54 um, the outline sized for 52% (`doc/plan.rst`, RTL freeze). An RTL
+change from here needs a reason from a report, a review or a failing test.
 
 ## Open items
 
 - The locked throughput goal of 24 cycles a tone is missed: the sizing rule
   gives `NUM_CMAC` = 1 and 48 cycles (`signoff/pending`, `runs/r01_first_synthesis.rst`).
-- No clock tree of the plan, routing, GDS, parasitics, flat timing, IR drop,
-  DRC or LVS yet. A trial of the stock tree in the partition (run R03) gave
-  2.51 ns of insertion against its 1.8 ns budget and 1.51 ns of skew. A first
-  global route of the partition (run R04) did not converge: overflow under and
-  beside the SRAM column.
-- Coverage, the sign-off's gate-level simulation and the scan shift
-  simulation are not yet in the checks. The four-state reset check runs on
-  the synthesized netlists.
+- Partition timing: setup misses by 1.0 ns at sign-off's slow extraction, on
+  long nets in the crowded east half of the partition; hold misses by up to
+  60 ps at the SRAM data inputs; slew, capacitance and fanout limits are
+  broken on a few dozen pins. A timing ECO on the routed layout
+  (`make eco-LEVEL`) made setup worse and is not used (run R05).
+- The plan's double-width rule on the Metal5 clock trunk is not applied: the
+  global router counted a wire under a non-default rule at about a hundred
+  times its tracks (run R06).
+- The top's global route ends with a few hundred tracks over at the east end
+  of the bit loading SRAM and is left to the detailed router (run R09).
+- A known weakness of the update rule, found by model runs and not fixed, is
+  listed as V1 in `doc/design_review.rst`.
 
 ## Layout of the repository
 
@@ -64,7 +81,7 @@ uncertainty, before the clock tree. Records of each run are in `runs/`.
 The project needs the installed `signoff` command (version 1.6), which is the
 project's sign-off, and OpenROAD-flow-scripts in `$FLOW_HOME` with the IHP
 SG13G2 kit in `$PDK_ROOT`, Yosys with `read_slang`, OpenROAD, Verilator and
-Python 3 with pytest.
+Python 3 with pytest, Icarus Verilog and KLayout.
 
 ## Commands
 
@@ -72,10 +89,21 @@ The test command that `.ci/run` calls:
 
     make ci
 
-It runs the model tests, `signoff run --only lock,design,bench,goals,mutants`
+It runs the model tests, `signoff run --only lock,design,bench,goals,mutants,coverage`
 at both levels, the partition's flow through placement with the floorplan
 check, the top's synthesis, `signoff run --early` at both levels and the
 four-state reset check (`make fourstate`).
 
-Other targets: `make place-port_canceller`, `make place-straiten_nc`,
-`make cases` (regenerates `tests/cases`), `make model-test`.
+`make signoff` rebuilds both levels from a clean checkout to GDS and the
+hand-off views (`make handoff`: GDS, LEF, Liberty by corner, netlist, SPEF
+and SDC of each level), runs `signoff run` on the partition and then the top,
+and runs the project's own checks, which cover what the command does not
+measure: `make flat-timing` (both levels flat, four partition contexts, both
+modes, slow and fast, with insertion delay and skew at every flop and SRAM),
+`make scan-shift` (every chain of both levels on the routed netlists),
+`make check-layout` (partition utilization, channels, TopMetal2 spacing),
+`make antenna-strict` (the top's GDS against a stricter copy of the kit's
+antenna deck) and `make fourstate`. It takes hours.
+
+Other targets: `make finish-LEVEL`, `make views-LEVEL`, `make image-LEVEL`,
+`make eco-LEVEL`, `make cases` (regenerates `tests/cases`), `make model-test`.
