@@ -260,13 +260,15 @@ module input_stage
     end
   end
 
-  logic unchecked;
+  logic [15:0] armed;
 
   // The state is arbitrary until a reset has acted, so the checks below wait
-  // for the first one. This register has no load and synthesis removes it.
+  // for the first one. A reset writes a pattern that a random start holds by
+  // a chance of 2^-16 and an all-ones start never. The register has no load
+  // and synthesis removes it.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      unchecked <= 1'b0;
+      armed <= 16'h5A3C;
     end
   end
 
@@ -274,7 +276,7 @@ module input_stage
   // A sender may withdraw its beat when it asserts reset, one cycle before
   // reset_n reaches this stage. The beat taken then is cleared by the reset.
   always_ff @(posedge clk) begin
-    if (reset_n && !unchecked && eq_reset_n && ready_q) begin
+    if (reset_n && armed == 16'h5A3C && eq_reset_n && ready_q) begin
       assert (eq_valid && eq_type == beat_type && eq_symbol == beat_symbol && eq_tone == beat_tone &&
               eq_data == beat_data)
         else $error("input_stage: beat changed or withdrawn before the transfer");

@@ -118,19 +118,21 @@ module output_fifo #(
     end
   end
 
-  logic unchecked;
+  logic [15:0] armed;
 
   // The state is arbitrary until a reset has acted, so the checks below wait
-  // for the first one. This register has no load and synthesis removes it.
+  // for the first one. A reset writes a pattern that a random start holds by
+  // a chance of 2^-16 and an all-ones start never. The register has no load
+  // and synthesis removes it.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      unchecked <= 1'b0;
+      armed <= 16'h5A3C;
     end
   end
 
   // OVERFLOW CHECK
   always_ff @(posedge clk) begin
-    if (reset_n && !unchecked) begin
+    if (reset_n && armed == 16'h5A3C) begin
       assert (!(store && stored == COUNT_BITS'(STORE_DEPTH) && !unload))
         else $error("output_fifo: write into a full FIFO");
     end

@@ -104,19 +104,21 @@ module output_merge
   assign write_tone   = entry_tone;
   assign write_data   = response_arrival ? {entry_opcode, 60'd0, entry_value} : clean_data;
 
-  logic unchecked;
+  logic [15:0] armed;
 
   // The state is arbitrary until a reset has acted, so the checks below wait
-  // for the first one. This register has no load and synthesis removes it.
+  // for the first one. A reset writes a pattern that a random start holds by
+  // a chance of 2^-16 and an all-ones start never. The register has no load
+  // and synthesis removes it.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      unchecked <= 1'b0;
+      armed <= 16'h5A3C;
     end
   end
 
   // LOCKSTEP CHECKS
   always_ff @(posedge clk) begin
-    if (reset_n && !unchecked) begin
+    if (reset_n && armed == 16'h5A3C) begin
       assert (clean_valid == 4'h0 || clean_valid == 4'hF)
         else $error("output_merge: partitions returned a tone in different cycles");
       assert (!(tone_arrival && response_arrival))

@@ -160,19 +160,21 @@ module port_canceller
   // The chains are stitched after synthesis.
   assign scan_out = '0;
 
-  logic unchecked;
+  logic [15:0] armed;
 
   // The state is arbitrary until a reset has acted, so the checks below wait
-  // for the first one. This register has no load and synthesis removes it.
+  // for the first one. A reset writes a pattern that a random start holds by
+  // a chance of 2^-16 and an all-ones start never. The register has no load
+  // and synthesis removes it.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      unchecked <= 1'b0;
+      armed <= 16'h5A3C;
     end
   end
 
   // INTERFACE CHECK
   always_ff @(posedge clk) begin
-    if (reset_n && !unchecked) begin
+    if (reset_n && armed == 16'h5A3C) begin
       assert (data_valid_pin == tone_age[8])
         else $error("port_canceller: bc_valid does not follow bc_tone_valid by five cycles");
     end

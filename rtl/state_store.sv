@@ -68,17 +68,19 @@ module state_store (
 
   // SINGLE PORT CHECK
   // The state is arbitrary until a reset has acted, so the check waits for
-  // the first one. This register has no load and synthesis removes it.
-  logic unchecked;
+  // the first one. A reset writes a pattern that a random start holds by a
+  // chance of 2^-16 and an all-ones start never. The register has no load and
+  // synthesis removes it.
+  logic [15:0] armed;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      unchecked <= 1'b0;
+      armed <= 16'h5A3C;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (reset_n && !unchecked) begin
+    if (reset_n && armed == 16'h5A3C) begin
       assert (!(read && memory_write)) else $error("state_store: SRAM read and write in one cycle");
     end
   end

@@ -31,7 +31,7 @@ proc buffer_pin {inst direction} {
 
 # Joins the driver's output to a new net and returns it.
 proc drive {driver net_name} {
-  set net [odb::dbNet_create [ord::get_db_block] $net_name]
+  set net [odb::dbNet_create [ord::get_db_block] "${net_name}_net"]
   $net setSigType CLOCK
   [buffer_pin $driver output] connect $net
   return $net

@@ -124,5 +124,6 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export BOUNDARY_DIODE = sg13g2_antennanp
 
 # FINISHING
+export PRE_FINAL_REPORT_TCL = $(COMMON_DIR)/unique_net_names.tcl
 # Fill only, because the decap cells break the kit's Metal1 rules after routing.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
