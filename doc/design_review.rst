@@ -5,7 +5,7 @@ The plan was reviewed before design work began, by reviewers who had only the
 requirements and the plan, and again later on the plan and requirements
 alone. Each row below is a failing case that the review showed, the fix that
 was taken into the plan, and the test or run that covers it. A run that has
-not been made yet is named and marked as not yet run.
+not been made yet is named and marked as not yet run; a run that missed says so.
 
 First review
 ------------
@@ -77,8 +77,10 @@ First review
      - Trunk on TopMetal1 down the west margin and Metal5 with a double-width
        rule along the spine, an H to the four partition pins; budgets of 2.5 ns
        in the top and 1.8 ns in a partition.
-     - Flat timing over both levels with insertion and skew to every flop and
-       SRAM, in all four contexts. Not yet run: it needs the routed levels.
+     - ``make flat-timing`` on runs R08 and R09: the trunk was built as planned
+       but without the double-width rule (the router could not route it,
+       run R06). Insertion reached 6.438 ns and skew 1.773 ns at slow, both
+       missed and listed in ``signoff/pending`` (``runs/r09_top_route.rst``).
    * - R8
      - The top's own estimate of 10,000 cells is below the plan's own count of
        its registers and multipliers, and could mislead the sizing rule.
@@ -93,7 +95,10 @@ First review
      - The broadcast ran east-west on TopMetal1, which is a vertical layer.
      - low
      - East-west spine runs use Metal5 and Metal3; TopMetal1 only vertical.
-     - Routed top with layer use read from the layout. Not yet run.
+     - Routed top of run R09, layer use read from its DEF: the trunk runs east
+       on Metal5 (8,769 um) and its only TopMetal1 run is the 1,705 um descent
+       in the west margin (``runs/r09_top_route.rst``). Signal nets' layer use
+       was not read.
    * - R10
      - 343 port flops within 50 um of the pin group came to about 80% density.
      - low

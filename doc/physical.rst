@@ -238,11 +238,13 @@ shape it:
   for each SRAM, with the same enable and test enable, and placed among that
   SRAM's registers (``flow/port_canceller/clock_gates.tcl``). One gate for all
   four channels spread its registers over 0.53 ns.
-- After the tree, every branch (each clock gate, the free registers, each
-  SRAM) is padded at its root with buffers until its mean arrival meets the
-  latest one, and each SRAM is held 0.2 ns earlier than the rest
+- After the tree, the builder's own delay buffers are removed, where that
+  keeps every fanout within 8, and every branch (each clock gate, the free
+  registers, each SRAM) is padded at its root with buffers until its mean
+  arrival meets the latest one, each SRAM held 0.2 ns earlier than the rest
   (``flow/common/clock_balance.tcl``). The builder had left the branch means
-  0.55 ns apart.
+  0.55 ns apart, and its delay buffers had put every register near 3.3 ns
+  (runs R05 and R07).
 
 The mean arrival at the partition's registers, from its clock pin at the slow
 corner, is written with its slow timing view (``clock_latency.mk`` beside the

@@ -131,3 +131,14 @@ cells only, without the SRAMs.
      - 0
      - 648,570
      - ``r07_partition_repair.rst``
+   * - R09
+     - 8ec6a97
+     - top
+     - GDS, whole sign-off run, flat timing
+     - -1.643
+     - -43.4
+     - -0.198
+     - 121 (left to the detailed router)
+     - 0
+     - n/a
+     - ``r09_top_route.rst``

@@ -12,23 +12,26 @@ partition, `port_canceller`, and 17 512x64 SRAMs.
 
 The design is **not signed off**. Both levels are routed to GDS and each has
 a whole `signoff run`; the partition's run ends `SIGNOFF FAIL` on setup,
-hold, electrical limits and clock slew, and the top's is recorded in
-`runs/`. Every miss stands in `signoff/pending` with its figure and cause.
+hold, electrical limits and clock slew, and the top's ends `SIGNOFF FAIL` on slack, electrical limits, the
+partition abstract and one gate-level start. Flat timing misses setup, hold,
+insertion delay and skew. Every miss stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | clock, slow corner with OCV, partition | 8.70 ns | setup slack -1.000 ns (135 endpoints), hold -0.060 ns at fast | R08, 1688e0f |
-| clock, slow corner with OCV, top | 8.70 ns | TOP_SETUP | R09, 1688e0f |
+| clock, slow corner with OCV, top | 8.70 ns | setup slack -1.643 ns (111 endpoints), hold -0.198 ns at fast | R09, 1688e0f |
 | tone rate | one tone every 24 cycles | 48 cycles (`NUM_CMAC` = 1), open | bench `workload`, R01, cd4191c |
 | latency without back-pressure | 18 cycles | 15 cycles | bench `workload`, 78c42b5 |
 | mutants caught (all / control) | 26 of 30 / 14 of 20 | both levels pass | R08 sign-off, 78c42b5 |
 | coverage (lines / branches) | 90% / 90% | top 100% / 100%, partition 99.3% / 98.9% | `signoff run --only coverage`, 1688e0f |
 | partition utilization | 52% | 53.9% | R08, `make check-layout` |
 | channels between partitions | 40 um | 30.24 um | R09, `make check-layout` |
-| insertion delay, flat | 5.1 ns | FLAT_INSERTION | R09, `make flat-timing` |
-| skew, flat | 0.7 ns | FLAT_SKEW | R09, `make flat-timing` |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | no line over 5 um (4 um straps) | R09, `make check-layout` |
+| scan shift, every chain | all 24 chains | 24 of 24 chains pass on the routed netlists | R08, R09, `make scan-shift` |
+| insertion delay, flat | 5.1 ns | 6.438 ns at slow (the top's registers; partitions 5.54 ns), missed | R09, `make flat-timing` |
+| skew, flat | 0.7 ns | 1.773 ns at slow, 0.750 ns at fast, missed | R09, `make flat-timing` |
 | static IR drop | 3% (2.0% partition, 1.0% top) | partition passes its 2.0% | R08 sign-off |
 | DRC, LVS, antenna | clean | partition clean | R08 sign-off |
 | planned size, partition | 20,000 cells | 37,516 logic cells | R01, cd4191c |
