@@ -316,7 +316,9 @@ RTL freeze
 The RTL is frozen from commit 78c42b5 on. That commit made the last changes
 that the first full pass called for: every assertion waits for the first
 reset, and the single-port SRAM check moved from the wrapper into the state
-store and the bit loading table. Both change no logic. From here on an RTL
+store and the bit loading table. Both change no logic. Commit 8ec6a97 then
+armed the assertions by a 16-bit reset pattern, again without logic, after
+the top's gate-level runs from random starts. From here on an RTL
 change needs a reason from a report, a review or a failing test, and is
 recorded with it.
 
@@ -332,4 +334,9 @@ partition outline              1,422.72 x 1,674.54 um  ``flow/outline.mk``
 die outline                    5,861.28 x 1,954.54 um  ``flow/outline.mk``
 partition cell area            648,566 um2             R08
 partition utilization          53.9%                   R08
+top cell area, own cells       504,184 um2             R09
 =============================  ======================  ====================
+
+The top's figure counts its standard cells without fill, the partitions and
+the SRAM, on the layout of run R09, which has to be routed again (see
+``runs/r09_top_route.rst``).

@@ -78,10 +78,10 @@ The second whole run (``signoff run signoff/straiten_nc.toml -j 10``, commit
 fast, 110 endpoints), electrical limits, the partition's abstract
 (``lef/port_canceller``: the top was laid out with the abstract of the
 partition's clock-tree database) and one random gate-level start of the final
-netlist. Every miss stands in ``signoff/pending``. Routing, antenna, LVS of
-the macros' connections, equivalence, clocks of the top's own registers and
-the power grid passed; the results of the later checks are in the excerpt
-``excerpts/r09_top_signoff.txt``.
+netlist, and LVS failed at the partition's edge (below). Every miss stands in
+``signoff/pending``. Routing, antenna, equivalence, coverage, mutants, the
+clocks of the top's own registers, the power grid and IR drop passed. The
+run's summary is in ``excerpts/r09_top_signoff.txt``.
 
 ``make flat-timing`` on both levels' sign-off netlists and SPEF (excerpt
 ``excerpts/r09_flat_timing.txt``):
@@ -102,3 +102,22 @@ The partitions' registers arrive at 4.16 to 5.54 ns at slow and the top's at
 latency at placement, on Metal5 estimates, and the routed pads and leaf nets
 are slower than that estimate by about 1 ns. The next pass has to balance on
 the routed trunk, or pad less and let hold repair take the rest.
+
+Stale partition abstract
+------------------------
+
+The top's LVS found 355 faults at the partition's edge::
+
+   fail macro/port_canceller: 355 faults at the macro's edge: the LEF pin
+   bc_ref[120] is labelled bc_bitload[12] in the GDS, ...
+
+The top was placed (about 06:00) with the partition's abstract of run R05.
+Run R07 synthesized the partition again for the RTL assertions, which change
+no logic, and placed its pins again; the pin placer assigned the same pin
+slots to other ports, so the top's wires reach the right places under the
+wrong names. The views of R08 that the top's clock tree read carried the new
+pins, but the top's placement and routing kept the old ones. The top has to
+be placed and routed again from the final abstract; ``make signoff`` already
+orders it so (the top's synthesis depends on the partition's final views).
+The partition's pins should also be placed in a fixed order of names, so
+that a new synthesis cannot move them; that is not done yet.

@@ -43,9 +43,11 @@ Slack is sign-off's, at the slow corner (1.08 V, 125 C) with 5% OCV and
 
 ## RTL freeze
 
-The RTL is frozen from commit 78c42b5 on, with the partition at 648,566 um2
-of cells (53.9% of its core with the SRAMs) and the die at 5,861.28 x
-1,954.54 um, the outline sized for 52% (`doc/plan.rst`, RTL freeze). An RTL
+The RTL is frozen from commit 78c42b5 on (its assertions were hardened once
+more in 8ec6a97, which changes no logic). The partition has 648,566 um2 of
+cells (53.9% of its core with the SRAMs), the top 504,184 um2 of its own
+cells, and the die is 5,861.28 x 1,954.54 um, the outline sized for 52%
+(`doc/plan.rst`, RTL freeze). An RTL
 change from here needs a reason from a report, a review or a failing test.
 
 ## Open items
@@ -57,6 +59,13 @@ change from here needs a reason from a report, a review or a failing test.
   60 ps at the SRAM data inputs; slew, capacitance and fanout limits are
   broken on a few dozen pins. A timing ECO on the routed layout
   (`make eco-LEVEL`) made setup worse and is not used (run R05).
+- The top's layout of run R09 was placed with an earlier abstract of the
+  partition, whose pins have since moved: the top's LVS finds 355 faults at
+  the partition's edge. The top must be placed and routed again from the
+  final abstract before its figures mean anything for integration.
+- Flat timing misses insertion delay (6.44 ns against 5.1) and skew (1.77 ns
+  against 0.7) at the slow corner: the top's registers were balanced on a
+  placement estimate and arrive about 1 ns after the partitions' registers.
 - The plan's double-width rule on the Metal5 clock trunk is not applied: the
   global router counted a wire under a non-default rule at about a hundred
   times its tracks (run R06).
