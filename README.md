@@ -33,7 +33,8 @@ insertion delay and skew. Every miss stands in `signoff/pending` with its figure
 | insertion delay, flat | 5.1 ns | 6.438 ns at slow (the top's registers; partitions 5.54 ns), missed | R09, `make flat-timing` |
 | skew, flat | 0.7 ns | 1.773 ns at slow, 0.750 ns at fast, missed | R09, `make flat-timing` |
 | static IR drop | 3% (2.0% partition, 1.0% top) | partition passes its 2.0% | R08 sign-off |
-| DRC, LVS, antenna | clean | partition clean | R08 sign-off |
+| DRC, LVS, antenna | clean | partition clean; top LVS fails at the partition edge | R08, R09 sign-off |
+| strict antenna deck, top GDS | ratio 220 | 36 markers over, worst 525.4 | R09, `make antenna-strict` |
 | planned size, partition | 20,000 cells | 37,516 logic cells | R01, cd4191c |
 | planned size, top's own | 10,000 cells | 18,335 logic cells | R01, cd4191c |
 
