@@ -81,7 +81,9 @@ partition's clock-tree database) and one random gate-level start of the final
 netlist, and LVS failed at the partition's edge (below). Every miss stands in
 ``signoff/pending``. Routing, antenna, equivalence, coverage, mutants, the
 clocks of the top's own registers, the power grid and IR drop passed. The
-run's summary is in ``excerpts/r09_top_signoff.txt``.
+run's summary is in ``excerpts/r09_top_signoff.txt``. Its DRC of the merged
+GDS had run 52 minutes without a result when this pass landed, so the run has
+no verdict and DRC of the top is not known.
 
 ``make flat-timing`` on both levels' sign-off netlists and SPEF (excerpt
 ``excerpts/r09_flat_timing.txt``):

@@ -12,8 +12,9 @@ partition, `port_canceller`, and 17 512x64 SRAMs.
 
 The design is **not signed off**. Both levels are routed to GDS and each has
 a whole `signoff run`; the partition's run ends `SIGNOFF FAIL` on setup,
-hold, electrical limits and clock slew, and the top's ends `SIGNOFF FAIL` on slack, electrical limits, the
-partition abstract and one gate-level start. Flat timing misses setup, hold,
+hold, electrical limits and clock slew, and the top's run failed slack, electrical limits, the partition abstract,
+LVS at the partition edge and one gate-level start, and its DRC had not
+ended when this pass was recorded. Flat timing misses setup, hold,
 insertion delay and skew. Every miss stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
