@@ -137,6 +137,42 @@ while {[set name [lone_delay_buffer $block]] ne ""} {
 }
 utl::info FLW 985 "Delay buffers of the tree builder removed: $removed."
 
+# FAR SINKS
+# The tree builder hangs some registers on a buffer far from the rest of its
+# cluster: one normaliser register sat 596 um from its leaf buffer, and four
+# such register clock pins saw 497 ps of slew at typical against 150 ps
+# (run R08). A register or SRAM whose clock pin lies further than
+# CLOCK_LEAF_REACH from its driver gets a buffer of its own beside it, ahead
+# of the balance, which then counts its delay.
+set reach [ord::microns_to_dbu [expr {[info exists ::env(CLOCK_LEAF_REACH)] ? $::env(CLOCK_LEAF_REACH) : 250}]]
+set leaf_cell [expr {[info exists ::env(CLOCK_LEAF_BUFFER)] ? $::env(CLOCK_LEAF_BUFFER) : "sg13g2_buf_4"}]
+set far {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  lassign [$driver getAvgXY] found dx dy
+  if {!$found} continue
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {![$master isSequential] && [$master getName] ne $::env(SRAM_MASTER)} continue
+    lassign [$iterm getAvgXY] found x y
+    if {$found && abs($x - $dx) + abs($y - $dy) > $reach} {
+      lappend far [list $iterm $x $y]
+    }
+  }
+}
+set leaf_count 0
+foreach entry $far {
+  lassign $entry iterm x y
+  set name "clock_leaf_$leaf_count"
+  incr leaf_count
+  insert_buffer -buffer_cell $leaf_cell -net [[$iterm getNet] getName] -load_pins [list [full_name $iterm]] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name "${name}_net"
+}
+utl::info FLW 986 "Far clock sinks given a buffer of their own: $leaf_count."
+
 # PAD TO THE LATEST BRANCH
 # A second round corrects for the load that the first round's pads add.
 set ::pad_count 0

@@ -56,7 +56,20 @@ export TAPCELL_TCL = $(LEVEL_DIR)/rows.tcl
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 
 # PINS
+# The pins stand where run R08's pin placer put them under the pin group rule
+# of pins.tcl, frozen by scripts/freeze_pins.py in pin_assignment.tcl. The
+# flow sources that file at the floorplan and then skips its own pin placer,
+# so that a new synthesis or placement cannot move a pin under the top
+# (run R09 was laid out on pins that R07 had moved). PARTITION_PINS = rule
+# places them by the rule again, as for a new pin list.
+PARTITION_PINS ?= frozen
+ifeq ($(PARTITION_PINS),frozen)
+export FOOTPRINT_TCL = $(LEVEL_DIR)/pin_assignment.tcl
+# The platform adds the pad ring's views whenever FOOTPRINT_TCL is set.
+export LOAD_ADDITIONAL_FILES = 0
+else
 export PRE_IO_PLACEMENT_TCL = $(LEVEL_DIR)/pins.tcl
+endif
 export IO_PLACER_V = Metal2
 export IO_PLACER_H = Metal3
 
@@ -90,7 +103,9 @@ export CLOCK_PAD_DELAY = 0.10
 export SRAM_CLOCK_LEAD = 0.20
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.05
+# A margin of 0.05 ns left 20 SRAM data inputs 60 ps short of hold at
+# sign-off's fast corner (run R08).
+export HOLD_SLACK_MARGIN = 0.10
 # The ECO repairs against one nominal extraction, so setup keeps a margin for
 # the slow corner's own extraction.
 export ECO_SETUP_MARGIN = 0.10

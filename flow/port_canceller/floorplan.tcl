@@ -90,3 +90,22 @@ source $::env(COMMON_DIR)/regions.tcl
 create_region port_band [expr {([$die xMin] + [$die xMax]) / 2}] [$core yMin] \
   [$core xMax] [expr {[$die yMin] + $band_depth}] [dict keys $port_registers]
 utl::info FLW 902 "Port band holds [dict size $port_registers] registers and buffers."
+
+# PIN CHECK
+# Every signal port needs a pin before placement, whether frozen or placed by
+# the rule later; with a frozen assignment a port missing from it stops here.
+if {[info exists ::env(FOOTPRINT_TCL)] && $::env(FOOTPRINT_TCL) ne ""} {
+  set unplaced {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set placed 0
+    foreach bpin [$bterm getBPins] {
+      if {[$bpin getPlacementStatus] ne "NONE" && [$bpin getPlacementStatus] ne "UNPLACED"} { set placed 1 }
+    }
+    if {!$placed} { lappend unplaced [$bterm getName] }
+  }
+  if {[llength $unplaced]} {
+    utl::error FLW 922 "Ports without a pin in the frozen assignment: [llength $unplaced], e.g. [lrange $unplaced 0 4]."
+  }
+  utl::info FLW 923 "Every signal port has a pin of the frozen assignment."
+}
