@@ -266,8 +266,16 @@ module input_stage
   // for the first one. A reset writes a pattern that a random start holds by
   // a chance of 2^-16 and an all-ones start never. The register has no load
   // and synthesis removes it.
+  // A reset arms them only in its second cycle running: the reset comes
+  // through registers (two to the partitions), whose random start can give
+  // one cycle of reset ahead of the real one while the logic around is not
+  // reset yet (a gate-level run of the top from a random start). reset_seen
+  // holds the pattern only in the cycle after a reset cycle.
+  logic [15:0] reset_seen;
+
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    reset_seen <= reset_n ? 16'h0000 : 16'h5A3C;
+    if (!reset_n && reset_seen == 16'h5A3C) begin
       armed <= 16'h5A3C;
     end
   end

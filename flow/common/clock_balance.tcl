@@ -10,9 +10,15 @@ set block [ord::get_db_block]
 set pad_cell $::env(CLOCK_PAD_BUFFER)
 
 # Where clock nets are held to Metal5 and TopMetal1, they are estimated on
-# Metal5 and not at the platform's mean clock wire. The repair that follows
-# keeps this setting.
-if {[info exists ::env(CLOCK_ROUTING_LAYERS)]} {
+# Metal5 and not at the platform's mean clock wire. CLOCK_WIRE_RC (resistance
+# and capacitance per um, in the units of set_wire_rc) replaces that estimate
+# where a routed run has measured it. The repair that follows keeps this
+# setting.
+if {[info exists ::env(CLOCK_WIRE_RC)] && $::env(CLOCK_WIRE_RC) ne ""} {
+  lassign $::env(CLOCK_WIRE_RC) wire_r wire_c
+  set_wire_rc -clock -resistance $wire_r -capacitance $wire_c
+  utl::info FLW 987 "Clock wires estimated at $wire_r per um and $wire_c per um."
+} elseif {[info exists ::env(CLOCK_ROUTING_LAYERS)]} {
   set_wire_rc -clock -layer Metal5
 }
 set_propagated_clock [all_clocks]

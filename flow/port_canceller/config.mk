@@ -77,8 +77,15 @@ export IO_PLACER_H = Metal3
 # Timing-driven global placement stays off, the setting under which scan
 # insertion is known to work on this kit.
 export GPL_TIMING_DRIVEN = 0
-export GPL_ROUTABILITY_DRIVEN = 1
+# Routability-driven placement ended by reverting to its first iteration in
+# runs R07 and R08 (GPL-0089), so it changed nothing there; with the frozen
+# pins it then diverged after the revert (GPL-0307, run R10). It stays off.
+export GPL_ROUTABILITY_DRIVEN = 0
 export PLACE_DENSITY = 0.60
+# With the stock step coefficient of 1.05 the placer diverged (GPL-0307) on
+# the frozen pins, with or without routability (run R10); at 1.0 it
+# converged at the same density.
+export MAX_PLACE_STEP_COEF = 1.0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/place_repair.tcl
 # Repair works on every failing endpoint, and aims 0.3 ns beyond the flow's

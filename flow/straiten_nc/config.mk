@@ -73,8 +73,11 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/place_repair.tcl
-# Repair works on the worst fifth of the failing endpoints to bound its runtime.
-export TNS_END_PERCENT = 20
+# Repair works on every failing endpoint and aims 0.3 ns beyond the flow's
+# estimates, as in the partition: the top skips repair after global route,
+# and at the worst fifth it missed setup by 1.643 ns at sign-off (run R09).
+export TNS_END_PERCENT = 100
+export SETUP_SLACK_MARGIN = 0.3
 export SCAN_CHAINS = 4
 export SCAN_FIRST_BIT = 16
 
@@ -112,14 +115,22 @@ export MAX_ROUTING_LAYER = TopMetal1
 # closed to the router (fastroute.tcl). With TopMetal1 as the only upright
 # layer, the leaf nets overflowed the spine by 345,000 tracks (run R06).
 export CLOCK_ROUTING_LAYERS = Metal4-TopMetal1
+# The platform's Metal5 capacitance (0.086 fF/um) is half the routed trunk's:
+# its Metal5 spine nets of run R09 read 0.12 to 0.22 fF/um in the flow's
+# extraction, about 0.17 on average, and each trunk stage took 0.27 to 0.35
+# ns against 0.16 estimated, so the top's registers, padded to that estimate,
+# came 0.7 to 1.0 ns after the partitions' on the routed layout. The tree is
+# now estimated at Metal5's resistance and that capacitance.
+export CLOCK_WIRE_RC = 6.84051E-04 1.7E-04
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/boundary_antennas.tcl
 # The global route ends with a few hundred tracks over at the east end of the
 # bit loading SRAM, where its words and the first bank's broadcast turn
 # (run R06). The detailed router is left to resolve them.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
-# The repair after global route added buffers there and its incremental route
-# then stopped (GRT-0232, run R09), so the top keeps the repair after the
-# tree and goes to detailed routing without a second one.
+# The flow's repair after global route added buffers there and its
+# incremental route then stopped (GRT-0232, run R09). The top's own global
+# route script (flow/common/global_route.tcl) repairs and routes again with
+# -allow_congestion instead; the flow's stage, if run, skips its repair.
 export SKIP_INCREMENTAL_REPAIR = 1
 export BOUNDARY_DIODE = sg13g2_antennanp
 
