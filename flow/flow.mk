@@ -152,6 +152,15 @@ handoff: finish-straiten_nc
 		cp $(PROJECT_DIR)/flow/sdc/$${level}_func.sdc $(PROJECT_DIR)/flow/sdc/$${level}_shift.sdc $(HANDOFF_DIR)/$$level/ || exit 1; \
 	done
 
+# PIN ASSIGNMENT
+# Freezes the partition's pins where a run placed them by the pin group rule
+# (PARTITION_PINS=rule), into the committed flow/port_canceller/pin_assignment.tcl.
+PIN_RUN ?= unnamed
+.PHONY: freeze-pins-port_canceller
+freeze-pins-port_canceller:
+	python3 $(PROJECT_DIR)/scripts/freeze_pins.py $(call flow_results,port_canceller)/3_2_place_iop.tcl \
+		$(PIN_RUN) $(PROJECT_DIR)/flow/port_canceller/pin_assignment.tcl
+
 # OUTLINE
 # Sizes the partition and the die from the synthesized partition and rewrites
 # flow/outline.mk, which is committed.
