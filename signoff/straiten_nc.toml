@@ -1,5 +1,7 @@
 include = "signoff/straiten_nc.limits.toml"
 design = "design.json"
+# The DRC of the merged GDS ran 52 minutes without a result in run R09.
+patience = 3
 
 
 # The flow variant that holds the final layout.
