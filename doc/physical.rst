@@ -115,6 +115,18 @@ pins span           689 um
 layer               Metal2
 ==================  ========================================================
 
+The pins are frozen where the pin placer put them in run R08.
+``scripts/freeze_pins.py`` wrote that placement into
+``flow/port_canceller/pin_assignment.tcl``, which the flow sources at the
+floorplan in place of its pin placer, and the floorplan hook stops if a port
+has no pin there. The top of run R09 had been laid out on pins that a new
+synthesis and placement of the partition moved, since the placer assigns the
+slots by the cells it finds, and LVS then failed at all 355 edge pins. With
+the pins frozen, the global placer diverged at the stock step coefficient of
+1.05 (GPL-0307), with or without routability mode, and converged at 1.0 with
+the same density of 0.60. Routability mode is off: in runs R07 and R08 it
+ended by reverting to its first iteration (GPL-0089).
+
 Each port register (the flop that captures an input or launches an output)
 is kept in a band 80 um deep along the pin group by a region, together with
 the port's buffer. The floorplan hook finds the registers by tracing each port
@@ -246,6 +258,11 @@ shape it:
   0.55 ns apart, and its delay buffers had put every register near 3.3 ns
   (runs R05 and R07).
 
+- In the same script, before the pads, a register or SRAM whose clock pin
+  lies more than 250 um from its driver gets a buffer of its own beside it.
+  The builder had hung one normaliser register 596 um from its leaf, and four
+  register clock pins saw 497 ps of slew at typical against 150 ps (run R08).
+
 The mean arrival at the partition's registers, from its clock pin at the slow
 corner, is written with its slow timing view (``clock_latency.mk`` beside the
 views), and the top reads it.
@@ -278,7 +295,13 @@ tree builder's own rule for root nets is left off for the same reason.
 
 The same balance script then pads the top's branches, with each partition
 counted at its pin arrival plus its mean internal arrival, so that the top's
-registers sit at the partitions' mean latency.
+registers sit at the partitions' mean latency. The clock nets are estimated
+there at Metal5's resistance and 0.17 fF/um (``CLOCK_WIRE_RC``). The
+platform's Metal5 capacitance of 0.086 fF/um is half of what the flow's
+extraction found on the routed trunk of run R09 (0.12 to 0.22 fF/um on the
+spine's Metal5 nets), where each trunk stage took 0.27 to 0.35 ns against
+0.16 ns estimated. Balanced on the platform's figure, the top's registers
+arrived 0.7 to 1.0 ns after the partitions' registers on the routed layout.
 
 Port budgets
 ------------

@@ -1,18 +1,21 @@
 # TIMING ECO ON THE ROUTED DATABASE
-# Setup and hold repair at both corners with the extracted parasitics, then
-# legalisation and routing of what changed only. The result is written as the
-# fill stage of the ECO variant, from which the flow's final report and GDS
-# are made again.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set block [ord::get_db_block]
 
-# PARASITICS
-# Sign-off's own extraction of each corner where a folder of it is given
-# (ECO_SPEF_DIR, one SPEF a corner). Otherwise one nominal extraction serves
-# both corners, as in the flow's final report, and ECO_SETUP_MARGIN allows
-# for sign-off's slow extraction, about 11% above nominal.
-if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
+# The constraints as loaded, before this session adds margins of its own
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+
+# SIGN-OFF PARASITICS
+# The repair reads sign-off's own extraction of this layout, one SPEF a
+# corner, because the flow's nominal extraction read 0.5 ns better than
+# sign-off at the slow corner (runs R05 and R08). A SPEF of another netlist
+# leaves many drivers unannotated and stops the run.
+if {![info exists ::env(ECO_SPEF_DIR)] || $::env(ECO_SPEF_DIR) eq ""} {
+  utl::error FLW 990 "ECO_SPEF_DIR must name sign-off's parasitics folder of this layout."
+}
+
+proc read_signoff_spef {} {
   foreach corner $::env(CORNERS) {
     set files [glob -nocomplain $::env(ECO_SPEF_DIR)/${corner}_*.spef]
     if {[llength $files] != 1} {
@@ -20,12 +23,20 @@ if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
     }
     read_spef -corner $corner [lindex $files 0]
   }
-} else {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  sta::redirect_string_begin
+  report_parasitic_annotation
+  set text [sta::redirect_string_end]
+  regexp {Found (\d+) unannotated drivers} $text -> missing
+  set drivers [llength [get_nets *]]
+  if {$missing > $drivers / 100} {
+    utl::error FLW 989 "$missing of $drivers drivers have no parasitics in $::env(ECO_SPEF_DIR)."
+  }
 }
+
 set_propagated_clock [all_clocks]
+read_signoff_spef
 report_worst_slack -max
+report_tns
 report_worst_slack -min
 
 # SNAPSHOT
@@ -33,41 +44,187 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
-
-# REPAIR
-# Slew and capacitance first, since long wires that placement did not foresee
-# drive most of the worst paths.
+set rewired {}
 remove_fillers
+
+# ELECTRICAL MISSES
+# Driver pins over a slew or capacitance limit, the slew held 10% below
+# Liberty's so that rerouted nets keep some room.
+proc electrical_misses {} {
+  set_max_transition [expr {0.9 * [rsz::default_max_slew] * 1e9}] [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set drivers {}
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    if {[get_property $pin direction] eq "input"} {
+      set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    }
+    foreach driver $pin { dict set drivers [get_full_name $driver] 1 }
+  }
+  return [dict keys $drivers]
+}
+
+# A weak driver gets the next size of its own family until its routed load
+# passes. The wire stays as it is, so sign-off's parasitics still hold for
+# it, and no buffer is added where repair_design would put one far from the
+# loads (run R05).
+proc stronger_size {cell} {
+  if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} { return "" }
+  if {![regexp {^(.*_)(\d+)$} [get_property $cell ref_name] -> family drive]} { return "" }
+  set stronger {}
+  foreach lib_cell [get_lib_cells -quiet ${family}*] {
+    set other [get_property $lib_cell name]
+    if {[regexp "^${family}(\\d+)\$" $other -> size] && $size > $drive} { lappend stronger [list $size $other] }
+  }
+  return [lindex [lsort -integer -index 0 $stronger] 0 1]
+}
+
+proc upsize_weak_drivers {} {
+  set resized 0
+  for {set round 1} {$round <= 4} {incr round} {
+    set changed 0
+    foreach name [electrical_misses] {
+      set cell [get_cells -quiet -of_objects [get_pins $name]]
+      if {$cell eq ""} continue
+      set master [stronger_size $cell]
+      if {$master eq ""} continue
+      replace_cell $cell $master
+      incr changed
+    }
+    if {!$changed} break
+    incr resized $changed
+  }
+  utl::info FLW 987 "Upsized $resized weak drivers."
+}
+upsize_weak_drivers
+
+# PARASITICS OF CHANGED NETS
+# Nets that the resizer changes are estimated from their global routes. Those
+# estimates undercut sign-off's extraction of long nets by about 18%, so the
+# layer capacitance is raised at the slow corner. At the fast corner the
+# estimate stands near sign-off's lower capacitance and is left alone, so that
+# hold is not overstated. The resizer keeps the estimates consistent only
+# when they come first, so sign-off's SPEF is read again over them.
+source $::env(FASTROUTE_TCL)
+global_route -congestion_iterations 30 -allow_congestion
+set slow [sta::find_scene slow]
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  set_layer_rc -corner slow -layer $layer \
+    -resistance [expr {[est::layer_resistance $tech_layer $slow] * 1e-9}] \
+    -capacitance [expr {1.2 * [est::layer_capacitance $tech_layer $slow] * 1e6}]
+}
+estimate_parasitics -global_routing
+read_signoff_spef
 global_route -start_incremental
-repair_design
+
+# BUFFER CHAINS
+# Earlier repair strung up to 35 single-load buffers in series on side paths
+# of the multipliers (4 ns of the worst path to product_low[39]). Every chain
+# of four or more goes, and setup repair buffers the joined net again.
+set chained {}
+set fed {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  set loads [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+  if {[llength $loads] != 1} continue
+  set next [[lindex $loads 0] getInst]
+  if {[string match sg13g2_buf_* [[$next getMaster] getName]]} {
+    dict set chained [$inst getName] [$next getName]
+    dict set fed [$next getName] 1
+  }
+}
+set removed {}
+dict for {head next} $chained {
+  if {[dict exists $fed $head]} continue
+  set chain [list $head]
+  while {[dict exists $chained [lindex $chain end]]} { lappend chain [dict get $chained [lindex $chain end]] }
+  if {[llength $chain] < 4} continue
+  foreach name $chain {
+    set inst [$block findInst $name]
+    lappend rewired [[[$inst findITerm A] getNet] getName] [[[$inst findITerm X] getNet] getName]
+  }
+  lappend removed {*}$chain
+}
+# remove_buffers with no argument strips every buffer, the clock tree too.
+if {[llength $removed]} {
+  utl::info FLW 986 "Removing [llength $removed] chained buffers."
+  remove_buffers {*}$removed
+}
+
+# DRIVERS AT THEIR LARGEST SIZE
+# A driver that still misses (an SRAM read data pin, which allows 64 fF, or a
+# gate with no stronger size) is buffered by repair_design, with every other
+# net held, because insert_buffer crashes in this session. The SRAM read
+# paths have 1 ns of slack for the buffer.
+set held {}
+foreach name [electrical_misses] {
+  set cell [get_cells -quiet -of_objects [get_pins $name]]
+  if {$cell eq "" || [stronger_size $cell] ne ""} continue
+  utl::info FLW 984 "Buffering $name ([get_property $cell ref_name])."
+  lappend held [get_nets -of_objects [get_pins $name]]
+}
+if {[llength $held]} {
+  set_dont_touch [get_nets *]
+  unset_dont_touch $held
+  repair_design -slew_margin 10 -cap_margin 10
+  unset_dont_touch [get_nets *]
+}
+
+# SETUP AND HOLD
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+upsize_weak_drivers
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+
+# LEGALISATION
+# Only new and resized cells move, so that every other wire stays valid.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} continue
+  if {[dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
 detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement
 
 # WIRES OF CHANGED NETS
-# Every net on a cell that was added, resized or moved loses its wires, so
-# that the router connects it afresh.
+# Every net on a cell that was added, resized or moved loses its wires, and
+# so does each net that a removed chain joined.
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
   incr changed
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
+    if {$net ne "NULL" && ![$net isSpecial]} { lappend rewired [$net getName] }
   }
 }
-utl::info FLW 995 "ECO changed $changed cells."
-global_route -end_incremental
+set nets 0
+foreach name [lsort -unique $rewired] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  incr nets
+}
+utl::info FLW 995 "ECO changed $changed cells and reroutes $nets nets."
+global_route -end_incremental -allow_congestion
 
 # ROUTE AND FILL
-# The routing layers are the ones that global routing stored in the database.
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
 
 # Rerouted long nets can break the antenna rules again.
@@ -80,4 +237,3 @@ global_connect
 check_placement
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -6,6 +6,21 @@ set chains $::env(SCAN_CHAINS)
 set first_bit [expr {[info exists ::env(SCAN_FIRST_BIT)] ? $::env(SCAN_FIRST_BIT) : 0}]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
+# PLACEMENT FOR THE ORDER
+# With every pin fixed at the floorplan the flow skips its placement without
+# pins, and the chains were then cut from unplaced cells (run R10). The cells
+# are placed here first in that case.
+set unplaced 0
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced]} { incr unplaced }
+}
+if {$unplaced > 0} {
+  utl::info FLW 931 "Placing $unplaced unplaced cells without pins, ahead of the chain order."
+  global_placement -skip_io -density [place_density_with_lb_addon] \
+    -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
+    -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
+}
+
 # SCAN FLOPS
 set flops {}
 foreach inst [$block getInsts] {

@@ -32,6 +32,32 @@ if {$corner eq ""} {
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
 
+  # FULL OBSTRUCTIONS
+  # Each obstruction is widened to the whole die, so that the abstract does
+  # not follow a run's routing. The box of the shapes ended 1 to 11 um inside
+  # the die and moved by up to 1.5 um between runs R08 and R10, which would
+  # have opened strips inside the partition to the top's router.
+  set die [[ord::get_db_block] getDieArea]
+  set box [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $value}]
+  set lef_file $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+  set handle [open $lef_file]
+  set text [read $handle]
+  close $handle
+  set first [string first "\n  OBS\n" $text]
+  if {$first < 0 || $first != [string last "\n  OBS\n" $text]} {
+    utl::error FLW 940 "Expected one OBS section in $lef_file."
+  }
+  set last [string first "\n  END\n" $text $first]
+  set section [string range $text $first $last]
+  set rects [regsub -all {RECT\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s*;} $section "RECT  $box ;" section]
+  if {$rects == 0} {
+    utl::error FLW 941 "No obstruction to widen in $lef_file."
+  }
+  set handle [open $lef_file w]
+  puts -nonewline $handle "[string range $text 0 [expr {$first - 1}]]$section[string range $text [expr {$last + 1}] end]"
+  close $handle
+  utl::info FLW 942 "Obstructions widened to the die: $rects."
+
   # The mean clock arrival at the registers and SRAMs, from the clock pin,
   # for the top's clock balance.
   set sum 0.0
