@@ -318,7 +318,9 @@ that the first full pass called for: every assertion waits for the first
 reset, and the single-port SRAM check moved from the wrapper into the state
 store and the bit loading table. Both change no logic. Commit 8ec6a97 then
 armed the assertions by a 16-bit reset pattern, again without logic, after
-the top's gate-level runs from random starts. From here on an RTL
+the top's gate-level runs from random starts, and a later commit arms them
+only in a reset's second cycle, for a failing gate-level run of the top from
+a random start (run R09), also without logic. From here on an RTL
 change needs a reason from a report, a review or a failing test, and is
 recorded with it.
 
