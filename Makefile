@@ -40,6 +40,7 @@ ci:
 	$(MAKE) --no-print-directory model-test
 	$(MAKE) --no-print-directory -j2 ci-function ci-flow
 	$(MAKE) --no-print-directory ci-early
+	$(MAKE) --no-print-directory formal
 
 ci-function:
 	for level in $(LEVELS); do \

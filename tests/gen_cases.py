@@ -516,7 +516,7 @@ def build_config():
 
 
 def build_limits():
-    """Saturation, zero and loud references, every bit loading, lambda limits and largest X."""
+    """Saturation, zero and loud references, every bit loading, lambda limits, largest X, smallest xm."""
     rng = random.Random(909)
     case = Case("limits")
     extremes = [-32768, -32767, -1, 0, 1, 32767]
@@ -580,6 +580,21 @@ def build_limits():
         case.tone(loud, [(0, 0), first, second, (-first[0] - second[0], -first[1] - second[1])])
     case.tone(loud, full_scale)
     case.read_register(sm.REGISTER_LAMBDA)
+
+    # Smallest mantissa. At L = 0.99 a single raw reference of (4, 5) gives
+    # partition 0 an X of 2^16 + 1 on these tones, so xm is 32768 and the
+    # divider's first digit is 2, not 1. Tone 21 in between has a larger xm,
+    # so the divider's first step sees its divisor change in both directions.
+    edge = {20: (3000, -2000), 21: (-2500, 1500), 22: (1000, 1200)}
+    case.set_lambda(sm.LAMBDA_RESET)
+    for tone in edge:
+        case.write_tone(tone, sm.table_word([0] * sm.NUM_PORTS, [1024] * sm.NUM_PORTS))
+    for symbol in range(4):
+        for tone, victim in edge.items():
+            if tone == 21:
+                case.tone(tone, [victim, (300, -200), (100, 50), (-40, 80)])
+            else:
+                case.tone(tone, [victim, (4, 5), (0, 0), (0, 0)])
     return case
 
 
