@@ -143,6 +143,48 @@ while {[set name [lone_delay_buffer $block]] ne ""} {
 }
 utl::info FLW 985 "Delay buffers of the tree builder removed: $removed."
 
+# WIDE CLOCK BUFFERS
+# The tree builder left two root buffers of the top's gated lanes driving 16
+# buffers each, against the fanout limit of 8 (run R11). The loads of a clock
+# net past CTS_CLUSTER_SIZE are split by position into groups of that size,
+# each behind a buffer of its own.
+set limit $::env(CTS_CLUSTER_SIZE)
+set split_cell [expr {[info exists ::env(CLOCK_SPLIT_BUFFER)] ? $::env(CLOCK_SPLIT_BUFFER) : "sg13g2_buf_8"}]
+set wide {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $x $y $iterm]
+    }
+  }
+  if {[llength $loads] > $limit} {
+    lappend wide [list [$net getName] [lsort -integer -index 0 $loads]]
+  }
+}
+set split_count 0
+foreach entry $wide {
+  lassign $entry net_name loads
+  for {set first 0} {$first < [llength $loads]} {incr first $limit} {
+    set group [lrange $loads $first [expr {$first + $limit - 1}]]
+    set x 0
+    set y 0
+    foreach load $group {
+      incr x [lindex $load 0]
+      incr y [lindex $load 1]
+    }
+    set name "clock_split_$split_count"
+    incr split_count
+    insert_buffer -buffer_cell $split_cell -net $net_name \
+      -load_pins [lmap load $group {full_name [lindex $load 2]}] \
+      -location [list [ord::dbu_to_microns [expr {$x / [llength $group]}]] [ord::dbu_to_microns [expr {$y / [llength $group]}]]] \
+      -buffer_name $name -net_name "${name}_net"
+  }
+}
+utl::info FLW 988 "Clock nets over $limit loads: [llength $wide], split behind $split_count buffers."
+
 # FAR SINKS
 # The tree builder hangs some registers on a buffer far from the rest of its
 # cluster: one normaliser register sat 596 um from its leaf buffer, and four
