@@ -114,19 +114,24 @@ views-port_canceller views-straiten_nc: views-%:
 	$(call timing_view,$*,)
 
 # TIMING ECO
-# Setup and hold repair on the routed database with extracted parasitics, as
-# a variant of its own that starts from the finished base variant. The final
-# report and GDS are then made again from its fill stage. ECO_SPEF_DIR may
-# name a folder of sign-off's extraction, one SPEF a corner.
+# Setup, hold, slew and capacitance repair on the routed database, as a
+# variant of its own that starts from the finished base variant. The repair
+# reads sign-off's own extraction of the base layout at each corner, which
+# sign-off writes first unless ECO_SPEF_DIR names a folder of it. The final
+# report and GDS are then made again from the ECO's fill stage.
 ECO_SPEF_DIR ?=
+SIGNOFF ?= signoff
+eco_spef = $(or $(ECO_SPEF_DIR),$(FLOW_WORK)/signoff/$(1).eco_base/parasitics)
 
 .PHONY: eco-port_canceller eco-straiten_nc
 eco-port_canceller eco-straiten_nc: eco-%: finish-%
+	$(if $(ECO_SPEF_DIR),,cd $(PROJECT_DIR) && $(SIGNOFF) run signoff/$*.toml --only parasitics \
+		-D variant=$(FLOW_VARIANT) --out $(FLOW_WORK)/signoff/$*.eco_base)
 	mkdir -p $(FLOW_WORK)/$*/results/ihp-sg13g2/$*/$(ECO_VARIANT)
 	cp $(call flow_results,$*)/6_final.odb $(call flow_results,$*)/6_final.sdc \
 		$(FLOW_WORK)/$*/results/ihp-sg13g2/$*/$(ECO_VARIANT)/
 	$(call flow_make,$*) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco_timing.tcl \
-		RUN_LOG_NAME_STEM=6_0_eco ECO_SPEF_DIR=$(ECO_SPEF_DIR)
+		RUN_LOG_NAME_STEM=6_0_eco ECO_SPEF_DIR=$(call eco_spef,$*)
 	$(call flow_make,$*) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
 # LAYOUT PICTURES

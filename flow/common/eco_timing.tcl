@@ -40,11 +40,18 @@ report_tns
 report_worst_slack -min
 
 # SNAPSHOT
+# Master, place and nets of every cell, so that pin swaps count as changes too
+proc cell_state {inst} {
+  set nets [lmap iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    expr {$net eq "NULL" ? "" : [$net getName]}
+  }]
+  list [[$inst getMaster] getName] [$inst getLocation] $nets
+}
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set before [$inst getName] [cell_state $inst]
 }
-set rewired {}
 remove_fillers
 
 # ELECTRICAL MISSES
@@ -103,14 +110,12 @@ proc upsize_weak_drivers {} {
 upsize_weak_drivers
 
 # PARASITICS OF CHANGED NETS
-# Nets that the resizer changes are estimated from their global routes. Those
-# estimates undercut sign-off's extraction of long nets by about 18%, so the
-# layer capacitance is raised at the slow corner. At the fast corner the
-# estimate stands near sign-off's lower capacitance and is left alone, so that
-# hold is not overstated. The resizer keeps the estimates consistent only
-# when they come first, so sign-off's SPEF is read again over them.
-source $::env(FASTROUTE_TCL)
-global_route -congestion_iterations 30 -allow_congestion
+# Nets that the resizer changes are estimated from their Steiner trees.
+# Those estimates undercut sign-off's extraction of long nets by about 18%,
+# so the layer capacitance is raised at the slow corner. At the fast corner
+# the estimate stands near sign-off's lower capacitance and is left alone, so
+# that hold is not overstated. The resizer keeps the estimates consistent
+# only when they come first, so sign-off's SPEF is read again over them.
 set slow [sta::find_scene slow]
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   set tech_layer [[ord::get_db_tech] findLayer $layer]
@@ -118,14 +123,14 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
     -resistance [expr {[est::layer_resistance $tech_layer $slow] * 1e-9}] \
     -capacitance [expr {1.2 * [est::layer_capacitance $tech_layer $slow] * 1e6}]
 }
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 read_signoff_spef
-global_route -start_incremental
 
 # BUFFER CHAINS
 # Earlier repair strung up to 35 single-load buffers in series on side paths
 # of the multipliers (4 ns of the worst path to product_low[39]). Every chain
-# of four or more goes, and setup repair buffers the joined net again.
+# of four or more goes, and a joined net on a failing path is buffered again
+# below as a long wire.
 set chained {}
 set fed {}
 foreach inst [$block getInsts] {
@@ -145,12 +150,7 @@ dict for {head next} $chained {
   if {[dict exists $fed $head]} continue
   set chain [list $head]
   while {[dict exists $chained [lindex $chain end]]} { lappend chain [dict get $chained [lindex $chain end]] }
-  if {[llength $chain] < 4} continue
-  foreach name $chain {
-    set inst [$block findInst $name]
-    lappend rewired [[[$inst findITerm A] getNet] getName] [[[$inst findITerm X] getNet] getName]
-  }
-  lappend removed {*}$chain
+  if {[llength $chain] >= 4} { lappend removed {*}$chain }
 }
 # remove_buffers with no argument strips every buffer, the clock tree too.
 if {[llength $removed]} {
@@ -161,8 +161,10 @@ if {[llength $removed]} {
 # DRIVERS AT THEIR LARGEST SIZE
 # A driver that still misses (an SRAM read data pin, which allows 64 fF, or a
 # gate with no stronger size) is buffered by repair_design, with every other
-# net held, because insert_buffer crashes in this session. The SRAM read
-# paths have 1 ns of slack for the buffer.
+# net held, because insert_buffer crashes in this session. Its Steiner
+# estimate of a 300 um read data net stays under 64 fF, so only a wire
+# length limit makes it buffer. The SRAM read paths have 1 ns of slack for
+# the buffer.
 set held {}
 foreach name [electrical_misses] {
   set cell [get_cells -quiet -of_objects [get_pins $name]]
@@ -173,12 +175,41 @@ foreach name [electrical_misses] {
 if {[llength $held]} {
   set_dont_touch [get_nets *]
   unset_dont_touch $held
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_design -max_wire_length 100 -slew_margin 10 -cap_margin 10
+  unset_dont_touch [get_nets *]
+}
+
+# LONG WIRES ON FAILING PATHS
+# Repair alone stalls on paths whose last gate drives a register 300 um
+# away (product_high[108] at -0.65 ns). Nets over 40 fF on those paths get
+# buffers every 250 um first, which setup repair then sizes.
+proc long_wires {margin} {
+  set slow [sta::find_scene slow]
+  set nets {}
+  foreach end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max $margin] {
+    foreach pin [[$end path] pins] {
+      if {[get_property $pin direction] ne "output"} continue
+      set net [get_nets -of_objects $pin]
+      if {[[sta::sta_to_db_net $net] getSigType] ne "SIGNAL"} continue
+      if {[sta::Net_wire_capacitance $net $slow max] > 40e-15} { dict set nets [get_full_name $net] 1 }
+    }
+  }
+  return [get_nets -quiet [dict keys $nets]]
+}
+set long [long_wires $::env(ECO_SETUP_MARGIN)]
+utl::info FLW 983 "Buffering [llength $long] long nets on failing paths."
+if {[llength $long]} {
+  set_dont_touch [get_nets *]
+  unset_dont_touch $long
+  repair_design -max_wire_length 250 -slew_margin 10 -cap_margin 10
   unset_dont_touch [get_nets *]
 }
 
 # SETUP AND HOLD
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+# Setup repair sizes and swaps only. Its own rebuffering strung 30 single
+# buffers on the accumulator path of the first ECO round (-0.89 ns at
+# sign-off), and the long wires are buffered above.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 upsize_weak_drivers
 report_worst_slack -max
@@ -191,7 +222,7 @@ set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} continue
-  if {[dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  if {[dict get $before $name] ne [cell_state $inst]} continue
   if {[$inst getPlacementStatus] ne "PLACED"} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
@@ -201,12 +232,14 @@ foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement
 
 # WIRES OF CHANGED NETS
-# Every net on a cell that was added, resized or moved loses its wires, and
-# so does each net that a removed chain joined.
+# Every net on a cell that was added, resized, moved or swapped pins loses its
+# wires. That covers the nets that removed chains joined, since their loads
+# changed nets.
 set changed 0
+set rewired {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} continue
   incr changed
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -222,7 +255,13 @@ foreach name [lsort -unique $rewired] {
   incr nets
 }
 utl::info FLW 995 "ECO changed $changed cells and reroutes $nets nets."
-global_route -end_incremental -allow_congestion
+
+# Global routing skips every net that still has its wires. Incremental
+# routing is not used, because it loses track of the nets that remove_buffers
+# joins (GRT-0703), and after antenna repair its guides were refused as
+# congested (DRT-0352).
+source $::env(FASTROUTE_TCL)
+global_route -congestion_iterations 30 -allow_congestion
 
 # ROUTE AND FILL
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
