@@ -10,7 +10,7 @@ variant = "base"
 partition_variant = "base"
 
 [files]
-synth = "build/straiten_nc/results/ihp-sg13g2/straiten_nc/base/1_2_yosys.v"
+synth = "build/straiten_nc/results/ihp-sg13g2/straiten_nc/$variant/1_2_yosys.v"
 odb = "build/straiten_nc/results/ihp-sg13g2/straiten_nc/$variant/6_final.odb"
 gds = "build/straiten_nc/results/ihp-sg13g2/straiten_nc/$variant/6_final.gds"
 
