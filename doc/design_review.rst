@@ -81,6 +81,10 @@ First review
        but without the double-width rule (the router could not route it,
        run R06). Insertion reached 6.438 ns and skew 1.773 ns at slow, both
        missed and listed in ``signoff/pending`` (``runs/r09_top_route.rst``).
+       On runs R11 and R12, with the tree estimated at the routed trunk's
+       capacitance, insertion was 6.301 ns and skew 1.323 ns at slow, still
+       missed; each level spreads its own registers by 0.94 ns
+       (``runs/r11_r13_top.rst``).
    * - R8
      - The top's own estimate of 10,000 cells is below the plan's own count of
        its registers and multipliers, and could mislead the sizing rule.

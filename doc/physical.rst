@@ -370,6 +370,27 @@ partition       4       ``scan_in[3:0]``      769 to 770
 top             4       ``scan_in[19:16]``    923 to 924
 ==============  ======  ====================  =================
 
+Routing and repair
+------------------
+
+The partition runs the flow's own global route with its repair and goes to
+the detailed router with no overflow. The top's global route ends with about
+130 tracks over at the east end of the bit loading SRAM, where its words and
+the first bank's broadcast turn, and the detailed router clears them (runs
+R09 and R11). The flow's stage stops on any overflow in its incremental
+routes after repair (``GRT-0232``, ``GRT-0116``), so the top runs its own
+script (``flow/common/global_route.tcl``): one route with
+``-allow_congestion``, then the flow's repair of slew, capacitance, setup and
+hold on the global route's parasitics, each followed by an incremental route
+that also allows congestion. Both levels repair every failing endpoint with a
+setup margin of 0.3 ns over the flow's estimates, since sign-off's slow
+extraction reads slower.
+
+Sign-off's extraction still finds long routed nets much slower than the flow's
+estimates, so ``make eco-port_canceller`` repairs the routed partition on
+sign-off's own SPEF as a variant of its own (``flow/common/eco_timing.tcl``,
+run R14). It is not yet part of the build chain.
+
 Checks
 ------
 

@@ -142,3 +142,58 @@ cells only, without the SRAMs.
      - 0
      - n/a
      - ``r09_top_route.rst``
+   * - R10
+     - bda028b
+     - partition
+     - GDS (placer step 1.0, chains cut unplaced)
+     - -0.68 (flow)
+     - -2.86 (flow)
+     - n/a
+     - 0
+     - 0
+     - 632,120
+     - ``r10_r12_partition.rst``
+   * - R11
+     - bda028b
+     - top
+     - GDS, whole sign-off run, flat timing
+     - -1.173
+     - -28.0
+     - -0.028
+     - 131 (left to the detailed router)
+     - 0
+     - 502,380
+     - ``r11_r13_top.rst``
+   * - R12
+     - 1fefeeb
+     - partition
+     - GDS, whole sign-off run
+     - -1.734
+     - -79.3
+     - -0.168
+     - 0
+     - 0
+     - 637,401
+     - ``r10_r12_partition.rst``
+   * - R13
+     - 214e174
+     - top
+     - detailed routing, not finished
+     - +0.34 (flow, global route)
+     - n/a
+     - +0.05 (flow)
+     - 126
+     - n/a
+     - n/a
+     - ``r11_r13_top.rst``
+   * - R14
+     - 0e4de59
+     - partition
+     - timing ECO on R12, partial sign-off
+     - -0.308
+     - -0.76
+     - +0.001
+     - n/a
+     - 0
+     - 643,345
+     - ``r14_partition_eco.rst``

@@ -10,32 +10,35 @@ partition, `port_canceller`, and 17 512x64 SRAMs.
 
 ![Top level after routing](runs/layout_straiten_nc.png)
 
-The design is **not signed off**. Both levels are routed to GDS and each has
-a whole `signoff run`; the partition's run ends `SIGNOFF FAIL` on setup,
-hold, electrical limits and clock slew, and the top's run failed slack, electrical limits, the partition abstract,
-LVS at the partition edge and one gate-level start, and its DRC had not
-ended when this pass was recorded. Flat timing misses setup, hold,
-insertion delay and skew. Every miss stands in `signoff/pending` with its figure and cause.
+The design is **not signed off**. The partition (run R12) and the top
+(run R11, built on the partition's frozen pins) are routed to GDS, and each
+has a whole `signoff run`. The partition's run ends `SIGNOFF FAIL` on setup,
+hold, electrical limits and the skew of one port register. The top's run
+fails setup, hold, electrical limits and, through its obstructions only, the
+partition's abstract; its verdict is in `runs/r11_r13_top.rst`. Flat timing
+misses setup, hold, insertion delay and skew. Every miss stands in
+`signoff/pending` with its figure and cause.
 
 ## Targets and results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| clock, slow corner with OCV, partition | 8.70 ns | setup slack -1.000 ns (135 endpoints), hold -0.060 ns at fast | R08, 1688e0f |
-| clock, slow corner with OCV, top | 8.70 ns | setup slack -1.643 ns (111 endpoints), hold -0.198 ns at fast | R09, 1688e0f |
+| clock, slow corner with OCV, partition | 8.70 ns | setup slack -1.734 ns (189 endpoints), hold -0.168 ns at slow | R12, 1fefeeb |
+| clock, slow corner with OCV, top | 8.70 ns | setup slack -1.173 ns (60 endpoints), hold -0.028 ns at fast | R11, bda028b |
+| partition after the timing ECO (not the layout of this pass) | 8.70 ns | setup slack -0.308 ns (7 endpoints), hold +0.001 ns | R14, 0e4de59 |
 | tone rate | one tone every 24 cycles | 48 cycles (`NUM_CMAC` = 1), open | bench `workload`, R01, cd4191c |
 | latency without back-pressure | 18 cycles | 15 cycles | bench `workload`, 78c42b5 |
-| mutants caught (all / control) | 26 of 30 / 14 of 20 | both levels pass | R08 sign-off, 78c42b5 |
+| mutants caught (all / control) | 26 of 30 / 14 of 20 | both levels pass; partition control 19 of 20, the last one proven equivalent (`make formal`) | R12 sign-off, b89d8e9 |
 | coverage (lines / branches) | 90% / 90% | top 100% / 100%, partition 99.3% / 98.9% | `signoff run --only coverage`, 1688e0f |
-| partition utilization | 52% | 53.9% | R08, `make check-layout` |
-| channels between partitions | 40 um | 30.24 um | R09, `make check-layout` |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | no line over 5 um (4 um straps) | R09, `make check-layout` |
-| scan shift, every chain | all 24 chains | 24 of 24 chains pass on the routed netlists | R08, R09, `make scan-shift` |
-| insertion delay, flat | 5.1 ns | 6.438 ns at slow (the top's registers; partitions 5.54 ns), missed | R09, `make flat-timing` |
-| skew, flat | 0.7 ns | 1.773 ns at slow, 0.750 ns at fast, missed | R09, `make flat-timing` |
-| static IR drop | 3% (2.0% partition, 1.0% top) | partition passes its 2.0% | R08 sign-off |
-| DRC, LVS, antenna | clean | partition clean; top LVS fails at the partition edge | R08, R09 sign-off |
-| strict antenna deck, top GDS | ratio 220 | 36 markers over, worst 525.4 | R09, `make antenna-strict` |
+| partition utilization | 52% | 53.4% | R12, `make check-layout` |
+| channels between partitions | 40 um | 30.24 um | R11, `make check-layout` |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | no line over 5 um (4 um straps) | R11, `make check-layout` |
+| scan shift, every chain | all 24 chains | 24 of 24 chains pass on the routed netlists | R11, R12, `make scan-shift` |
+| insertion delay, flat | 5.1 ns | 6.301 ns at slow, missed | R11, R12, `make flat-timing` |
+| skew, flat | 0.7 ns | 1.323 ns at slow, 0.801 ns at fast, missed | R11, R12, `make flat-timing` |
+| static IR drop | 3% (2.0% partition, 1.0% top) | both levels pass their share | R11, R12 sign-off |
+| DRC, LVS, antenna | clean | partition clean; top LVS and antenna pass, DRC in `runs/r11_r13_top.rst` | R11, R12 sign-off |
+| strict antenna deck, top GDS | ratio 220 | see `runs/r11_r13_top.rst` | R11, `make antenna-strict` |
 | planned size, partition | 20,000 cells | 37,516 logic cells | R01, cd4191c |
 | planned size, top's own | 10,000 cells | 18,335 logic cells | R01, cd4191c |
 
@@ -45,34 +48,38 @@ Slack is sign-off's, at the slow corner (1.08 V, 125 C) with 5% OCV and
 
 ## RTL freeze
 
-The RTL is frozen from commit 78c42b5 on (its assertions were hardened once
-more in 8ec6a97, which changes no logic). The partition has 648,566 um2 of
-cells (53.9% of its core with the SRAMs), the top 504,184 um2 of its own
-cells, and the die is 5,861.28 x 1,954.54 um, the outline sized for 52%
-(`doc/plan.rst`, RTL freeze). An RTL
-change from here needs a reason from a report, a review or a failing test.
+The RTL is frozen from commit 78c42b5 on. Its assertions were hardened
+twice more since (8ec6a97 and bda028b), without logic. The partition has
+637,401 um2 of cells (53.4% of its core with the SRAMs, run R12), the top
+502,380 um2 of its own cells (run R11), and the die is 5,861.28 x 1,954.54
+um, the outline sized for 52% (`doc/plan.rst`, RTL freeze). An RTL change
+from here needs a reason from a report, a review or a failing test.
 
 ## Open items
 
 - The locked throughput goal of 24 cycles a tone is missed: the sizing rule
   gives `NUM_CMAC` = 1 and 48 cycles (`signoff/pending`, `runs/r01_first_synthesis.rst`).
-- Partition timing: setup misses by 1.0 ns at sign-off's slow extraction, on
-  long nets in the crowded east half of the partition; hold misses by up to
-  60 ps at the SRAM data inputs; slew, capacitance and fanout limits are
-  broken on a few dozen pins. A timing ECO on the routed layout
-  (`make eco-LEVEL`) made setup worse and is not used (run R05).
-- The top's layout of run R09 was placed with an earlier abstract of the
-  partition, whose pins have since moved: the top's LVS finds 355 faults at
-  the partition's edge. The top must be placed and routed again from the
-  final abstract before its figures mean anything for integration.
-- Flat timing misses insertion delay (6.44 ns against 5.1) and skew (1.77 ns
-  against 0.7) at the slow corner: the top's registers were balanced on a
-  placement estimate and arrive about 1 ns after the partitions' registers.
+- Partition timing: setup misses by 1.73 ns at sign-off's slow extraction on
+  long routed nets that the flow's estimates do not show, and hold by up to
+  0.17 ns at the SRAM data inputs. The timing ECO on the routed layout
+  (`make eco-port_canceller`, run R14) brings it to -0.31 ns and clean hold,
+  but it is not yet part of the build chain, and the top is not built on it.
+- Two clock buffers of the partition and two of the top drive 16 or 32
+  loads, against 8. The clock balance now splits such nets, but neither
+  layout of this pass has it.
+- The top of run R11 was laid out on the partition abstract of run R08,
+  whose obstructions stopped short of the die; no top wire lies under the
+  widened ones. Run R13, on the final abstract, had not finished routing.
+- Flat timing misses insertion delay (6.30 ns against 5.1) and skew (1.32 ns
+  against 0.7) at the slow corner; each level spreads its own registers by
+  0.94 ns.
+- The assertions arm in a reset's second cycle, and a two-cycle random
+  reset through three registers could still arm them (`doc/verification.rst`).
 - The plan's double-width rule on the Metal5 clock trunk is not applied: the
   global router counted a wire under a non-default rule at about a hundred
   times its tracks (run R06).
-- The top's global route ends with a few hundred tracks over at the east end
-  of the bit loading SRAM and is left to the detailed router (run R09).
+- The top's global route ends with about 130 tracks over and is left to the
+  detailed router, which clears them (runs R09 and R11).
 - A known weakness of the update rule, found by model runs and not fixed, is
   listed as V1 in `doc/design_review.rst`.
 
@@ -94,8 +101,8 @@ change from here needs a reason from a report, a review or a failing test.
 
 The project needs the installed `signoff` command (version 1.6), which is the
 project's sign-off, and OpenROAD-flow-scripts in `$FLOW_HOME` with the IHP
-SG13G2 kit in `$PDK_ROOT`, Yosys with `read_slang`, OpenROAD, Verilator and
-Python 3 with pytest, Icarus Verilog and KLayout.
+SG13G2 kit in `$PDK_ROOT`, Yosys with `read_slang`, SBY with Z3, OpenROAD,
+Verilator and Python 3 with pytest, Icarus Verilog and KLayout.
 
 ## Commands
 
@@ -117,7 +124,8 @@ modes, slow and fast, with insertion delay and skew at every flop and SRAM),
 `make scan-shift` (every chain of both levels on the routed netlists),
 `make check-layout` (partition utilization, channels, TopMetal2 spacing),
 `make antenna-strict` (the top's GDS against a stricter copy of the kit's
-antenna deck) and `make fourstate`. It takes hours.
+antenna deck) and `make fourstate`. It takes hours. `make formal` runs the SBY proofs that
+settle a mutant survivor, and `make ci` runs it too.
 
 Other targets: `make finish-LEVEL`, `make views-LEVEL`, `make image-LEVEL`,
-`make eco-LEVEL`, `make cases` (regenerates `tests/cases`), `make model-test`.
+`make eco-LEVEL`, `make freeze-pins-port_canceller`, `make cases` (regenerates `tests/cases`), `make model-test`.
