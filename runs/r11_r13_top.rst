@@ -49,9 +49,15 @@ Sign-off of R11
 ---------------
 
 The whole run (``signoff run signoff/straiten_nc.toml -D variant=r11 -j 8
---record``, after R12's whole run of the partition) ended::
-
-   RESULT_LINE
+--record``, after R12's whole run of the partition) had reported every check
+but DRC when this pass had to land. The DRC of the merged GDS had then run 85
+minutes, with two of its eight parts (the front-end rules and the latch-up
+rules ``LU.c`` and ``LU.c1``, both read flat) still running. The parts that
+had finished found three ``M3.d`` markers, Metal3 islands of 0.114 um2
+against the kit's 0.144 um2, about 0.8 um inside the south edges of
+``u_port2`` and ``u_port3`` beside partition pins; the top's routes to those
+pins end on Metal2, and the markers were not traced further. The summary of
+the checks that reported is in ``excerpts/r11_top_signoff.txt``.
 
 ==============================  ==============  ==============
 figure (sign-off)               R09             R11

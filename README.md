@@ -11,11 +11,12 @@ partition, `port_canceller`, and 17 512x64 SRAMs.
 ![Top level after routing](runs/layout_straiten_nc.png)
 
 The design is **not signed off**. The partition (run R12) and the top
-(run R11, built on the partition's frozen pins) are routed to GDS, and each
-has a whole `signoff run`. The partition's run ends `SIGNOFF FAIL` on setup,
-hold, electrical limits and the skew of one port register. The top's run
-fails setup, hold, electrical limits and, through its obstructions only, the
-partition's abstract; its verdict is in `runs/r11_r13_top.rst`. Flat timing
+(run R11, built on the partition's frozen pins) are routed to GDS. The
+partition's whole `signoff run` ends `SIGNOFF FAIL` on setup, hold, electrical
+limits and the skew of one port register. The top's whole run had reported
+every check but DRC, which was still running after 85 minutes when this pass
+landed, so it has no verdict; it fails setup, hold, electrical limits and,
+through its obstructions only, the partition's abstract. Flat timing
 misses setup, hold, insertion delay and skew. Every miss stands in
 `signoff/pending` with its figure and cause.
 
@@ -37,8 +38,8 @@ misses setup, hold, insertion delay and skew. Every miss stands in
 | insertion delay, flat | 5.1 ns | 6.301 ns at slow, missed | R11, R12, `make flat-timing` |
 | skew, flat | 0.7 ns | 1.323 ns at slow, 0.801 ns at fast, missed | R11, R12, `make flat-timing` |
 | static IR drop | 3% (2.0% partition, 1.0% top) | both levels pass their share | R11, R12 sign-off |
-| DRC, LVS, antenna | clean | partition clean; top LVS and antenna pass, DRC in `runs/r11_r13_top.rst` | R11, R12 sign-off |
-| strict antenna deck, top GDS | ratio 220 | see `runs/r11_r13_top.rst` | R11, `make antenna-strict` |
+| DRC, LVS, antenna | clean | partition clean; top LVS and antenna pass, DRC without a verdict (3 M3.d markers in its finished parts) | R11, R12 sign-off |
+| strict antenna deck, top GDS | ratio 220 | 24 of 78 markers over, worst 241.6 | R11, `make antenna-strict` |
 | planned size, partition | 20,000 cells | 37,516 logic cells | R01, cd4191c |
 | planned size, top's own | 10,000 cells | 18,335 logic cells | R01, cd4191c |
 
@@ -70,6 +71,9 @@ from here needs a reason from a report, a review or a failing test.
 - The top of run R11 was laid out on the partition abstract of run R08,
   whose obstructions stopped short of the die; no top wire lies under the
   widened ones. Run R13, on the final abstract, had not finished routing.
+- The top's DRC of the merged GDS needs more than 85 minutes; two parts read
+  flat (front-end and latch-up rules) had not ended at landing, and the
+  finished parts found three small Metal3 islands beside partition pins.
 - Flat timing misses insertion delay (6.30 ns against 5.1) and skew (1.32 ns
   against 0.7) at the slow corner; each level spreads its own registers by
   0.94 ns.
