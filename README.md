@@ -14,7 +14,7 @@ The design is **not signed off**. The partition (run R12) and the top
 (run R11, built on the partition's frozen pins) are routed to GDS. The
 partition's whole `signoff run` ends `SIGNOFF FAIL` on setup, hold, electrical
 limits and the skew of one port register. The top's whole run had reported
-every check but DRC, which was still running after 85 minutes when this pass
+every check but DRC, which was still running after 83 minutes when this pass
 landed, so it has no verdict; it fails setup, hold, electrical limits and,
 through its obstructions only, the partition's abstract. Flat timing
 misses setup, hold, insertion delay and skew. Every miss stands in
@@ -71,7 +71,7 @@ from here needs a reason from a report, a review or a failing test.
 - The top of run R11 was laid out on the partition abstract of run R08,
   whose obstructions stopped short of the die; no top wire lies under the
   widened ones. Run R13, on the final abstract, had not finished routing.
-- The top's DRC of the merged GDS needs more than 85 minutes; two parts read
+- The top's DRC of the merged GDS needs more than 83 minutes; two parts read
   flat (front-end and latch-up rules) had not ended at landing, and the
   finished parts found three small Metal3 islands beside partition pins.
 - Flat timing misses insertion delay (6.30 ns against 5.1) and skew (1.32 ns
