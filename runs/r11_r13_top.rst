@@ -50,7 +50,7 @@ Sign-off of R11
 
 The whole run (``signoff run signoff/straiten_nc.toml -D variant=r11 -j 8
 --record``, after R12's whole run of the partition) had reported every check
-but DRC when this pass had to land. The DRC of the merged GDS had then run 85
+but DRC when this pass had to land. The DRC of the merged GDS had then run 83
 minutes, with two of its eight parts (the front-end rules and the latch-up
 rules ``LU.c`` and ``LU.c1``, both read flat) still running. The parts that
 had finished found three ``M3.d`` markers, Metal3 islands of 0.114 um2
