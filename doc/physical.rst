@@ -386,10 +386,38 @@ that also allows congestion. Both levels repair every failing endpoint with a
 setup margin of 0.3 ns over the flow's estimates, since sign-off's slow
 extraction reads slower.
 
-Sign-off's extraction still finds long routed nets much slower than the flow's
-estimates, so ``make eco-port_canceller`` repairs the routed partition on
-sign-off's own SPEF as a variant of its own (``flow/common/eco_timing.tcl``,
-run R14). It is not yet part of the build chain.
+Sign-off's extraction still finds long routed nets much slower than the
+flow's estimates, so both levels end with a timing ECO on the routed
+database (``flow/common/eco_timing.tcl``, ``make eco-LEVEL``). It runs in
+rounds (``ECO_ROUNDS_LEVEL``: ``eco1 eco`` for the partition, ``eco1 eco2
+eco`` for the top), each a flow variant of its own that starts from the
+finished layout of the round before, the first from the base variant, and
+reads sign-off's own extraction of that layout at each corner. A round
+
+- reads the level's SDC again over sign-off's parasitics, so that the port
+  budgets count from this layout's mean clock arrival, as sign-off's do;
+- clones each clock buffer that drives more than ``CTS_CLUSTER_SIZE`` loads
+  on its own input net, one clone for each further group of 8 loads taken in
+  order of x, so that no stage is added to the branch;
+- upsizes weak drivers within their family and buffers those with no larger
+  size;
+- removes chains of four or more single-load buffers that stand less than
+  40 um apart on average, and buffers nets over 40 fF on failing paths every
+  250 um;
+- repairs setup by sizing and pin swaps only, with ``ECO_SETUP_MARGIN``, and
+  hold with ``ECO_HOLD_MARGIN`` (the flow's ``HOLD_SLACK_MARGIN`` where a
+  level sets none); both margins stand for the nets that the round changes,
+  which it can only estimate, and each level's configuration names the run
+  whose gap between the round's own figures and sign-off's set them;
+- locks every unchanged cell around the detailed placement and routes the
+  nets of every changed cell again, with up to three rounds of antenna
+  repair.
+
+The last round's variant, ``eco``, holds the final layout of each level: the
+top is built on the views of the partition's ``eco`` variant, and sign-off,
+the hand-off views and the project's own layout checks read both levels from
+it. The rounds of this pass and their figures are in
+``runs/r15_r20_eco.rst``.
 
 Checks
 ------

@@ -6,13 +6,18 @@ FLOW_THREADS ?= 8
 FLOW_WORK ?= $(PROJECT_DIR)/build
 RTL_DIR ?= $(PROJECT_DIR)/rtl
 FLOW_VARIANT ?= base
-ECO_VARIANT ?= eco
+# The timing ECO's rounds at each level, each a variant; the last, eco,
+# holds the final layout.
+ECO_ROUNDS_port_canceller ?= eco1 eco
+ECO_ROUNDS_straiten_nc ?= eco1 eco2 eco
+FINAL_VARIANT = eco
 OPENROAD ?= openroad
 
-# The top reads the partition's views from the partition's variant of the
-# same name. The timing ECO's variant is not part of the chain (run R05).
+# The top reads the partition's views from the partition's final variant, the
+# last ECO round's, or from the variant of the same name when it starts from
+# an earlier stage.
 ABSTRACT_SOURCE ?= 6_final
-PARTITION_VARIANT ?= $(FLOW_VARIANT)
+PARTITION_VARIANT ?= $(if $(filter 6_final,$(ABSTRACT_SOURCE)),$(FINAL_VARIANT),$(FLOW_VARIANT))
 
 # ORFS runs from its own folder because its platform scripts use relative paths
 flow_make = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
@@ -100,7 +105,7 @@ $(eval $(call flow_level,straiten_nc,abstract-port_canceller))
 # PARTITION ABSTRACT
 # Each timing view is written in a session of its own, because with several
 # corners loaded the fast view gets the slow clock-to-output.
-ABSTRACT_STAGE_abstract-port_canceller = $(firstword $(subst _, ,$(filter %_$(ABSTRACT_SOURCE),place_3_place cts_4_cts route_5_route finish_6_final)))-port_canceller
+ABSTRACT_STAGE_abstract-port_canceller = $(firstword $(subst _, ,$(filter %_$(ABSTRACT_SOURCE),place_3_place cts_4_cts route_5_route eco_6_final)))-port_canceller
 timing_view = $(call flow_make,$(1)) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/timing_view.tcl \
 	RUN_LOG_NAME_STEM=timing_view_$(or $(2),typ) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=$(2)
 
@@ -114,30 +119,41 @@ views-port_canceller views-straiten_nc: views-%:
 	$(call timing_view,$*,)
 
 # TIMING ECO
-# Setup, hold, slew and capacitance repair on the routed database, as a
-# variant of its own that starts from the finished base variant. The repair
-# reads sign-off's own extraction of the base layout at each corner, which
-# sign-off writes first unless ECO_SPEF_DIR names a folder of it. The final
-# report and GDS are then made again from the ECO's fill stage.
-ECO_SPEF_DIR ?=
+# Setup, hold, slew, capacitance and clock fanout repair on the routed
+# database, in rounds (ECO_ROUNDS_LEVEL), each a variant of its own that
+# starts from the finished layout of the round before (the first from the
+# base variant).
+# Each round reads sign-off's own extraction of the layout it starts from,
+# which sign-off writes first. The final report and GDS are then made again
+# from the round's fill stage. The last round's variant holds the final
+# layout, which the top and sign-off read.
 SIGNOFF ?= signoff
-eco_spef = $(or $(ECO_SPEF_DIR),$(FLOW_WORK)/signoff/$(1).eco_base/parasitics)
+eco_out = $(FLOW_WORK)/signoff/$(1).eco_$(2)
 
-.PHONY: eco-port_canceller eco-straiten_nc
+.PHONY: eco-port_canceller eco-straiten_nc eco-round-port_canceller eco-round-straiten_nc
 eco-port_canceller eco-straiten_nc: eco-%: finish-%
-	$(if $(ECO_SPEF_DIR),,cd $(PROJECT_DIR) && $(SIGNOFF) run signoff/$*.toml --only parasitics \
-		-D variant=$(FLOW_VARIANT) --out $(FLOW_WORK)/signoff/$*.eco_base)
-	mkdir -p $(FLOW_WORK)/$*/results/ihp-sg13g2/$*/$(ECO_VARIANT)
-	cp $(call flow_results,$*)/6_final.odb $(call flow_results,$*)/6_final.sdc \
-		$(FLOW_WORK)/$*/results/ihp-sg13g2/$*/$(ECO_VARIANT)/
-	$(call flow_make,$*) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco_timing.tcl \
-		RUN_LOG_NAME_STEM=6_0_eco ECO_SPEF_DIR=$(call eco_spef,$*)
-	$(call flow_make,$*) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+	from=$(FLOW_VARIANT); \
+	for to in $(ECO_ROUNDS_$*); do \
+		$(MAKE) --no-print-directory -f $(FLOW_MK) eco-round-$* ECO_FROM=$$from ECO_TO=$$to || exit 1; \
+		from=$$to; \
+	done
+
+# One round, from variant ECO_FROM to variant ECO_TO
+eco-round-port_canceller eco-round-straiten_nc: eco-round-%:
+	cd $(PROJECT_DIR) && $(SIGNOFF) run signoff/$*.toml --only parasitics \
+		-D variant=$(ECO_FROM) --out $(call eco_out,$*,$(ECO_FROM))
+	mkdir -p $(FLOW_WORK)/$*/results/ihp-sg13g2/$*/$(ECO_TO)
+	cp $(FLOW_WORK)/$*/results/ihp-sg13g2/$*/$(ECO_FROM)/6_final.odb \
+		$(FLOW_WORK)/$*/results/ihp-sg13g2/$*/$(ECO_FROM)/6_final.sdc \
+		$(FLOW_WORK)/$*/results/ihp-sg13g2/$*/$(ECO_TO)/
+	$(call flow_make,$*) FLOW_VARIANT=$(ECO_TO) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco_timing.tcl \
+		RUN_LOG_NAME_STEM=6_0_eco ECO_SPEF_DIR=$(call eco_out,$*,$(ECO_FROM))/parasitics
+	$(call flow_make,$*) FLOW_VARIANT=$(ECO_TO) do-6_report do-gds
 
 # LAYOUT PICTURES
 .PHONY: image-port_canceller image-straiten_nc
 image-port_canceller image-straiten_nc: image-%:
-	IMAGE_ODB=$(call flow_results,$*)/6_final.odb IMAGE_FILE=$(FLOW_WORK)/$*/layout.png IMAGE_WIDTH=1200 \
+	IMAGE_ODB=$(FLOW_WORK)/$*/results/ihp-sg13g2/$*/$(or $(IMAGE_VARIANT),$(FINAL_VARIANT))/6_final.odb IMAGE_FILE=$(FLOW_WORK)/$*/layout.png IMAGE_WIDTH=1200 \
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -no_splash -threads 2 $(PROJECT_DIR)/scripts/layout_image.tcl
 
 # HAND-OFF VIEWS
@@ -146,10 +162,10 @@ image-port_canceller image-straiten_nc: image-%:
 HANDOFF_DIR ?= $(FLOW_WORK)/handoff
 
 .PHONY: handoff
-handoff: finish-straiten_nc
-	$(MAKE) --no-print-directory -f $(FLOW_MK) views-straiten_nc
+handoff: eco-straiten_nc
+	$(MAKE) --no-print-directory -f $(FLOW_MK) views-straiten_nc FLOW_VARIANT=$(FINAL_VARIANT)
 	for level in port_canceller straiten_nc; do \
-		results=$(call flow_results,$$level); \
+		results=$(FLOW_WORK)/$$level/results/ihp-sg13g2/$$level/$(FINAL_VARIANT); \
 		mkdir -p $(HANDOFF_DIR)/$$level; \
 		cp $$results/6_final.gds $$results/6_final.v $$results/6_final.spef $$results/$$level.lef \
 			$$results/$${level}_slow.lib $$results/$${level}_fast.lib $$results/$${level}_typ.lib \

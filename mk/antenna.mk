@@ -3,7 +3,7 @@
 # only from the layer where it joins the net, on the top's final GDS. The
 # partition abstract has no antenna areas, so the router's own check can't
 # judge the nets across its boundary.
-ANTENNA_GDS ?= build/straiten_nc/results/ihp-sg13g2/straiten_nc/base/6_final.gds
+ANTENNA_GDS ?= build/straiten_nc/results/ihp-sg13g2/straiten_nc/$(FINAL_VARIANT)/6_final.gds
 ANTENNA_TOP ?= straiten_nc
 ANTENNA_DIR ?= build/antenna
 ANTENNA_THREADS ?= 2

@@ -1,8 +1,8 @@
 # LAYOUT CHECKS
 # Partition utilization, channel widths and TopMetal2 spacing on the final
 # databases, the targets that the sign-off command does not judge.
-LAYOUT_PARTITION_ODB ?= build/port_canceller/results/ihp-sg13g2/port_canceller/base/6_final.odb
-LAYOUT_TOP_ODB ?= build/straiten_nc/results/ihp-sg13g2/straiten_nc/base/6_final.odb
+LAYOUT_PARTITION_ODB ?= build/port_canceller/results/ihp-sg13g2/port_canceller/$(FINAL_VARIANT)/6_final.odb
+LAYOUT_TOP_ODB ?= build/straiten_nc/results/ihp-sg13g2/straiten_nc/$(FINAL_VARIANT)/6_final.odb
 LAYOUT_THREADS ?= 2
 OPENROAD ?= openroad
 

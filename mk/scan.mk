@@ -1,8 +1,8 @@
 # SCAN SHIFT SIMULATION
 # Icarus on the routed netlists of both levels: a random pattern through every
 # chain, with the lengths traced from the netlists.
-SCAN_PARTITION_NETLIST ?= build/port_canceller/results/ihp-sg13g2/port_canceller/base/6_final.v
-SCAN_TOP_NETLIST ?= build/straiten_nc/results/ihp-sg13g2/straiten_nc/base/6_final.v
+SCAN_PARTITION_NETLIST ?= build/port_canceller/results/ihp-sg13g2/port_canceller/$(FINAL_VARIANT)/6_final.v
+SCAN_TOP_NETLIST ?= build/straiten_nc/results/ihp-sg13g2/straiten_nc/$(FINAL_VARIANT)/6_final.v
 SCAN_SIM_DIR ?= build/scan_sim
 OPENROAD ?= openroad
 

@@ -2,9 +2,10 @@ include = "signoff/port_canceller.limits.toml"
 design = "designs/port_canceller.json"
 
 
-# The flow variant that holds the final layout.
+# The flow variant that holds the final layout: the last round of the timing
+# ECO. The netlist of synthesis is the base variant's.
 [vars]
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "build/port_canceller/results/ihp-sg13g2/port_canceller/base/1_2_yosys.v"

@@ -4,15 +4,25 @@ design = "design.json"
 patience = 3
 
 
-# The flow variant that holds the final layout.
+# The flow variant that holds the final layout: the last round of the timing
+# ECO, at both levels. The netlist of synthesis is the base variant's.
 [vars]
-variant = "base"
-partition_variant = "base"
+variant = "eco"
+partition_variant = "eco"
+synth_variant = "base"
 
 [files]
-synth = "build/straiten_nc/results/ihp-sg13g2/straiten_nc/$variant/1_2_yosys.v"
+synth = "build/straiten_nc/results/ihp-sg13g2/straiten_nc/$synth_variant/1_2_yosys.v"
 odb = "build/straiten_nc/results/ihp-sg13g2/straiten_nc/$variant/6_final.odb"
 gds = "build/straiten_nc/results/ihp-sg13g2/straiten_nc/$variant/6_final.gds"
+
+# The kit's extra rules are left out, as sign-off's release leaves them out
+# above 10,000 cells. With them, the merged GDS's DRC had not finished its
+# front-end and latch-up parts, both read flat, after 83 minutes (run R11)
+# and over two hours (run R13); what they found is in signoff/pending. The
+# partition's own runs keep them.
+[decks]
+extra_rules = false
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

@@ -35,6 +35,16 @@ proc read_signoff_spef {} {
 
 set_propagated_clock [all_clocks]
 read_signoff_spef
+
+# PORT BUDGETS
+# The written SDC keeps the reference register that the flow chose for the
+# port budgets, at its own parasitics. Sign-off chooses it again on this
+# layout at each corner: an input port that the round read at +0.10 ns of
+# hold missed by 0.012 ns at sign-off's fast corner (run R19). The level's
+# SDC is read again over sign-off's parasitics, with the tree built.
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
 report_worst_slack -max
 report_tns
 report_worst_slack -min
@@ -54,6 +64,85 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 
+# WIDE CLOCK BUFFERS
+# The tree builder's root buffers of two gated clocks drove 32 and 16 loads
+# against Liberty's fanout limit of 8 (runs R12 and R14). A clock buffer with
+# more loads than CTS_CLUSTER_SIZE is cloned on its own input net, each clone
+# at the centre of a group of loads taken in order of x, so that no stage
+# is added to the branch. Antenna diodes are no fanout and stay on the
+# first net. insert_buffer crashes in this session, so the clones are made
+# in the database.
+proc clone_wide_clock_buffers {limit} {
+  set block [ord::get_db_block]
+  set wide {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set master [[$driver getInst] getMaster]
+    if {[$master isBlock] || [llength [$master getMTerms]] > 4} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} continue
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $x $y $iterm]
+    }
+    if {[llength $loads] > $limit} { lappend wide [list $net $driver [lsort -integer -index 0 $loads]] }
+  }
+  set clones 0
+  foreach entry $wide {
+    lassign $entry net driver loads
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    set input ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} { set input [$iterm getNet] }
+    }
+    if {$input eq "" || $input eq "NULL"} {
+      utl::error FLW 975 "Clock buffer [$inst getName] has no input net."
+    }
+    set groups [expr {([llength $loads] + $limit - 1) / $limit}]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    for {set group 1} {$group < $groups} {incr group} {
+      set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+      set x 0
+      set y 0
+      foreach load $members {
+        incr x [lindex $load 0]
+        incr y [lindex $load 1]
+      }
+      set name "[$inst getName]_clone_$group"
+      set clone [odb::dbInst_create $block $master $name]
+      set clone_net [odb::dbNet_create $block "${name}_net"]
+      $clone_net setSigType CLOCK
+      foreach iterm [$clone getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        if {[$mterm getIoType] eq "INPUT"} { $iterm connect $input }
+        if {[$mterm getIoType] eq "OUTPUT"} { $iterm connect $clone_net }
+      }
+      foreach load $members {
+        set iterm [lindex $load 2]
+        $iterm disconnect
+        $iterm connect $clone_net
+      }
+      $clone setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+      $clone setPlacementStatus PLACED
+      incr clones
+    }
+    utl::info FLW 976 "[$inst getName]: [llength $loads] loads shared with [expr {$groups - 1}] clones."
+  }
+  utl::info FLW 977 "Clock buffers over $limit loads: [llength $wide], cloned [set clones] times."
+}
+clone_wide_clock_buffers $::env(CTS_CLUSTER_SIZE)
+
+# A pin by its full name from a report. get_pins takes it as it stands, bus
+# bits and register names with brackets included.
+proc pin_by_name {name} {
+  return [get_pins -quiet $name]
+}
+
 # ELECTRICAL MISSES
 # Driver pins over a slew or capacitance limit, the slew held 10% below
 # Liberty's so that rerouted nets keep some room.
@@ -65,8 +154,12 @@ proc electrical_misses {} {
   set drivers {}
   foreach line [split $text \n] {
     if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} continue
+    set pin [pin_by_name $name]
+    if {$pin eq ""} {
+      # A port's own driver is listed on a line of its own.
+      if {[get_ports -quiet $name] ne ""} continue
+      utl::error FLW 974 "No pin $name from the electrical report."
+    }
     if {[get_property $pin direction] eq "input"} {
       set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
     }
@@ -95,7 +188,7 @@ proc upsize_weak_drivers {} {
   for {set round 1} {$round <= 4} {incr round} {
     set changed 0
     foreach name [electrical_misses] {
-      set cell [get_cells -quiet -of_objects [get_pins $name]]
+      set cell [get_cells -quiet -of_objects [pin_by_name $name]]
       if {$cell eq ""} continue
       set master [stronger_size $cell]
       if {$master eq ""} continue
@@ -129,8 +222,25 @@ read_signoff_spef
 # BUFFER CHAINS
 # Earlier repair strung up to 35 single-load buffers in series on side paths
 # of the multipliers (4 ns of the worst path to product_low[39]). Every chain
-# of four or more goes, and a joined net on a failing path is buffered again
-# below as a long wire.
+# of four or more whose buffers stand on average less than 40 um apart goes,
+# and a joined net on a failing path is buffered again below as a long wire.
+# Repeaters along a long wire stand further apart and stay: a second round
+# that removed the first round's 97 repeaters as chains read 0.22 ns worse
+# at sign-off than the first (runs R14 and R15).
+proc chain_step {names} {
+  set block [ord::get_db_block]
+  set total 0
+  set previous ""
+  foreach name $names {
+    lassign [[$block findInst $name] getLocation] x y
+    if {$previous ne ""} {
+      lassign $previous px py
+      incr total [expr {abs($x - $px) + abs($y - $py)}]
+    }
+    set previous [list $x $y]
+  }
+  return [ord::dbu_to_microns [expr {$total / ([llength $names] - 1)}]]
+}
 set chained {}
 set fed {}
 foreach inst [$block getInsts] {
@@ -150,7 +260,7 @@ dict for {head next} $chained {
   if {[dict exists $fed $head]} continue
   set chain [list $head]
   while {[dict exists $chained [lindex $chain end]]} { lappend chain [dict get $chained [lindex $chain end]] }
-  if {[llength $chain] >= 4} { lappend removed {*}$chain }
+  if {[llength $chain] >= 4 && [chain_step $chain] < 40} { lappend removed {*}$chain }
 }
 # remove_buffers with no argument strips every buffer, the clock tree too.
 if {[llength $removed]} {
@@ -167,10 +277,10 @@ if {[llength $removed]} {
 # the buffer.
 set held {}
 foreach name [electrical_misses] {
-  set cell [get_cells -quiet -of_objects [get_pins $name]]
+  set cell [get_cells -quiet -of_objects [pin_by_name $name]]
   if {$cell eq "" || [stronger_size $cell] ne ""} continue
   utl::info FLW 984 "Buffering $name ([get_property $cell ref_name])."
-  lappend held [get_nets -of_objects [get_pins $name]]
+  lappend held [get_nets -of_objects [pin_by_name $name]]
 }
 if {[llength $held]} {
   set_dont_touch [get_nets *]
@@ -210,7 +320,9 @@ if {[llength $long]} {
 # buffers on the accumulator path of the first ECO round (-0.89 ns at
 # sign-off), and the long wires are buffered above.
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+# Hold takes ECO_HOLD_MARGIN where the level sets one, else the flow's margin.
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : $::env(HOLD_SLACK_MARGIN)}]
+repair_timing -hold -hold_margin $hold_margin -verbose
 upsize_weak_drivers
 report_worst_slack -max
 report_tns

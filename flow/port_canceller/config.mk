@@ -113,8 +113,12 @@ export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
 # A margin of 0.05 ns left 20 SRAM data inputs 60 ps short of hold at
 # sign-off's fast corner (run R08).
 export HOLD_SLACK_MARGIN = 0.10
-# The ECO repairs against one nominal extraction, so setup keeps a margin for
-# the slow corner's own extraction.
+# The ECO reads sign-off's extraction, but the nets that it changes are only
+# estimated, so setup repair keeps a margin. Its second round ended at +0.11
+# ns in its own session with a margin of 0.10, and at -0.32 ns at sign-off
+# (run R16). A third round with a margin of 0.30 ended at +0.30 ns in its
+# session and at -0.56 ns at sign-off (run R18), so the margin stays at 0.10
+# and the ECO at two rounds.
 export ECO_SETUP_MARGIN = 0.10
 
 # ROUTING

@@ -24,7 +24,7 @@ export REMOVE_CELLS_FOR_LEC = bondpad_70* sg13g2*
 # The partition is read as the abstract of its own run (make abstract-port_canceller).
 SRAM_NAME = RM_IHPSG13_1P_512x64_c2_bm_bist
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-PARTITION_VARIANT ?= base
+PARTITION_VARIANT ?= eco
 PARTITION_RESULTS = $(FLOW_WORK)/port_canceller/results/ihp-sg13g2/port_canceller/$(PARTITION_VARIANT)
 export SRAM_MASTER = $(SRAM_NAME)
 export PARTITION_MASTER = port_canceller
@@ -106,6 +106,12 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
+# The ECO reads sign-off's extraction, but the nets that it changes are only
+# estimated, so repair keeps margins. Its first round ended at +0.12 ns setup
+# and +0.05 ns hold in its own session with margins of 0.10 and 0.05, and at
+# -0.46 and -0.019 ns at sign-off (run R17).
+export ECO_SETUP_MARGIN = 0.30
+export ECO_HOLD_MARGIN = 0.10
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
