@@ -84,7 +84,11 @@ First review
        On runs R11 and R12, with the tree estimated at the routed trunk's
        capacitance, insertion was 6.301 ns and skew 1.323 ns at slow, still
        missed; each level spreads its own registers by 0.94 ns
-       (``runs/r11_r13_top.rst``).
+       (``runs/r11_r13_top.rst``). On the final runs R16 and R21, insertion
+       is 6.456 ns and skew 1.761 ns at slow, missed: the trunk reaches its
+       leaves at about 2.65 ns, u_port3's clock pin arrives about 0.6 ns
+       before the other three, and each partition spreads its sinks by
+       0.98 ns (``runs/r15_r21_eco.rst``).
    * - R8
      - The top's own estimate of 10,000 cells is below the plan's own count of
        its registers and multipliers, and could mislead the sizing rule.

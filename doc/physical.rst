@@ -390,7 +390,7 @@ Sign-off's extraction still finds long routed nets much slower than the
 flow's estimates, so both levels end with a timing ECO on the routed
 database (``flow/common/eco_timing.tcl``, ``make eco-LEVEL``). It runs in
 rounds (``ECO_ROUNDS_LEVEL``: ``eco1 eco`` for the partition, ``eco1 eco2
-eco`` for the top), each a flow variant of its own that starts from the
+eco3 eco`` for the top), each a flow variant of its own that starts from the
 finished layout of the round before, the first from the base variant, and
 reads sign-off's own extraction of that layout at each corner. A round
 
@@ -417,7 +417,7 @@ The last round's variant, ``eco``, holds the final layout of each level: the
 top is built on the views of the partition's ``eco`` variant, and sign-off,
 the hand-off views and the project's own layout checks read both levels from
 it. The rounds of this pass and their figures are in
-``runs/r15_r20_eco.rst``.
+``runs/r15_r21_eco.rst``.
 
 Checks
 ------

@@ -325,19 +325,21 @@ change needs a reason from a report, a review or a failing test, and is
 recorded with it.
 
 The outline is the one of ``flow/outline.mk``, sized from the first
-synthesis for 52% utilization. The layouts of the second pass measure as
-follows (``make check-layout``, and the sign-off's placement figures):
+synthesis for 52% utilization. The final layouts, after the timing ECO,
+measure as follows (``make check-layout``, and the sign-off's placement
+figures):
 
 =============================  ======================  ====================
 quantity                       value                   run
 =============================  ======================  ====================
 partition outline              1,422.72 x 1,674.54 um  ``flow/outline.mk``
 die outline                    5,861.28 x 1,954.54 um  ``flow/outline.mk``
-partition cell area            637,401 um2             R12
-partition utilization          53.4%                   R12
-top cell area, own cells       502,380 um2             R11
+partition cell area            645,074 um2             R16
+partition utilization          53.7%                   R16
+top cell area, own cells       518,660 um2             R21
 =============================  ======================  ====================
 
 The top's figure counts its standard cells without fill, the partitions and
 the SRAM. The first pass measured 648,566 um2 in the partition (R08) and
-504,184 um2 in the top (R09).
+504,184 um2 in the top (R09), the second 637,401 um2 (R12) and 502,380 um2
+(R11) before the ECO.

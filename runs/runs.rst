@@ -178,12 +178,12 @@ cells only, without the SRAMs.
    * - R13
      - 214e174
      - top
-     - detailed routing, not finished
-     - +0.34 (flow, global route)
-     - n/a
-     - +0.05 (flow)
-     - 126
-     - n/a
+     - GDS, whole sign-off but DRC's extra rules
+     - -0.778
+     - -15.2
+     - -0.009
+     - 126 (global route)
+     - main rules 0; extra rules 4 M3.d, 1 M4.d, two parts unfinished
      - n/a
      - ``r11_r13_top.rst``
    * - R14
@@ -197,3 +197,80 @@ cells only, without the SRAMs.
      - 0
      - 643,345
      - ``r14_partition_eco.rst``
+   * - R15
+     - bb3fc8c
+     - partition
+     - ECO round 2 on R14, checks of timing only
+     - -0.526
+     - -12.02
+     - +0.005
+     - n/a
+     - n/a
+     - n/a
+     - ``r15_r21_eco.rst``
+   * - R16
+     - bb3fc8c
+     - partition
+     - ECO round 2 on R14 (final, ``eco``), whole sign-off
+     - -0.321
+     - -8.81
+     - +0.005
+     - n/a
+     - 0
+     - 645,074
+     - ``r15_r21_eco.rst``
+   * - R17
+     - bb3fc8c
+     - top
+     - ECO round 1 on R13, checks of timing only
+     - -0.459
+     - -4.49
+     - -0.019
+     - n/a
+     - n/a
+     - n/a
+     - ``r15_r21_eco.rst``
+   * - R18
+     - bb3fc8c
+     - partition
+     - ECO round 3 on R16, checks of timing only
+     - -0.561
+     - -1.90
+     - +0.006
+     - n/a
+     - n/a
+     - n/a
+     - ``r15_r21_eco.rst``
+   * - R19
+     - bb3fc8c
+     - top
+     - ECO round 2 on R17, checks of timing only
+     - -0.029
+     - -0.03
+     - -0.012
+     - n/a
+     - n/a
+     - n/a
+     - ``r15_r21_eco.rst``
+   * - R20
+     - bb3fc8c
+     - top
+     - ECO round 3 on R19, checks of timing only
+     - +0.058
+     - 0
+     - +0.024
+     - n/a
+     - n/a
+     - n/a
+     - ``r15_r21_eco.rst``
+   * - R21
+     - bb3fc8c
+     - top
+     - ECO round 4 on R20 (final, ``eco``), whole sign-off
+     - +0.153
+     - 0
+     - +0.083
+     - n/a
+     - 0 (main rules)
+     - 518,660
+     - ``r15_r21_eco.rst``

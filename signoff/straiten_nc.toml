@@ -19,8 +19,8 @@ gds = "build/straiten_nc/results/ihp-sg13g2/straiten_nc/$variant/6_final.gds"
 # The kit's extra rules are left out, as sign-off's release leaves them out
 # above 10,000 cells. With them, the merged GDS's DRC had not finished its
 # front-end and latch-up parts, both read flat, after 83 minutes (run R11)
-# and over two hours (run R13); what they found is in signoff/pending. The
-# partition's own runs keep them.
+# and 2 hours 25 minutes (run R13); what their other parts found is listed
+# in the README's open items. The partition's own runs keep them.
 [decks]
 extra_rules = false
 

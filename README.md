@@ -10,49 +10,50 @@ partition, `port_canceller`, and 17 512x64 SRAMs.
 
 ![Top level after routing](runs/layout_straiten_nc.png)
 
-The design is **not signed off**. The partition (run R12) and the top
-(run R11, built on the partition's frozen pins) are routed to GDS. The
-partition's whole `signoff run` ends `SIGNOFF FAIL` on setup, hold, electrical
-limits and the skew of one port register. The top's whole run had reported
-every check but DRC, which was still running after 83 minutes when this pass
-landed, so it has no verdict; it fails setup, hold, electrical limits and,
-through its obstructions only, the partition's abstract. Flat timing
-misses setup, hold, insertion delay and skew. Every miss stands in
-`signoff/pending` with its figure and cause.
+The design is **not signed off**. Both levels are routed to GDS and end with
+a timing ECO on the routed layout: the partition in two rounds (run R16),
+the top in four (run R21, on R16's views). Each has a whole `signoff run`
+that ends `SIGNOFF OPEN`: every check that fails stands in
+`signoff/pending`. The partition misses setup by 0.321 ns, one SRAM output's
+capacitance by 0.64 fF and one port register's clock skew by 5 ps. The top
+meets setup and hold and misses one SRAM output's capacitance by 0.27 fF, the
+locked tone-rate goal, and the rule that its partition pass whole. Flat
+timing across both levels misses setup, insertion delay and skew.
 
 ## Targets and results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| clock, slow corner with OCV, partition | 8.70 ns | setup slack -1.734 ns (189 endpoints), hold -0.168 ns at slow | R12, 1fefeeb |
-| clock, slow corner with OCV, top | 8.70 ns | setup slack -1.173 ns (60 endpoints), hold -0.028 ns at fast | R11, bda028b |
-| partition after the timing ECO (not the layout of this pass) | 8.70 ns | setup slack -0.308 ns (7 endpoints), hold +0.001 ns | R14, 0e4de59 |
+| clock, slow corner with OCV, partition | 8.70 ns | setup slack -0.321 ns (58 endpoints), hold +0.005 ns | R16, bb3fc8c |
+| clock, slow corner with OCV, top | 8.70 ns | setup slack +0.153 ns, hold +0.083 ns | R21, bb3fc8c |
 | tone rate | one tone every 24 cycles | 48 cycles (`NUM_CMAC` = 1), open | bench `workload`, R01, cd4191c |
 | latency without back-pressure | 18 cycles | 15 cycles | bench `workload`, 78c42b5 |
-| mutants caught (all / control) | 26 of 30 / 14 of 20 | both levels pass; partition control 19 of 20, the last one proven equivalent (`make formal`) | R12 sign-off, b89d8e9 |
+| mutants caught (all / control) | 26 of 30 / 14 of 20 | both levels pass; partition control 19 of 20, the last one proven equivalent (`make formal`) | R16, R21 sign-off |
 | coverage (lines / branches) | 90% / 90% | top 100% / 100%, partition 99.3% / 98.9% | `signoff run --only coverage`, 1688e0f |
-| partition utilization | 52% | 53.4% | R12, `make check-layout` |
-| channels between partitions | 40 um | 30.24 um | R11, `make check-layout` |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | no line over 5 um (4 um straps) | R11, `make check-layout` |
-| scan shift, every chain | all 24 chains | 24 of 24 chains pass on the routed netlists | R11, R12, `make scan-shift` |
-| insertion delay, flat | 5.1 ns | 6.301 ns at slow, missed | R11, R12, `make flat-timing` |
-| skew, flat | 0.7 ns | 1.323 ns at slow, 0.801 ns at fast, missed | R11, R12, `make flat-timing` |
-| static IR drop | 3% (2.0% partition, 1.0% top) | both levels pass their share | R11, R12 sign-off |
-| DRC, LVS, antenna | clean | partition clean; top LVS and antenna pass, DRC without a verdict (3 M3.d markers in its finished parts) | R11, R12 sign-off |
-| strict antenna deck, top GDS | ratio 220 | 24 of 78 markers over, worst 241.6 | R11, `make antenna-strict` |
+| slew, capacitance, fanout | Liberty's | partition and top: one SRAM read data output each, at 64.64 and 64.27 fF against 64 | R16, R21 sign-off |
+| partition utilization | 52% | 53.7% | R16, `make check-layout` |
+| channels between partitions | 40 um | 30.24 um | R21, `make check-layout` |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | no line over 5 um (4 um straps) | R21, `make check-layout` |
+| scan shift, every chain | all 24 chains | 24 of 24 chains pass on the routed netlists | R16, R21, `make scan-shift` |
+| setup, flat | 8.70 ns | -0.617 ns in each partition, -0.148 ns at the top; hold passes | R16, R21, `make flat-timing` |
+| insertion delay, flat | 5.1 ns | 6.456 ns at slow, missed | R16, R21, `make flat-timing` |
+| skew, flat | 0.7 ns | 1.761 ns at slow, 0.939 ns at fast, missed | R16, R21, `make flat-timing` |
+| static IR drop | 3% (2.0% partition, 1.0% top) | both levels pass their share | R16, R21 sign-off |
+| DRC, LVS, antenna | clean | both levels pass; the top's DRC without the kit's extra rules (below) | R16, R21 sign-off |
+| strict antenna deck, top GDS | ratio 220 | 12 of 86 markers over, all at one gate inside u_port2, ratio 244.6 | R21, `make antenna-strict` |
 | planned size, partition | 20,000 cells | 37,516 logic cells | R01, cd4191c |
 | planned size, top's own | 10,000 cells | 18,335 logic cells | R01, cd4191c |
 
 Slack is sign-off's, at the slow corner (1.08 V, 125 C) with 5% OCV and
 0.26 ns setup uncertainty on extracted parasitics. Records of each run are in
-`runs/`.
+`runs/`; the ECO rounds and both whole runs are in `runs/r15_r21_eco.rst`.
 
 ## RTL freeze
 
 The RTL is frozen from commit 78c42b5 on. Its assertions were hardened
 twice more since (8ec6a97 and bda028b), without logic. The partition has
-637,401 um2 of cells (53.4% of its core with the SRAMs, run R12), the top
-502,380 um2 of its own cells (run R11), and the die is 5,861.28 x 1,954.54
+645,074 um2 of cells (53.7% of its core with the SRAMs, run R16), the top
+518,660 um2 of its own cells (run R21), and the die is 5,861.28 x 1,954.54
 um, the outline sized for 52% (`doc/plan.rst`, RTL freeze). An RTL change
 from here needs a reason from a report, a review or a failing test.
 
@@ -60,30 +61,40 @@ from here needs a reason from a report, a review or a failing test.
 
 - The locked throughput goal of 24 cycles a tone is missed: the sizing rule
   gives `NUM_CMAC` = 1 and 48 cycles (`signoff/pending`, `runs/r01_first_synthesis.rst`).
-- Partition timing: setup misses by 1.73 ns at sign-off's slow extraction on
-  long routed nets that the flow's estimates do not show, and hold by up to
-  0.17 ns at the SRAM data inputs. The timing ECO on the routed layout
-  (`make eco-port_canceller`, run R14) brings it to -0.31 ns and clean hold,
-  but it is not yet part of the build chain, and the top is not built on it.
-- Two clock buffers of the partition and two of the top drive 16 or 32
-  loads, against 8. The clock balance now splits such nets, but neither
-  layout of this pass has it.
-- The top of run R11 was laid out on the partition abstract of run R08,
-  whose obstructions stopped short of the die; no top wire lies under the
-  widened ones. Run R13, on the final abstract, had not finished routing.
-- The top's DRC of the merged GDS needs more than 83 minutes; two parts read
-  flat (front-end and latch-up rules) had not ended at landing, and the
-  finished parts found three small Metal3 islands beside partition pins.
-- Flat timing misses insertion delay (6.30 ns against 5.1) and skew (1.32 ns
-  against 0.7) at the slow corner; each level spreads its own registers by
-  0.94 ns.
+- Partition setup misses by 0.321 ns (58 endpoints) after two ECO rounds. The
+  ECO's own session reads the nets that it changes only as estimates and
+  ends 0.4 ns better than sign-off; a third round with a larger margin read
+  worse at sign-off (run R18).
+- One SRAM read data output at each level drives 0.3 to 0.7 fF over the
+  SRAM's 64 fF, and one partition port register's clock stands 0.505 ns from
+  the mean against 0.5 ns.
+- The top's DRC leaves out the kit's extra rules (`decks.extra_rules =
+  false`), as sign-off's release does above 10,000 cells. Run with them on
+  R13's merged GDS, the front-end and latch-up parts, read flat, had not
+  ended after 2 hours 25 minutes and were stopped. The other extra parts
+  found 4 M3.d and 1 M4.d markers: Metal3 patches of 0.114 um2 (against
+  0.144) that the top's router drew on partition pins 0.74 um inside the
+  partitions, and a Metal4 shape of 0.135 um2 on another, not traced. The
+  final layout, R21, was not checked against the extra rules.
+- Flat timing misses setup (-0.617 ns in each partition, 0.3 ns worse than
+  the partition's own run, not traced), insertion delay (6.46 ns against 5.1)
+  and skew (1.76 ns against 0.7) at the slow corner. The top's trunk reaches
+  its leaves at about 2.65 ns, every branch is padded to the partitions' pins
+  plus their internal 2.5 ns, u_port3's clock pin arrives about 0.6 ns early,
+  and each partition spreads its own sinks by 0.98 ns.
+- The top's final layout starts from R13, which was built on the views of
+  the partition's R12, before its ECO; the top's four ECO rounds read R16's
+  views. `make` builds the top on the final partition's views.
+- The stricter antenna deck finds one gate 84 um inside u_port2 at a ratio of
+  244.6 against the 220 that may stand, on a net that enters through the
+  partition boundary (run R21); not traced.
 - The assertions arm in a reset's second cycle, and a two-cycle random
   reset through three registers could still arm them (`doc/verification.rst`).
 - The plan's double-width rule on the Metal5 clock trunk is not applied: the
   global router counted a wire under a non-default rule at about a hundred
   times its tracks (run R06).
 - The top's global route ends with about 130 tracks over and is left to the
-  detailed router, which clears them (runs R09 and R11).
+  detailed router, which clears them (runs R09, R11 and R13).
 - A known weakness of the update rule, found by model runs and not fixed, is
   listed as V1 in `doc/design_review.rst`.
 
@@ -119,8 +130,8 @@ at both levels, the partition's flow through placement with the floorplan
 check, the top's synthesis, `signoff run --early` at both levels and the
 four-state reset check (`make fourstate`).
 
-`make signoff` rebuilds both levels from a clean checkout to GDS and the
-hand-off views (`make handoff`: GDS, LEF, Liberty by corner, netlist, SPEF
+`make signoff` rebuilds both levels from a clean checkout to GDS, with the
+timing ECO's rounds at the end of each level, and the hand-off views (`make handoff`: GDS, LEF, Liberty by corner, netlist, SPEF
 and SDC of each level), runs `signoff run` on the partition and then the top,
 and runs the project's own checks, which cover what the command does not
 measure: `make flat-timing` (both levels flat, four partition contexts, both
