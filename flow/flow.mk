@@ -138,8 +138,25 @@ eco-port_canceller eco-straiten_nc: eco-%: finish-%
 		from=$$to; \
 	done
 
-# One round, from variant ECO_FROM to variant ECO_TO
+# One round, from variant ECO_FROM to variant ECO_TO. The round is up to
+# date while the content of its inputs (the layout it starts from, the
+# stage's script and the level's configuration) equals that of the last run,
+# whose checksums the round keeps beside its GDS.
+eco_inputs = md5sum $(FLOW_WORK)/$(1)/results/ihp-sg13g2/$(1)/$(ECO_FROM)/6_final.odb \
+	$(FLOW_WORK)/$(1)/results/ihp-sg13g2/$(1)/$(ECO_FROM)/6_final.sdc \
+	$(PROJECT_DIR)/flow/common/eco_timing.tcl $(PROJECT_DIR)/flow/$(1)/config.mk | cut -d' ' -f1
+eco_stamp = $(FLOW_WORK)/$(1)/results/ihp-sg13g2/$(1)/$(ECO_TO)/eco_inputs.md5
+
 eco-round-port_canceller eco-round-straiten_nc: eco-round-%:
+	if [ -f $(call eco_stamp,$*) ] && [ -f $(FLOW_WORK)/$*/results/ihp-sg13g2/$*/$(ECO_TO)/6_final.gds ] && \
+		[ "$$($(call eco_inputs,$*))" = "$$(cat $(call eco_stamp,$*))" ]; then \
+		echo "ECO round $(ECO_TO) of $* is up to date."; exit 0; fi; \
+	rm -f $(call eco_stamp,$*); \
+	$(MAKE) --no-print-directory -f $(FLOW_MK) eco-run-$* ECO_FROM=$(ECO_FROM) ECO_TO=$(ECO_TO) && \
+	$(call eco_inputs,$*) > $(call eco_stamp,$*)
+
+.PHONY: eco-run-port_canceller eco-run-straiten_nc
+eco-run-port_canceller eco-run-straiten_nc: eco-run-%:
 	cd $(PROJECT_DIR) && $(SIGNOFF) run signoff/$*.toml --only parasitics \
 		-D variant=$(ECO_FROM) --out $(call eco_out,$*,$(ECO_FROM))
 	mkdir -p $(FLOW_WORK)/$*/results/ihp-sg13g2/$*/$(ECO_TO)
