@@ -74,6 +74,7 @@ signoff:
 		$(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_THREADS) || status=1; \
 	done; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
+	$(MAKE) --no-print-directory flat-budgets || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory check-layout || status=1; \
 	$(MAKE) --no-print-directory antenna-strict || status=1; \

@@ -344,6 +344,50 @@ partition budget is the top's share plus 2 ns for the wire across the spine:
 These budgets are checked by flat timing over both levels in all four copies
 and revised once from that run.
 
+Flat measurement and revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make flat-budgets`` reads, in the flat sessions, what each budget stands
+for in every copy: the latest and earliest arrival at the copy's loads of
+each input, and the required time at the copy's driver of each output, both
+from the copy's mean clock arrival. On the final layouts of runs R16 and R21
+25 figures fall outside the budgets above (``runs/budgets_r16_r21.rst``).
+
+- No broadcast or scan input meets its minimum of 0.1 ns. The spine register
+  launches on its early clock, 0.31 ns before the mean at slow under the 5%
+  derate, which the derivation left out.
+- ``rst_n`` arrives 2.18 ns after the mean in u_port3, and ``init_busy``
+  needs 2.35 ns outside u_port0, each through one slow gate or buffer of the
+  top.
+- The scan ports are wired straight to the top's own scan ports, so they
+  carry the top's 3.5 and 4.3 ns plus about 1.1 ns of buffer and spine wire.
+- u_port3's clock pin arrives 0.37 ns before its spine bank, and the other
+  three about 0.1 ns after theirs.
+
+The revision below keeps at least 0.1 ns over the worst copy as measured and
+over the same copy with its clock offset at the adverse end of 0.30 ns at
+slow and 0.15 ns at fast, which the top's rebuilt clock tree is to hold.
+
+================  =====  ======  ======
+group             bound  old     new
+================  =====  ======  ======
+broadcast in      max    2.0 ns  2.5 ns
+broadcast in      min    0.1     -0.4
+cleaned out       max    2.0     2.7
+cleaned out       min    0.0     -0.3
+scan in           max    2.0     5.3
+scan in           min    0.1     -0.5
+scan out          max    2.0     5.5
+scan out          min    0.0     -0.1
+================  =====  ======  ======
+
+The revised minimum budgets leave R16 short of hold at 311 broadcast inputs
+(worst -0.43 ns at fast), 24 cleaned outputs and 4 scan chain heads, so the
+partition needs a hold repair of its port band under them. They are applied
+with the top's clock rework, which moves every partition clock pin and
+which the allowance above assumes. Until then the SDC keeps the first
+budgets, and the layouts of this pass are built and signed off on them.
+
 Constraints and scan
 --------------------
 

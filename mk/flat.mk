@@ -11,9 +11,20 @@ FLAT_PARTITION_NETLIST ?= build/signoff/port_canceller/layout/final.v
 FLAT_TOP_SPEF ?= build/signoff/straiten_nc/parasitics/{corner}.spef
 FLAT_PARTITION_SPEF ?= build/signoff/port_canceller/parasitics/{corner}.spef
 
-.PHONY: flat-timing flat-placed-netlists
+FLAT_BUDGET_OUT ?= build/flat/budgets
+FLAT_BUDGET_SESSIONS ?= func:slow,func:fast
+
+.PHONY: flat-timing flat-budgets flat-placed-netlists
 flat-timing:
 	$(FLAT_PYTHON) scripts/flat/flat_timing.py --sta $(FLAT_STA) --jobs $(FLAT_JOBS) \
+		--top-netlist $(FLAT_TOP_NETLIST) --partition-netlist $(FLAT_PARTITION_NETLIST) \
+		--top-spef '$(FLAT_TOP_SPEF)' --partition-spef '$(FLAT_PARTITION_SPEF)'
+
+# The partition's port budgets as the flat run sees them, against the
+# figures of the partition's SDC.
+flat-budgets:
+	$(FLAT_PYTHON) scripts/flat/flat_timing.py --budgets --sta $(FLAT_STA) --jobs $(FLAT_JOBS) \
+		--sessions $(FLAT_BUDGET_SESSIONS) --out $(FLAT_BUDGET_OUT) \
 		--top-netlist $(FLAT_TOP_NETLIST) --partition-netlist $(FLAT_PARTITION_NETLIST) \
 		--top-spef '$(FLAT_TOP_SPEF)' --partition-spef '$(FLAT_PARTITION_SPEF)'
 

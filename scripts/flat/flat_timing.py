@@ -43,11 +43,16 @@ def arguments():
     parser.add_argument("--partition-netlist", default="build/signoff/port_canceller/layout/final.v")
     parser.add_argument("--top-spef", default="build/signoff/straiten_nc/parasitics/{corner}.spef")
     parser.add_argument("--partition-spef", default="build/signoff/port_canceller/parasitics/{corner}.spef")
-    parser.add_argument("--out", default="build/flat")
+    parser.add_argument("--out", help="default build/flat, and build/flat/budgets with --budgets")
     parser.add_argument("--sta", default="sta")
     parser.add_argument("--jobs", type=int, default=2, help="sessions at a time, one thread each")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds per session")
-    parser.add_argument("--sessions", default="func:slow,func:fast,shift:slow,shift:fast")
+    parser.add_argument("--sessions", help="default func:slow,func:fast,shift:slow,shift:fast, "
+                        "and func:slow,func:fast with --budgets")
+    parser.add_argument("--budgets", action="store_true",
+                        help="measure the partition's port budgets instead of the slack and clock tables")
+    parser.add_argument("--partition-sdc", default="flow/sdc/port_canceller_{mode}.sdc",
+                        help="the SDC whose port budgets --budgets compares with")
     parser.add_argument("--max-insertion", type=float, default=5.1, help="ns")
     parser.add_argument("--max-skew", type=float, default=0.7, help="ns")
     # Development and test switches, never used by make flat-timing.
@@ -55,7 +60,12 @@ def arguments():
                         help="read build/flat/*_place.v without parasitics (development only)")
     parser.add_argument("--leave-out-spef", action="append", default=[], choices=COPIES,
                         help="do not read the partition SPEF into this copy (test of the annotation check)")
-    return parser.parse_args()
+    args = parser.parse_args()
+    if args.out is None:
+        args.out = "build/flat/budgets" if args.budgets else "build/flat"
+    if args.sessions is None:
+        args.sessions = "func:slow,func:fast" if args.budgets else "func:slow,func:fast,shift:slow,shift:fast"
+    return args
 
 
 def tcl_list(items):
@@ -79,6 +89,10 @@ def session(args, mode, corner):
         top_spef = ROOT / args.top_spef.format(corner=corner_name)
         partition_spef = ROOT / args.partition_spef.format(corner=corner_name)
     spef_copies = [copy for copy in COPIES if copy not in args.leave_out_spef]
+    if args.budgets:
+        steps = ["load.tcl", "budget.tcl"]
+    else:
+        steps = ["load.tcl", "slack.tcl", "arrival.tcl"]
     lines = [
         f"set mode {mode}",
         f"set corner {corner_name}",
@@ -91,10 +105,14 @@ def session(args, mode, corner):
         f"set copies {tcl_list(COPIES)}",
         f"set spef_copies {tcl_list(spef_copies)}",
         f"set out {{{folder}}}",
-        "if {[catch {",
-        f"  source {{{ROOT}/scripts/flat/load.tcl}}",
-        f"  source {{{ROOT}/scripts/flat/slack.tcl}}",
-        f"  source {{{ROOT}/scripts/flat/arrival.tcl}}",
+    ]
+    if args.budgets:
+        groups = [[group["name"], group["direction"], " ".join(group["patterns"]), group["max"], group["min"]]
+                  for group in budget_groups(args, mode)]
+        lines.append("set budget_groups {%s}" % " ".join(tcl_list(group) for group in groups))
+    lines += ["if {[catch {"]
+    lines += [f"  source {{{ROOT}/scripts/flat/{step}}}" for step in steps]
+    lines += [
         "} message]} {",
         "  puts \"Error: $message\"",
         "  exit 1",
@@ -122,8 +140,8 @@ def read_table(path):
     return [dict(zip(rows[0], row)) for row in rows[1:]]
 
 
-def judge(args, mode, corner, folder, code):
-    """Rows of the two tables and the session's failures."""
+def judge_session(args, mode, corner, folder, code):
+    """Failures of the session itself and of its annotation."""
     failures = []
     text = (folder / "session.log").read_text(errors="replace") if (folder / "session.log").exists() else ""
     name = f"{mode}/{corner}"
@@ -141,7 +159,13 @@ def judge(args, mode, corner, folder, code):
         unannotated = re.search(r"^FLAT unannotated_drivers (\d+)", text, re.M)
         if not unannotated or int(unannotated.group(1)):
             failures.append(f"{name}: unannotated drivers {unannotated.group(1) if unannotated else 'not reported'}")
+    return failures
 
+
+def judge(args, mode, corner, folder, code):
+    """Rows of the two tables and the session's failures."""
+    failures = judge_session(args, mode, corner, folder, code)
+    name = f"{mode}/{corner}"
     slack, arrival, checks = [], [], {}
     try:
         slack = read_table(folder / "slack.tsv")
@@ -179,6 +203,113 @@ def judge(args, mode, corner, folder, code):
     return slack, arrival, checks, failures
 
 
+# PORT BUDGETS
+# The groups and figures are read from the partition's SDC, which names each
+# group once (set NAME [get_ports {...}]) or inline, and gives every delay as
+# a number after -max or -min.
+def budget_groups(args, mode):
+    path = ROOT / args.partition_sdc.format(mode=mode)
+    if not path.is_file():
+        sys.exit(f"{path}: no such SDC")
+    text = path.read_text()
+    ports = r"\[get_ports (\{[^}]*\}|\S+)\]"
+    named = dict(re.findall(r"^set (\w+) " + ports + r"\s*$", text, re.M))
+    delay = re.compile(r"^set_(input|output)_delay .*-(max|min) (\S+) (?:\$(\w+)|" + ports + r")\s*$", re.M)
+    found = delay.findall(text)
+    if len(found) != len(re.findall(r"^set_(?:input|output)_delay ", text, re.M)):
+        sys.exit(f"{path}: a port delay that this script can't read")
+    groups = {}
+    for direction, bound, value, variable, inline in found:
+        if variable and variable not in named:
+            sys.exit(f"{path}: ${variable} is not a set of ports")
+        patterns = (named[variable] if variable else inline).strip("{}")
+        try:
+            float(value)
+        except ValueError:
+            sys.exit(f"{path}: {value} is not a number")
+        group = groups.setdefault((direction, patterns), {
+            "name": variable or patterns, "direction": direction, "patterns": patterns.split()})
+        group[bound] = value
+    if not groups or any("max" not in group or "min" not in group for group in groups.values()):
+        sys.exit(f"{path}: no port budgets, or a group without both -max and -min")
+    return list(groups.values())
+
+
+def judge_budgets(args, mode, corner, folder):
+    """Rows of the budget table and the failures of the measurement."""
+    name = f"{mode}/{corner}"
+    failures = []
+    try:
+        rows = read_table(folder / "budget.tsv")
+    except (OSError, IndexError) as error:
+        return [], [f"{name}: budget table unreadable ({error})"]
+    for group in budget_groups(args, mode):
+        for copy in COPIES:
+            if not [row for row in rows if (row["group"], row["context"]) == (group["name"], copy)]:
+                failures.append(f"{name}: no row for {group['name']} in {copy}")
+    # budget.tcl names every port pattern that matched nothing and every port
+    # that gave no figure.
+    text = (folder / "session.log").read_text(errors="replace")
+    for line in re.findall(r"^FLAT BUDGET .*$", text, re.M)[:5]:
+        failures.append(f"{name}: {line[len('FLAT BUDGET '):]}")
+    if not re.search(r"^FLAT budget done, 0 ports without a figure", text, re.M):
+        failures.append(f"{name}: budget measurement incomplete")
+    for row in rows:
+        where = f"{name}: {row['group']} {row['bound']} in {row['context']}"
+        if row["pins"] == "0" or row["measured"] == "0":
+            failures.append(f"{where}: no port measured")
+        if row["unreached"] != "0":
+            failures.append(f"{where}: {row['unreached']} ports without a figure; see budget_pins.tsv")
+    return rows, failures
+
+
+# The bounds that each corner is judged at: setup at slow, hold at both.
+BUDGET_BOUNDS = [("slow", "max"), ("slow", "min"), ("fast", "min")]
+
+
+def budget_report(args, wanted, results):
+    rows, summary, failures, sessions = [], {}, [], []
+    for mode, corner, folder, code, seconds in results:
+        failures += judge_session(args, mode, corner, folder, code)
+        measured, found = judge_budgets(args, mode, corner, folder)
+        failures += found
+        sessions.append([mode, corner, "%.0f" % seconds])
+        for row in measured:
+            if (corner, row["bound"]) not in BUDGET_BOUNDS:
+                continue
+            rows.append([mode, row["group"], row["bound"], corner, row["context"], row["mean"], row["worst"],
+                         row["budget"], row["margin"], row["slack"], row["port"]])
+            if row["margin"] == "-":
+                continue
+            if float(row["margin"]) < 0:
+                failures.append(f"{mode}/{corner}: {row['group']} {row['bound']} {row['worst']} ns in "
+                                f"{row['context']} is outside the budget of {row['budget']} ns ({row['port']})")
+            key = (mode, row["group"], row["bound"], corner)
+            if key not in summary or float(row["margin"]) < float(summary[key][5]):
+                summary[key] = [mode, row["group"], row["bound"], corner, row["worst"], row["margin"],
+                                row["budget"], row["context"], row["port"]]
+    order = {key: index for index, key in enumerate(BUDGET_BOUNDS)}
+    rows.sort(key=lambda row: (row[0], row[1], order[(row[3], row[2])], row[4]))
+
+    lines = ["Partition port budgets in flat timing of straiten_nc, netlists with the SPEF of both levels",
+             f"budgets of {args.partition_sdc}",
+             "figures in ns from the copy's mean clock arrival; margin is what the budget keeps over the figure;",
+             "path_slack is the worst flat slack through the group's ports", ""]
+    lines += table(["mode", "group", "bound", "corner", "context", "mean", "figure", "budget", "margin", "path_slack", "port"],
+                   rows)
+    lines += ["", "Worst copy"]
+    lines += table(["mode", "group", "bound", "corner", "figure", "margin", "budget", "context", "port"],
+                   sorted(summary.values(), key=lambda row: (row[0], row[1], order[(row[3], row[2])])))
+    lines += ["", "Sessions"]
+    lines += table(["mode", "corner", "seconds"], sessions)
+    whole = {("func", "slow"), ("func", "fast")} <= set(wanted) and not args.leave_out_spef
+    verdict = "FLAT BUDGETS FAIL" if failures else "FLAT BUDGETS PASS" if whole else "FLAT BUDGETS PARTIAL"
+    lines += [""] + [f"FAIL {failure}" for failure in failures] + [verdict]
+    (ROOT / args.out / "flat_budgets.rpt").write_text("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    return 1 if failures else 0
+
+
 # TABLES
 def table(header, rows):
     widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
@@ -196,9 +327,16 @@ def main():
     unknown = [item for item in wanted if len(item) != 2 or item[0] not in MODES or item[1] not in CORNERS]
     if unknown:
         sys.exit(f"unknown session {unknown[0]}")
+    if args.budgets and args.placed:
+        sys.exit("--budgets needs the parasitics of both levels")
+    if args.budgets:
+        for mode in {mode for mode, corner in wanted}:
+            budget_groups(args, mode)
     (ROOT / args.out).mkdir(parents=True, exist_ok=True)
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
         results = list(pool.map(lambda item: session(args, *item), wanted))
+    if args.budgets:
+        return budget_report(args, wanted, results)
 
     slack_rows, path_rows, arrival_rows, check_rows, failures = [], [], [], [], []
     for mode, corner, folder, code, seconds in results:
