@@ -8,7 +8,7 @@ RTL_DIR ?= $(PROJECT_DIR)/rtl
 FLOW_VARIANT ?= base
 # The timing ECO's rounds at each level, each a variant; the last, eco,
 # holds the final layout.
-ECO_ROUNDS_port_canceller ?= eco1 eco
+ECO_ROUNDS_port_canceller ?= eco1 eco2 eco
 ECO_ROUNDS_straiten_nc ?= eco1 eco2 eco3 eco
 FINAL_VARIANT = eco
 OPENROAD ?= openroad

@@ -64,6 +64,265 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 
+# CLOCK PADS
+# A pad is a CLOCK_PAD_BUFFER placed beside the pin that it feeds. The pads
+# are made in the database, because insert_buffer crashes in this session.
+proc pad_clock_pin {iterm stages} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(CLOCK_PAD_BUFFER)]
+  lassign [$iterm getAvgXY] found x y
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set name "$::env(FLOW_VARIANT)_clock_pad_$::eco_pad_count"
+    incr ::eco_pad_count
+    set pad [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block "${name}_net"]
+    $net setSigType CLOCK
+    set source [$iterm getNet]
+    foreach pin [$pad getITerms] {
+      set mterm [$pin getMTerm]
+      if {[$mterm getSigType] in {POWER GROUND}} continue
+      if {[$mterm getIoType] eq "INPUT"} { $pin connect $source }
+      if {[$mterm getIoType] eq "OUTPUT"} { $pin connect $net }
+    }
+    $iterm disconnect
+    $iterm connect $net
+    $pad setLocation $x $y
+    $pad setPlacementStatus PLACED
+  }
+}
+set ::eco_pad_count 0
+
+# The clock gate above a register, through the tree's buffers, or "" for a
+# register on the free tree.
+proc clock_gate_of {iterm} {
+  while {1} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return "" }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match "*slgcp*" $master]} { return $inst }
+    if {![string match "sg13g2_buf*" $master]} { return "" }
+    set iterm [$inst findITerm A]
+  }
+}
+
+# Registers and SRAMs below a clock gate, through the tree's buffers
+proc gated_sinks {gate} {
+  set sinks {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[string match "sg13g2_buf*" [$master getName]]} {
+        lappend nets [[$inst findITerm X] getNet]
+      } elseif {[$master isSequential] || [$master isBlock]} {
+        lappend sinks $inst
+      }
+    }
+  }
+  return $sinks
+}
+
+proc worst_pin_slack {inst direction} {
+  set worst 1e9
+  foreach pin [get_pins -quiet -of_objects [sta::find_instance [$inst getName]] -filter "direction==$direction"] {
+    if {[get_property $pin is_clock]} continue
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
+# Registers on port paths. scan_en reaches every scan flop and is left out,
+# as sign-off holds it by case analysis.
+proc port_registers {} {
+  set inputs [get_ports -quiet [lmap port [all_inputs -no_clocks] {
+    set name [get_full_name $port]
+    if {$name eq "scan_en"} continue
+    set name
+  }]]
+  set registers {}
+  foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+    if {[get_property $pin is_port]} continue
+    set inst [get_cells -quiet -of_objects $pin]
+    if {$inst ne ""} { dict set registers [[sta::sta_to_db_inst $inst] getName] 1 }
+  }
+  return [dict keys $registers]
+}
+
+# USEFUL SKEW
+# The diagonal registers of the update entries missed setup by up to 0.32 ns
+# at sign-off on paths from the scalers across the logic column (runs R14
+# and R16), while every path that they start had over 4 ns to spare. Sizing
+# could not close them, because the round only estimates the nets that it
+# changes. A clock gate whose registers miss ECO_SKEW_TARGET is delayed by
+# pads at its clock input, as many as its registers' own outgoing paths
+# allow beyond the target. The next hold repair pays for the later capture.
+# Gates that clock port registers or SRAMs are left alone, since sign-off
+# holds port registers near the mean arrival.
+# The clock steps below run only in the rounds named in ECO_CLOCK_ROUNDS.
+# Run first on the base layout, they added 45 pads and 215 hold buffers,
+# and the round read -0.63 ns at sign-off where the first round without them
+# had read -0.31 ns (runs R14 and R23).
+set clock_round [expr {[info exists ::env(ECO_CLOCK_ROUNDS)] && $::env(FLOW_VARIANT) in $::env(ECO_CLOCK_ROUNDS)}]
+
+if {$clock_round && [info exists ::env(ECO_SKEW_TARGET)]} {
+  set target $::env(ECO_SKEW_TARGET)
+  set step $::env(CLOCK_PAD_DELAY)
+  set port_set {}
+  foreach name [port_registers] { dict set port_set $name 1 }
+  set gates {}
+  foreach end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max $target] {
+    set pin [$end pin]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {$inst eq "NULL" || ![[$inst getMaster] isSequential]} continue
+    set clock_pin ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isClocked] || [[$iterm getMTerm] getSigType] eq "CLOCK"} { set clock_pin $iterm }
+    }
+    if {$clock_pin eq ""} continue
+    set gate [clock_gate_of $clock_pin]
+    if {$gate ne ""} { dict set gates [$gate getName] $gate }
+  }
+  set padded 0
+  dict for {name gate} $gates {
+    set sinks [gated_sinks $gate]
+    set worst_in 1e9
+    set worst_out 1e9
+    set blocked ""
+    foreach sink $sinks {
+      if {[[$sink getMaster] isBlock]} { set blocked "an SRAM" }
+      if {[dict exists $port_set [$sink getName]]} { set blocked "port register [$sink getName]" }
+      set worst_in [expr {min($worst_in, [worst_pin_slack $sink input])}]
+      set worst_out [expr {min($worst_out, [worst_pin_slack $sink output])}]
+    }
+    set needed [expr {int(ceil(($target - $worst_in) / $step))}]
+    set room [expr {int(floor(($worst_out - $target) / $step))}]
+    set stages [expr {min($needed, $room, $::env(ECO_SKEW_MAX_PADS))}]
+    if {$blocked ne "" || $stages < 1} {
+      utl::info FLW 970 [format "%s: %d sinks, inputs %.3f, outputs %.3f ns, no pads%s." $name [llength $sinks] $worst_in $worst_out \
+        [expr {$blocked ne "" ? " ($blocked)" : ""}]]
+      continue
+    }
+    pad_clock_pin [$gate findITerm CLK] $stages
+    incr padded $stages
+    utl::info FLW 971 [format "%s: %d sinks, inputs %.3f, outputs %.3f ns, %d pads." $name [llength $sinks] $worst_in $worst_out $stages]
+  }
+  utl::info FLW 972 "Useful skew: $padded pads at [dict size $gates] clock gates."
+}
+
+# LATE PORT REGISTERS
+# Sign-off holds port registers within 0.5 ns of the mean clock arrival. A
+# state word register stood 0.505 ns after it (run R16), alone behind a
+# far-sink buffer of the tree. A port register that arrives over
+# ECO_PORT_LATE after the port registers' mean moves to the clock net of its
+# own gate whose driver stands within 100 um of it and switches earliest,
+# where that net has room for one more load.
+proc sta_pin {iterm} {
+  return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc clock_pin_of {inst} {
+  set pin [get_pins -quiet -of_objects [sta::find_instance [$inst getName]] -filter "is_clock==1"]
+  if {[llength $pin] != 1} { return "" }
+  return [sta::sta_to_db_pin $pin]
+}
+
+proc load_centre {net} {
+  set x 0
+  set y 0
+  set count 0
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} continue
+    lassign [$load getAvgXY] found lx ly
+    incr x $lx
+    incr y $ly
+    incr count
+  }
+  return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+# Failing an earlier net, the first buffer up the register's clock path that
+# stands over 200 um from the centre of its loads moves there. The tree
+# builder left the buffer above this register and three like it 540 um from
+# them, so each of their own buffers saw a slow edge.
+proc far_clock_driver {iterm} {
+  set limit [ord::microns_to_dbu 200]
+  while {1} {
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    set inst [$driver getInst]
+    if {![string match "sg13g2_buf*" [[$inst getMaster] getName]]} { return "" }
+    lassign [$inst getLocation] x y
+    lassign [load_centre $net] cx cy
+    if {abs($cx - $x) + abs($cy - $y) > $limit} { return $inst }
+    set iterm [$inst findITerm A]
+  }
+}
+
+if {$clock_round && [info exists ::env(ECO_PORT_LATE)]} {
+  set arrivals {}
+  foreach name [port_registers] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![[$inst getMaster] isSequential]} continue
+    set iterm [clock_pin_of $inst]
+    if {$iterm eq ""} continue
+    dict set arrivals $name [get_property [sta_pin $iterm] arrival_max_rise]
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+  set reach [ord::microns_to_dbu 100]
+  set moved 0
+  dict for {name arrival} $arrivals {
+    if {$arrival <= $mean + $::env(ECO_PORT_LATE)} continue
+    set inst [$block findInst $name]
+    set iterm [clock_pin_of $inst]
+    set gate [clock_gate_of $iterm]
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    set best_arrival $arrival
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK" || $net eq [$iterm getNet]} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match "sg13g2_buf*" [[[$driver getInst] getMaster] getName]]} continue
+      lassign [$driver getAvgXY] found dx dy
+      if {abs($dx - $x) + abs($dy - $y) > $reach} continue
+      set loads [llength [lmap load [$net getITerms] { if {![$load isInputSignal]} continue; set load }]]
+      if {$loads >= $::env(CTS_CLUSTER_SIZE)} continue
+      if {[clock_gate_of [[$driver getInst] findITerm A]] ne $gate} continue
+      set driven [get_property [sta_pin $driver] arrival_max_rise]
+      if {$driven < $best_arrival - 0.1} {
+        set best $net
+        set best_arrival $driven
+      }
+    }
+    if {$best eq ""} {
+      set buffer [far_clock_driver $iterm]
+      if {$buffer eq ""} {
+        utl::info FLW 968 [format "%s: %.3f ns against a mean of %.3f, no earlier clock net within reach." $name $arrival $mean]
+        continue
+      }
+      lassign [load_centre [[$buffer findITerm X] getNet]] cx cy
+      $buffer setLocation $cx $cy
+      incr moved
+      utl::info FLW 966 [format "%s: %.3f ns against a mean of %.3f, clock buffer %s moved to its loads (%.1f, %.1f)." \
+        $name $arrival $mean [$buffer getName] [ord::dbu_to_microns $cx] [ord::dbu_to_microns $cy]]
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $best
+    incr moved
+    utl::info FLW 969 [format "%s: %.3f ns against a mean of %.3f, moved to %s (driver at %.3f)." $name $arrival $mean [$best getName] $best_arrival]
+  }
+  utl::info FLW 967 [format "Late port registers moved: %d, mean arrival %.3f ns." $moved $mean]
+}
+
 # WIDE CLOCK BUFFERS
 # The tree builder's root buffers of two gated clocks drove 32 and 16 loads
 # against Liberty's fanout limit of 8 (runs R12 and R14). A clock buffer with
@@ -324,6 +583,27 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -ski
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : $::env(HOLD_SLACK_MARGIN)}]
 repair_timing -hold -hold_margin $hold_margin -verbose
 upsize_weak_drivers
+
+# SRAM OUTPUTS
+# Setup repair can size an SRAM read data net's loads up past the SRAM's
+# 64 fF: A_DOUT[16] drove 64.64 fF after the round of run R16, and no later
+# step looked at it. Every net that an SRAM drives is repaired last, with
+# 10% of its limits kept free and every other net held.
+set sram_nets {}
+foreach inst [$block getInsts] {
+  if {![info exists ::env(SRAM_MASTER)] || [[$inst getMaster] getName] ne $::env(SRAM_MASTER)} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    lappend sram_nets [sta::find_net [[$iterm getNet] getName]]
+  }
+}
+utl::info FLW 965 "SRAM output nets held to 90% of their limits: [llength $sram_nets]."
+if {[llength $sram_nets]} {
+  set_dont_touch [get_nets *]
+  unset_dont_touch $sram_nets
+  repair_design -slew_margin 10 -cap_margin 10
+  unset_dont_touch [get_nets *]
+}
 report_worst_slack -max
 report_tns
 report_worst_slack -min

@@ -120,6 +120,17 @@ export HOLD_SLACK_MARGIN = 0.10
 # session and at -0.56 ns at sign-off (run R18), so the margin stays at 0.10
 # and the ECO at two rounds.
 export ECO_SETUP_MARGIN = 0.10
+# The diagonal registers that missed setup in every round start only paths
+# with over 4 ns to spare, so the last round delays their clock gates first,
+# by pads of CLOCK_PAD_DELAY, until their inputs reach 0.15 ns. Six pads are
+# 0.6 ns, the most that a gate's registers may arrive after the mean.
+export ECO_CLOCK_ROUNDS = eco
+export ECO_SKEW_TARGET = 0.15
+export ECO_SKEW_MAX_PADS = 6
+# The ECO's session read the late port register of run R16 at 0.571 ns after
+# the mean, where sign-off read 0.505 ns against its 0.5, so registers past
+# 0.40 ns are moved.
+export ECO_PORT_LATE = 0.40
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
