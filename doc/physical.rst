@@ -350,8 +350,10 @@ Flat measurement and revision
 ``make flat-budgets`` reads, in the flat sessions, what each budget stands
 for in every copy: the latest and earliest arrival at the copy's loads of
 each input, and the required time at the copy's driver of each output, both
-from the copy's mean clock arrival. On the final layouts of runs R16 and R21
-25 figures fall outside the budgets above (``runs/budgets_r16_r21.rst``).
+from the copy's mean clock arrival. On the layouts of runs R16 and R21, 25
+figures fall outside the budgets above (``runs/budgets_r16_r21.rst``), and
+25 again on the final layouts of runs R26 and R30, where the worst copy of
+each group and bound moved by less than 0.1 ns (``runs/excerpts/budgets_r26_r30.txt``).
 
 - No broadcast or scan input meets its minimum of 0.1 ns. The spine register
   launches on its early clock, 0.31 ns before the mean at slow under the 5%
@@ -433,8 +435,8 @@ extraction reads slower.
 Sign-off's extraction still finds long routed nets much slower than the
 flow's estimates, so both levels end with a timing ECO on the routed
 database (``flow/common/eco_timing.tcl``, ``make eco-LEVEL``). It runs in
-rounds (``ECO_ROUNDS_LEVEL``: ``eco1 eco`` for the partition, ``eco1 eco2
-eco3 eco`` for the top), each a flow variant of its own that starts from the
+rounds (``ECO_ROUNDS_LEVEL``: ``eco1 eco2 eco`` for the partition, ``eco1
+eco2 eco3 eco`` for the top), each a flow variant of its own that starts from the
 finished layout of the round before, the first from the base variant, and
 reads sign-off's own extraction of that layout at each corner. A round
 
@@ -453,15 +455,34 @@ reads sign-off's own extraction of that layout at each corner. A round
   level sets none); both margins stand for the nets that the round changes,
   which it can only estimate, and each level's configuration names the run
   whose gap between the round's own figures and sign-off's set them;
+- repairs every net that an SRAM drives last, with 10% of its limits kept
+  free, because setup repair can size an SRAM output's loads past its 64 fF;
 - locks every unchanged cell around the detailed placement and routes the
   nets of every changed cell again, with up to three rounds of antenna
   repair.
 
+In the rounds named in ``ECO_CLOCK_ROUNDS`` (the partition's last) two clock
+steps come first, on sign-off's parasitics:
+
+- useful skew, where a clock gate whose registers miss ``ECO_SKEW_TARGET``
+  (0.15 ns) is delayed by pads at its clock input, as many as the target
+  needs and its registers' outgoing paths allow beyond the target, at most
+  ``ECO_SKEW_MAX_PADS`` (6), except at gates that clock an SRAM or a port
+  register;
+- late port registers, where a port register more than ``ECO_PORT_LATE``
+  (0.40 ns) after the port registers' mean moves to an earlier clock net of
+  its own gate nearby, or else the first buffer up its clock path that stands
+  over 200 um from its loads moves to their centre.
+
+Run first on the base layout the clock steps made 45 pads and 215 hold
+buffers and read 0.3 ns worse than a plain round (run R23), so they wait for
+the last round, where few paths are left to move.
+
 The last round's variant, ``eco``, holds the final layout of each level: the
 top is built on the views of the partition's ``eco`` variant, and sign-off,
 the hand-off views and the project's own layout checks read both levels from
-it. The rounds of this pass and their figures are in
-``runs/r15_r21_eco.rst``.
+it. The rounds and their figures are in ``runs/r15_r21_eco.rst`` and, with
+the clock steps, ``runs/r22_r30_clock_eco.rst``.
 
 Checks
 ------

@@ -274,3 +274,113 @@ cells only, without the SRAMs.
      - 0 (main rules)
      - 518,660
      - ``r15_r21_eco.rst``
+   * - R22
+     - c22254a
+     - partition
+     - global placement, timing-driven (stopped, RSZ-2008)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r22_r30_clock_eco.rst``
+   * - R23
+     - draft of e852fae
+     - partition
+     - ECO round 1 on R12 with clock steps
+     - -0.63
+     - -3.53
+     - -0.25
+     - n/a
+     - n/a
+     - n/a
+     - ``r22_r30_clock_eco.rst``
+   * - R24
+     - e852fae
+     - partition
+     - ECO round 1 on R12 (``eco1``)
+     - -0.55
+     - -2.95
+     - +0.06
+     - n/a
+     - n/a
+     - n/a
+     - ``r22_r30_clock_eco.rst``
+   * - R25
+     - e852fae
+     - partition
+     - ECO round 2 on R24 (``eco2``)
+     - -0.16
+     - -0.42
+     - +0.08
+     - n/a
+     - n/a
+     - n/a
+     - ``r22_r30_clock_eco.rst``
+   * - R26
+     - e852fae
+     - partition
+     - ECO round 3 on R25 with clock steps (final, ``eco``), whole sign-off
+     - +0.162
+     - 0
+     - +0.014
+     - n/a
+     - 0
+     - 644,923
+     - ``r22_r30_clock_eco.rst``
+   * - R27
+     - e852fae
+     - top
+     - ECO round 1 on R13 (``eco1``), R26 views
+     - -0.34
+     - -2.30
+     - -0.08
+     - n/a
+     - n/a
+     - n/a
+     - ``r22_r30_clock_eco.rst``
+   * - R28
+     - e852fae
+     - top
+     - ECO round 2 on R27 (``eco2``)
+     - 0.00
+     - 0
+     - 0.00
+     - n/a
+     - n/a
+     - n/a
+     - ``r22_r30_clock_eco.rst``
+   * - R29
+     - e852fae
+     - top
+     - ECO round 3 on R28 (``eco3``)
+     - +0.17
+     - 0
+     - +0.10
+     - n/a
+     - n/a
+     - n/a
+     - ``r22_r30_clock_eco.rst``
+   * - R30
+     - e852fae
+     - top
+     - ECO round 4 on R29 (final, ``eco``), whole sign-off
+     - +0.239
+     - 0
+     - +0.100
+     - n/a
+     - 0 (main rules)
+     - 519,301
+     - ``r22_r30_clock_eco.rst``
+   * - R31
+     - e852fae with a trial change
+     - partition
+     - ECO round 3 on R25, trial (``ecodev``), timing checks only
+     - +0.166
+     - 0
+     - +0.016
+     - n/a
+     - n/a
+     - n/a
+     - ``r22_r30_clock_eco.rst``

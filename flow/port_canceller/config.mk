@@ -117,8 +117,7 @@ export HOLD_SLACK_MARGIN = 0.10
 # estimated, so setup repair keeps a margin. Its second round ended at +0.11
 # ns in its own session with a margin of 0.10, and at -0.32 ns at sign-off
 # (run R16). A third round with a margin of 0.30 ended at +0.30 ns in its
-# session and at -0.56 ns at sign-off (run R18), so the margin stays at 0.10
-# and the ECO at two rounds.
+# session and at -0.56 ns at sign-off (run R18), so the margin stays at 0.10.
 export ECO_SETUP_MARGIN = 0.10
 # The diagonal registers that missed setup in every round start only paths
 # with over 4 ns to spare, so the last round delays their clock gates first,

@@ -1,0 +1,182 @@
+R22 to R30: clock steps in the timing ECO
+=========================================
+
+After run R16 the partition missed setup by 0.321 ns on 58 endpoints, all
+of them diagonal, upper and normaliser registers of the update. The ECO's
+own session read every one of them above +0.11 ns, because it sizes and
+buffers nets that it can then only estimate. Read with sign-off's SPEF of
+R16, the failing registers start only paths with 4 to 7 ns to spare:
+
+==============================================  =========  ==========
+registers (R16, slow)                           worst D    worst Q
+==============================================  =========  ==========
+``u_update.entries[0].diagonal_value``          -0.321 ns  +5.436 ns
+``u_update.entries[1].diagonal_value``          -0.243     +4.147
+``u_update.entries[2].diagonal_value``          -0.196     +5.943
+``u_update.u_normaliser.matrix_fields``         -0.050     +5.745
+``u_update.entries[1].upper_value``             -0.039     +0.742
+==============================================  =========  ==========
+
+So the capture clock of these registers can come later without a path
+through them failing. Each group sits behind one clock gate.
+
+R22: timing-driven global placement
+-----------------------------------
+
+We first tried to shorten the long paths themselves with the placer's
+timing-driven mode (``GPL_TIMING_DRIVEN = 1``, variant ``tdp``). The placer
+stopped in its first timing iteration, on a net that its own repair had
+just buffered, with and without ``GPL_KEEP_OVERFLOW = 0``::
+
+   [INFO GPL-0100] Timing-driven iteration 1/2, virtual: false.
+   [CRITICAL RSZ-2008] buffering pin fanout7769/X: wire step options empty
+
+The mode stays off, and the fix moved to the clock.
+
+Changes to the stage
+--------------------
+
+``flow/common/eco_timing.tcl`` gains two clock steps, which run only in the
+rounds named in ``ECO_CLOCK_ROUNDS``, and one repair after hold:
+
+- Useful skew. The round collects the clock gates above every register
+  that misses ``ECO_SKEW_TARGET`` (0.15 ns) and delays each gate by pads
+  (``CLOCK_PAD_BUFFER``) at its clock input, as many as the target needs and
+  the gate's registers' outgoing paths allow, at most ``ECO_SKEW_MAX_PADS``
+  (6). Gates that clock an SRAM or a port register are left alone.
+- Late port registers. A port register more than ``ECO_PORT_LATE`` (0.40
+  ns) after the port registers' mean moves to an earlier clock net of its
+  own gate within 100 um, or else the first buffer up its clock path that
+  stands over 200 um from its loads moves to their centre. The tree builder
+  had left ``clkbuf_1_0__f_u_state_store.capture_clk`` 540 um from the four
+  far-sink buffers that it drives, one of which clocks the late
+  ``state_word[192]``.
+- SRAM outputs. After hold repair, every net that an SRAM drives is repaired
+  with 10% of its limits kept free, since setup repair had sized the loads
+  of ``A_DOUT[16]`` up past the SRAM's 64 fF in R16.
+
+On R16 with sign-off's SPEF the useful skew placed 23 pads at 10 gates
+(5 at ``entries[0].u_diagonal_gate``) and the session's setup went from
+-0.32 to +0.12 ns before any other change.
+
+R23: clock steps in every round
+-------------------------------
+
+With the steps in every round, the first round on R12 (-1.734 ns) put 45
+pads at 15 gates and then needed 215 hold buffers. It changed 1,006 cells
+and read +0.13 ns in its session, and -0.63 ns of setup and -0.25 ns of hold
+at sign-off's parasitics. The worst path starts at ``state_word[65]``, whose
+Q drives 1 mm of wire unbuffered. A pin swap on one of its loads rewired the
+net, and the router laid it again with 389 fF where it had 267 fF, 0.5 ns
+slower. The clock steps therefore run only in the last round
+(``ECO_CLOCK_ROUNDS = eco``), and the partition takes three rounds.
+
+R24 to R26: the partition in three rounds
+-----------------------------------------
+
+On eight threads, 44 minutes with sign-off's extraction before each round.
+
+==========================  =========  =========  =========
+figure                      R24        R25        R26
+==========================  =========  =========  =========
+variant, starts from        eco1, R12  eco2, R24  eco, R25
+clock steps                 no         no         yes
+pads, hold buffers          0, 202     0, 16      8, 22
+cells changed               988        130        60
+setup in the session        +0.08 ns   +0.03 ns   +0.12 ns
+setup WNS at sign-off       -0.55 ns   -0.16 ns   +0.162 ns
+setup TNS at sign-off       -2.95 ns   -0.42 ns   0
+hold WNS at sign-off        +0.06 ns   +0.08 ns   +0.014 ns
+==========================  =========  =========  =========
+
+The figures of R24 and R25 are those that the next round read on
+sign-off's SPEF. R26 is the whole sign-off run. Its round placed 8 pads at
+5 gates (4 at ``u_normaliser.u_apply_gate``) and moved the capture buffer::
+
+   [INFO FLW-0971] u_update.u_normaliser.u_apply_gate.u_cell: 144 sinks, inputs -0.163, outputs 5.650 ns, 4 pads.
+   [INFO FLW-0972] Useful skew: 8 pads at 6 clock gates.
+   [INFO FLW-0966] u_state_store.state_word\[192\]$_DFF_P_: 3.160 ns against a mean of 2.587, clock buffer clkbuf_1_0__f_u_state_store.capture_clk moved to its loads (545.8, 851.3).
+
+Partition sign-off, R16 against R26:
+
+==============================  ==========  ==========
+figure (sign-off)               R16         R26
+==============================  ==========  ==========
+setup WNS, slow                 -0.321 ns   +0.162 ns
+failing setup endpoints         58          0
+hold WNS                        +0.005 ns   +0.014 ns
+port register skew, slow        0.505 ns    0.104 ns
+capacitance pins over           1 (SRAM)    1 (flop)
+clock skew, slow                0.806 ns    0.889 ns
+cell area                       645,074     644,923 um2
+==============================  ==========  ==========
+
+R26 ends ``SIGNOFF OPEN`` on one pin. ``u_state_store.state_word[77]``
+drives 327.6 fF from its Q against the flop's 300 fF::
+
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_state_store.state_word[77]$_DFF_P_/Q 327.6 fF (at most 300)
+
+The round buffered the SRAM output that feeds this register's D. The stage
+then rewired every net of the register, and the router laid the 1 mm Q net
+again with 277 fF of wire where it had 192 fF in R25. For a cell that stays
+in place, the stage should route again only the nets that its pins took on.
+That change is not in these runs.
+
+The useful skew widens the partition's own spread of clock arrivals from
+0.81 to 0.89 ns, which flat timing's skew limit will have to absorb in the
+clock rework.
+
+R27 to R30: the top in four rounds
+----------------------------------
+
+The top's rounds start again from R13 and read the views of R26. The clock
+steps stay off at the top. On eight threads the four rounds took 48
+minutes with sign-off's extraction before each.
+
+==========================  =========  =========  =========  =========
+figure                      R27        R28        R29        R30
+==========================  =========  =========  =========  =========
+variant, starts from        eco1, R13  eco2, R27  eco3, R28  eco, R29
+hold buffers                660        39         10         1
+cells changed               1,841      209        48         26
+setup in the session        +0.26 ns   +0.30 ns   +0.31 ns   +0.31 ns
+setup WNS at sign-off       -0.34 ns   0.00 ns    +0.17 ns   +0.239 ns
+setup TNS at sign-off       -2.30 ns   0          0          0
+hold WNS at sign-off        -0.08 ns   0.00 ns    +0.10 ns   +0.100 ns
+==========================  =========  =========  =========  =========
+
+The first round needed 660 hold buffers against 83 in R17, its counterpart
+on R16's views. The figures of R27 to R29 are those that the next round
+read on sign-off's SPEF, and R30 is the whole sign-off run. R30 ends
+``SIGNOFF OPEN`` on one capacitance pin, the partition's own run and the
+tone-rate goal. The SRAM output of R21 is repaired. The pin over is a flop's
+Q again::
+
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst g_spine[2].u_bank.clean_data[31]$_DFF_P_/Q 332.6 fF (at most 300)
+
+Its net had 176 fF of wire in R13, 231 fF after the first round and 292 fF
+after the fourth, each time routed again because a cell on it changed.
+
+R31: routing only the nets that a cell took on
+----------------------------------------------
+
+A trial round from R25 on six threads, with the stage changed so that a
+cell that keeps its master and place has only the nets that its pins took
+on routed again, changed the same 60 cells as R26 and routed 71 nets where
+R26 routed 184. Sign-off's timing and electrical checks (variant
+``ecodev``, ``--only parasitics,slack,electrical,clocks``) read:
+
+==============================  ==========  ==========
+figure                          R26         R31
+==============================  ==========  ==========
+setup WNS, slow                 +0.162 ns   +0.166 ns
+hold WNS                        +0.014 ns   +0.016 ns
+port register skew              0.104 ns    0.109 ns
+capacitance pin over            flop Q,     ``A_DOUT[16]``,
+                                327.6 fF    64.61 fF
+==============================  ==========  ==========
+
+The flop's Q net kept its wires, but the SRAM output that the round
+buffered now misses by 0.61 fF, so neither round clears the electrical
+check. The change is not part of the stage yet, and no layout of the build
+chain comes from it.

@@ -8,45 +8,50 @@ it, and updates a per-tone 3x3 RLS predictor. It is built in IHP SG13G2 at
 115 MHz as a top level, `straiten_nc`, with four copies of one hardened
 partition, `port_canceller`, and 17 512x64 SRAMs.
 
-![Top level after routing](runs/layout_straiten_nc.png)
+![Top level after routing, run R30](runs/layout_straiten_nc.png)
 
 The design is **not signed off**. Both levels are routed to GDS and end with
-a timing ECO on the routed layout: the partition in two rounds (run R16),
-the top in four (run R21, on R16's views). Each has a whole `signoff run`
-that ends `SIGNOFF OPEN`: every check that fails stands in
-`signoff/pending`. The partition misses setup by 0.321 ns, one SRAM output's
-capacitance by 0.64 fF and one port register's clock skew by 5 ps. The top
-meets setup and hold and misses one SRAM output's capacitance by 0.27 fF, the
-locked tone-rate goal, and the rule that its partition pass whole. Flat
-timing across both levels misses setup, insertion delay and skew.
+a timing ECO on the routed layout: the partition in three rounds, the last
+of which adds useful skew at its clock gates (run R26), the top in four (run
+R30, on R26's views). Each has a whole `signoff run` that ends
+`SIGNOFF OPEN`, and every check that fails stands in `signoff/pending`. Both
+levels meet setup and hold. Each misses the capacitance limit on one flop
+output, by 27.6 and 32.6 fF over 300 fF, and the top also misses the locked
+tone-rate goal and the rule that its partition pass whole. Flat timing
+across both levels misses setup by up to 0.277 ns, hold by 2 ps, and the
+insertion delay and skew limits.
 
 ## Targets and results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| clock, slow corner with OCV, partition | 8.70 ns | setup slack -0.321 ns (58 endpoints), hold +0.005 ns | R16, bb3fc8c |
-| clock, slow corner with OCV, top | 8.70 ns | setup slack +0.153 ns, hold +0.083 ns | R21, bb3fc8c |
+| clock, slow corner with OCV, partition | 8.70 ns | setup slack +0.162 ns, hold +0.014 ns | R26, e852fae |
+| clock, slow corner with OCV, top | 8.70 ns | setup slack +0.239 ns, hold +0.100 ns | R30, e852fae |
 | tone rate | one tone every 24 cycles | 48 cycles (`NUM_CMAC` = 1), open | bench `workload`, R01, cd4191c |
 | latency without back-pressure | 18 cycles | 15 cycles | bench `workload`, 78c42b5 |
-| mutants caught (all / control) | 26 of 30 / 14 of 20 | both levels pass; partition control 19 of 20, the last one proven equivalent (`make formal`) | R16, R21 sign-off |
+| mutants caught (all / control) | 26 of 30 / 14 of 20 | both levels pass; partition control 19 of 20, the last one proven equivalent (`make formal`) | R26, R30 sign-off |
 | coverage (lines / branches) | 90% / 90% | top 100% / 100%, partition 99.3% / 98.9% | `signoff run --only coverage`, 1688e0f |
-| slew, capacitance, fanout | Liberty's | partition and top: one SRAM read data output each, at 64.64 and 64.27 fF against 64 | R16, R21 sign-off |
-| partition utilization | 52% | 53.7% | R16, `make check-layout` |
-| channels between partitions | 40 um | 30.24 um | R21, `make check-layout` |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | no line over 5 um (4 um straps) | R21, `make check-layout` |
-| scan shift, every chain | all 24 chains | 24 of 24 chains pass on the routed netlists | R16, R21, `make scan-shift` |
-| setup, flat | 8.70 ns | -0.617 ns in each partition, -0.148 ns at the top; hold passes | R16, R21, `make flat-timing` |
-| insertion delay, flat | 5.1 ns | 6.456 ns at slow, missed | R16, R21, `make flat-timing` |
-| skew, flat | 0.7 ns | 1.761 ns at slow, 0.939 ns at fast, missed | R16, R21, `make flat-timing` |
-| static IR drop | 3% (2.0% partition, 1.0% top) | both levels pass their share | R16, R21 sign-off |
-| DRC, LVS, antenna | clean | both levels pass; the top's DRC without the kit's extra rules (below) | R16, R21 sign-off |
-| strict antenna deck, top GDS | ratio 220 | 12 of 86 markers over, all at one gate inside u_port2, ratio 244.6 | R21, `make antenna-strict` |
+| slew, capacitance, fanout | Liberty's | one flop output over at each level: partition 327.6 fF, top 332.6 fF, against 300 | R26, R30 sign-off |
+| port register skew, partition | 0.5 ns from the mean | 0.104 ns | R26 sign-off |
+| partition utilization | 52% | 53.7% | R26, `make check-layout` |
+| channels between partitions | 40 um | 30.24 um | R30, `make check-layout` |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | no line over 5 um (4 um straps) | R30, `make check-layout` |
+| scan shift, every chain | all 24 chains | 24 of 24 chains pass on the routed netlists | R26, R30, `make scan-shift` |
+| setup, flat | 8.70 ns | -0.129 ns in u_port0 to u_port2, -0.277 ns in u_port3, -0.07 ns at the top | R26, R30, `make flat-timing` |
+| hold, flat | 0 | -0.002 ns in each partition at fast | R26, R30, `make flat-timing` |
+| insertion delay, flat | 5.1 ns | 6.529 ns at slow, missed | R26, R30, `make flat-timing` |
+| skew, flat | 0.7 ns | 1.838 ns at slow, 0.808 ns at fast, missed | R26, R30, `make flat-timing` |
+| port budgets, flat | the partition's SDC | 25 figures outside the first budgets, all inside the revised ones | R26, R30, `make flat-budgets` |
+| static IR drop | 3% (2.0% partition, 1.0% top) | both levels pass their share | R26, R30 sign-off |
+| DRC, LVS, antenna | clean | both levels pass; the top's DRC without the kit's extra rules (below) | R26, R30 sign-off |
+| strict antenna deck, top GDS | ratio 220 | 12 of 66 markers over, all at one gate inside u_port2, ratio 244.6 | R30, `make antenna-strict` |
 | planned size, partition | 20,000 cells | 37,516 logic cells | R01, cd4191c |
 | planned size, top's own | 10,000 cells | 18,335 logic cells | R01, cd4191c |
 
 Slack is sign-off's, at the slow corner (1.08 V, 125 C) with 5% OCV and
 0.26 ns setup uncertainty on extracted parasitics. Records of each run are in
-`runs/`; the ECO rounds and both whole runs are in `runs/r15_r21_eco.rst`.
+`runs/`. The ECO rounds and the final whole runs are in
+`runs/r22_r30_clock_eco.rst`.
 
 ## RTL freeze
 
@@ -61,13 +66,11 @@ from here needs a reason from a report, a review or a failing test.
 
 - The locked throughput goal of 24 cycles a tone is missed: the sizing rule
   gives `NUM_CMAC` = 1 and 48 cycles (`signoff/pending`, `runs/r01_first_synthesis.rst`).
-- Partition setup misses by 0.321 ns (58 endpoints) after two ECO rounds. The
-  ECO's own session reads the nets that it changes only as estimates and
-  ends 0.4 ns better than sign-off; a third round with a larger margin read
-  worse at sign-off (run R18).
-- One SRAM read data output at each level drives 0.3 to 0.7 fF over the
-  SRAM's 64 fF, and one partition port register's clock stands 0.505 ns from
-  the mean against 0.5 ns.
+- One flop output at each level drives more than the flop's 300 fF
+  (partition 327.6 fF, top 332.6 fF). Each is a long net that a later ECO
+  round routed again because a cell on it changed. A trial round that routes
+  again only the nets that a cell took on kept that net, but left an SRAM
+  output 0.61 fF over its 64 fF (run R31), so the change is not in the stage.
 - The top's DRC leaves out the kit's extra rules (`decks.extra_rules =
   false`), as sign-off's release does above 10,000 cells. Run with them on
   R13's merged GDS, the front-end and latch-up parts, read flat, had not
@@ -75,19 +78,30 @@ from here needs a reason from a report, a review or a failing test.
   found 4 M3.d and 1 M4.d markers: Metal3 patches of 0.114 um2 (against
   0.144) that the top's router drew on partition pins 0.74 um inside the
   partitions, and a Metal4 shape of 0.135 um2 on another, not traced. The
-  final layout, R21, was not checked against the extra rules.
-- Flat timing misses setup (-0.617 ns in each partition, 0.3 ns worse than
-  the partition's own run, not traced), insertion delay (6.46 ns against 5.1)
-  and skew (1.76 ns against 0.7) at the slow corner. The top's trunk reaches
-  its leaves at about 2.65 ns, every branch is padded to the partitions' pins
+  final layout, R30, was not checked against the extra rules.
+- Flat timing misses setup (-0.129 ns in u_port0 to u_port2, 0.29 ns worse
+  than the partition's own run, not traced, and -0.277 ns in u_port3 on a
+  scan input path), hold by 2 ps on a scan path into a register that the
+  ECO's useful skew delayed, insertion delay (6.53 ns against 5.1) and skew
+  (1.84 ns against 0.7) at the slow corner. The top's trunk reaches its
+  leaves at about 2.65 ns, every branch is padded to the partitions' pins
   plus their internal 2.5 ns, u_port3's clock pin arrives about 0.6 ns early,
-  and each partition spreads its own sinks by 0.98 ns.
+  and each partition spreads its own sinks by 1.06 ns. Both clock trees are
+  to be built again.
+- The partition's port budgets measured in flat timing fall outside the
+  first budgets in 25 places, mostly because the scan ports carry the top's
+  own budgets and the spine launches on its early clock. A revision that
+  covers every figure is in `doc/physical.rst` and is applied with the clock
+  rework, since its minimum budgets need a hold repair of the partition's
+  port band (`runs/budgets_r16_r21.rst`).
 - The top's final layout starts from R13, which was built on the views of
-  the partition's R12, before its ECO; the top's four ECO rounds read R16's
+  the partition's R12, before its ECO; the top's four ECO rounds read R26's
   views. `make` builds the top on the final partition's views.
 - The stricter antenna deck finds one gate 84 um inside u_port2 at a ratio of
-  244.6 against the 220 that may stand, on a net that enters through the
-  partition boundary (run R21); not traced.
+  244.6 against the 220 that may stand: the input of a hold buffer on the
+  partition input `cfg_lambda[4]` (run R30). It is not repaired.
+- Timing-driven global placement stops with `RSZ-2008` in the placer's own
+  repair (run R22), so the partition is placed without it.
 - The assertions arm in a reset's second cycle, and a two-cycle random
   reset through three registers could still arm them (`doc/verification.rst`).
 - The plan's double-width rule on the Metal5 clock trunk is not applied: the
