@@ -225,3 +225,13 @@ Not checked
   not part of any figure.
 - Only the ``func`` and ``shift`` modes of the current SDC files were read,
   at the slow and fast corners.
+
+Liberty of these figures
+------------------------
+
+The figures above were read with the kit's own standard-cell Liberty
+(revision 0.1.4). The flat run reads the flow platform's copy (revision
+0.1.3) since, which the flow and sign-off read. On runs R26 and R30 the
+change moved the worst figure of each group and bound by at most 0.06 ns,
+and every figure stayed inside the revised budgets
+(``runs/excerpts/budgets_r26_r30.txt``).

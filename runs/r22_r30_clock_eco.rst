@@ -180,3 +180,31 @@ The flop's Q net kept its wires, but the SRAM output that the round
 buffered now misses by 0.61 fF, so neither round clears the electrical
 check. The change is not part of the stage yet, and no layout of the build
 chain comes from it.
+
+Flat timing of R26 and R30
+--------------------------
+
+The first flat run read the kit's own standard-cell Liberty and found setup
+at -0.129 ns in u_port0 to u_port2, where the partition's own sign-off reads
++0.162 ns, and hold at -0.002 ns. Sign-off and the flow read the flow
+platform's copy of the same Liberty, an earlier revision (0.1.3 against the
+kit's 0.1.4). Read with the platform's copy, flat setup in u_port0 to
+u_port2 is +0.166 ns and at the top +0.239 ns, each within 4 ps of the
+level's own run, and hold is +0.027 ns. The flat runs of R16 and R21 read
+the kit's copy too, and their gap of about 0.3 ns was left untraced in
+their records. The flat run now reads the platform's copy
+(``scripts/flat/flat_timing.py``).
+
+===========================  ==============  ==============
+figure, flat, slow           kit's Liberty   platform's
+===========================  ==============  ==============
+setup, u_port0 to u_port2    -0.129 ns       +0.166 ns
+setup, u_port3               -0.277 ns       -0.187 ns
+setup, top                   -0.070 ns       +0.239 ns
+hold (fast)                  -0.002 ns       +0.027 ns
+insertion delay              6.529 ns        6.487 ns
+skew                         1.838 ns        1.822 ns
+===========================  ==============  ==============
+
+u_port3 misses on the path from the top's ``scan_in[12]`` to the first
+register of its chain, and the insertion delay and skew miss as before.

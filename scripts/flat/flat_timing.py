@@ -16,13 +16,17 @@ MEMORY = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 # CORNERS AND MODES
 # The names are sign-off's, which also names its SPEF files after them.
+# The standard cells are the flow platform's Liberty, which the flow and
+# sign-off read. The kit's own copy is a later revision (0.1.4 against
+# 0.1.3) and read the partition's worst path 0.29 ns slower (runs R26, R30).
 KIT = Path(os.environ.get("PDK_ROOT", "/nonexistent")) / "ihp-sg13g2" / "libs.ref"
+PLATFORM = Path(os.environ.get("FLOW_HOME", "/nonexistent")) / "platforms" / "ihp-sg13g2" / "lib"
 CORNERS = {
     "slow": ("slow_1p08V_125C", [
-        KIT / "sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib",
+        PLATFORM / "sg13g2_stdcell_slow_1p08V_125C.lib",
         KIT / f"sg13g2_sram/lib/{MEMORY}_slow_1p08V_125C.lib"]),
     "fast": ("fast_1p32V_m40C", [
-        KIT / "sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib",
+        PLATFORM / "sg13g2_stdcell_fast_1p32V_m40C.lib",
         KIT / f"sg13g2_sram/lib/{MEMORY}_fast_1p32V_m55C.lib"]),
 }
 MODES = {

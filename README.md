@@ -18,8 +18,8 @@ R30, on R26's views). Each has a whole `signoff run` that ends
 levels meet setup and hold. Each misses the capacitance limit on one flop
 output, by 27.6 and 32.6 fF over 300 fF, and the top also misses the locked
 tone-rate goal and the rule that its partition pass whole. Flat timing
-across both levels misses setup by up to 0.277 ns, hold by 2 ps, and the
-insertion delay and skew limits.
+across both levels misses setup by 0.187 ns on one scan input path of
+u_port3, and the insertion delay and skew limits.
 
 ## Targets and results
 
@@ -37,11 +37,11 @@ insertion delay and skew limits.
 | channels between partitions | 40 um | 30.24 um | R30, `make check-layout` |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | no line over 5 um (4 um straps) | R30, `make check-layout` |
 | scan shift, every chain | all 24 chains | 24 of 24 chains pass on the routed netlists | R26, R30, `make scan-shift` |
-| setup, flat | 8.70 ns | -0.129 ns in u_port0 to u_port2, -0.277 ns in u_port3, -0.07 ns at the top | R26, R30, `make flat-timing` |
-| hold, flat | 0 | -0.002 ns in each partition at fast | R26, R30, `make flat-timing` |
-| insertion delay, flat | 5.1 ns | 6.529 ns at slow, missed | R26, R30, `make flat-timing` |
-| skew, flat | 0.7 ns | 1.838 ns at slow, 0.808 ns at fast, missed | R26, R30, `make flat-timing` |
-| port budgets, flat | the partition's SDC | 25 figures outside the first budgets, all inside the revised ones | R26, R30, `make flat-budgets` |
+| setup, flat | 8.70 ns | +0.166 ns in u_port0 to u_port2, -0.187 ns in u_port3 (a scan input path), +0.239 ns at the top | R26, R30, `make flat-timing` |
+| hold, flat | 0 | +0.027 ns at fast | R26, R30, `make flat-timing` |
+| insertion delay, flat | 5.1 ns | 6.487 ns at slow, missed | R26, R30, `make flat-timing` |
+| skew, flat | 0.7 ns | 1.822 ns at slow, 0.798 ns at fast, missed | R26, R30, `make flat-timing` |
+| port budgets, flat | the partition's SDC | 26 figures outside the first budgets, all inside the revised ones | R26, R30, `make flat-budgets` |
 | static IR drop | 3% (2.0% partition, 1.0% top) | both levels pass their share | R26, R30 sign-off |
 | DRC, LVS, antenna | clean | both levels pass; the top's DRC without the kit's extra rules (below) | R26, R30 sign-off |
 | strict antenna deck, top GDS | ratio 220 | 12 of 66 markers over, all at one gate inside u_port2, ratio 244.6 | R30, `make antenna-strict` |
@@ -79,15 +79,19 @@ from here needs a reason from a report, a review or a failing test.
   0.144) that the top's router drew on partition pins 0.74 um inside the
   partitions, and a Metal4 shape of 0.135 um2 on another, not traced. The
   final layout, R30, was not checked against the extra rules.
-- Flat timing misses setup (-0.129 ns in u_port0 to u_port2, 0.29 ns worse
-  than the partition's own run, not traced, and -0.277 ns in u_port3 on a
-  scan input path), hold by 2 ps on a scan path into a register that the
-  ECO's useful skew delayed, insertion delay (6.53 ns against 5.1) and skew
-  (1.84 ns against 0.7) at the slow corner. The top's trunk reaches its
-  leaves at about 2.65 ns, every branch is padded to the partitions' pins
+- Flat timing misses setup by 0.187 ns on the path from the top's
+  `scan_in[12]` into u_port3, the insertion delay (6.49 ns against 5.1) and
+  the skew (1.82 ns against 0.7) at the slow corner. The top's trunk reaches
+  its leaves at about 2.65 ns, every branch is padded to the partitions' pins
   plus their internal 2.5 ns, u_port3's clock pin arrives about 0.6 ns early,
-  and each partition spreads its own sinks by 1.06 ns. Both clock trees are
+  and each partition spreads its own sinks by 1.05 ns. Both clock trees are
   to be built again.
+- The flow and sign-off read the flow platform's standard-cell Liberty
+  (revision 0.1.3). The kit ships a later revision (0.1.4), with which flat
+  timing read the partitions' worst path 0.29 ns slower, -0.129 ns where
+  sign-off reads +0.162 ns, and hold 2 ps short. The flat run now reads the
+  platform's copy, as sign-off does. The difference between the revisions
+  is not traced.
 - The partition's port budgets measured in flat timing fall outside the
   first budgets in 25 places, mostly because the scan ports carry the top's
   own budgets and the spine launches on its early clock. A revision that
