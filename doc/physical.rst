@@ -456,11 +456,13 @@ reads sign-off's own extraction of that layout at each corner. A round
   level sets none); both margins stand for the nets that the round changes,
   which it can only estimate, and each level's configuration names the run
   whose gap between the round's own figures and sign-off's set them;
-- repairs every net that an SRAM drives last, with 10% of its limits kept
-  free, because setup repair can size an SRAM output's loads past its 64 fF;
-- locks every unchanged cell around the detailed placement and routes the
-  nets of every changed cell again, with up to three rounds of antenna
-  repair.
+- buffers every SRAM output whose net is over 90% of the SRAM's 64 fF
+  last, beside the SRAM pin, because setup repair can size an SRAM output's
+  loads past the limit;
+- locks every unchanged cell around the detailed placement and routes again
+  every net of each added, resized or moved cell, but of a cell that stays
+  in place only the nets that its pins took on, with up to three rounds of
+  antenna repair.
 
 In the rounds named in ``ECO_CLOCK_ROUNDS`` (the partition's last) two clock
 steps come first, on sign-off's parasitics:

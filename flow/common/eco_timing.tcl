@@ -585,25 +585,38 @@ repair_timing -hold -hold_margin $hold_margin -verbose
 upsize_weak_drivers
 
 # SRAM OUTPUTS
-# Setup repair can size an SRAM read data net's loads up past the SRAM's
-# 64 fF: A_DOUT[16] drove 64.64 fF after the round of run R16, and no later
-# step looked at it. Every net that an SRAM drives is repaired last, with
-# 10% of its limits kept free and every other net held.
-set sram_nets {}
+# An SRAM read data net over 90% of the SRAM's 64 fF gets a buffer beside
+# the SRAM pin, which then drives the net. Setup repair had sized the loads
+# of A_DOUT[16] past the limit in run R16, and in run R31 a buffer that
+# repair_design put near the load left 62 fF of wire on the SRAM.
+set slow [sta::find_scene slow]
+set sram_buffer [[ord::get_db] findMaster sg13g2_buf_4]
+set sram_buffers 0
 foreach inst [$block getInsts] {
   if {![info exists ::env(SRAM_MASTER)] || [[$inst getMaster] getName] ne $::env(SRAM_MASTER)} continue
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-    lappend sram_nets [sta::find_net [[$iterm getNet] getName]]
+    set net [$iterm getNet]
+    if {[sta::Net_capacitance [sta::find_net [$net getName]] $slow max] < 0.9 * 64e-15} continue
+    set name "$::env(FLOW_VARIANT)_sram_buffer_$sram_buffers"
+    incr sram_buffers
+    set buffer [odb::dbInst_create $block $sram_buffer $name]
+    set short [odb::dbNet_create $block "${name}_net"]
+    $iterm disconnect
+    $iterm connect $short
+    foreach pin [$buffer getITerms] {
+      set mterm [$pin getMTerm]
+      if {[$mterm getSigType] in {POWER GROUND}} continue
+      if {[$mterm getIoType] eq "INPUT"} { $pin connect $short }
+      if {[$mterm getIoType] eq "OUTPUT"} { $pin connect $net }
+    }
+    lassign [$iterm getAvgXY] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
   }
 }
-utl::info FLW 965 "SRAM output nets held to 90% of their limits: [llength $sram_nets]."
-if {[llength $sram_nets]} {
-  set_dont_touch [get_nets *]
-  unset_dont_touch $sram_nets
-  repair_design -slew_margin 10 -cap_margin 10
-  unset_dont_touch [get_nets *]
-}
+utl::info FLW 965 "SRAM outputs over 90% of their limit buffered at the pin: $sram_buffers."
+
 report_worst_slack -max
 report_tns
 report_worst_slack -min
@@ -624,15 +637,30 @@ foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement
 
 # WIRES OF CHANGED NETS
-# Every net on a cell that was added, resized, moved or swapped pins loses its
-# wires. That covers the nets that removed chains joined, since their loads
-# changed nets.
+# Every net on a cell that was added, resized or moved loses its wires. A
+# cell that stays where it was loses only the wires of the nets that its pins
+# took on, such as a buffer's output or a swapped input. A register whose D
+# was buffered in run R26 had its 1 mm Q net routed again, 85 fF longer,
+# which took the Q past the flop's 300 fF, and the trial of run R31 kept
+# it. The nets that removed chains joined are covered, since their loads
+# took them on.
 set changed 0
 set rewired {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} continue
+  set state [cell_state $inst]
+  if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
   incr changed
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master location nets
+    lassign $state new_master new_location new_nets
+    if {$master eq $new_master && $location eq $new_location} {
+      foreach old $nets new $new_nets {
+        if {$new ne $old && $new ne ""} { lappend rewired $new }
+      }
+      continue
+    }
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} { lappend rewired [$net getName] }
