@@ -88,8 +88,8 @@ First review
        is 6.456 ns and skew 1.761 ns at slow, missed: the trunk reaches its
        leaves at about 2.65 ns, u_port3's clock pin arrives about 0.6 ns
        before the other three, and each partition spreads its sinks by
-       0.98 ns (``runs/r15_r21_eco.rst``). On runs R26 and R30 insertion is
-       6.487 ns and skew 1.822 ns, since the ECO's useful skew delays some
+       0.98 ns (``runs/r15_r21_eco.rst``). On runs R34 and R35 insertion is
+       6.506 ns and skew 1.846 ns, since the ECO's useful skew delays some
        clock gates in each partition (``runs/r22_r30_clock_eco.rst``).
    * - R8
      - The top's own estimate of 10,000 cells is below the plan's own count of

@@ -352,9 +352,10 @@ for in every copy: the latest and earliest arrival at the copy's loads of
 each input, and the required time at the copy's driver of each output, both
 from the copy's mean clock arrival. On the layouts of runs R16 and R21, 25
 figures fall outside the budgets above (``runs/budgets_r16_r21.rst``). On
-the final layouts of runs R26 and R30, read with the flow platform's Liberty
-as sign-off reads it, 26 fall outside, and every figure lies inside the
-revised budgets below (``runs/excerpts/budgets_r26_r30.txt``).
+the layouts of runs R26 and R30, and again on the final ones of runs R34
+and R35, read with the flow platform's Liberty as sign-off reads it, 26 fall
+outside, and every figure lies inside the revised budgets below
+(``runs/excerpts/budgets_r34_r35.txt``).
 
 - No broadcast or scan input meets its minimum of 0.1 ns. The spine register
   launches on its early clock, 0.31 ns before the mean at slow under the 5%

@@ -334,13 +334,13 @@ quantity                       value                   run
 =============================  ======================  ====================
 partition outline              1,422.72 x 1,674.54 um  ``flow/outline.mk``
 die outline                    5,861.28 x 1,954.54 um  ``flow/outline.mk``
-partition cell area            644,923 um2             R26
-partition utilization          53.7%                   R26
+partition cell area            645,008 um2             R34
+partition utilization          53.7%                   R34
 top cell area, own cells       519,301 um2             R30
 =============================  ======================  ====================
 
 The top's figure counts its standard cells without fill, the partitions and
 the SRAM. The first pass measured 648,566 um2 in the partition (R08) and
 504,184 um2 in the top (R09), the second 637,401 um2 (R12) and 502,380 um2
-(R11) before the ECO, and the ECO's earlier rounds 645,074 um2 (R16) and
-518,660 um2 (R21).
+(R11) before the ECO, and the ECO's earlier rounds 645,074 um2 (R16),
+644,923 um2 (R26) and 518,660 um2 (R21).

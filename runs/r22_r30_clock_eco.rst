@@ -1,4 +1,4 @@
-R22 to R30: clock steps in the timing ECO
+R22 to R35: clock steps in the timing ECO
 =========================================
 
 After run R16 the partition missed setup by 0.321 ns on 58 endpoints, all
@@ -208,3 +208,58 @@ skew                         1.838 ns        1.822 ns
 
 u_port3 misses on the path from the top's ``scan_in[12]`` to the first
 register of its chain, and the insertion delay and skew miss as before.
+
+R32 to R35: SRAM outputs buffered at the pin, fewer nets routed again
+---------------------------------------------------------------------
+
+Two changes to the stage followed from R26 and R31:
+
+- An SRAM output whose net is over 90% of the SRAM's 64 fF gets a
+  ``sg13g2_buf_4`` beside the SRAM pin, made in the database, which then
+  drives the net. In R31 the buffer that ``repair_design`` chose stood near
+  the load and left 62 fF of wire on ``A_DOUT[16]``.
+- A cell that keeps its master and place has only the nets that its pins
+  took on routed again, as in R31. Added, resized and moved cells have all
+  their nets routed again as before.
+
+The first attempt of the chain stopped in its first round, because the
+stage read sign-off's SPEF once more after the new buffers, and 746 of
+48,637 drivers then had no parasitics (``FLW-0989``). That read was only
+for the report and was taken out. The partition's three rounds then took
+36 minutes on eight threads, and its whole sign-off 23 minutes on ten.
+
+==========================  =========  =========  =========
+figure                      R32        R33        R34
+==========================  =========  =========  =========
+variant, starts from        eco1, R12  eco2, R32  eco, R33
+SRAM outputs buffered       12         0          0
+pads, hold buffers          0, 202     0, 15      10, 22
+cells changed               1,003      117        62
+nets routed again           990        106        63
+setup in the session        +0.08 ns   +0.08 ns   +0.13 ns
+setup WNS at sign-off       -0.26 ns   -0.23 ns   +0.130 ns
+setup TNS at sign-off       -0.52 ns   -0.57 ns   0
+hold WNS at sign-off        +0.06 ns   +0.10 ns   +0.016 ns
+==========================  =========  =========  =========
+
+R34 passes every check of the partition's sign-off. Its last capacitance
+figure is 298 fF on ``fanout6046/X`` against 300 fF, its port register skew
+0.108 ns, and its cell area 645,008 um2. It replaces R26 as the partition's
+final layout (variant ``eco``).
+
+The top keeps the layout of R30, whose rounds ran the stage of commit
+e852fae, so ``make`` runs them again. Its GDS was merged again with R34's
+partition (``do-gds`` of the variant ``eco``), and run R35 is the top's
+whole sign-off on that GDS and on R34's views.
+
+R35 ends ``SIGNOFF OPEN`` with 28 checks passed: the flop output of R30
+(``g_spine[2].u_bank.clean_data[31]``, 332.6 fF against 300) and the locked
+tone-rate goal stay open, and the rule that the partition pass whole is now
+met. Setup is +0.239 ns and hold +0.100 ns, as in R30.
+
+Flat timing of R34 and R35 (``runs/excerpts/r34_r35_flat_timing.txt``)
+reads setup at +0.130 ns in u_port0 to u_port2 and +0.239 ns at the top,
+equal to each level's own run, -0.093 ns in u_port3 on the scan input path,
+hold at +0.080 ns, insertion delay 6.506 ns and skew 1.846 ns at slow. The
+strict antenna deck on R35's GDS finds the same gate as on R30 (ratio
+244.6).

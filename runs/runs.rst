@@ -384,3 +384,47 @@ cells only, without the SRAMs.
      - n/a
      - n/a
      - ``r22_r30_clock_eco.rst``
+   * - R32
+     - b526253
+     - partition
+     - ECO round 1 on R12 (``eco1``)
+     - -0.26
+     - -0.52
+     - +0.06
+     - n/a
+     - n/a
+     - n/a
+     - ``r22_r30_clock_eco.rst``
+   * - R33
+     - b526253
+     - partition
+     - ECO round 2 on R32 (``eco2``)
+     - -0.23
+     - -0.57
+     - +0.10
+     - n/a
+     - n/a
+     - n/a
+     - ``r22_r30_clock_eco.rst``
+   * - R34
+     - b526253
+     - partition
+     - ECO round 3 on R33 with clock steps (final, ``eco``), whole sign-off, SIGNOFF PASS
+     - +0.130
+     - 0
+     - +0.016
+     - n/a
+     - 0
+     - 645,008
+     - ``r22_r30_clock_eco.rst``
+   * - R35
+     - e852fae (layout R30)
+     - top
+     - R30 with its GDS merged again with R34, whole sign-off
+     - +0.239
+     - 0
+     - +0.100
+     - n/a
+     - 0 (main rules)
+     - 519,301
+     - ``r22_r30_clock_eco.rst``

@@ -10,47 +10,47 @@ partition, `port_canceller`, and 17 512x64 SRAMs.
 
 ![Top level after routing, run R30](runs/layout_straiten_nc.png)
 
-The design is **not signed off**. Both levels are routed to GDS and end with
-a timing ECO on the routed layout: the partition in three rounds, the last
-of which adds useful skew at its clock gates (run R26), the top in four (run
-R30, on R26's views). Each has a whole `signoff run` that ends
-`SIGNOFF OPEN`, and every check that fails stands in `signoff/pending`. Both
-levels meet setup and hold. Each misses the capacitance limit on one flop
-output, by 27.6 and 32.6 fF over 300 fF, and the top also misses the locked
-tone-rate goal and the rule that its partition pass whole. Flat timing
-across both levels misses setup by 0.187 ns on one scan input path of
-u_port3, and the insertion delay and skew limits.
+The design is **not signed off**. The partition passes its whole sign-off
+(`SIGNOFF PASS`, run R34). The top ends `SIGNOFF OPEN` (run R35) on one flop
+output that drives 332.6 fF against 300 fF and on the locked tone-rate goal,
+and both stand in `signoff/pending`. Both levels are routed to GDS and end
+with a timing ECO on the routed layout: the partition in three rounds, the
+last of which adds useful skew at its clock gates, and the top in four (run
+R30). Flat timing across both levels misses setup by 0.093 ns on one scan
+input path of u_port3, and the insertion delay and skew limits.
 
 ## Targets and results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| clock, slow corner with OCV, partition | 8.70 ns | setup slack +0.162 ns, hold +0.014 ns | R26, e852fae |
-| clock, slow corner with OCV, top | 8.70 ns | setup slack +0.239 ns, hold +0.100 ns | R30, e852fae |
+| partition sign-off | `SIGNOFF PASS` | pass, 28 checks | R34, b526253 |
+| top sign-off | `SIGNOFF PASS` | open: one capacitance pin, tone-rate goal | R35 (layout R30, e852fae) |
+| clock, slow corner with OCV, partition | 8.70 ns | setup slack +0.130 ns, hold +0.016 ns | R34, b526253 |
+| clock, slow corner with OCV, top | 8.70 ns | setup slack +0.239 ns, hold +0.100 ns | R35 |
 | tone rate | one tone every 24 cycles | 48 cycles (`NUM_CMAC` = 1), open | bench `workload`, R01, cd4191c |
 | latency without back-pressure | 18 cycles | 15 cycles | bench `workload`, 78c42b5 |
-| mutants caught (all / control) | 26 of 30 / 14 of 20 | both levels pass; partition control 19 of 20, the last one proven equivalent (`make formal`) | R26, R30 sign-off |
+| mutants caught (all / control) | 26 of 30 / 14 of 20 | both levels pass; partition control 19 of 20, the last one proven equivalent (`make formal`) | R34, R35 sign-off |
 | coverage (lines / branches) | 90% / 90% | top 100% / 100%, partition 99.3% / 98.9% | `signoff run --only coverage`, 1688e0f |
-| slew, capacitance, fanout | Liberty's | one flop output over at each level: partition 327.6 fF, top 332.6 fF, against 300 | R26, R30 sign-off |
-| port register skew, partition | 0.5 ns from the mean | 0.104 ns | R26 sign-off |
-| partition utilization | 52% | 53.7% | R26, `make check-layout` |
-| channels between partitions | 40 um | 30.24 um | R30, `make check-layout` |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | no line over 5 um (4 um straps) | R30, `make check-layout` |
-| scan shift, every chain | all 24 chains | 24 of 24 chains pass on the routed netlists | R26, R30, `make scan-shift` |
-| setup, flat | 8.70 ns | +0.166 ns in u_port0 to u_port2, -0.187 ns in u_port3 (a scan input path), +0.239 ns at the top | R26, R30, `make flat-timing` |
-| hold, flat | 0 | +0.027 ns at fast | R26, R30, `make flat-timing` |
-| insertion delay, flat | 5.1 ns | 6.487 ns at slow, missed | R26, R30, `make flat-timing` |
-| skew, flat | 0.7 ns | 1.822 ns at slow, 0.798 ns at fast, missed | R26, R30, `make flat-timing` |
-| port budgets, flat | the partition's SDC | 26 figures outside the first budgets, all inside the revised ones | R26, R30, `make flat-budgets` |
-| static IR drop | 3% (2.0% partition, 1.0% top) | both levels pass their share | R26, R30 sign-off |
-| DRC, LVS, antenna | clean | both levels pass; the top's DRC without the kit's extra rules (below) | R26, R30 sign-off |
-| strict antenna deck, top GDS | ratio 220 | 12 of 66 markers over, all at one gate inside u_port2, ratio 244.6 | R30, `make antenna-strict` |
+| slew, capacitance, fanout | Liberty's | partition passes (298 fF worst against 300); top: one flop output at 332.6 fF against 300 | R34, R35 sign-off |
+| port register skew, partition | 0.5 ns from the mean | 0.108 ns | R34 sign-off |
+| partition utilization | 52% | 53.7% | R34, `make check-layout` |
+| channels between partitions | 40 um | 30.24 um | R35, `make check-layout` |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | no line over 5 um (4 um straps) | R35, `make check-layout` |
+| scan shift, every chain | all 24 chains | 24 of 24 chains pass on the routed netlists | R34, R35, `make scan-shift` |
+| setup, flat | 8.70 ns | +0.130 ns in u_port0 to u_port2, -0.093 ns in u_port3 (a scan input path), +0.239 ns at the top | R34, R35, `make flat-timing` |
+| hold, flat | 0 | +0.080 ns at fast | R34, R35, `make flat-timing` |
+| insertion delay, flat | 5.1 ns | 6.506 ns at slow, missed | R34, R35, `make flat-timing` |
+| skew, flat | 0.7 ns | 1.846 ns at slow, 0.820 ns at fast, missed | R34, R35, `make flat-timing` |
+| port budgets, flat | the partition's SDC | 26 figures outside the first budgets, all inside the revised ones | R34, R35, `make flat-budgets` |
+| static IR drop | 3% (2.0% partition, 1.0% top) | both levels pass their share | R34, R35 sign-off |
+| DRC, LVS, antenna | clean | both levels pass; the top's DRC without the kit's extra rules (below) | R34, R35 sign-off |
+| strict antenna deck, top GDS | ratio 220 | 12 of 66 markers over, all at one gate inside u_port2, ratio 244.6 | R35, `make antenna-strict` |
 | planned size, partition | 20,000 cells | 37,516 logic cells | R01, cd4191c |
 | planned size, top's own | 10,000 cells | 18,335 logic cells | R01, cd4191c |
 
 Slack is sign-off's, at the slow corner (1.08 V, 125 C) with 5% OCV and
 0.26 ns setup uncertainty on extracted parasitics. Records of each run are in
-`runs/`. The ECO rounds and the final whole runs are in
+`runs/`. The ECO rounds and the final whole runs (R34, R35) are in
 `runs/r22_r30_clock_eco.rst`.
 
 ## RTL freeze
@@ -66,11 +66,13 @@ from here needs a reason from a report, a review or a failing test.
 
 - The locked throughput goal of 24 cycles a tone is missed: the sizing rule
   gives `NUM_CMAC` = 1 and 48 cycles (`signoff/pending`, `runs/r01_first_synthesis.rst`).
-- One flop output at each level drives more than the flop's 300 fF
-  (partition 327.6 fF, top 332.6 fF). Each is a long net that a later ECO
-  round routed again because a cell on it changed. A trial round that routes
-  again only the nets that a cell took on kept that net, but left an SRAM
-  output 0.61 fF over its 64 fF (run R31), so the change is not in the stage.
+- One flop output of the top drives 332.6 fF against the flop's 300 fF, a
+  long net that the first and fourth ECO rounds routed again because a cell
+  on it changed. The stage now routes again only the nets that an unmoved
+  cell took on and buffers SRAM outputs at the pin, which cleared the
+  partition's last capacitance pin (runs R31 to R34). The top's rounds ran
+  the stage of commit e852fae, before that change, so `make` runs them again
+  and the top's layout of R30 is not what a rebuild gives.
 - The top's DRC leaves out the kit's extra rules (`decks.extra_rules =
   false`), as sign-off's release does above 10,000 cells. Run with them on
   R13's merged GDS, the front-end and latch-up parts, read flat, had not
@@ -79,12 +81,12 @@ from here needs a reason from a report, a review or a failing test.
   0.144) that the top's router drew on partition pins 0.74 um inside the
   partitions, and a Metal4 shape of 0.135 um2 on another, not traced. The
   final layout, R30, was not checked against the extra rules.
-- Flat timing misses setup by 0.187 ns on the path from the top's
-  `scan_in[12]` into u_port3, the insertion delay (6.49 ns against 5.1) and
-  the skew (1.82 ns against 0.7) at the slow corner. The top's trunk reaches
+- Flat timing misses setup by 0.093 ns on the path from the top's
+  `scan_in[12]` into u_port3, the insertion delay (6.51 ns against 5.1) and
+  the skew (1.85 ns against 0.7) at the slow corner. The top's trunk reaches
   its leaves at about 2.65 ns, every branch is padded to the partitions' pins
   plus their internal 2.5 ns, u_port3's clock pin arrives about 0.6 ns early,
-  and each partition spreads its own sinks by 1.05 ns. Both clock trees are
+  and each partition spreads its own sinks by 1.07 ns. Both clock trees are
   to be built again.
 - The flow and sign-off read the flow platform's standard-cell Liberty
   (revision 0.1.3). The kit ships a later revision (0.1.4), with which flat
@@ -99,11 +101,12 @@ from here needs a reason from a report, a review or a failing test.
   rework, since its minimum budgets need a hold repair of the partition's
   port band (`runs/budgets_r16_r21.rst`).
 - The top's final layout starts from R13, which was built on the views of
-  the partition's R12, before its ECO; the top's four ECO rounds read R26's
-  views. `make` builds the top on the final partition's views.
+  the partition's R12, before its ECO. Its four ECO rounds read R26's views,
+  and its GDS was merged again with R34's partition for run R35. `make`
+  builds the top on the final partition's views.
 - The stricter antenna deck finds one gate 84 um inside u_port2 at a ratio of
   244.6 against the 220 that may stand: the input of a hold buffer on the
-  partition input `cfg_lambda[4]` (run R30). It is not repaired.
+  partition input `cfg_lambda[4]` (runs R30 and R35). It is not repaired.
 - Timing-driven global placement stops with `RSZ-2008` in the placer's own
   repair (run R22), so the partition is placed without it.
 - The assertions arm in a reset's second cycle, and a two-cycle random
