@@ -42,9 +42,12 @@ ci:
 	$(MAKE) --no-print-directory ci-early
 	$(MAKE) --no-print-directory formal
 
+# The goals group is left out: die_area_um2 is measured only from a layout,
+# and a run without one fails on it. The whole runs of make signoff judge
+# every goal.
 ci-function:
 	for level in $(LEVELS); do \
-		$(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,goals,mutants,coverage -j $(CI_THREADS) \
+		$(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,mutants,coverage -j $(CI_THREADS) \
 			--out build/signoff/$$level.function || exit 1; \
 	done
 
