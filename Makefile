@@ -63,19 +63,22 @@ ci-early:
 	$(MAKE) --no-print-directory fourstate
 
 # FULL BUILD AND SIGN-OFF
-# Rebuilds both levels from a clean checkout to GDS and the hand-off views,
-# then runs the sign-off command on each level, partition first, and the
-# project's own checks. Every check runs even when one before it fails, and
-# the target fails if any did.
+# Rebuilds both levels from a clean checkout to GDS, runs the sign-off
+# command on each level, partition first, gathers the hand-off views from
+# the final databases and the sign-off runs, and runs the project's own
+# checks. Every check runs even when one before it fails, and the target
+# fails if any did.
 SIGNOFF_THREADS ?= 8
 
 .PHONY: signoff
 signoff:
-	$(MAKE) --no-print-directory -j1 -f flow/flow.mk handoff FLOW_THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) --no-print-directory -j1 -f flow/flow.mk eco-straiten_nc FLOW_THREADS=$(SIGNOFF_THREADS)
 	status=0; \
 	for level in $(LEVELS); do \
 		$(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_THREADS) || status=1; \
 	done; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory handoff-readback || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
 	$(MAKE) --no-print-directory flat-budgets || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \

@@ -128,7 +128,7 @@ the same density of 0.60. Routability mode is off: in runs R07 and R08 it
 ended by reverting to its first iteration (GPL-0089).
 
 Each port register (the flop that captures an input or launches an output)
-is kept in a band 80 um deep along the pin group by a region, together with
+is kept in a band 140 um deep along the pin group by a region, together with
 the port's buffer. The floorplan hook finds the registers by tracing each port
 through at most one gate, and buffers the ports itself so that the buffers can
 join the band. At the first placement the band held 348 registers and 349
@@ -144,8 +144,11 @@ cells. The rows left in the channels and in the margins beside the partitions
 are removed, because they are too narrow for the grid to reach.
 
 The bit loading SRAM stands at the west end of the spine in MX, so its pins
-face north towards the partitions. It starts 100 um east of the core's west
-edge, which leaves a column for the buffers of the 142 west-edge ports. Its
+face north towards the partitions. It starts 30 um east of the core's west
+edge, which leaves a column for the buffers of the 142 west-edge ports and
+the clock root. At 100 um its east end stood under 80 of u_port0's pins,
+which reach their bank only through the strip between the SRAM and the
+partition, and global route ended 126 tracks over there (runs R35 and R38). Its
 capture registers are held above its pins as in the partition, in a band of
 15 um. Only 37 um of spine are left above the SRAM, and the band leaves room
 there for the SRAM's tie cells and buffers.
@@ -231,61 +234,107 @@ Clock plan
 
 The clock enters at the northwest corner, on TopMetal1, in the west margin.
 Since the partitions' TopMetal1 grid blocks the top over them, the trunk
-descends the west margin on TopMetal1, runs east along the spine on Metal5 at
-double width and spacing, and fans out as a balanced H to the four partition
-clock pins, which sit in the partition pin groups. The budgets are 2.5 ns of
-insertion in the top and 1.8 ns inside a partition, against the limit of
-5.1 ns, and the whole design must stay within 0.7 ns of skew. An SRAM's clock
-must not arrive later than its capture registers', because its read takes
-6.48 ns of the 8.70 ns period.
+descends the west margin on TopMetal1, runs east along the spine on Metal5,
+and fans out as a balanced H to the four partition clock pins, which sit in
+the partition pin groups. The limits are 5.1 ns of insertion to every flop
+and SRAM and 0.7 ns of skew over the whole design, at both corners. An
+SRAM's clock must not arrive later than its capture registers', because its
+read takes 6.48 ns of the 8.70 ns period.
+
+Clock budget
+~~~~~~~~~~~~
+
+The flat run of runs R34 and R35 read 6.506 ns of insertion and 1.846 ns of
+skew at slow. Its parts, from the same run and the levels' own sessions:
+
+- The top's trunk reached its leaf buffers at 2.54 to 2.68 ns. The first
+  0.6 ns went from the pin to the root's output, because the port's own
+  driver took the whole TopMetal1 run down the margin.
+- Three partition pins had a pad of drive 2 in front of their 176 fF, which
+  took 0.5 ns, so u_port3's pin, the one without a pad, arrived 0.6 ns
+  before the others.
+- Inside the partition, the pin took 0.54 ns to the tree's root, and the
+  sinks spread from 2.35 to 3.42 ns: gated trees up to six buffers deep, the
+  other branches padded to them, and up to 0.44 ns of useful skew.
+
+The budget below holds at slow with late derates. Fast scales with the
+cells and is held to the same skew.
+
+==========================================  ==========  ==============
+item                                        budget      margin
+==========================================  ==========  ==============
+top: ``clk`` to each partition clock pin    2.5 ns      pins within 0.1 ns
+partition: pin to its latest sink           2.3 ns
+insertion, latest sink                      4.8 ns      0.3 ns to 5.1
+partition window: branches                  0.15 ns     pads round down
+partition window: SRAMs ahead               0.20 ns
+partition window: useful skew               0.20 ns     two pads
+partition window, total                     0.55 ns
+top's own sinks                             in the partitions' window
+skew                                        0.65 ns     0.05 ns to 0.7
+==========================================  ==========  ==============
+
+The margin under 5.1 ns covers the gap between the flow's estimate and
+sign-off's extraction, which was 0.2 ns on the trunk of run R35. The
+partition's window is its registers' balance tolerance, the SRAMs' lead and
+the useful skew of the timing ECO. The top balances its own registers to
+the partition pins' arrival plus the partition's mean internal latency
+(``clock_latency.mk``), so they fall inside the same window.
 
 Partition tree
 ~~~~~~~~~~~~~~
 
-The tree builder makes the partition's tree with clusters of at most 8 sinks
-(the fanout limit of the kit's Liberty) and a buffer every 200 um. Two hooks
-shape it:
+Before the tree (``flow/common/clock_gate_copies.tcl``), every clock gate is
+copied once for each group of at most eight registers within 120 um, found
+by splitting its registers' box at the median of the longer side, and each
+copy stands among its group and drives it through one buffer of drive 4.
+The tree builder then builds only the root's tree, with the copies, the free
+registers and the SRAMs as its sinks, grouped by eight within 100 um (its
+default had grouped the gates by four over 1,569 um). A gate has a weak
+output, so it drives one buffer and not its eight registers, which would
+break the clock slew limit at typical.
 
-- Before the tree, the clock gate of the SRAM capture registers is copied once
-  for each SRAM, with the same enable and test enable, and placed among that
-  SRAM's registers (``flow/port_canceller/clock_gates.tcl``). One gate for all
-  four channels spread its registers over 0.53 ns.
-- After the tree, the builder's own delay buffers are removed, where that
-  keeps every fanout within 8, and every branch (each clock gate, the free
-  registers, each SRAM) is padded at its root with buffers until its mean
-  arrival meets the latest one, each SRAM held 0.2 ns earlier than the rest
-  (``flow/common/clock_balance.tcl``). The builder had left the branch means
-  0.55 ns apart, and its delay buffers had put every register near 3.3 ns
-  (runs R05 and R07).
+After the tree (``flow/common/clock_balance.tcl``):
 
-- In the same script, before the pads, a register or SRAM whose clock pin
-  lies more than 250 um from its driver gets a buffer of its own beside it.
-  The builder had hung one normaliser register 596 um from its leaf, and four
-  register clock pins saw 497 ps of slew at typical against 150 ps (run R08).
+- A buffer of drive 16 beside the clock pin takes the run to the root. The
+  pin itself moved to the west end of the pin group, the point of the pin
+  edge nearest the root (``flow/port_canceller/pins_frozen.tcl``).
+- The builder's own delay buffers are removed where that keeps every fanout
+  within 8, and a register or SRAM more than 250 um from its driver gets a
+  buffer beside it.
+- Every branch (each gate, the free registers of each leaf net, each SRAM)
+  is padded at its root until its mean arrival is within 0.15 ns of the
+  latest one, at most two pads a round over up to six rounds, since a pad
+  that drives a gate or a leaf takes more than its nominal 0.1 ns. Each SRAM
+  aims 0.2 ns earlier than the rest.
 
 The mean arrival at the partition's registers, from its clock pin at the slow
 corner, is written with its slow timing view (``clock_latency.mk`` beside the
-views), and the top reads it.
+views), and the top reads it. The timing ECO's useful skew is held to two
+pads (0.2 ns) on a gate, inside the window.
 
 Top trunk
 ~~~~~~~~~
 
 ``flow/straiten_nc/clock_trunk.tcl`` builds the trunk before the tree builder
-runs. The clock port's net is the run down the west margin. A root buffer
-stands at the foot of the margin, and repeaters at most 900 um apart carry the
-trunk east to the midpoint of the four partition clock pins, in the corridor
-between the banks and the spine's ends. From the midpoint one repeater on each
-side leads to a branch buffer midway between two pins, and each branch feeds
-two leaf buffers under the pins. The two halves are mirror images, so the four
-pins see the same number of stages and the same wire.
+runs. A buffer of drive 16 stands under the clock pin, in a few rows kept in
+the west margin's north end for it (``flow/straiten_nc/rows.tcl``; a
+placement blockage keeps other cells out until the trunk is built). It
+drives the TopMetal1 run down the margin to a root buffer at its foot, and
+repeaters at most 900 um apart carry the trunk east to the midpoint of the
+four partition clock pins, in the corridor between the banks and the
+spine's ends. From the midpoint one repeater on each side leads to a branch
+buffer midway between two pins, and each branch feeds two leaf buffers under
+the pins. The two halves are mirror images, so the four pins see the same
+number of stages and the same wire.
 
 Each leaf buffer drives its partition's clock pin alone and one group net,
 which carries the top's own registers, clock gates and SRAM in that quarter of
-the spine. The tree builder only builds the clusters under the group nets and
-the gated nets below them. Every clock net of the top is routed on Metal4,
-Metal5 and TopMetal1, with Metal4 closed to the router in the west margin, so
-that the trunk descends there on TopMetal1 and runs east on Metal5, the only
-horizontal clock layer.
+the spine. The top's gates are copied as in the partition, and the tree
+builder builds only the trees under the group nets. Every clock net of the
+top is routed on Metal4, Metal5 and TopMetal1, with Metal4 closed to the
+router in the west margin, so that the trunk descends there on TopMetal1 and
+runs east on Metal5, the only horizontal clock layer.
 
 The plan's double-width rule on the Metal5 trunk is not applied. The global
 router counted a wire under a non-default rule at about a hundred times its
@@ -294,14 +343,13 @@ the trunk through the partitions' blocked area and did not converge. The
 tree builder's own rule for root nets is left off for the same reason.
 
 The same balance script then pads the top's branches, with each partition
-counted at its pin arrival plus its mean internal arrival, so that the top's
-registers sit at the partitions' mean latency. The clock nets are estimated
-there at Metal5's resistance and 0.17 fF/um (``CLOCK_WIRE_RC``). The
-platform's Metal5 capacitance of 0.086 fF/um is half of what the flow's
-extraction found on the routed trunk of run R09 (0.12 to 0.22 fF/um on the
-spine's Metal5 nets), where each trunk stage took 0.27 to 0.35 ns against
-0.16 ns estimated. Balanced on the platform's figure, the top's registers
-arrived 0.7 to 1.0 ns after the partitions' registers on the routed layout.
+counted at its pin arrival plus its mean internal latency. The delay that
+all branches of a group net share is padded once on the group net (four
+fifths of it), and each branch then gets the rest. A partition pin is
+padded, if at all, with a buffer of drive 16, since a pad of drive 2 on its
+pin took 0.5 ns in run R35. The clock nets are estimated there at Metal5's
+resistance and 0.17 fF/um (``CLOCK_WIRE_RC``), which the routed trunk of run
+R09 measured (0.12 to 0.22 fF/um on the spine's Metal5 nets).
 
 Port budgets
 ------------
@@ -331,7 +379,7 @@ margin                                          0.90 ns      0.70 ns
 budget (max)                                    2.0 ns       2.0 ns
 ==============================================  ===========  ===========
 
-That leaves 8.70 - 0.26 - 2.0 = 6.44 ns for a path of under 80 um inside, so
+That leaves 8.70 - 0.26 - 2.0 = 6.44 ns for a path of under 140 um inside, so
 the port band, not the budget, decides these paths. The hold budgets count the
 fastest outside path: the spine register's clock to output at the fast corner
 (about 0.2 ns) less a skew of 0.1 ns gives an input minimum of 0.1 ns, and the
@@ -385,12 +433,15 @@ scan out          max    2.0     5.5
 scan out          min    0.0     -0.1
 ================  =====  ======  ======
 
-The revised minimum budgets leave R16 short of hold at 311 broadcast inputs
+The revised minimum budgets left R16 short of hold at 311 broadcast inputs
 (worst -0.43 ns at fast), 24 cleaned outputs and 4 scan chain heads, so the
-partition needs a hold repair of its port band under them. They are applied
-with the top's clock rework, which moves every partition clock pin and
-which the allowance above assumes. Until then the SDC keeps the first
-budgets, and the layouts of this pass are built and signed off on them.
+partition repairs hold in its port band under them. The revision is applied
+from run R36 on, in both modes' SDC and in ``signoff/port_canceller.toml``,
+where the first entry holds the loosest group and the others tighten it.
+Hold does not depend on the period, so ``shift`` takes the same minimum
+budgets. The repair put 931 delay cells into the port band at the clock
+tree stage of run R36, whose global route then overflowed by 2,419 tracks
+there, so the band is 140 um deep from run R37 on (80 before).
 
 Constraints and scan
 --------------------
@@ -422,10 +473,21 @@ Routing and repair
 ------------------
 
 The partition runs the flow's own global route with its repair and goes to
-the detailed router with no overflow. The top's global route ends with about
-130 tracks over at the east end of the bit loading SRAM, where its words and
-the first bank's broadcast turn, and the detailed router clears them (runs
-R09 and R11). The flow's stage stops on any overflow in its incremental
+the detailed router with no overflow. The top's global route ended with
+about 130 tracks over at the east end of the bit loading SRAM, where its
+words and the first bank's broadcast turn (runs R09 to R35). With the SRAM
+70 um further west and Metal5 over it derated as elsewhere, about 20 tracks
+are left, which the detailed router clears. A region adjustment of 0.0 on
+Metal5 over the SRAM, meant to free the layer there, took 819 tracks away
+instead, so no capacity is raised by region.
+
+The top repairs antennas on the global route's guides before the first
+detailed pass (``flow/straiten_nc/antenna_repair.tcl``: 404 layer jumps
+and 120 diodes on a trial). Before, the detailed router found 257 nets over,
+most of them broadcast nets into the spine banks of about 1.5 mm, added 813
+diodes and routed again four times, and the route stage took 3 hours; with
+the repair it took 34 minutes on the same trial. The detailed router keeps
+up to eight rounds of its own repair, since the trial needed six. The flow's stage stops on any overflow in its incremental
 routes after repair (``GRT-0232``, ``GRT-0116``), so the top runs its own
 script (``flow/common/global_route.tcl``): one route with
 ``-allow_congestion``, then the flow's repair of slew, capacitance, setup and

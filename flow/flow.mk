@@ -33,9 +33,10 @@ flow_make = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefil
 flow_results = $(FLOW_WORK)/$(1)/results/ihp-sg13g2/$(1)/$(FLOW_VARIANT)
 flow_objects = $(FLOW_WORK)/$(1)/objects/ihp-sg13g2/$(1)/$(FLOW_VARIANT)
 
-# A level with its own global route script runs it in place of the flow's
+# Both levels run their own global route script in place of the flow's
 # stage, whenever the clock tree database is newer than its result.
 GRT_SCRIPT_straiten_nc = $(PROJECT_DIR)/flow/common/global_route.tcl
+GRT_SCRIPT_port_canceller = $(PROJECT_DIR)/flow/common/global_route.tcl
 own_grt = [ $(call flow_results,$(1))/5_1_grt.odb -nt $(call flow_results,$(1))/4_cts.odb ] || \
 	$(call flow_make,$(1)) run RUN_SCRIPT=$(GRT_SCRIPT_$(1)) RUN_LOG_NAME_STEM=5_1_grt
 
@@ -172,23 +173,6 @@ eco-run-port_canceller eco-run-straiten_nc: eco-run-%:
 image-port_canceller image-straiten_nc: image-%:
 	IMAGE_ODB=$(FLOW_WORK)/$*/results/ihp-sg13g2/$*/$(or $(IMAGE_VARIANT),$(FINAL_VARIANT))/6_final.odb IMAGE_FILE=$(FLOW_WORK)/$*/layout.png IMAGE_WIDTH=1200 \
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -no_splash -threads 2 $(PROJECT_DIR)/scripts/layout_image.tcl
-
-# HAND-OFF VIEWS
-# GDS, LEF, Liberty by corner, netlist, SPEF and SDC of both levels, gathered
-# from the finished flow into one folder.
-HANDOFF_DIR ?= $(FLOW_WORK)/handoff
-
-.PHONY: handoff
-handoff: eco-straiten_nc
-	$(MAKE) --no-print-directory -f $(FLOW_MK) views-straiten_nc FLOW_VARIANT=$(FINAL_VARIANT)
-	for level in port_canceller straiten_nc; do \
-		results=$(FLOW_WORK)/$$level/results/ihp-sg13g2/$$level/$(FINAL_VARIANT); \
-		mkdir -p $(HANDOFF_DIR)/$$level; \
-		cp $$results/6_final.gds $$results/6_final.v $$results/6_final.spef $$results/$$level.lef \
-			$$results/$${level}_slow.lib $$results/$${level}_fast.lib $$results/$${level}_typ.lib \
-			$(HANDOFF_DIR)/$$level/ || exit 1; \
-		cp $(PROJECT_DIR)/flow/sdc/$${level}_func.sdc $(PROJECT_DIR)/flow/sdc/$${level}_shift.sdc $(HANDOFF_DIR)/$$level/ || exit 1; \
-	done
 
 # PIN ASSIGNMENT
 # Freezes the partition's pins where a run placed them by the pin group rule

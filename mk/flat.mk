@@ -37,3 +37,32 @@ flat-placed-netlists:
 		cp build/$$level/results/ihp-sg13g2/$$level/base/3_place.odb build/flat/$${level}_place.odb && \
 		FLAT_LEVEL=$$level $(OPENROAD) -no_init -no_splash -exit -threads 2 scripts/flat/placed_netlists.tcl || exit 1; \
 	done
+
+# CLOCK TREE TRIAL
+# Flat timing on an earlier stage of both levels (the clock tree by default),
+# with the flow's own placement estimate of the parasitics, to judge a tree
+# before routing. Its figures are estimates and sign nothing off.
+FLAT_TRIAL_STAGE ?= 4_cts
+FLAT_TRIAL_PARTITION ?= base
+FLAT_TRIAL_TOP ?= base
+FLAT_TRIAL_OUT ?= build/flat_trial
+FLAT_PLATFORM_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+FLAT_SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+flat_trial_results = build/$(1)/results/ihp-sg13g2/$(1)/$(2)
+FLAT_TRIAL_PARTITION_LIB ?= $(call flat_trial_results,port_canceller,$(FLAT_TRIAL_PARTITION))/port_canceller_slow.lib
+
+.PHONY: flat-trial
+flat-trial:
+	mkdir -p $(FLAT_TRIAL_OUT)
+	FLAT_ODB=$(call flat_trial_results,port_canceller,$(FLAT_TRIAL_PARTITION))/$(FLAT_TRIAL_STAGE).odb \
+	FLAT_LIBERTY="$(FLAT_PLATFORM_LIB) $(FLAT_SRAM_LIB)" \
+	FLAT_SPEF=$(FLAT_TRIAL_OUT)/port_canceller.spef FLAT_NETLIST=$(FLAT_TRIAL_OUT)/port_canceller.v \
+		$(OPENROAD) -no_init -no_splash -exit scripts/flat/estimated_views.tcl
+	FLAT_ODB=$(call flat_trial_results,straiten_nc,$(FLAT_TRIAL_TOP))/$(FLAT_TRIAL_STAGE).odb \
+	FLAT_LIBERTY="$(FLAT_PLATFORM_LIB) $(FLAT_SRAM_LIB) $(FLAT_TRIAL_PARTITION_LIB)" \
+	CLOCK_WIRE_RC="$$(sed -n 's/^export CLOCK_WIRE_RC = //p' flow/straiten_nc/config.mk)" \
+	FLAT_SPEF=$(FLAT_TRIAL_OUT)/straiten_nc.spef FLAT_NETLIST=$(FLAT_TRIAL_OUT)/straiten_nc.v \
+		$(OPENROAD) -no_init -no_splash -exit scripts/flat/estimated_views.tcl
+	$(FLAT_PYTHON) scripts/flat/flat_timing.py --sta $(FLAT_STA) --jobs $(FLAT_JOBS) --out $(FLAT_TRIAL_OUT)/timing \
+		--top-netlist $(FLAT_TRIAL_OUT)/straiten_nc.v --partition-netlist $(FLAT_TRIAL_OUT)/port_canceller.v \
+		--top-spef $(FLAT_TRIAL_OUT)/straiten_nc.spef --partition-spef $(FLAT_TRIAL_OUT)/port_canceller.spef

@@ -38,24 +38,70 @@ reason = "scan chains are stitched after placement"
 
 # PORT BUDGETS
 # Each partition port meets a spine register under the pin group; the
-# derivation is in doc/physical.rst (Port budgets).
+# derivation and the one revision from the flat run are in doc/physical.rst
+# (Port budgets). The first entry holds the loosest group, the others tighten.
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.1, 2.0]
-output_ns = [0.0, 2.0]
+input_ns = [-0.4, 2.5]
+output_ns = [-0.1, 2.7]
 driver = "sg13g2_buf_4"
 load_ff = 10
 against = "mean"
 
 [[timing.port]]
+name = "clean_*"
+modes = ["func"]
+output_ns = [-0.3, 2.7]
+
+[[timing.port]]
+name = "init_busy"
+modes = ["func"]
+output_ns = [-0.3, 2.7]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [-0.5, 5.3]
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [-0.5, 5.3]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [-0.1, 5.5]
+
+[[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 18.0]
-output_ns = [0.0, 22.0]
+input_ns = [-0.4, 18.0]
+output_ns = [-0.1, 22.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 against = "mean"
+
+[[timing.port]]
+name = "clean_*"
+modes = ["shift"]
+output_ns = [-0.3, 22.0]
+
+[[timing.port]]
+name = "init_busy"
+modes = ["shift"]
+output_ns = [-0.3, 22.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [-0.5, 18.0]
+
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [-0.5, 18.0]
 
 # COVERAGE EXCLUSIONS
 [[coverage.exclude]]

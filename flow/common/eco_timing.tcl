@@ -621,6 +621,12 @@ report_worst_slack -max
 report_tns
 report_worst_slack -min
 
+# INPUT PORT DIODES
+# Hold buffers that this round put on input nets get their diodes too.
+if {[info exists ::env(PORT_DIODE)]} {
+  source [file join $::env(COMMON_DIR) port_diodes.tcl]
+}
+
 # LEGALISATION
 # Only new and resized cells move, so that every other wire stays valid.
 set locked {}

@@ -64,7 +64,7 @@ export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 # places them by the rule again, as for a new pin list.
 PARTITION_PINS ?= frozen
 ifeq ($(PARTITION_PINS),frozen)
-export FOOTPRINT_TCL = $(LEVEL_DIR)/pin_assignment.tcl
+export FOOTPRINT_TCL = $(LEVEL_DIR)/pins_frozen.tcl
 # The platform adds the pad ring's views whenever FOOTPRINT_TCL is set.
 export LOAD_ADDITIONAL_FILES = 0
 else
@@ -102,17 +102,33 @@ export CTS_CLUSTER_SIZE = 8
 # Buffers every 100 um gave 16 stages on the longest branch (run R03).
 export CTS_BUF_DISTANCE = 200
 # The flags repeat the two settings above, because CTS_ARGS replaces them.
+# The tree builder takes the clock gates' and SRAMs' pins as macro sinks,
+# which it grouped by four over up to 1,569 um by default, with leaves up
+# to 650 um from their branch (0.6 ns late at slow).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
-  -distance_between_buffers $(CTS_BUF_DISTANCE)
+  -distance_between_buffers $(CTS_BUF_DISTANCE) \
+  -macro_clustering_size $(CTS_CLUSTER_SIZE) -macro_clustering_max_diameter 100
 export PRE_CTS_TCL = $(LEVEL_DIR)/clock_gates.tcl
+export CLOCK_GATE_GROUP = 8
+export CLOCK_GATE_SPAN = 120
+export CLOCK_PORT = clk
+export CLOCK_PORT_BUFFER = sg13g2_buf_16
+export CLOCK_LEAF_BRANCHES = 1
+export CLOCK_GATE_BUFFER = sg13g2_buf_4
 export CLOCK_PAD_BUFFER = sg13g2_buf_2
+export CLOCK_LEAF_PAD_BUFFER = sg13g2_buf_4
 export CLOCK_PAD_DELAY = 0.10
 export SRAM_CLOCK_LEAD = 0.20
+export CLOCK_BALANCE_TOLERANCE = 0.15
+export PORT_INPUT_LEAD = 0.35
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
-# A margin of 0.05 ns left 20 SRAM data inputs 60 ps short of hold at
-# sign-off's fast corner (run R08).
-export HOLD_SLACK_MARGIN = 0.10
+# The flow's hold repair before routing keeps 0.05 ns, since at 0.10 it put
+# 728 delay cells into the port band and its global route overflowed (run
+# R39). The ECO repairs hold on sign-off's parasitics with 0.10: a margin of
+# 0.05 there left 20 SRAM data inputs 60 ps short at the fast corner (R08).
+export HOLD_SLACK_MARGIN = 0.05
+export ECO_HOLD_MARGIN = 0.10
 # The ECO reads sign-off's extraction, but the nets that it changes are only
 # estimated, so setup repair keeps a margin. Its second round ended at +0.11
 # ns in its own session with a margin of 0.10, and at -0.32 ns at sign-off
@@ -121,17 +137,26 @@ export HOLD_SLACK_MARGIN = 0.10
 export ECO_SETUP_MARGIN = 0.10
 # The diagonal registers that missed setup in every round start only paths
 # with over 4 ns to spare, so the last round delays their clock gates first,
-# by pads of CLOCK_PAD_DELAY, until their inputs reach 0.15 ns. Six pads are
-# 0.6 ns, the most that a gate's registers may arrive after the mean.
+# by pads of CLOCK_PAD_DELAY, until their inputs reach 0.15 ns. Two pads,
+# 0.2 ns, are the useful skew that the clock budget allows inside the
+# partition's window.
 export ECO_CLOCK_ROUNDS = eco
 export ECO_SKEW_TARGET = 0.15
-export ECO_SKEW_MAX_PADS = 6
+export ECO_SKEW_MAX_PADS = 2
 # The ECO's session read the late port register of run R16 at 0.571 ns after
 # the mean, where sign-off read 0.505 ns against its 0.5, so registers past
 # 0.40 ns are moved.
 export ECO_PORT_LATE = 0.40
 
 # ROUTING
+# The hold repair of the revised minimum input budgets puts about 900 delay
+# cells into the port band, and the global route ends over there by about
+# 1,300 tracks (runs R36 to R40; with the delay cells removed, none). The
+# route allows that congestion and the detailed router clears it.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/port_antennas.tcl
+export PORT_DIODE = sg13g2_antennanp
+export PORT_DIODE_REACH = 40
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 

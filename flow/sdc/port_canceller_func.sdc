@@ -36,17 +36,25 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # BROADCAST AND CONFIGURATION IN
+# Revised from the flat run. The minimum allows for the spine register's
+# early clock under the derate and for the clock offset between a copy and
+# its bank; the maximum for rst_n, which reaches u_port3 through one slow
+# gate of the top.
 set broadcast [get_ports {rst_n port_id[*] bc_* cfg_*}]
-set_input_delay {*}$outside -max 2.0 $broadcast
-set_input_delay {*}$outside -min 0.1 $broadcast
+set_input_delay {*}$outside -max 2.5 $broadcast
+set_input_delay {*}$outside -min -0.4 $broadcast
 
 # CLEANED OUT
+# Revised from the flat run: init_busy needs 2.35 ns outside u_port0, and
+# the bank's register clocks up to 0.3 ns after the copy's mean.
 set cleaned [get_ports {clean_valid clean_data[*] init_busy}]
-set_output_delay {*}$outside -max 2.0 $cleaned
-set_output_delay {*}$outside -min 0.0 $cleaned
+set_output_delay {*}$outside -max 2.7 $cleaned
+set_output_delay {*}$outside -min -0.3 $cleaned
 
 # SCAN
-set_input_delay {*}$outside -max 2.0 [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$outside -min 0.1 [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$outside -max 2.0 [get_ports scan_out[*]]
-set_output_delay {*}$outside -min 0.0 [get_ports scan_out[*]]
+# Revised from the flat run. The scan ports are wired to the top's own scan
+# ports, so they carry the top's budgets and the spine's buffers and wire.
+set_input_delay {*}$outside -max 5.3 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -min -0.5 [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$outside -max 5.5 [get_ports scan_out[*]]
+set_output_delay {*}$outside -min -0.1 [get_ports scan_out[*]]

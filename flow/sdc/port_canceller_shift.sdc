@@ -26,17 +26,19 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # BROADCAST AND CONFIGURATION IN
+# The minimum budgets are those of func, revised from the flat run, because
+# hold does not depend on the period.
 set broadcast [get_ports {rst_n port_id[*] bc_* cfg_*}]
 set_input_delay {*}$outside -max 18.0 $broadcast
-set_input_delay {*}$outside -min 0.0 $broadcast
+set_input_delay {*}$outside -min -0.4 $broadcast
 
 # CLEANED OUT
 set cleaned [get_ports {clean_valid clean_data[*] init_busy}]
 set_output_delay {*}$outside -max 22.0 $cleaned
-set_output_delay {*}$outside -min 0.0 $cleaned
+set_output_delay {*}$outside -min -0.3 $cleaned
 
 # SCAN
 set_input_delay {*}$outside -max 18.0 [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$outside -min 0.0 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -min -0.5 [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$outside -max 22.0 [get_ports scan_out[*]]
-set_output_delay {*}$outside -min 0.0 [get_ports scan_out[*]]
+set_output_delay {*}$outside -min -0.1 [get_ports scan_out[*]]

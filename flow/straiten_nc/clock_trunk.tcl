@@ -74,6 +74,8 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 962 "Tie cells moved to their loads: $moved."
 
+source [file join $::env(COMMON_DIR) clock_gate_copies.tcl]
+
 # PARTITION CLOCK PINS
 set partitions {}
 foreach inst [$block getInsts] {
@@ -101,17 +103,32 @@ set middle_x [expr {([lindex $pin_x 0] + [lindex $pin_x 3]) / 2.0}]
 set west_x [expr {([lindex $pin_x 0] + [lindex $pin_x 1]) / 2.0}]
 set east_x [expr {([lindex $pin_x 2] + [lindex $pin_x 3]) / 2.0}]
 
-# ROOT AND SPINE RUN
-# The clock port's own net is the TopMetal1 run down the west margin.
+# PORT BUFFER, ROOT AND SPINE RUN
+# A buffer beside the clock pin drives the TopMetal1 run down the west
+# margin. The port's own driver took that run itself and needed a repeater
+# at its foot, 0.6 ns from the pin to the root's output at slow (run R35).
 set sinks {}
 foreach iterm [$clock_net getITerms] {
   lappend sinks $iterm
 }
+# The clock corner's placement blockage is lifted for the port buffer.
+set core_box [$block getCoreArea]
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box xMin] == [$core_box xMin] && [$box yMax] == [$core_box yMax]} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+set port_box [[$block findBTerm clk] getBBox]
+set port_x [expr {[ord::dbu_to_microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]] - 3.0}]
+set port_y [expr {[ord::dbu_to_microns [[$block getCoreArea] yMax]] - 8.0}]
+set port_buffer [trunk_buffer clock_trunk_port [expr {max($core_x, $port_x)}] $port_y]
 set root [trunk_buffer clock_trunk_root $root_x $trunk_y]
 foreach iterm $sinks {
   $iterm disconnect
 }
-load $clock_net $root
+load $clock_net $port_buffer
+load [drive $port_buffer clock_trunk_descent] $root
 
 set stages [expr {int(ceil(($middle_x - $root_x) / $::env(CLOCK_TRUNK_SPACING)))}]
 set step [expr {($middle_x - $root_x) / $stages}]
@@ -181,19 +198,8 @@ foreach iterm $sinks {
 }
 
 # TREE BUILDER
-# Only the group nets and the gated nets below them get a tree. Listed nets
-# that a clock gate drives are found through the gates on the group nets.
+# Only the group nets get a tree. Each gated net is one group behind its
+# gate's buffer.
 set tree_nets [lmap net $group_nets {$net getName}]
-foreach net $group_nets {
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![string match "*slgcp*" [[$inst getMaster] getName]]} continue
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        lappend tree_nets [[$output getNet] getName]
-      }
-    }
-  }
-}
 set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets [join $tree_nets " "]]]
 utl::info FLW 960 "Clock trunk: $stages spine stages, [llength $tree_nets] nets left to the tree builder."

@@ -53,11 +53,15 @@ export POST_MACRO_PLACE_TCL = $(COMMON_DIR)/sram_capture.tcl
 # out of a region, so the band is kept to 15 um to leave room for its ties.
 export SRAM_CAPTURE_DEPTH = 15
 export MACRO_HALO = 10
-export INPUT_COLUMN = 100
+# The equalizer ports' buffers and the clock root need about 1,500 um2 west
+# of the SRAM, which a 30 um column holds. At 100 um the SRAM's east end
+# stood under 80 of u_port0's pins, and global route ended 126 tracks over.
+export INPUT_COLUMN = 30
 export BANK_DEPTH = 80
 export END_DENSITY = 0.65
 export END_GAP = 20
 export TAPCELL_TCL = $(LEVEL_DIR)/rows.tcl
+export CLOCK_CORNER_HEIGHT = 45.36
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 
 # PINS
@@ -89,8 +93,15 @@ export PRE_CTS_TCL = $(LEVEL_DIR)/clock_trunk.tcl
 export CLOCK_TRUNK_BUFFER = sg13g2_buf_16
 export CLOCK_TRUNK_SPACING = 900
 export CLOCK_CHAIN_BUFFER = sg13g2_buf_2
+export CLOCK_GATE_GROUP = 8
+export CLOCK_GATE_SPAN = 120
+export CLOCK_GATE_BUFFER = sg13g2_buf_4
 export CLOCK_GROUP_STAGES = 1
 export CLOCK_PAD_BUFFER = sg13g2_buf_2
+# A drive of 2 on a partition's clock pin took 0.5 ns and left u_port3, the
+# one branch not padded, 0.6 ns ahead of the others (run R35).
+export PARTITION_PAD_BUFFER = sg13g2_buf_16
+export CLOCK_LEAF_PAD_BUFFER = sg13g2_buf_4
 export CLOCK_PAD_DELAY = 0.10
 export SRAM_CLOCK_LEAD = 0.20
 # Mean clock arrival at the partition's registers from its clock pin, as its
@@ -102,7 +113,8 @@ export CTS_BUF_DISTANCE = 200
 # The builder's own rule for root nets (double spacing on every layer) is
 # left off: with it the router counted 300 tracks for one wire (run R06).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
-  -distance_between_buffers $(CTS_BUF_DISTANCE) -apply_ndr none
+  -distance_between_buffers $(CTS_BUF_DISTANCE) -apply_ndr none \
+  -macro_clustering_size $(CTS_CLUSTER_SIZE) -macro_clustering_max_diameter 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
@@ -129,10 +141,13 @@ export CLOCK_ROUTING_LAYERS = Metal4-TopMetal1
 # now estimated at Metal5's resistance and that capacitance.
 export CLOCK_WIRE_RC = 6.84051E-04 1.7E-04
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/boundary_antennas.tcl
-# The global route ends with a few hundred tracks over at the east end of the
-# bit loading SRAM, where its words and the first bank's broadcast turn
-# (run R06). The detailed router is left to resolve them.
+# The global route ends about 20 tracks over in the strip above the east end
+# of the bit loading SRAM, which the detailed router clears.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# Antennas are repaired on the guides before the first detailed pass. The
+# detailed router's own rounds then needed six repairs to clear the last net.
+export PRE_DETAIL_ROUTE_TCL = $(LEVEL_DIR)/antenna_repair.tcl
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 8
 # The flow's repair after global route added buffers there and its
 # incremental route then stopped (GRT-0232, run R09). The top's own global
 # route script (flow/common/global_route.tcl) repairs and routes again with

@@ -19,12 +19,8 @@ set die [$block getDieArea]
 set_global_routing_region_adjustment [list [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns $margin_south] \
   [ord::dbu_to_microns $margin_east] [ord::dbu_to_microns [$die yMax]]] -layer Metal4 -adjustment 1.0
 
-# Over the bit loading SRAM, Metal5 is the only layer left to the links and
-# words that pass it along the spine, and no cell pin needs room there, so
-# it is not derated.
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $::env(SRAM_MASTER)} continue
-  set box [$inst getBBox]
-  set_global_routing_region_adjustment [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
-    [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]] -layer Metal5 -adjustment 0.0
-}
+# Metal5 over the bit loading SRAM keeps the layer's derating. A region
+# adjustment of 0.0 there does not lift it: with one, the global route
+# counted 819 fewer Metal5 tracks and ended 13 tracks further over. The same
+# setting over the strip above the SRAM gave Metal3 thirteen times the
+# tracks of the whole die, so no capacity is raised by region.

@@ -33,7 +33,9 @@ set spine_top [expr {[ord::microns_to_dbu $y] - [ord::microns_to_dbu $::env(MACR
 
 # BIT LOADING SRAM
 # West end of the spine, MX so that its pins face north. INPUT_COLUMN is left
-# free west of it for the buffers of the equalizer ports.
+# free west of it for the buffers of the equalizer ports and the clock root.
+# It is kept narrow, because every micron of it moves the SRAM's east end
+# under more of the first partition's pins.
 set sram [instances_of $block $::env(SRAM_MASTER)]
 set x [expr {[ord::dbu_to_microns [$core xMin]] + $::env(INPUT_COLUMN)}]
 place_macro -macro_name $sram -location [list $x [ord::dbu_to_microns [$core yMin]]] -orientation MX
@@ -75,6 +77,16 @@ foreach name $partitions {
   set sram_box [[$block findInst $sram] getBBox]
   set sram_end [expr {[$sram_box xMax] + [ord::microns_to_dbu $::env(MACRO_HALO)]}]
   if {$group_start < $sram_end && $group_end > [$sram_box xMin]} {
+    # Pins west of the bank's edge are reached through the strip above the
+    # SRAM, which its own words fill, so each of them costs a track there.
+    set over 0
+    foreach iterm [$partition getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [[$iterm getBBox] xMin] < $sram_end} {
+        incr over
+      }
+    }
+    utl::info FLW 944 "$name: $over pins stand above the bit loading SRAM, west of its bank."
     set group_start $sram_end
   }
   create_region "bank_$name" $group_start [expr {$spine_top - [ord::microns_to_dbu $::env(BANK_DEPTH)]}] \
