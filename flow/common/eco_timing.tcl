@@ -693,8 +693,13 @@ global_route -congestion_iterations 30 -allow_congestion
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
 
 # Rerouted long nets can break the antenna rules again.
+# The repair's own incremental route marks the guides as congested where the
+# partition's port band is, and the detailed router then refused them
+# (DRT-0352, run R40), so the guides are routed again allowing congestion.
 for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
   repair_antennas
+  global_route -start_incremental
+  global_route -end_incremental -allow_congestion
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
 }
 filler_placement $::env(FILL_CELLS)

@@ -6,8 +6,10 @@
 # gate on an input net more than PORT_DIODE_REACH from the pin gets a diode
 # of PORT_DIODE beside it, joined at its own metal. Gates nearer the pin are
 # left to the top's diodes beside it, since 320 diodes in the port band made
-# its global route overflow (run R39). A gate with such a diode within 10 um
-# keeps it, so that each ECO round adds diodes only for new gates.
+# its global route overflow (run R39). A gate with such a diode within 40 um
+# keeps it, so that each ECO round adds diodes only for new gates: with
+# 10 um, legalisation had moved enough of them for the first round to add
+# 294 more (run R40).
 set block [ord::get_db_block]
 set diode_master [[ord::get_db] findMaster $::env(PORT_DIODE)]
 foreach mterm [$diode_master getMTerms] {
@@ -15,7 +17,7 @@ foreach mterm [$diode_master getMTerms] {
     set diode_pin [$mterm getName]
   }
 }
-set reach [ord::microns_to_dbu 10]
+set reach [ord::microns_to_dbu 40]
 set pin_reach [ord::microns_to_dbu $::env(PORT_DIODE_REACH)]
 set added 0
 

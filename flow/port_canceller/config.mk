@@ -137,12 +137,12 @@ export ECO_HOLD_MARGIN = 0.10
 export ECO_SETUP_MARGIN = 0.10
 # The diagonal registers that missed setup in every round start only paths
 # with over 4 ns to spare, so the last round delays their clock gates first,
-# by pads of CLOCK_PAD_DELAY, until their inputs reach 0.15 ns. Two pads,
-# 0.2 ns, are the useful skew that the clock budget allows inside the
-# partition's window.
+# by pads of CLOCK_PAD_DELAY, until their inputs reach 0.15 ns. One pad,
+# 0.1 ns, is the useful skew that the clock budget leaves inside the
+# partition's window, next to the input capture registers' lead.
 export ECO_CLOCK_ROUNDS = eco
 export ECO_SKEW_TARGET = 0.15
-export ECO_SKEW_MAX_PADS = 2
+export ECO_SKEW_MAX_PADS = 1
 # The ECO's session read the late port register of run R16 at 0.571 ns after
 # the mean, where sign-off read 0.505 ns against its 0.5, so registers past
 # 0.40 ns are moved.

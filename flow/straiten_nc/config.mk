@@ -61,7 +61,9 @@ export BANK_DEPTH = 80
 export END_DENSITY = 0.65
 export END_GAP = 20
 export TAPCELL_TCL = $(LEVEL_DIR)/rows.tcl
-export CLOCK_CORNER_HEIGHT = 45.36
+# One TopMetal2 strap pitch, so that a strap of each supply crosses the
+# clock corner's rows: at 45.36 um only a VSS strap did (run R38).
+export CLOCK_CORNER_HEIGHT = 75.60
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 
 # PINS
