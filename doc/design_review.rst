@@ -91,6 +91,11 @@ First review
        0.98 ns (``runs/r15_r21_eco.rst``). On runs R34 and R35 insertion is
        6.506 ns and skew 1.846 ns, since the ECO's useful skew delays some
        clock gates in each partition (``runs/r22_r30_clock_eco.rst``).
+       Both trees were then rebuilt to a clock budget (``doc/physical.rst``,
+       Clock budget): ``make flat-trial`` on the clock tree stage of the
+       rebuilt levels read 4.731 ns and 0.639 ns at slow, on estimated
+       parasitics (``runs/r36_r41_clock_rework.rst``). The routed figures
+       come from ``make flat-timing`` on the next whole run.
    * - R8
      - The top's own estimate of 10,000 cells is below the plan's own count of
        its registers and multipliers, and could mislead the sizing rule.
@@ -114,7 +119,10 @@ First review
      - low
      - The port band is about 80 um deep.
      - Placed partition (first placement run): 348 port registers in an
-       80 um band at 46% density.
+       80 um band at 46% density. With the revised minimum input budgets
+       the hold repair adds about 900 delay cells there, and the global
+       route of runs R36 to R40 overflowed in the band; a 140 um band did
+       not help (``runs/r36_r41_clock_rework.rst``).
 
 Second review
 -------------

@@ -308,27 +308,31 @@ item              value
 ================  ==========================================================
 pin group         south edge, x = 712.22 to 1,399.58 um, 359 signal pins on
                   Metal2 at a pitch of 1.92 um, frozen since run R08
-clock pin         ``clk`` at x = 1,368.86 um on the south edge, Metal2
+clock pin         ``clk`` at x = 712.32 um on the south edge, Metal2, at the
+                  west end of the pin group from run R39 on (x = 1,368.86 um
+                  up to run R35, where ``bc_symbol`` now stands)
 port registers    every input captured and every output launched by a flop
-                  within 80 um of its pin, with no logic between
+                  within 80 um of its pin, with only buffers and hold delay cells between
 ================  ==========================================================
 
 Port budgets count from the mean clock arrival at the partition's own
-registers. The budgets below are those that R34 was built and signed off
-on. Flat timing found 26 figures outside them, and a revision is derived in
-:doc:`physical` (Port budgets). The revised column is a placeholder until the
-run on the revised budgets.
+registers. R34 was built and signed off on the first budgets. Flat timing
+found 26 figures outside them, and the one revision derived in
+:doc:`physical` (Port budgets) is applied in the partition's SDC and
+sign-off configuration from run R36 on.
 
-================================  ===========  ======================  ==============
-group                             mode         current (max / min)     revised
-================================  ===========  ======================  ==============
-broadcast and configuration in    ``func``     2.0 / 0.1 ns            (final run)
-cleaned out                       ``func``     2.0 / 0.0 ns            (final run)
-scan in                           ``func``     2.0 / 0.1 ns            (final run)
-scan out                          ``func``     2.0 / 0.0 ns            (final run)
-every input                       ``shift``    18.0 / 0.0 ns           (final run)
-every output                      ``shift``    22.0 / 0.0 ns           (final run)
-================================  ===========  ======================  ==============
+================================  ===========  ======================  ======================
+group                             mode         first (max / min)       revised (max / min)
+================================  ===========  ======================  ======================
+broadcast and configuration in    ``func``     2.0 / 0.1 ns            2.5 / -0.4 ns
+cleaned out                       ``func``     2.0 / 0.0 ns            2.7 / -0.3 ns
+scan in                           ``func``     2.0 / 0.1 ns            5.3 / -0.5 ns
+scan out                          ``func``     2.0 / 0.0 ns            5.5 / -0.1 ns
+broadcast and configuration in    ``shift``    18.0 / 0.0 ns           18.0 / -0.4 ns
+cleaned out                       ``shift``    22.0 / 0.0 ns           22.0 / -0.3 ns
+scan in                           ``shift``    18.0 / 0.0 ns           18.0 / -0.5 ns
+scan out                          ``shift``    22.0 / 0.0 ns           22.0 / -0.1 ns
+================================  ===========  ======================  ======================
 
 Flat timing of R34 in the four contexts of R35, worst slack in ``func``
 (``make flat-timing``, ``runs/excerpts/r34_r35_flat_timing.txt``):

@@ -128,7 +128,7 @@ the same density of 0.60. Routability mode is off: in runs R07 and R08 it
 ended by reverting to its first iteration (GPL-0089).
 
 Each port register (the flop that captures an input or launches an output)
-is kept in a band 140 um deep along the pin group by a region, together with
+is kept in a band 80 um deep along the pin group by a region, together with
 the port's buffer. The floorplan hook finds the registers by tracing each port
 through at most one gate, and buffers the ports itself so that the buffers can
 join the band. At the first placement the band held 348 registers and 349
@@ -260,19 +260,27 @@ skew at slow. Its parts, from the same run and the levels' own sessions:
 The budget below holds at slow with late derates. Fast scales with the
 cells and is held to the same skew.
 
-==========================================  ==========  ==============
-item                                        budget      margin
-==========================================  ==========  ==============
-top: ``clk`` to each partition clock pin    2.5 ns      pins within 0.1 ns
-partition: pin to its latest sink           2.3 ns
-insertion, latest sink                      4.8 ns      0.3 ns to 5.1
+==========================================  ==========  ==============  ==================
+item                                        budget      margin          R40, R41 routed
+==========================================  ==========  ==============  ==================
+top: ``clk`` to each partition clock pin    2.5 ns      pins in 0.1 ns  2.41 to 2.58 ns
+partition: pin to its latest sink           2.3 ns                      2.27 ns
+insertion, latest sink                      4.8 ns      0.3 ns to 5.1   4.879 ns
 partition window: branches                  0.15 ns     pads round down
 partition window: SRAMs ahead               0.20 ns
-partition window: useful skew               0.20 ns     two pads
-partition window, total                     0.55 ns
-top's own sinks                             in the partitions' window
-skew                                        0.65 ns     0.05 ns to 0.7
-==========================================  ==========  ==============
+partition window: useful skew               0.10 ns     one pad
+partition window: input capture ahead       0.35 ns
+partition window, total                     0.60 ns                     0.66 ns
+top's own sinks                             in the partitions' window   0.36 ns
+skew                                        0.70 ns     none            0.866 ns
+==========================================  ==========  ==============  ==================
+
+The routed figures are ``make``-style flat runs of R40's and R41's layouts
+before their ECO rounds (``runs/r36_r41_clock_rework.rst``). The budget was
+first written without the input capture registers' lead, which the revised
+minimum input budgets brought in (Port budgets), and with it the skew has
+no margin left. The routed trunk also reached the west pins 0.15 ns after
+the east ones, which the balance on the placement estimate did not see.
 
 The margin under 5.1 ns covers the gap between the flow's estimate and
 sign-off's extraction, which was 0.2 ns on the trunk of run R35. The
@@ -379,7 +387,7 @@ margin                                          0.90 ns      0.70 ns
 budget (max)                                    2.0 ns       2.0 ns
 ==============================================  ===========  ===========
 
-That leaves 8.70 - 0.26 - 2.0 = 6.44 ns for a path of under 140 um inside, so
+That leaves 8.70 - 0.26 - 2.0 = 6.44 ns for a path of under 80 um inside, so
 the port band, not the budget, decides these paths. The hold budgets count the
 fastest outside path: the spine register's clock to output at the fast corner
 (about 0.2 ns) less a skew of 0.1 ns gives an input minimum of 0.1 ns, and the
@@ -440,8 +448,19 @@ from run R36 on, in both modes' SDC and in ``signoff/port_canceller.toml``,
 where the first entry holds the loosest group and the others tighten it.
 Hold does not depend on the period, so ``shift`` takes the same minimum
 budgets. The repair put 931 delay cells into the port band at the clock
-tree stage of run R36, whose global route then overflowed by 2,419 tracks
-there, so the band is 140 um deep from run R37 on (80 before).
+tree stage of run R36, and its global route overflowed by 2,419 tracks
+there. Three changes bound the repair:
+
+- the registers that capture an input aim 0.35 ns before the other
+  registers at slow (``PORT_INPUT_LEAD``), within sign-off's port register
+  skew of 0.5 ns, which leaves about 0.16 ns less to repair at fast;
+- the flow's hold repair before routing keeps a margin of 0.05 ns, and the
+  ECO repairs on sign-off's parasitics with 0.10 ns;
+- the global route allows the congestion that remains (about 1,300 tracks
+  with some 900 delay cells), which the detailed router clears.
+
+A deeper band (140 um, run R37) spread the same cells further from their
+pins and ended with more overflow, so the band stays 80 um deep.
 
 Constraints and scan
 --------------------
@@ -472,8 +491,11 @@ top             4       ``scan_in[19:16]``    923 to 924
 Routing and repair
 ------------------
 
-The partition runs the flow's own global route with its repair and goes to
-the detailed router with no overflow. The top's global route ended with
+Both levels run the project's global route script. The partition's
+global route ends about 1,300 tracks over in its port band, where the hold
+repair of the revised minimum input budgets puts about 900 delay cells (a
+trial without them ended with none, run R40), and its detailed router
+clears them. The top's global route ended with
 about 130 tracks over at the east end of the bit loading SRAM, where its
 words and the first bank's broadcast turn (runs R09 to R35). With the SRAM
 70 um further west and Metal5 over it derated as elsewhere, about 20 tracks
@@ -488,7 +510,7 @@ most of them broadcast nets into the spine banks of about 1.5 mm, added 813
 diodes and routed again four times, and the route stage took 3 hours; with
 the repair it took 34 minutes on the same trial. The detailed router keeps
 up to eight rounds of its own repair, since the trial needed six. The flow's stage stops on any overflow in its incremental
-routes after repair (``GRT-0232``, ``GRT-0116``), so the top runs its own
+routes after repair (``GRT-0232``, ``GRT-0116``), so both levels run their own
 script (``flow/common/global_route.tcl``): one route with
 ``-allow_congestion``, then the flow's repair of slew, capacitance, setup and
 hold on the global route's parasitics, each followed by an incremental route

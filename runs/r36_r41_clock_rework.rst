@@ -1,4 +1,4 @@
-R36 to R40: clock trees rebuilt to the clock budget
+R36 to R41: clock trees rebuilt to the clock budget
 ===================================================
 
 The flat run of R34 and R35 read 6.506 ns of insertion and 1.846 ns of skew
@@ -62,17 +62,24 @@ Trials at the clock tree stage
 levels' clock tree databases and runs the flat script on them. Its figures
 are estimates from the flow's placement parasitics.
 
-================================  ===========  ==========  ==========
-trial (slow unless noted)         insertion    skew        skew fast
-================================  ===========  ==========  ==========
-R34, R35 routed (sign-off SPEF)   6.506 ns     1.846 ns    0.820 ns
-partition R37 CTS, top trial      4.731        0.639       0.466
-================================  ===========  ==========  ==========
+=====================================  ===========  ==========  ==========
+trial (slow unless noted)              insertion    skew        skew fast
+=====================================  ===========  ==========  ==========
+R34, R35 routed (sign-off SPEF)        6.506 ns     1.846 ns    0.820 ns
+partition R37 CTS, top trial (old      4.731        0.639       0.466
+partition latency of 2.571 ns)
+partition R40 CTS, top R41 CTS         4.689        0.679       0.346
+=====================================  ===========  ==========  ==========
 
-The trial's partition (R37's clock tree stage) spread its sinks from 1.75 to
-2.20 ns after its pin, and its four pins arrived within 0.03 ns of each
-other at about 2.46 ns. The top's own sinks spread 0.56 ns and set the
-latest arrival.
+``make flat-trial FLAT_TRIAL_PARTITION=r40cts FLAT_TRIAL_TOP=r41`` ended
+``FLAT TIMING PASS``, setup and hold included, on these estimates. The
+partition's sinks spread from 1.76 to 2.23 ns after its pin at slow (input
+capture registers 0.35 ns early, SRAMs 0.2 ns early), and its four pins
+arrived within 0.03 ns of each other. The latest sink is a top register
+(``g_spine[2].u_bank.clean_valid``) and the earliest an input capture
+register of u_port2, so the input capture registers' lead and the top's own
+spread (0.47 ns) use up the skew: 0.679 ns leaves 0.02 ns. The ECO's useful
+skew is therefore held to one pad (0.1 ns) from run R40 on.
 
 Failed global routes
 --------------------
@@ -90,7 +97,103 @@ deeper band only spread the same delay cells further from their pins. R39
 (band 80 um, input capture registers 0.25 ns early) still left 1,402 over,
 with 728 delay cells in the band against 342 in R34. A trial of its global
 route without the port diodes ended 1,387 over, and one of its placement
-without the clock tree ended with none, so the diodes are not the cause and
-the delay cells are. R40 aims the input capture registers 0.35 ns early and
-repairs hold before routing with a margin of 0.05 ns, leaving 0.10 ns to the
-ECO on sign-off's parasitics.
+without the clock tree ended with none. R40 aims the input capture
+registers 0.35 ns early and repairs hold before routing with a margin of
+0.05 ns, leaving 0.10 ns to the ECO on sign-off's parasitics. It still
+placed 660 delay cells in the band and ended 1,344 over, because at fast
+the lead is only about 0.16 ns while the budget of -0.4 ns is the same at
+both corners. Two trials on R40's clock tree database settled the cause:
+
+=======================================  ===========
+global route of R40's clock tree stage   overflow
+=======================================  ===========
+as built                                 1,344
+898 delay cells removed                  0
+1,520 clock pads removed                 1,316
+=======================================  ===========
+
+So the global route of both levels now allows congestion (the project's
+``flow/common/global_route.tcl``), and the detailed router cleared R40's
+overflow to no violation in its first pass.
+
+R40: the partition on the reworked tree
+---------------------------------------
+
+R40's detailed router cleared the global route's 1,344 tracks of overflow
+in its first pass and ended with no violation after two antenna rounds.
+Its first ECO round stopped in the detailed router after the antenna
+repair::
+
+   [ERROR DRT-0352] Input route guides are congested.
+
+The repair's own incremental route had marked the guides as congested. The
+round had also added 294 input-net diodes, because legalisation had moved
+the first ones more than the 10 um by which the script recognised them. The
+ECO now routes the guides again allowing congestion after each antenna
+repair, the diodes count within 40 um, and the three rounds then ran.
+
+========================================  ===========  ===========  ===========
+R40, sign-off's extraction, slow          base         eco1         eco2
+========================================  ===========  ===========  ===========
+setup WNS at the start of the next round  -0.98 ns     -1.74 ns     -0.72 ns
+setup TNS                                 -30.46 ns    -22.66 ns    -3.37 ns
+hold WNS                                  -0.00 ns     +0.06 ns     +0.10 ns
+========================================  ===========  ===========  ===========
+
+Each round's session read its own result 0.35 to 1.8 ns better than
+sign-off did (eco1: +0.10 ns in the session). eco1's worst path at
+sign-off ran through a ``sg13g2_nand4_1`` that drove 135 fF of wire with a
+slew of 2.4 ns, a net that the round routed again.
+
+The whole sign-off of R40 (``signoff run signoff/port_canceller.toml``, 25
+minutes) ended ``SIGNOFF FAIL`` with 27 groups passed::
+
+   FAIL  slack   setup/func/slow_1p08V_125C: -0.71474 ns (at least 0),
+                 u_update.u_normaliser.halve$_DFF_P_/Q to
+                 u_update.u_normaliser.matrix_fields[99]$_DFF_P_/D; 8 of 7026 endpoints
+   FAIL  clocks  slew/func/typ_1p20V_25C: 215.16 ps (at most 150),
+                 enable_lanes[2]$_DFF_P_/CLK; 5 of 3078 pins over
+   FAIL  record  cell_area_um2 6.6345e+05, recorded as 6.4501e+05;
+                 power_mw 24.079, recorded as 15.243
+
+Hold passed at +0.101 ns with the revised budgets. The normaliser's
+registers had 0.6 ns of useful skew in R34 and get 0.1 ns now. The slow
+clock pins hang from a leaf pad that the legalizer put 80 um above them in
+the full port band. Power grew by 58% because the root's tree now reaches
+535 gate copies, which see every clock edge. Cell area is 663,450 um2,
+54.5% of the core with the SRAMs, against 52 +- 2%.
+
+R41: the top on the reworked trunk
+----------------------------------
+
+R41 ran from synthesis to its final report in 46 minutes on six threads,
+against about three hours for the top's detailed route alone in R13 to
+R35. Its trunk, read with sign-off's extraction before the ECO:
+
+================================  ===========
+point (R41, slow)                 arrival
+================================  ===========
+clock port buffer output          0.160 ns
+root buffer output                0.536
+u_port0 / u_port1 clock pin       2.575 / 2.545
+u_port2 / u_port3 clock pin       2.424 / 2.407
+================================  ===========
+
+The west half of the H is 0.15 ns slower than the east: its leaf buffers see
+slews of 0.28 ns against 0.21, on the routed wire past the bit loading
+SRAM. The balance works on the placement estimate, which read the four
+pins within 0.03 ns.
+
+Flat timing of R40's base layout (before its ECO rounds) with R41 before
+its rounds, each with sign-off's extraction:
+
+==============  ===========  ===========  ==========
+corner          insertion    skew         limit
+==============  ===========  ===========  ==========
+slow            4.879 ns     0.866 ns     5.1 / 0.7
+fast            2.350 ns     0.427 ns
+==============  ===========  ===========  ==========
+
+Each partition's own sinks spread by 0.66 ns at slow, from the input
+capture registers (0.35 ns early) to the latest gate copies, and the pins
+add 0.17 ns. The budget's window of 0.55 ns did not count the lead.

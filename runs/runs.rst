@@ -428,3 +428,69 @@ cells only, without the SRAMs.
      - 0 (main rules)
      - 519,301
      - ``r22_r30_clock_eco.rst``
+   * - R36
+     - f29b652 (scripts then uncommitted)
+     - partition
+     - global route stopped (GRT-0116), port band congested by 1,294 delay cells
+     - n/a
+     - n/a
+     - n/a
+     - 2,419
+     - n/a
+     - n/a
+     - ``r36_r41_clock_rework.rst``
+   * - R37
+     - f29b652 (scripts then uncommitted)
+     - partition
+     - global route stopped (GRT-0116), port band 140 um deep
+     - n/a
+     - n/a
+     - n/a
+     - 3,518
+     - n/a
+     - n/a
+     - ``r36_r41_clock_rework.rst``
+   * - R38
+     - f29b652 (scripts then uncommitted)
+     - top
+     - routed on R37's clock tree views; final report stopped on the clock corner's VDD (PSM-0069)
+     - n/a
+     - n/a
+     - n/a
+     - 21
+     - 0
+     - n/a
+     - ``r36_r41_clock_rework.rst``
+   * - R39
+     - f29b652 (scripts then uncommitted)
+     - partition
+     - global route stopped (GRT-0116), input capture registers 0.25 ns early
+     - n/a
+     - n/a
+     - n/a
+     - 1,402
+     - n/a
+     - n/a
+     - ``r36_r41_clock_rework.rst``
+   * - R40
+     - 91399ca
+     - partition
+     - routed from the clock tree stage, three ECO rounds, whole sign-off: SIGNOFF FAIL (setup, clock slew, record)
+     - -0.715
+     - -1.873
+     - +0.101
+     - 1,344 (cleared by the detailed router)
+     - 0
+     - 663,450
+     - ``r36_r41_clock_rework.rst``
+   * - R41
+     - 91399ca
+     - top
+     - synthesis to GDS in 46 minutes on R40's clock tree views, two ECO rounds on R40's final views, whole sign-off: SIGNOFF FAIL (one hold endpoint, the partition, record, mutant bench)
+     - +0.019
+     - 0
+     - -0.065
+     - 21
+     - 0 (main rules)
+     - 504,650
+     - ``r36_r41_clock_rework.rst``
