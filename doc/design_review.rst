@@ -94,8 +94,10 @@ First review
        Both trees were then rebuilt to a clock budget (``doc/physical.rst``,
        Clock budget): ``make flat-trial`` on the clock tree stage of the
        rebuilt levels read 4.731 ns and 0.639 ns at slow, on estimated
-       parasitics (``runs/r36_r41_clock_rework.rst``). The routed figures
-       come from ``make flat-timing`` on the next whole run.
+       parasitics (``runs/r36_r41_clock_rework.rst``). ``make flat-timing``
+       on the routed runs R40 and R41 reads 4.887 ns of insertion (met) and
+       0.851 ns of skew at slow (missed; 0.435 ns at fast, met), listed in
+       ``signoff/pending``.
    * - R8
      - The top's own estimate of 10,000 cells is below the plan's own count of
        its registers and multipliers, and could mislead the sizing rule.

@@ -197,3 +197,38 @@ fast            2.350 ns     0.427 ns
 Each partition's own sinks spread by 0.66 ns at slow, from the input
 capture registers (0.35 ns early) to the latest gate copies, and the pins
 add 0.17 ns. The budget's window of 0.55 ns did not count the lead.
+
+Whole sign-off and own checks of R40 and R41
+--------------------------------------------
+
+Both levels were signed off whole on the same scripts (91399ca), the
+partition first. The top's rounds were cut to two of four (``eco1``,
+``eco``) to fit the pass.
+
+=============================  ===========================================
+check (R40, R41)               result
+=============================  ===========================================
+partition sign-off             ``SIGNOFF FAIL``, 27 passed: slack, clocks,
+                               record
+top sign-off                   ``SIGNOFF FAIL``, 26 passed: slack (one hold
+                               endpoint), levels, record, a stale pending
+                               row (its capacitance pin now passes), mutants
+                               (the bench did not start: ``Text file busy``;
+                               run again alone with ``--only mutants``, PASS)
+``make flat-timing``           FAIL: skew 0.851 ns at slow, partition setup,
+                               top hold on ``eq_data[14]``; insertion
+                               4.887 ns met, fast skew 0.435 ns met
+``make flat-budgets``          PASS, every figure inside the revised budgets
+``make check-layout``          FAIL: partition utilization 54.51%
+``make antenna-strict``        PASS: 28 markers, none over 220, worst 201.6
+``make scan-shift``            PASS, 24 chains
+``make handoff``, readback     22 views, every one read back
+=============================  ===========================================
+
+The strict antenna deck's marker of R35 was a hold buffer 84 um inside an
+input pin. With the input capture registers early, the input nets carry no
+such buffer, and the input-net diodes stand beside the rest.
+
+Not run in this pass: the top's ECO rounds ``eco2`` and ``eco3``, the kit's
+extra rules on the top's GDS, and one ``make signoff`` from a clean
+checkout.

@@ -50,14 +50,14 @@ four), each level signed off whole.
 | tone rate | one tone every 48 cycles (`NUM_CMAC` = 1) | 48 cycles | 48 cycles |
 | latency without back-pressure | 18 cycles | 15 cycles | 15 cycles |
 | die area, top / partition | 11,460,000 / 2,385,000 um2 | 11,456,106 / 2,382,402 um2 (outline) | passes at both levels (goals) |
-| mutants caught (all / control) | 26 of 30 / 14 of 20 | both levels pass | partition passes; the top's bench did not start (`Text file busy`) |
+| mutants caught (all / control) | 26 of 30 / 14 of 20 | both levels pass | both pass (the top's in a run of its own, after its bench did not start in the whole run) |
 | coverage (lines / branches) | 90% / 90% | top 100% / 100%, partition 99.3% / 98.9% | both levels pass |
 | slew, capacitance, fanout | Liberty's | partition passes; top: 332.6 fF against 300 | both pass; 5 partition clock pins at 215 ps against 150 ps (clock slew) |
 | port register skew, partition | 0.5 ns from the mean | 0.108 ns | passes |
 | partition utilization | 52 +- 2% | 53.7% | 54.51%, missed |
 | channels between partitions | 40 um | 30.24 um | 30.24 um |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | no line over 5 um | no line over 5 um |
-| scan shift, every chain | all 24 chains | 24 of 24 | both levels trace every flop on its chain |
+| scan shift, every chain | all 24 chains | 24 of 24 | 24 of 24 chains pass (`make scan-shift`) |
 | setup, flat | 8.70 ns | +0.130 ns, -0.093 ns in u_port3 | -0.715 ns in each partition, +0.019 ns at the top |
 | hold, flat | 0 | +0.080 ns | -0.139 ns at slow, -0.087 ns at fast, both at the top's eq_data[14] |
 | insertion delay, flat | 5.1 ns | 6.506 ns, missed | 4.887 ns at slow, met |
@@ -65,7 +65,7 @@ four), each level signed off whole.
 | port budgets, flat | the partition's SDC | 26 figures outside the first budgets | every figure inside the revised budgets (`make flat-budgets` passes) |
 | static IR drop | 3% (2.0% partition, 1.0% top) | both pass | both pass |
 | DRC, LVS, antenna | clean | both pass; top without the kit's extra rules | both pass; top without the kit's extra rules |
-| strict antenna deck, top GDS | ratio 220 | 12 of 66 markers over, ratio 244.6 | see `signoff/pending` |
+| strict antenna deck, top GDS | ratio 220 | 12 of 66 markers over, ratio 244.6 | 28 markers, none over, worst 201.6 (`make antenna-strict`, 21.2 min) |
 | top route time | | about 3 hours of detailed routing | 46 minutes from synthesis to the final report |
 | planned size, partition / top's own | 20,000 / 10,000 cells | 37,516 / 18,335 logic cells (R01, cd4191c) | |
 
@@ -106,9 +106,9 @@ Every miss of R40 and R41 stands in `signoff/pending` with its figure.
   port band.
 - The top misses hold by 0.065 ns at fast on one input (`eq_data[14]`), and
   ran two of its four ECO rounds in this pass.
-- The top's mutant run did not start in R41 (`Text file busy` from the
-  bench launcher while other runs loaded the machine); it is run again on
-  its own.
+- The top's mutant run did not start in R41's whole sign-off (`Text file
+  busy` from the bench launcher while other runs loaded the machine). Run
+  again on its own (`signoff run --only mutants`), it passed.
 - The partition's global route ends about 1,300 tracks over in its port band
   with the revised budgets' hold cells, and the detailed router clears it.
 - The top's DRC leaves out the kit's extra rules (`decks.extra_rules =
