@@ -318,8 +318,8 @@ After the tree (``flow/common/clock_balance.tcl``):
 
 The mean arrival at the partition's registers, from its clock pin at the slow
 corner, is written with its slow timing view (``clock_latency.mk`` beside the
-views), and the top reads it. The timing ECO's useful skew is held to two
-pads (0.2 ns) on a gate, inside the window.
+views), and the top reads it. The timing ECO's useful skew is held to one
+pad (0.1 ns) on a gate, inside the window.
 
 Top trunk
 ~~~~~~~~~
@@ -460,7 +460,10 @@ there. Three changes bound the repair:
   with some 900 delay cells), which the detailed router clears.
 
 A deeper band (140 um, run R37) spread the same cells further from their
-pins and ended with more overflow, so the band stays 80 um deep.
+pins and ended with more overflow, so the band stays 80 um deep. On the
+layouts of runs R40 and R41 every flat figure lies inside the revised
+budgets (``make flat-budgets``, ``runs/excerpts/budgets_r40_r41.txt``); the
+closest is ``bc_ref[3]`` of u_port3 at 2.396 ns against 2.5.
 
 Constraints and scan
 --------------------
@@ -555,7 +558,7 @@ steps come first, on sign-off's parasitics:
 - useful skew, where a clock gate whose registers miss ``ECO_SKEW_TARGET``
   (0.15 ns) is delayed by pads at its clock input, as many as the target
   needs and its registers' outgoing paths allow beyond the target, at most
-  ``ECO_SKEW_MAX_PADS`` (6), except at gates that clock an SRAM or a port
+  ``ECO_SKEW_MAX_PADS`` (6 up to run R34, 1 from run R40 on), except at gates that clock an SRAM or a port
   register;
 - late port registers, where a port register more than ``ECO_PORT_LATE``
   (0.40 ns) after the port registers' mean moves to an earlier clock net of
