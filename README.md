@@ -21,15 +21,19 @@ Both clock trees have since been rebuilt to a clock budget
 one revision, and the top routes in under an hour. Runs R36 to R41 on those
 scripts (`runs/r36_r41_clock_rework.rst`):
 
-- Flat timing on the routed levels, before their ECO rounds, reads 4.879 ns
-  of insertion (limit 5.1) and 0.866 ns of skew at slow (limit 0.7), 0.427 ns
-  at fast. The skew is the input capture registers' lead of 0.35 ns inside
-  each partition and an east-west offset of 0.17 ns between the partition
-  pins on the routed trunk.
+- Flat timing on the final layouts of both levels reads 4.887 ns of
+  insertion (limit 5.1, met) and 0.851 ns of skew at slow (limit 0.7,
+  missed), 0.435 ns at fast (met). The skew is the input capture registers'
+  lead of 0.35 ns inside each partition and an east-west offset of 0.15 ns
+  between the partition pins on the routed trunk.
+- Every flat figure lies inside the revised port budgets, and the strict
+  antenna deck passes on the top's GDS.
 - The partition's whole sign-off of R40 fails setup by 0.715 ns on 8
   endpoints (the normaliser's, which R34 closed with 0.6 ns of useful skew,
   now held to 0.1 ns) and the clock slew limit at 5 register pins (215 ps
   at typical against 150), and its utilization is 54.5% against 52 +- 2%.
+  The top's sign-off of R41 misses one hold endpoint by 0.065 ns, after two of its four ECO
+  rounds.
 - One clean `make signoff` on a single commit, which the closure needs, has
   not been run.
 
