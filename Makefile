@@ -64,27 +64,38 @@ ci-early:
 
 # FULL BUILD AND SIGN-OFF
 # Rebuilds both levels from a clean checkout to GDS, runs the sign-off
-# command on each level, partition first, gathers the hand-off views from
-# the final databases and the sign-off runs, and runs the project's own
-# checks. Every check runs even when one before it fails, and the target
-# fails if any did.
+# command on each level, gathers the hand-off views from the final databases
+# and the sign-off runs, and runs the project's own checks. Every check runs
+# even when one before it fails, and the target fails if any did.
+# The partition's sign-off runs beside the top's layout, and the strict
+# antenna deck (about 20 minutes on one core) beside the top's sign-off and
+# the checks after it; each writes its output to a log of its own under
+# build/, which is printed when it ends.
 SIGNOFF_THREADS ?= 8
+PARTITION_SIGNOFF_THREADS ?= 4
 
 .PHONY: signoff
 signoff:
-	$(MAKE) --no-print-directory -j1 -f flow/flow.mk eco-straiten_nc FLOW_THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) --no-print-directory -j1 -f flow/flow.mk abstract-port_canceller FLOW_THREADS=$(SIGNOFF_THREADS)
+	mkdir -p build/logs
 	status=0; \
-	for level in $(LEVELS); do \
-		$(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_THREADS) || status=1; \
-	done; \
+	$(SIGNOFF) run signoff/port_canceller.toml -j $(PARTITION_SIGNOFF_THREADS) > build/logs/signoff_port_canceller.log 2>&1 & \
+	partition=$$!; \
+	$(MAKE) --no-print-directory -j1 -f flow/flow.mk eco-straiten_nc FLOW_THREADS=$(SIGNOFF_THREADS) || status=1; \
+	$(MAKE) --no-print-directory antenna-strict > build/logs/antenna_strict.log 2>&1 & \
+	antenna=$$!; \
+	wait $$partition || status=1; \
+	cat build/logs/signoff_port_canceller.log; \
+	$(SIGNOFF) run signoff/straiten_nc.toml -j $(SIGNOFF_THREADS) || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory handoff-readback || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
 	$(MAKE) --no-print-directory flat-budgets || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory check-layout || status=1; \
-	$(MAKE) --no-print-directory antenna-strict || status=1; \
 	$(MAKE) --no-print-directory fourstate || status=1; \
+	wait $$antenna || status=1; \
+	cat build/logs/antenna_strict.log; \
 	exit $$status
 
 # FOUR-STATE RESET CHECK

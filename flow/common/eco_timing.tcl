@@ -323,6 +323,13 @@ if {$clock_round && [info exists ::env(ECO_PORT_LATE)]} {
   utl::info FLW 967 [format "Late port registers moved: %d, mean arrival %.3f ns." $moved $mean]
 }
 
+# LEVEL'S OWN CLOCK STEP
+# A level may name a clock step of its own (the top balances its partitions'
+# clock pins there), which runs in the clock rounds after those above.
+if {$clock_round && [info exists ::env(ECO_CLOCK_TCL)]} {
+  source $::env(ECO_CLOCK_TCL)
+}
+
 # WIDE CLOCK BUFFERS
 # The tree builder's root buffers of two gated clocks drove 32 and 16 loads
 # against Liberty's fanout limit of 8 (runs R12 and R14). A clock buffer with
@@ -407,6 +414,14 @@ proc pin_by_name {name} {
 # Liberty's so that rerouted nets keep some room.
 proc electrical_misses {} {
   set_max_transition [expr {0.9 * [rsz::default_max_slew] * 1e9}] [current_design]
+  # Sign-off holds clock pins to 150 ps at the typical corner, which this
+  # session does not load. ECO_CLOCK_SLEW is that limit at the slow corner:
+  # the partition's clock arrivals read 1.55 times slower there (1.921 ns
+  # against 1.243, run R40), and a leaf pad at 215 ps at typical had been
+  # left alone, since Liberty's limit is far above either.
+  if {[info exists ::env(ECO_CLOCK_SLEW)]} {
+    set_max_transition -clock_path $::env(ECO_CLOCK_SLEW) [all_clocks]
+  }
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -violators
   set text [sta::redirect_string_end]
@@ -583,6 +598,69 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -ski
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : $::env(HOLD_SLACK_MARGIN)}]
 repair_timing -hold -hold_margin $hold_margin -verbose
 upsize_weak_drivers
+
+# HOLD LEFTOVERS
+# The repair read the top's input eq_data[14] to u_input.beat_data[14] as
+# mended in each of three rounds without adding a cell to its path, and
+# sign-off read it at -0.065 ns (run R41, and its third round on trial):
+# with sign-off's SPEF read again the session reads it at -0.048 ns, as
+# before the repair, so the repair had only changed the session's own
+# parasitics of the port's net. Sign-off's SPEF is therefore read again over
+# fresh estimates, and each register or SRAM pin still short of half the margin
+# gets an ECO_HOLD_CELL in front of it where its setup slack leaves
+# ECO_HOLD_SETUP_ROOM, up to three passes.
+proc hold_leftovers {margin} {
+  set pins {}
+  foreach end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+    set pin [$end pin]
+    if {[get_property $pin is_port]} continue
+    lappend pins [list $pin [$end slack]]
+  }
+  return $pins
+}
+if {[info exists ::env(ECO_HOLD_CELL)]} {
+  set hold_master [[ord::get_db] findMaster $::env(ECO_HOLD_CELL)]
+  if {$hold_master eq "NULL"} { utl::error FLW 958 "No master $::env(ECO_HOLD_CELL)." }
+  set hold_cells 0
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    estimate_parasitics -placement
+    read_signoff_spef
+    set added 0
+    foreach entry [hold_leftovers [expr {$hold_margin / 2}]] {
+      lassign $entry pin hold
+      set hold [sta::time_sta_ui $hold]
+      set name [get_full_name $pin]
+      set setup [get_property $pin slack_max]
+      if {$setup eq "" || $setup < $::env(ECO_HOLD_SETUP_ROOM)} {
+        utl::info FLW 956 [format "%s: hold %.3f ns, setup %s ns, no room for a hold cell." $name $hold $setup]
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      set net [$iterm getNet]
+      set cell_name "$::env(FLOW_VARIANT)_hold_cell_$hold_cells"
+      set cell [odb::dbInst_create $block $hold_master $cell_name]
+      set cell_net [odb::dbNet_create $block "${cell_name}_net"]
+      foreach cell_pin [$cell getITerms] {
+        set mterm [$cell_pin getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        if {[$mterm getIoType] eq "INPUT"} { $cell_pin connect $net }
+        if {[$mterm getIoType] eq "OUTPUT"} { $cell_pin connect $cell_net }
+      }
+      $iterm disconnect
+      $iterm connect $cell_net
+      lassign [$iterm getAvgXY] found x y
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+      utl::info FLW 957 [format "%s: hold %.3f ns at pass %d, %s added." $name $hold $pass $cell_name]
+      incr hold_cells
+      incr added
+    }
+    if {!$added} break
+  }
+  estimate_parasitics -placement
+  read_signoff_spef
+  utl::info FLW 955 "Hold cells added after the repair: $hold_cells."
+}
 
 # SRAM OUTPUTS
 # An SRAM read data net over 90% of the SRAM's 64 fF gets a buffer beside

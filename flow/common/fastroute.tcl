@@ -1,5 +1,9 @@
 # Metal2 carries most pin access, so it is derated hardest.
-set_global_routing_layer_adjustment Metal2 0.65
+# GRT_METAL2_ADJUSTMENT lets a level derate it less where its upright tracks
+# run out (see the partition's configuration).
+set metal2_adjustment 0.65
+if {[info exists ::env(GRT_METAL2_ADJUSTMENT)]} { set metal2_adjustment $::env(GRT_METAL2_ADJUSTMENT) }
+set_global_routing_layer_adjustment Metal2 $metal2_adjustment
 set_global_routing_layer_adjustment Metal3 0.50
 set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15
 

@@ -115,12 +115,20 @@ export CLOCK_PORT = clk
 export CLOCK_PORT_BUFFER = sg13g2_buf_16
 export CLOCK_LEAF_BRANCHES = 1
 export CLOCK_GATE_BUFFER = sg13g2_buf_4
-export CLOCK_PAD_BUFFER = sg13g2_buf_2
+# Pads drive one pin each. Drive 1 takes 7.3 um2 against drive 2's 9.1 and
+# is a little slower, so fewer are needed: R40's 1,520 pads took 14,900 um2,
+# and utilization missed by 0.5 points.
+export CLOCK_PAD_BUFFER = sg13g2_buf_1
 export CLOCK_LEAF_PAD_BUFFER = sg13g2_buf_4
 export CLOCK_PAD_DELAY = 0.10
 export SRAM_CLOCK_LEAD = 0.20
 export CLOCK_BALANCE_TOLERANCE = 0.15
-export PORT_INPUT_LEAD = 0.35
+# The input capture registers aim this much earlier than the rest at slow,
+# which saves hold repair under the revised minimum input budgets. At 0.35
+# ns the lead was over half the partition's window (0.64 ns of the flat
+# skew's 0.851, runs R40 and R41); at 0.20 the window is about 0.5 ns and
+# the port band takes about 0.08 ns more hold delay an input at fast.
+export PORT_INPUT_LEAD = 0.20
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
 # The flow's hold repair before routing keeps 0.05 ns, since at 0.10 it put
@@ -129,12 +137,18 @@ export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
 # 0.05 there left 20 SRAM data inputs 60 ps short at the fast corner (R08).
 export HOLD_SLACK_MARGIN = 0.05
 export ECO_HOLD_MARGIN = 0.10
+# Pins that the repair leaves short get one delay cell each (eco_timing.tcl,
+# HOLD LEFTOVERS), where setup keeps a nanosecond.
+export ECO_HOLD_CELL = sg13g2_dlygate4sd3_1
+export ECO_HOLD_SETUP_ROOM = 1.0
 # The ECO reads sign-off's extraction, but the nets that it changes are only
 # estimated, so setup repair keeps a margin. Its second round ended at +0.11
 # ns in its own session with a margin of 0.10, and at -0.32 ns at sign-off
 # (run R16). A third round with a margin of 0.30 ended at +0.30 ns in its
 # session and at -0.56 ns at sign-off (run R18), so the margin stays at 0.10.
 export ECO_SETUP_MARGIN = 0.10
+# Clock pin slew at slow held below sign-off's 150 ps at typical (see eco_timing.tcl).
+export ECO_CLOCK_SLEW = 0.20
 # The diagonal registers that missed setup in every round start only paths
 # with over 4 ns to spare, so the last round delays their clock gates first,
 # by pads of CLOCK_PAD_DELAY, until their inputs reach 0.15 ns. One pad,
@@ -153,6 +167,13 @@ export ECO_PORT_LATE = 0.40
 # cells into the port band, and the global route ends over there by about
 # 1,300 tracks (runs R36 to R40; with the delay cells removed, none). The
 # route allows that congestion and the detailed router clears it.
+# Upright tracks ran out east of the SRAM column: Metal4 stood full over
+# 430 um of the logic, and the global router took a setup-critical net of
+# the normaliser 550 um east around it and 900 um back (run R40, 1.5 ns of
+# repeaters, the worst path at -0.715 ns), while Metal2 used 47% of the
+# tracks that its derate of 0.65 left. A derate of 0.50 opens 43% more
+# Metal2 to the global router.
+export GRT_METAL2_ADJUSTMENT = 0.50
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/port_antennas.tcl
 export PORT_DIODE = sg13g2_antennanp

@@ -126,6 +126,19 @@ export HOLD_SLACK_MARGIN = 0.05
 # -0.46 and -0.019 ns at sign-off (run R17).
 export ECO_SETUP_MARGIN = 0.30
 export ECO_HOLD_MARGIN = 0.10
+# Pins that the repair leaves short get one delay cell each (eco_timing.tcl,
+# HOLD LEFTOVERS), where setup keeps a nanosecond.
+export ECO_HOLD_CELL = sg13g2_dlygate4sd3_1
+export ECO_HOLD_SETUP_ROOM = 1.0
+# The first round balances the partitions' clock pins on sign-off's
+# extraction of the routed trunk (partition_clock_pins.tcl). A pad of drive
+# 16 before a partition's clock pin is counted at 0.10 ns at slow: two of
+# them took the latest sinks of u_port2 and u_port3 0.20 ns later, and the
+# flat skew from 0.851 to 0.689 ns, on R41's layout with R40's partition.
+export ECO_CLOCK_ROUNDS = eco1
+export ECO_CLOCK_TCL = $(LEVEL_DIR)/partition_clock_pins.tcl
+export PARTITION_CLOCK_PIN = clk
+export PARTITION_PIN_PAD_DELAY = 0.10
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
