@@ -64,29 +64,26 @@ ci-early:
 
 # FULL BUILD AND SIGN-OFF
 # Rebuilds both levels from a clean checkout to GDS, runs the sign-off
-# command on each level, gathers the hand-off views from the final databases
-# and the sign-off runs, and runs the project's own checks. Every check runs
-# even when one before it fails, and the target fails if any did.
-# The partition's sign-off runs beside the top's layout, and the strict
-# antenna deck (about 20 minutes on one core) beside the top's sign-off and
-# the checks after it; each writes its output to a log of its own under
-# build/, which is printed when it ends.
+# command on each level, partition first, gathers the hand-off views from
+# the final databases and the sign-off runs, and runs the project's own
+# checks. Every check runs even when one before it fails, and the target
+# fails if any did. The strict antenna deck (about 20 minutes on one core)
+# runs beside the sign-off runs and the checks after them, with its output
+# in build/logs/antenna_strict.log, printed when it ends. The sign-off runs
+# have the machine to themselves otherwise: the top's mutant bench did not
+# start in run R41 while other runs loaded it.
 SIGNOFF_THREADS ?= 8
-PARTITION_SIGNOFF_THREADS ?= 4
 
 .PHONY: signoff
 signoff:
-	$(MAKE) --no-print-directory -j1 -f flow/flow.mk abstract-port_canceller FLOW_THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) --no-print-directory -j1 -f flow/flow.mk eco-straiten_nc FLOW_THREADS=$(SIGNOFF_THREADS)
 	mkdir -p build/logs
 	status=0; \
-	$(SIGNOFF) run signoff/port_canceller.toml -j $(PARTITION_SIGNOFF_THREADS) > build/logs/signoff_port_canceller.log 2>&1 & \
-	partition=$$!; \
-	$(MAKE) --no-print-directory -j1 -f flow/flow.mk eco-straiten_nc FLOW_THREADS=$(SIGNOFF_THREADS) || status=1; \
 	$(MAKE) --no-print-directory antenna-strict > build/logs/antenna_strict.log 2>&1 & \
 	antenna=$$!; \
-	wait $$partition || status=1; \
-	cat build/logs/signoff_port_canceller.log; \
-	$(SIGNOFF) run signoff/straiten_nc.toml -j $(SIGNOFF_THREADS) || status=1; \
+	for level in $(LEVELS); do \
+		$(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_THREADS) || status=1; \
+	done; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory handoff-readback || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \

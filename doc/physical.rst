@@ -294,8 +294,11 @@ Partition tree
 
 Before the tree (``flow/common/clock_gate_copies.tcl``), every clock gate is
 copied once for each group of at most eight registers within 120 um, found
-by splitting its registers' box at the median of the longer side, and each
-copy stands among its group and drives it through one buffer of drive 4.
+by splitting its registers' box across its longer side, and each copy stands
+among its group and drives it through one buffer of drive 4. Over eight
+registers the cut falls on a whole number of groups, so that the groups come
+out full: cut at the median, as up to run R41, the 43 gates took 535 copies
+of 5.6 registers on average, and from run R42 on 445.
 The tree builder then builds only the root's tree, with the copies, the free
 registers and the SRAMs as its sinks, grouped by eight within 100 um (its
 default had grouped the gates by four over 1,569 um). A gate has a weak
@@ -314,12 +317,22 @@ After the tree (``flow/common/clock_balance.tcl``):
   is padded at its root until its mean arrival is within 0.15 ns of the
   latest one, at most two pads a round over up to six rounds, since a pad
   that drives a gate or a leaf takes more than its nominal 0.1 ns. Each SRAM
-  aims 0.2 ns earlier than the rest.
+  aims 0.2 ns earlier than the rest, and each register that captures an
+  input 0.20 ns earlier (``PORT_INPUT_LEAD``, 0.35 ns up to run R41).
+  A pad drives one pin, so it is a buffer of drive 1 from run R42 on (7.3
+  um2 against drive 2's 9.1). Run R40 needed 1,520 pads, its branches'
+  mean arrivals spreading from 1.506 to 2.337 ns before padding; run R42's
+  spread from 1.508 to 2.110 ns and needed 255.
 
 The mean arrival at the partition's registers, from its clock pin at the slow
 corner, is written with its slow timing view (``clock_latency.mk`` beside the
 views), and the top reads it. The timing ECO's useful skew is held to one
-pad (0.1 ns) on a gate, inside the window.
+pad (0.1 ns) on a gate, inside the window. The ECO also holds every clock
+pin to 0.20 ns of slew at slow (``ECO_CLOCK_SLEW``), which stands for
+sign-off's 150 ps at typical, a corner that the ECO does not load: the
+partition's clock arrivals read 1.55 times slower at slow than at typical
+(1.921 against 1.243 ns, run R40), and R40's leaf pad at 215 ps at typical
+had been left alone because Liberty's own limit is far above it.
 
 Top trunk
 ~~~~~~~~~
@@ -349,6 +362,17 @@ router counted a wire under a non-default rule at about a hundred times its
 tracks (a usage of 200 in a tile for a rule two tracks wide, run R06), routed
 the trunk through the partitions' blocked area and did not converge. The
 tree builder's own rule for root nets is left off for the same reason.
+
+The balance on the placement estimate left the routed trunk unbalanced:
+sign-off's extraction of run R41 read the partition clock pins at 2.575
+(u_port0), 2.545, 2.424 and 2.407 ns (u_port3). The top's first ECO round
+(``flow/straiten_nc/partition_clock_pins.tcl``, ``ECO_CLOCK_ROUNDS = eco1``)
+therefore pads each pin that arrives more than half a pad before the latest,
+on sign-off's extraction of the routed layout, with as many buffers of drive
+16 between its trunk leaf and the pin as bring it nearest to the latest, each
+counted at 0.10 ns; the trunk leaf keeps the top's own group net. On a trial
+on R41's layout two pads on each east pin took their partitions' latest
+sinks 0.20 ns later and the flat skew at slow from 0.851 to 0.689 ns.
 
 The same balance script then pads the top's branches, with each partition
 counted at its pin arrival plus its mean internal latency. The delay that
@@ -451,9 +475,11 @@ budgets. The repair put 931 delay cells into the port band at the clock
 tree stage of run R36, and its global route overflowed by 2,419 tracks
 there. Three changes bound the repair:
 
-- the registers that capture an input aim 0.35 ns before the other
-  registers at slow (``PORT_INPUT_LEAD``), within sign-off's port register
-  skew of 0.5 ns, which leaves about 0.16 ns less to repair at fast;
+- the registers that capture an input aim ahead of the other registers at
+  slow (``PORT_INPUT_LEAD``), within sign-off's port register skew of 0.5
+  ns: 0.35 ns up to run R41, which left about 0.16 ns less to repair at
+  fast, and 0.20 ns from run R42 on, since at 0.35 the lead took over half
+  of the partition's clock window (Clock budget);
 - the flow's hold repair before routing keeps a margin of 0.05 ns, and the
   ECO repairs on sign-off's parasitics with 0.10 ns;
 - the global route allows the congestion that remains (about 1,300 tracks
@@ -495,10 +521,19 @@ Routing and repair
 ------------------
 
 Both levels run the project's global route script. The partition's
-global route ends about 1,300 tracks over in its port band, where the hold
+global route ended about 1,300 tracks over in its port band, where the hold
 repair of the revised minimum input budgets puts about 900 delay cells (a
 trial without them ended with none, run R40), and its detailed router
-clears them. The top's global route ended with
+cleared them. In R40 the upright tracks also ran out east of the SRAM column:
+Metal4 stood full over about 430 um of the logic between the channels' mouths
+and the port band, and the global router took the normaliser's net into
+``matrix_fields[99]`` 550 um east around it and 900 um back, where the repair
+then put eight repeaters (1.5 ns of the worst path, -0.715 ns at sign-off),
+while Metal2 used 47% of the tracks that its derate of 0.65 left. From run
+R42 on the partition derates Metal2 by 0.50 (``GRT_METAL2_ADJUSTMENT``),
+which opens 43% more of it to the global router: R42's global route ended
+334 tracks over (1,344 in R40), and the worst slack before its repair read
+-1.23 ns against R40's -3.51. The top's global route ended with
 about 130 tracks over at the east end of the bit loading SRAM, where its
 words and the first bank's broadcast turn (runs R09 to R35). With the SRAM
 70 um further west and Metal5 over it derated as elsewhere, about 20 tracks
@@ -544,6 +579,13 @@ reads sign-off's own extraction of that layout at each corner. A round
   level sets none); both margins stand for the nets that the round changes,
   which it can only estimate, and each level's configuration names the run
   whose gap between the round's own figures and sign-off's set them;
+- reads sign-off's SPEF again over fresh estimates after the hold repair
+  and puts one delay cell (``ECO_HOLD_CELL``) in front of each register or
+  SRAM pin still short of half the hold margin, where its setup slack leaves
+  ``ECO_HOLD_SETUP_ROOM`` (1 ns): the repair had read the top's
+  ``eq_data[14]`` path as mended in three rounds without adding a cell to it
+  (it had only changed the session's parasitics of the port's net), and
+  sign-off read it at -0.065 ns (run R41);
 - buffers every SRAM output whose net is over 90% of the SRAM's 64 fF
   last, beside the SRAM pin, because setup repair can size an SRAM output's
   loads past the limit;
@@ -552,8 +594,9 @@ reads sign-off's own extraction of that layout at each corner. A round
   in place only the nets that its pins took on, with up to three rounds of
   antenna repair.
 
-In the rounds named in ``ECO_CLOCK_ROUNDS`` (the partition's last) two clock
-steps come first, on sign-off's parasitics:
+In the rounds named in ``ECO_CLOCK_ROUNDS`` (the partition's last, the top's
+first) clock steps come first, on sign-off's parasitics. The top's own step
+balances its partition clock pins (Top trunk); the partition has two:
 
 - useful skew, where a clock gate whose registers miss ``ECO_SKEW_TARGET``
   (0.15 ns) is delayed by pads at its clock input, as many as the target

@@ -15,7 +15,11 @@ if {![info exists ::env(ECO_SPEF_DIR)] || $::env(ECO_SPEF_DIR) eq ""} {
   utl::error FLW 990 "ECO_SPEF_DIR must name sign-off's parasitics folder of this layout."
 }
 
-proc read_signoff_spef {} {
+# After the repair has changed nets, the share of drivers that the SPEF no
+# longer names can pass 1% (run R42's first round: 496 of 49,194 after its
+# setup repair); those keep their estimates, so only the first read is held
+# to the limit.
+proc read_signoff_spef {{check 1}} {
   foreach corner $::env(CORNERS) {
     set files [glob -nocomplain $::env(ECO_SPEF_DIR)/${corner}_*.spef]
     if {[llength $files] != 1} {
@@ -28,7 +32,7 @@ proc read_signoff_spef {} {
   set text [sta::redirect_string_end]
   regexp {Found (\d+) unannotated drivers} $text -> missing
   set drivers [llength [get_nets *]]
-  if {$missing > $drivers / 100} {
+  if {$check && $missing > $drivers / 100} {
     utl::error FLW 989 "$missing of $drivers drivers have no parasitics in $::env(ECO_SPEF_DIR)."
   }
 }
@@ -414,14 +418,6 @@ proc pin_by_name {name} {
 # Liberty's so that rerouted nets keep some room.
 proc electrical_misses {} {
   set_max_transition [expr {0.9 * [rsz::default_max_slew] * 1e9}] [current_design]
-  # Sign-off holds clock pins to 150 ps at the typical corner, which this
-  # session does not load. ECO_CLOCK_SLEW is that limit at the slow corner:
-  # the partition's clock arrivals read 1.55 times slower there (1.921 ns
-  # against 1.243, run R40), and a leaf pad at 215 ps at typical had been
-  # left alone, since Liberty's limit is far above either.
-  if {[info exists ::env(ECO_CLOCK_SLEW)]} {
-    set_max_transition -clock_path $::env(ECO_CLOCK_SLEW) [all_clocks]
-  }
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -violators
   set text [sta::redirect_string_end]
@@ -438,6 +434,30 @@ proc electrical_misses {} {
       set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
     }
     foreach driver $pin { dict set drivers [get_full_name $driver] 1 }
+  }
+  # Sign-off holds clock pins to 150 ps at the typical corner, which this
+  # session does not load. ECO_CLOCK_SLEW is that limit at the slow corner:
+  # the partition's clock arrivals read 1.55 times slower there (1.921 ns
+  # against 1.243, run R40), and a leaf pad at 215 ps at typical had been
+  # left alone, since Liberty's limit is far above either. The driver of
+  # every clock net with a sink over it counts as a miss. A clock-path
+  # transition limit in the SDC did not serve: report_check_types left out
+  # a pad's pin at 0.392 ns at slow under a limit of 0.20 (run R42), which
+  # sign-off then read at 231 ps at typical.
+  if {[info exists ::env(ECO_CLOCK_SLEW)]} {
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net getSigType] ne "CLOCK"} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set slew [get_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+        if {$slew ne "" && $slew > $::env(ECO_CLOCK_SLEW)} {
+          dict set drivers "[[$driver getInst] getName]/[[$driver getMTerm] getName]" 1
+          break
+        }
+      }
+    }
   }
   return [dict keys $drivers]
 }
@@ -624,7 +644,7 @@ if {[info exists ::env(ECO_HOLD_CELL)]} {
   set hold_cells 0
   for {set pass 1} {$pass <= 3} {incr pass} {
     estimate_parasitics -placement
-    read_signoff_spef
+    read_signoff_spef 0
     set added 0
     foreach entry [hold_leftovers [expr {$hold_margin / 2}]] {
       lassign $entry pin hold
@@ -658,7 +678,7 @@ if {[info exists ::env(ECO_HOLD_CELL)]} {
     if {!$added} break
   }
   estimate_parasitics -placement
-  read_signoff_spef
+  read_signoff_spef 0
   utl::info FLW 955 "Hold cells added after the repair: $hold_cells."
 }
 
