@@ -147,14 +147,28 @@ eco_inputs = md5sum $(FLOW_WORK)/$(1)/results/ihp-sg13g2/$(1)/$(ECO_FROM)/6_fina
 	$(FLOW_WORK)/$(1)/results/ihp-sg13g2/$(1)/$(ECO_FROM)/6_final.sdc \
 	$(PROJECT_DIR)/flow/common/eco_timing.tcl $(PROJECT_DIR)/flow/$(1)/config.mk | cut -d' ' -f1
 eco_stamp = $(FLOW_WORK)/$(1)/results/ihp-sg13g2/$(1)/$(ECO_TO)/eco_inputs.md5
+# OpenROAD's setup repair crashed on the layout of the top's third round in
+# run R43 (Signal 11 in GlobalRouter::addDirtyNet, from dbInst::swapMaster),
+# at its first move, with any thread count and with only the layout, the
+# SPEF and the SDC loaded. A round that crashes so keeps the layout of the
+# round before, with a note (ECO_CRASHED.txt) beside it that the README's
+# open items must then name; any other failure stops the build.
+eco_dir = $(FLOW_WORK)/$(1)/results/ihp-sg13g2/$(1)/$(2)
+eco_log = $(FLOW_WORK)/$(1)/logs/ihp-sg13g2/$(1)/$(ECO_TO)/6_0_eco.log
+eco_crash_note = $(FLOW_WORK)/$(1)/results/ihp-sg13g2/$(1)/$(ECO_TO)/ECO_CRASHED.txt
 
 eco-round-port_canceller eco-round-straiten_nc: eco-round-%:
 	if [ -f $(call eco_stamp,$*) ] && [ -f $(FLOW_WORK)/$*/results/ihp-sg13g2/$*/$(ECO_TO)/6_final.gds ] && \
 		[ "$$($(call eco_inputs,$*))" = "$$(cat $(call eco_stamp,$*))" ]; then \
 		echo "ECO round $(ECO_TO) of $* is up to date."; exit 0; fi; \
-	rm -f $(call eco_stamp,$*); \
-	$(MAKE) --no-print-directory -f $(FLOW_MK) eco-run-$* ECO_FROM=$(ECO_FROM) ECO_TO=$(ECO_TO) && \
-	$(call eco_inputs,$*) > $(call eco_stamp,$*)
+	rm -f $(call eco_stamp,$*) $(call eco_crash_note,$*) $(call eco_log,$*); \
+	if $(MAKE) --no-print-directory -f $(FLOW_MK) eco-run-$* ECO_FROM=$(ECO_FROM) ECO_TO=$(ECO_TO); then \
+		$(call eco_inputs,$*) > $(call eco_stamp,$*); \
+	elif grep -q "^Signal 11 received" $(call eco_log,$*); then \
+		echo "ECO round $(ECO_TO) of $* crashed in OpenROAD (Signal 11, $(call eco_log,$*)); it keeps the layout of round $(ECO_FROM)." | tee $(call eco_crash_note,$*); \
+		cp $(call eco_dir,$*,$(ECO_FROM))/6_* $(call eco_dir,$*,$(ECO_TO))/ && \
+		$(call eco_inputs,$*) > $(call eco_stamp,$*); \
+	else exit 1; fi
 
 .PHONY: eco-run-port_canceller eco-run-straiten_nc
 eco-run-port_canceller eco-run-straiten_nc: eco-run-%:

@@ -613,7 +613,10 @@ if {[llength $long]} {
 # Setup repair sizes and swaps only. Its own rebuffering strung 30 single
 # buffers on the accumulator path of the first ECO round (-0.89 ns at
 # sign-off), and the long wires are buffered above.
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering -verbose
+# Pin swaps are left out: one crashed the top's last round of run R43
+# (a segmentation fault in SwapPinsMove::swapPins, through the global
+# router's dirty-net callback on dbITerm::disconnect).
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering -skip_pin_swap -verbose
 # Hold takes ECO_HOLD_MARGIN where the level sets one, else the flow's margin.
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : $::env(HOLD_SLACK_MARGIN)}]
 repair_timing -hold -hold_margin $hold_margin -verbose
