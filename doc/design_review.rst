@@ -96,8 +96,12 @@ First review
        rebuilt levels read 4.731 ns and 0.639 ns at slow, on estimated
        parasitics (``runs/r36_r41_clock_rework.rst``). ``make flat-timing``
        on the routed runs R40 and R41 reads 4.887 ns of insertion (met) and
-       0.851 ns of skew at slow (missed; 0.435 ns at fast, met), listed in
-       ``signoff/pending``.
+       0.851 ns of skew at slow (missed; 0.435 ns at fast, met). With the
+       input capture registers' lead cut to 0.20 ns and the partition pins
+       balanced on sign-off's extraction in the top's first ECO round, the
+       routed runs R42 and R43 read 4.621 ns of insertion and 0.597 ns of
+       skew at slow, 0.342 ns at fast, all met (``runs/r42_r43_closure.rst``).
+       These are development runs; the clean ``make signoff`` has not run.
    * - R8
      - The top's own estimate of 10,000 cells is below the plan's own count of
        its registers and multipliers, and could mislead the sizing rule.
@@ -124,7 +128,10 @@ First review
        80 um band at 46% density. With the revised minimum input budgets
        the hold repair adds about 900 delay cells there, and the global
        route of runs R36 to R40 overflowed in the band; a 140 um band did
-       not help (``runs/r36_r41_clock_rework.rst``).
+       not help (``runs/r36_r41_clock_rework.rst``). In run R42, with
+       Metal2 derated less in the partition's global route, the band
+       ended 334 tracks over (from 1,344), which the detailed router
+       cleared (``runs/r42_r43_closure.rst``).
 
 Second review
 -------------

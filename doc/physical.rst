@@ -261,26 +261,31 @@ The budget below holds at slow with late derates. Fast scales with the
 cells and is held to the same skew.
 
 ==========================================  ==========  ==============  ==================
-item                                        budget      margin          R40, R41 routed
+item                                        budget      margin          R42, R43 routed
 ==========================================  ==========  ==============  ==================
-top: ``clk`` to each partition clock pin    2.5 ns      pins in 0.1 ns  2.41 to 2.58 ns
-partition: pin to its latest sink           2.3 ns                      2.27 ns
-insertion, latest sink                      4.8 ns      0.3 ns to 5.1   4.879 ns
+top: ``clk`` to each partition clock pin    2.5 ns      pins in 0.1 ns  2.40 to 2.57 ns
+                                                                        before the ECO's
+                                                                        pads
+partition: pin to its latest sink           2.3 ns                      2.00 to 2.02 ns
+insertion, latest sink                      4.8 ns      0.3 ns to 5.1   4.621 ns
 partition window: branches                  0.15 ns     pads round down
 partition window: SRAMs ahead               0.20 ns
 partition window: useful skew               0.10 ns     one pad
-partition window: input capture ahead       0.35 ns
-partition window, total                     0.60 ns                     0.66 ns
-top's own sinks                             in the partitions' window   0.36 ns
-skew                                        0.70 ns     none            0.866 ns
+partition window: input capture ahead       0.20 ns
+partition window, total                     0.45 ns                     0.527 ns
+top's own sinks                             in the partitions' window   0.418 ns
+skew                                        0.70 ns     0.15 ns         0.597 ns
 ==========================================  ==========  ==============  ==================
 
-The routed figures are ``make``-style flat runs of R40's and R41's layouts
-before their ECO rounds (``runs/r36_r41_clock_rework.rst``). The budget was
-first written without the input capture registers' lead, which the revised
-minimum input budgets brought in (Port budgets), and with it the skew has
-no margin left. The routed trunk also reached the west pins 0.15 ns after
-the east ones, which the balance on the placement estimate did not see.
+The routed figures are ``make flat-timing`` on the final layouts of runs R42
+and R43 (``runs/r42_r43_closure.rst``). Runs R40 and R41, with the input
+capture registers 0.35 ns ahead and the pins balanced on the placement
+estimate only, read 0.66 ns inside each partition and 0.851 ns of skew; the
+lead was then cut to 0.20 ns, and the top's first ECO round pads the pins
+that sign-off's extraction of the routed trunk reads early (Top trunk). The
+partition's window still reads 0.08 ns over its budget of 0.45 ns, which
+the skew's margin of 0.15 ns (0.70 against the window and the pins' 0.1 ns)
+takes.
 
 The margin under 5.1 ns covers the gap between the flow's estimate and
 sign-off's extraction, which was 0.2 ns on the trunk of run R35. The
@@ -574,7 +579,7 @@ reads sign-off's own extraction of that layout at each corner. A round
 - removes chains of four or more single-load buffers that stand less than
   40 um apart on average, and buffers nets over 40 fF on failing paths every
   250 um;
-- repairs setup by sizing and pin swaps only, with ``ECO_SETUP_MARGIN``, and
+- repairs setup by sizing only (pin swaps too up to run R43), with ``ECO_SETUP_MARGIN``, and
   hold with ``ECO_HOLD_MARGIN`` (the flow's ``HOLD_SLACK_MARGIN`` where a
   level sets none); both margins stand for the nets that the round changes,
   which it can only estimate, and each level's configuration names the run
@@ -611,6 +616,16 @@ balances its partition clock pins (Top trunk); the partition has two:
 Run first on the base layout the clock steps made 45 pads and 215 hold
 buffers and read 0.3 ns worse than a plain round (run R23), so they wait for
 the last round, where few paths are left to move.
+
+OpenROAD's setup repair crashed in the top's fourth round of run R43
+(``Signal 11`` in the global router's callback on a cell swap), also with
+other thread counts and with only the layout, SPEF and SDC loaded. A round
+that crashes so runs again with ``ECO_OWN_SIZING``, which sizes the cells of
+each failing path one at a time and keeps a size only where the endpoint's
+slack improves; if that fails too, the round keeps the layout of the round
+before, and ``ECO_CRASHED.txt`` beside it says so (``flow/flow.mk``). In R43
+the second try stopped too (``Signal 6`` in OpenSTA), and the third round's
+layout is final.
 
 The last round's variant, ``eco``, holds the final layout of each level: the
 top is built on the views of the partition's ``eco`` variant, and sign-off,

@@ -150,9 +150,11 @@ eco_stamp = $(FLOW_WORK)/$(1)/results/ihp-sg13g2/$(1)/$(ECO_TO)/eco_inputs.md5
 # OpenROAD's setup repair crashed on the layout of the top's third round in
 # run R43 (Signal 11 in GlobalRouter::addDirtyNet, from dbInst::swapMaster),
 # at its first move, with any thread count and with only the layout, the
-# SPEF and the SDC loaded. A round that crashes so keeps the layout of the
-# round before, with a note (ECO_CRASHED.txt) beside it that the README's
-# open items must then name; any other failure stops the build.
+# SPEF and the SDC loaded. A round that crashes so runs again with its own
+# sizing in place of the setup repair (ECO_OWN_SIZING), and keeps the layout
+# of the round before if that fails too, with a note (ECO_CRASHED.txt)
+# beside it that the README's open items must then name; any other failure
+# stops the build.
 eco_dir = $(FLOW_WORK)/$(1)/results/ihp-sg13g2/$(1)/$(2)
 eco_log = $(FLOW_WORK)/$(1)/logs/ihp-sg13g2/$(1)/$(ECO_TO)/6_0_eco.log
 eco_crash_note = $(FLOW_WORK)/$(1)/results/ihp-sg13g2/$(1)/$(ECO_TO)/ECO_CRASHED.txt
@@ -165,9 +167,15 @@ eco-round-port_canceller eco-round-straiten_nc: eco-round-%:
 	if $(MAKE) --no-print-directory -f $(FLOW_MK) eco-run-$* ECO_FROM=$(ECO_FROM) ECO_TO=$(ECO_TO); then \
 		$(call eco_inputs,$*) > $(call eco_stamp,$*); \
 	elif grep -q "^Signal 11 received" $(call eco_log,$*); then \
-		echo "ECO round $(ECO_TO) of $* crashed in OpenROAD (Signal 11, $(call eco_log,$*)); it keeps the layout of round $(ECO_FROM)." | tee $(call eco_crash_note,$*); \
-		cp $(call eco_dir,$*,$(ECO_FROM))/6_* $(call eco_dir,$*,$(ECO_TO))/ && \
-		$(call eco_inputs,$*) > $(call eco_stamp,$*); \
+		cp $(call eco_log,$*) $(call eco_log,$*).crashed; \
+		echo "ECO round $(ECO_TO) of $* crashed in OpenROAD (Signal 11, $(call eco_log,$*).crashed); it runs again with its own sizing in place of the setup repair." | tee $(call eco_crash_note,$*); \
+		if ECO_OWN_SIZING=1 $(MAKE) --no-print-directory -f $(FLOW_MK) eco-run-$* ECO_FROM=$(ECO_FROM) ECO_TO=$(ECO_TO) ECO_OWN_SIZING=1; then \
+			$(call eco_inputs,$*) > $(call eco_stamp,$*); \
+		else \
+			echo "ECO round $(ECO_TO) of $* failed again; it keeps the layout of round $(ECO_FROM)." | tee -a $(call eco_crash_note,$*); \
+			cp $(call eco_dir,$*,$(ECO_FROM))/6_* $(call eco_dir,$*,$(ECO_TO))/ && \
+			$(call eco_inputs,$*) > $(call eco_stamp,$*); \
+		fi; \
 	else exit 1; fi
 
 .PHONY: eco-run-port_canceller eco-run-straiten_nc

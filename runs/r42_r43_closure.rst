@@ -146,3 +146,78 @@ The same trial with R42's partition in place read 0.746 ns, because R41's
 top had balanced its own registers to R40's partition latency (1.969 ns
 against R42's 1.792): its latest register stood at 4.867 ns and R42's
 earliest partition sink at 3.729 ns. R43 rebuilds the top on R42's views.
+
+Run R43: the top on R42's views
+-------------------------------
+
+The top was built from synthesis on R42's final views (partition latency
+1.792 ns) and ran its ECO rounds. Its global route ended 19 tracks over,
+which the detailed router cleared. The first round padded u_port2's clock
+pin once and u_port3's twice (sign-off's extraction read the pins at 2.565,
+2.548, 2.447 and 2.403 ns). Each round's first report on sign-off's
+extraction of the layout it starts from:
+
+============  ==================  ===============
+round starts  setup (slow)        hold (worst)
+============  ==================  ===============
+base          -1.37 ns            -0.13 ns
+round 1       -0.39 ns            +0.03 ns
+round 2       -0.31 ns            +0.01 ns
+round 3       -0.09 ns            +0.10 ns
+============  ==================  ===============
+
+The fourth round crashed in OpenROAD's setup repair at its first move::
+
+   [INFO RSZ-0099] Repairing 9 out of 9 (100.00%) violating endpoints...
+   Signal 11 received
+    2# grt::GlobalRouter::addDirtyNet(odb::dbNet*)
+    3# grt::GRouteDbCbk::instItermsDirty(odb::dbInst*)
+    4# odb::dbInst::swapMaster(odb::dbMaster*)
+    5# rsz::BaseMove::replaceCell(sta::Instance*, sta::LibertyCell const*)
+
+The first try, with pin swaps, crashed the same way in ``SwapPinsMove``.
+It crashed again with four threads, and in a session that loaded only the
+third round's layout, its SPEF and the SDC, removed the fillers and ran the
+repair; clearing every net's guides first changed nothing. ``replace_cell``
+from Tcl on each cell of the worst path did not crash. A run with the
+project's own sizing in place of the repair (``ECO_OWN_SIZING``) stopped in
+OpenSTA (``Signal 6``, an index into a graph edge table). The third round had
+swapped pins on 37 instances and the rounds before it on fewer; the rounds
+now leave pin swaps out, but that this was the cause was not shown. A round
+that crashes now runs again with the own sizing and, failing that, keeps the
+round before's layout, with ``ECO_CRASHED.txt`` beside it (``flow/flow.mk``);
+R43's final layout is its third round's.
+
+Sign-off of R43 (``runs/excerpts/r43_top_signoff.txt``): ``SIGNOFF FAIL``,
+27 groups passed; setup -0.094 ns on one path (``u_table.word[37]`` to
+``g_lane[2].u_scaler.product_low_q[18]``), one pin at 300.7 fF against 300,
+hold +0.092 ns, ``levels`` and ``record`` open. The partition's sign-off of
+R42 (``runs/excerpts/r42_partition_signoff.txt``): ``SIGNOFF OPEN``, 28
+groups passed, with the clock slew at ``port[0]`` and ``record`` open.
+
+Flat timing and the other checks
+--------------------------------
+
+``make flat-timing`` on R42 and R43 (``runs/excerpts/r42_r43_flat_timing.txt``):
+
+=====================  ==================  ==================  ==============
+figure                 R40, R41            R42, R43            limit
+=====================  ==================  ==================  ==============
+insertion, slow        4.887 ns            4.621 ns            5.1 ns
+skew, slow             0.851 ns            0.597 ns            0.7 ns
+skew, fast             0.435 ns            0.342 ns            0.7 ns
+partition spread, slow 0.64 ns             0.527 ns
+top's own spread, slow 0.341 ns            0.418 ns
+setup, slow            -0.715 ns           +0.060 (partitions), 0
+                       (partitions)        -0.094 (top)
+hold, worst            -0.139 ns (top)     +0.060 ns (top, fast) 0
+=====================  ==================  ==================  ==============
+
+``make flat-budgets`` passes (``runs/excerpts/budgets_r42_r43.txt``). ``make
+check-layout`` passes: utilization 53.72%, channels 30.24 um, no TopMetal2
+line wider than 5 um. ``make antenna-strict`` passes on R43's GDS: 82
+markers, none over 220, worst 201.3 on Metal3, 24.5 minutes
+(``runs/excerpts/r43_antenna_strict.txt``).
+
+No post-clock-tree trial (``make flat-trial``) was made for R42 and R43;
+they were judged on the routed layouts.

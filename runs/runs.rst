@@ -494,3 +494,25 @@ cells only, without the SRAMs.
      - 0 (main rules)
      - 504,650
      - ``r36_r41_clock_rework.rst``
+   * - R42
+     - 9930dd2, ECO rounds with a613724's first-read SPEF check
+     - partition
+     - routed from R40's placement (Metal2 derated 0.50, full gate copy groups, pads of drive 1, input lead 0.20 ns), three ECO rounds, whole sign-off: SIGNOFF OPEN (clock slew at one pin, record)
+     - +0.060
+     - 0
+     - +0.096
+     - 334 (cleared by the detailed router)
+     - 0
+     - 645,021
+     - ``r42_r43_closure.rst``
+   * - R43
+     - 9930dd2, ECO rounds with a613724's first-read SPEF check
+     - top
+     - synthesis to GDS on R42's final views, three of four ECO rounds (the fourth crashed in OpenROAD), whole sign-off: SIGNOFF FAIL (setup on one path, capacitance on one pin; levels and record open)
+     - -0.094
+     - -0.094
+     - +0.092
+     - 19 (cleared by the detailed router)
+     - 0 (main rules)
+     - 495,329
+     - ``r42_r43_closure.rst``

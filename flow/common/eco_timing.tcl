@@ -616,7 +616,45 @@ if {[llength $long]} {
 # Pin swaps are left out: one crashed the top's last round of run R43
 # (a segmentation fault in SwapPinsMove::swapPins, through the global
 # router's dirty-net callback on dbITerm::disconnect).
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering -skip_pin_swap -verbose
+# A round that OpenROAD's setup repair crashed on runs again with
+# ECO_OWN_SIZING = 1 (flow/flow.mk), which sizes the cells of each failing
+# path itself, one cell at a time, and keeps a size only where its endpoint's
+# slack improved.
+proc own_setup_sizing {margin passes} {
+  set kept 0
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set ends [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max $margin]
+    if {![llength $ends]} break
+    set changed 0
+    foreach end $ends {
+      set end_pin [$end pin]
+      foreach pin [[$end path] pins] {
+        if {[get_property $pin direction] ne "output"} continue
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$cell eq ""} continue
+        set master [get_property $cell ref_name]
+        set other [stronger_size $cell]
+        if {$other eq ""} continue
+        set before [get_property $end_pin slack_max]
+        replace_cell $cell $other
+        if {[get_property $end_pin slack_max] > $before + 0.001} {
+          incr kept
+          incr changed
+        } else {
+          replace_cell $cell $master
+        }
+      }
+    }
+    utl::info FLW 954 [format "Own sizing pass %d: %d failing endpoints, %d cells sized up." $pass [llength $ends] $changed]
+    if {!$changed} break
+  }
+  return $kept
+}
+if {[info exists ::env(ECO_OWN_SIZING)] && $::env(ECO_OWN_SIZING)} {
+  utl::info FLW 953 "Cells sized up on failing paths: [own_setup_sizing $::env(ECO_SETUP_MARGIN) 3]."
+} else {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering -skip_pin_swap -verbose
+}
 # Hold takes ECO_HOLD_MARGIN where the level sets one, else the flow's margin.
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : $::env(HOLD_SLACK_MARGIN)}]
 repair_timing -hold -hold_margin $hold_margin -verbose

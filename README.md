@@ -8,75 +8,81 @@ it, and updates a per-tone 3x3 RLS predictor. It is built in IHP SG13G2 at
 115 MHz as a top level, `straiten_nc`, with four copies of one hardened
 partition, `port_canceller`, and 17 512x64 SRAMs.
 
-![Top level after routing and its ECO rounds, run R41](runs/layout_straiten_nc.png)
+![Top level after routing and its ECO rounds, run R43](runs/layout_straiten_nc.png)
 
-The design is **not signed off**. The last whole sign-off of both levels on
-one set of scripts is R34 (partition, `SIGNOFF PASS`, commit b526253) and
-R35 (top, `SIGNOFF OPEN` on one flop output at 332.6 fF, layout of R30). Their
-flat timing missed the clock limits by far: 6.506 ns of insertion and
-1.846 ns of skew at slow.
+The design is **not signed off**. The last pass, runs R42 (partition) and R43
+(top), on the scripts of commit a613724, ends with the partition's sign-off
+`SIGNOFF OPEN` (one clock pin at 231 ps of slew against 150, and the run
+was not recorded) and the top's `SIGNOFF FAIL`: setup misses by 0.094 ns on
+one path and one pin drives 300.7 fF against 300, because OpenROAD crashed
+in the top's fourth ECO round and the third round's layout stands. Flat
+timing meets the clock limits for the first time: 4.621 ns of insertion
+(limit 5.1) and 0.597 ns of skew at slow (limit 0.7), 0.342 ns at fast, hold
+met everywhere, and setup met in every partition context (+0.060 ns); only
+the top's own path misses. One clean `make signoff` on a single commit,
+which the closure needs, has not been run yet.
 
-Both clock trees have since been rebuilt to a clock budget
-(`doc/physical.rst`, Clock budget), the partition's port budgets carry their
-one revision, and the top routes in under an hour. Runs R36 to R41 on those
-scripts (`runs/r36_r41_clock_rework.rst`):
+What changed since R40 and R41, each at its cause
+(`runs/r42_r43_closure.rst`):
 
-- Flat timing on the final layouts of both levels reads 4.887 ns of
-  insertion (limit 5.1, met) and 0.851 ns of skew at slow (limit 0.7,
-  missed), 0.435 ns at fast (met). The skew is the input capture registers'
-  lead of 0.35 ns inside each partition and an east-west offset of 0.15 ns
-  between the partition pins on the routed trunk.
-- Every flat figure lies inside the revised port budgets, and the strict
-  antenna deck passes on the top's GDS.
-- The partition's whole sign-off of R40 fails setup by 0.715 ns on 8
-  endpoints (the normaliser's, which R34 closed with 0.6 ns of useful skew,
-  now held to 0.1 ns) and the clock slew limit at 5 register pins (215 ps
-  at typical against 150), and its utilization is 54.5% against 52 +- 2%.
-  The top's sign-off of R41 misses one hold endpoint by 0.065 ns, after two of its four ECO
-  rounds.
-- One clean `make signoff` on a single commit, which the closure needs, has
-  not been run.
+- Partition setup (-0.715 ns in R40, +0.060 ns in R42): the global router
+  had taken a critical net 550 um east around a region whose upright
+  tracks were full and 900 um back; Metal2 is now derated 0.50 instead of
+  0.65 in the partition's global route.
+- Flat skew (0.851 ns, now 0.597 ns): the input capture registers' lead
+  fell from 0.35 to 0.20 ns, and the top's first ECO round pads the
+  partition clock pins that sign-off's extraction of the routed trunk reads
+  early.
+- Partition utilization (54.51%, now 53.72%) and power (24.1 mW, now 19.0 mW):
+  gate copies cut on whole groups of eight (445, from 535), clock pads of
+  drive 1, and 255 pads instead of 1,520.
+- Top hold (-0.065 ns, now +0.092 ns): the hold repair had read the
+  top's `eq_data[14]` path as mended without adding a cell to it; the ECO
+  now reads sign-off's SPEF again after the repair and puts a delay cell
+  at each pin still short.
 
 ## Targets and results
 
 The first measured column is the last whole sign-off on one set of scripts
 before the clock rework (R34 on b526253, R35 on the layout of R30 from
-e852fae). The second is the development pass on the reworked scripts of
-91399ca (partition R40 with its three ECO rounds, top R41 with two of its
-four), each level signed off whole.
+e852fae). The second is R40 and R41 (91399ca), the first pass on the
+reworked clock trees. The third is R42 and R43 (a613724), each level signed
+off whole: the partition with its three ECO rounds, the top with three of
+its four (the fourth crashed in OpenROAD).
 
-| target | limit | R34, R35 | R40, R41 (91399ca) |
-|---|---|---|---|
-| partition sign-off | `SIGNOFF PASS` | pass, 28 checks | fail: setup, clock slew, record (27 passed) |
-| top sign-off | `SIGNOFF PASS` | open: one capacitance pin | fail: one hold endpoint, the partition, record, and a mutant bench that did not start (26 passed) |
-| clock, slow corner with OCV, partition | 8.70 ns | setup +0.130 ns, hold +0.016 ns | setup -0.715 ns on 8 endpoints, hold +0.101 ns |
-| clock, slow corner with OCV, top | 8.70 ns | setup +0.239 ns, hold +0.100 ns | setup +0.019 ns, hold -0.065 ns at fast on one input |
-| tone rate | one tone every 48 cycles (`NUM_CMAC` = 1) | 48 cycles | 48 cycles |
-| latency without back-pressure | 18 cycles | 15 cycles | 15 cycles |
-| die area, top / partition | 11,460,000 / 2,385,000 um2 | 11,456,106 / 2,382,402 um2 (outline) | passes at both levels (goals) |
-| mutants caught (all / control) | 26 of 30 / 14 of 20 | both levels pass | both pass (the top's in a run of its own, after its bench did not start in the whole run) |
-| coverage (lines / branches) | 90% / 90% | top 100% / 100%, partition 99.3% / 98.9% | both levels pass |
-| slew, capacitance, fanout | Liberty's | partition passes; top: 332.6 fF against 300 | both pass; 5 partition clock pins at 215 ps against 150 ps (clock slew) |
-| port register skew, partition | 0.5 ns from the mean | 0.108 ns | passes |
-| partition utilization | 52 +- 2% | 53.7% | 54.51%, missed |
-| channels between partitions | 40 um | 30.24 um | 30.24 um |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | no line over 5 um | no line over 5 um |
-| scan shift, every chain | all 24 chains | 24 of 24 | 24 of 24 chains pass (`make scan-shift`) |
-| setup, flat | 8.70 ns | +0.130 ns, -0.093 ns in u_port3 | -0.715 ns in each partition, +0.019 ns at the top |
-| hold, flat | 0 | +0.080 ns | -0.139 ns at slow, -0.087 ns at fast, both at the top's eq_data[14] |
-| insertion delay, flat | 5.1 ns | 6.506 ns, missed | 4.887 ns at slow, met |
-| skew, flat | 0.7 ns | 1.846 ns slow, 0.820 ns fast | 0.851 ns at slow, missed; 0.435 ns at fast |
-| port budgets, flat | the partition's SDC | 26 figures outside the first budgets | every figure inside the revised budgets (`make flat-budgets` passes) |
-| static IR drop | 3% (2.0% partition, 1.0% top) | both pass | both pass |
-| DRC, LVS, antenna | clean | both pass; top without the kit's extra rules | both pass; top without the kit's extra rules |
-| strict antenna deck, top GDS | ratio 220 | 12 of 66 markers over, ratio 244.6 | 28 markers, none over, worst 201.6 (`make antenna-strict`, 21.2 min) |
-| top route time | | about 3 hours of detailed routing | 46 minutes from synthesis to the final report |
-| planned size, partition / top's own | 20,000 / 10,000 cells | 37,516 / 18,335 logic cells (R01, cd4191c) | |
+| target | limit | R34, R35 | R40, R41 (91399ca) | R42, R43 (a613724) |
+|---|---|---|---|---|
+| partition sign-off | `SIGNOFF PASS` | pass, 28 checks | fail: setup, clock slew, record | open: clock slew at one pin, record (28 passed) |
+| top sign-off | `SIGNOFF PASS` | open: one capacitance pin | fail: one hold endpoint, the partition, record, mutant bench | fail: setup on one path, capacitance on one pin; open: the partition, record (27 passed) |
+| clock, slow corner with OCV, partition | 8.70 ns | setup +0.130 ns, hold +0.016 ns | setup -0.715 ns, hold +0.101 ns | setup +0.060 ns, hold +0.096 ns |
+| clock, slow corner with OCV, top | 8.70 ns | setup +0.239 ns, hold +0.100 ns | setup +0.019 ns, hold -0.065 ns | setup -0.094 ns on one path, hold +0.092 ns |
+| tone rate | one tone every 48 cycles (`NUM_CMAC` = 1) | 48 cycles | 48 cycles | 48 cycles |
+| latency without back-pressure | 18 cycles | 15 cycles | 15 cycles | 15 cycles |
+| die area, top / partition | 11,460,000 / 2,385,000 um2 | 11,456,106 / 2,382,402 um2 (outline) | passes at both levels | passes at both levels |
+| mutants caught (all / control) | 26 of 30 / 14 of 20 | both levels pass | both pass (the top's in a run of its own) | both levels pass |
+| coverage (lines / branches) | 90% / 90% | top 100% / 100%, partition 99.3% / 98.9% | both levels pass | both levels pass |
+| slew, capacitance, fanout | Liberty's | partition passes; top 332.6 fF | 5 partition clock pins at 215 ps | partition: one clock pin at 231 ps against 150; top: one pin at 300.7 fF against 300 |
+| port register skew, partition | 0.5 ns from the mean | 0.108 ns | passes | 0.238 ns |
+| partition utilization | 52 +- 2% | 53.7% | 54.51%, missed | 53.72% |
+| channels between partitions | 40 um | 30.24 um | 30.24 um | 30.24 um |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | no line over 5 um | no line over 5 um | no line over 5 um |
+| scan shift, every chain | all 24 chains | 24 of 24 | 24 of 24 | 24 of 24 (`make scan-shift`) |
+| setup, flat | 8.70 ns | +0.130 ns, -0.093 ns in u_port3 | -0.715 ns in each partition | +0.060 ns in each partition, -0.094 ns at the top |
+| hold, flat | 0 | +0.080 ns | -0.139 ns at the top | +0.060 ns (top, fast), met everywhere |
+| insertion delay, flat | 5.1 ns | 6.506 ns, missed | 4.887 ns | 4.621 ns at slow, met |
+| skew, flat | 0.7 ns | 1.846 ns slow, 0.820 ns fast | 0.851 ns slow, missed | 0.597 ns at slow, 0.342 ns at fast, met |
+| port budgets, flat | the partition's SDC | 26 figures outside the first budgets | inside the revised budgets | inside the revised budgets (`make flat-budgets` passes) |
+| static IR drop | 3% (2.0% partition, 1.0% top) | both pass | both pass | both pass (0.10% and 0.11%) |
+| DRC, LVS, antenna | clean | both pass; top without the kit's extra rules | both pass; top without the kit's extra rules | both pass; top without the kit's extra rules |
+| strict antenna deck, top GDS | ratio 220 | 12 of 66 markers over | 28 markers, worst 201.6 | 82 markers, none over, worst 201.3 (24.5 min) |
+| power, partition / top | | 15.2 / 71.0 mW | 24.1 / 112.6 mW | 19.0 / 90.8 mW |
+| planned size, partition / top's own | 20,000 / 10,000 cells | 37,516 / 18,335 logic cells (R01, cd4191c) | | |
 
 Slack is sign-off's, at the slow corner (1.08 V, 125 C) with 5% OCV and
 0.26 ns setup uncertainty on extracted parasitics. Flat figures are `make
 flat-timing` on the final layouts of each pass. Records are in `runs/`; the
-clock rework and runs R36 to R41 are in `runs/r36_r41_clock_rework.rst`.
+clock rework and runs R36 to R41 are in `runs/r36_r41_clock_rework.rst`,
+runs R42 and R43 in `runs/r42_r43_closure.rst`.
 
 ## RTL freeze
 
@@ -89,42 +95,40 @@ from here needs a reason from a report, a review or a failing test.
 
 ## Open items
 
-Every miss of R40 and R41 stands in `signoff/pending` with its figure.
+Every miss of R42 and R43 stands in `signoff/pending` with its figure.
 
-- Flat skew is 0.851 ns at slow against 0.7. Inside each partition the
-  input capture registers run 0.35 ns early, so that the revised minimum
-  input budget of -0.4 ns needs fewer hold cells, and the routed trunk
-  reaches the west pins 0.15 ns after the east ones. The next pass lowers
-  the lead and balances the four pins on sign-off's extraction of the
-  routed trunk in the top's ECO.
-- The partition misses setup by 0.715 ns on 8 normaliser endpoints, which
-  R34 closed with 0.6 ns of useful skew; inside the clock budget a gate
-  may now take 0.1 ns, so the paths must be fixed at their cause. The
-  ECO's own session also read each round 0.35 to 1.8 ns better than
-  sign-off.
-- Partition utilization is 54.51% against 52 +- 2%, and the partition's
-  power 24.1 mW against 15.2 mW in R34: 535 gate copies and 1,520 clock
-  pads, and about 900 hold cells for the revised minimum budgets.
-- Five partition clock pins see 215 ps of slew at typical against 150: a
-  leaf pad that the legalizer put 80 um above its registers in the full
-  port band.
-- The top misses hold by 0.065 ns at fast on one input (`eq_data[14]`), and
-  ran two of its four ECO rounds in this pass.
-- The top's mutant run did not start in R41's whole sign-off (`Text file
-  busy` from the bench launcher while other runs loaded the machine). Run
-  again on its own (`signoff run --only mutants`), it passed.
-- The partition's global route ends about 1,300 tracks over in its port band
-  with the revised budgets' hold cells, and the detailed router clears it.
+- OpenROAD crashed in the top's fourth ECO round of R43, in its setup repair
+  (`Signal 11` in `GlobalRouter::addDirtyNet` from `dbInst::swapMaster`, at
+  the first move). It crashed again with four threads and in a session that
+  loaded only the third round's layout, its SPEF and the SDC; a trial with
+  the project's own sizing in place of the repair stopped in OpenSTA
+  (`Signal 6`, a graph table index). The third round had swapped pins on 37
+  instances, and the rounds now leave pin swaps out, but whether that was
+  the cause was not shown. The round keeps the third round's layout
+  (`flow/flow.mk` writes `ECO_CRASHED.txt` beside it), and with it the top
+  misses setup by 0.094 ns on one path (`u_table.word[37]` to
+  `g_lane[2].u_scaler.product_low_q[18]`) and one pin drives 300.7 fF
+  against 300.
+- One partition clock pin (`port[0]`) sees 231 ps of slew at typical against
+  150: its pad stands 68 um from the register in the full port band. The
+  ECO's clock slew step had missed it and now reads the clock sinks' slews
+  itself; one more round with it read the pin at 0.134 ns at slow on a
+  trial, but R42 was not rebuilt.
+- Neither level's whole run is recorded, so `record` stays open at both.
+- The partition's global route ends 334 tracks over (R42, from 1,344) and
+  the top's 19, which the detailed routers clear.
 - The top's DRC leaves out the kit's extra rules (`decks.extra_rules =
   false`), as sign-off's release does above 10,000 cells. Run with them on
   R13's merged GDS, the front-end and latch-up parts had not ended after 2
-  hours 25 minutes. The other extra parts found 4 M3.d and 1 M4.d markers on
-  partition pin landings (a Via3 on a Via2 over the Metal2 pin, 0.74 um
-  inside the partition). Measured in the flow's own GDS with their via
-  enclosures, these islands are 0.1459 um2 against 0.144, and none is under
-  the limit there; the layout that sign-off checked lacks the vias' Metal3
-  and Metal4 parts at those six landings. The extra rules were not run on
-  R41.
+  hours 25 minutes, and the other extra parts found 4 M3.d and 1 M4.d markers
+  on partition pin landings, where the layout that sign-off checked lacks
+  the vias' Metal3 and Metal4 parts (in the flow's own GDS these islands are
+  0.1459 um2 against 0.144). On R41's final GDS the kit's back-end tables
+  (`run_drc.py --no_feol --no_density`, 2 parts) had all ended after 51
+  minutes, with no marker other than 5,120 `metal1_pin_Offgrid` markers on
+  Metal1 pin shapes of the top cell, which were not traced; the rule set
+  that holds M3.d and M4.d (`sg13g2_maximal`) had not ended after 74 minutes
+  and was stopped. Not run on R43.
 - The flow and sign-off read the flow platform's standard-cell Liberty
   (revision 0.1.3). The kit's 0.1.4 changes no timing table that matters but
   opens each input pin's capacitance into a range 5 to 25% wider, which
