@@ -67,12 +67,15 @@ ci-early:
 # command on each level, partition first, gathers the hand-off views from
 # the final databases and the sign-off runs, and runs the project's own
 # checks. Every check runs even when one before it fails, and the target
-# fails if any did. The strict antenna deck (about 20 minutes on one core)
-# runs beside the sign-off runs and the checks after them, with its output
-# in build/logs/antenna_strict.log, printed when it ends. The sign-off runs
-# have the machine to themselves otherwise: the top's mutant bench did not
-# start in run R41 while other runs loaded it.
+# fails if any did. The strict antenna deck and the scan shift simulation
+# (about 25 and 20 minutes, one core each) run beside the sign-off runs and
+# the checks after them, with their output in build/logs/, printed when
+# they end. The sign-off runs have the machine to themselves otherwise: the
+# top's mutant bench did not start in run R41 while other runs loaded it.
 SIGNOFF_THREADS ?= 8
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the whole runs, for the
+# run that a release is made on.
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 signoff:
@@ -81,16 +84,19 @@ signoff:
 	status=0; \
 	$(MAKE) --no-print-directory antenna-strict > build/logs/antenna_strict.log 2>&1 & \
 	antenna=$$!; \
+	$(MAKE) --no-print-directory scan-shift > build/logs/scan_shift.log 2>&1 & \
+	scan=$$!; \
 	for level in $(LEVELS); do \
-		$(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_THREADS) || status=1; \
+		$(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	done; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory handoff-readback || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
 	$(MAKE) --no-print-directory flat-budgets || status=1; \
-	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory check-layout || status=1; \
 	$(MAKE) --no-print-directory fourstate || status=1; \
+	wait $$scan || status=1; \
+	cat build/logs/scan_shift.log; \
 	wait $$antenna || status=1; \
 	cat build/logs/antenna_strict.log; \
 	exit $$status

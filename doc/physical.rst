@@ -625,7 +625,9 @@ each failing path one at a time and keeps a size only where the endpoint's
 slack improves; if that fails too, the round keeps the layout of the round
 before, and ``ECO_CRASHED.txt`` beside it says so (``flow/flow.mk``). In R43
 the second try stopped too (``Signal 6`` in OpenSTA), and the third round's
-layout is final.
+layout is final. R44 ran the top's third and fourth rounds again without pin
+swaps; the fourth crashed the same way and the second try stopped again, so
+pin swaps were not the cause, and again the third round's layout is final.
 
 The last round's variant, ``eco``, holds the final layout of each level: the
 top is built on the views of the partition's ``eco`` variant, and sign-off,

@@ -221,3 +221,34 @@ markers, none over 220, worst 201.3 on Metal3, 24.5 minutes
 
 No post-clock-tree trial (``make flat-trial``) was made for R42 and R43;
 they were judged on the routed layouts.
+
+Run R44: the top's last two rounds again, without pin swaps
+-----------------------------------------------------------
+
+R44 is R43's layout after its second ECO round, with the third and fourth
+rounds run again on the scripts of 0e6ce50, which leave pin swaps out of the
+setup repair. The third round changed 69 cells and 79 nets and its layout
+read +0.03 ns of setup on sign-off's extraction. The fourth crashed as in
+R43 (``Signal 11`` in ``GlobalRouter::addDirtyNet``), so pin swaps were not
+the cause, and its rerun with the ECO's own sizing stopped in OpenSTA
+(``Signal 6``); the round kept the third round's layout.
+
+The third round's antenna repair went from 2 to 2 to 7 nets over in its
+three rounds (``ANT-0002``) and stopped there; OpenROAD's last report came
+before the last detailed route. Sign-off (``runs/excerpts/r44_top_signoff.txt``):
+``SIGNOFF FAIL``, 26 groups passed; antenna fails on 3 nets (net5471 on
+Metal3 at ``g_spine[1].u_bank.bc_ref[62]`` D, ratio 315.99; net5479 on
+Metal3 at ``u_broadcast.bc_bitload[7]`` SCD, 260.18; net6092 on Metal4 at
+``wire6096`` A, 203.79, against 200); setup +0.029 ns, hold +0.093 ns; one
+pin at 300.7 fF against 300 (as in R43); ``levels`` and ``record`` open. The
+ECO now repairs antennas 20% under the limit for up to five rounds and
+reports what is left; that has not run yet.
+
+``make antenna-strict`` on R44's GDS fails: 20 of 126 markers over 220, worst
+316.9 on Metal3 (``runs/excerpts/r44_antenna_strict.txt``). ``make
+flat-budgets`` passes (``runs/excerpts/budgets_r42_r44.txt``).
+
+``make flat-timing`` on R42 and R44 passes (``runs/excerpts/r42_r44_flat_timing.txt``):
+insertion 4.638 ns and skew 0.598 ns at slow, skew 0.341 ns at fast, setup
++0.060 ns in every partition context and +0.029 ns at the top, hold +0.060 ns
+at the top at fast and met everywhere.

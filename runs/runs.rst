@@ -516,3 +516,14 @@ cells only, without the SRAMs.
      - 0 (main rules)
      - 495,329
      - ``r42_r43_closure.rst``
+   * - R44
+     - 0e6ce50
+     - top
+     - R43's layout after its second ECO round, third and fourth rounds again without pin swaps (the fourth crashed in OpenROAD again), whole sign-off: SIGNOFF FAIL (antenna on 3 nets; capacitance on one pin, levels and record open); flat timing passes
+     - +0.029
+     - 0
+     - +0.093
+     - 19 (R43's global route)
+     - 0 (main rules)
+     - 495,620
+     - ``r42_r43_closure.rst``

@@ -835,11 +835,21 @@ detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
 # The repair's own incremental route marks the guides as congested where the
 # partition's port band is, and the detailed router then refused them
 # (DRT-0352, run R40), so the guides are routed again allowing congestion.
-for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-  repair_antennas
+# The repair aims 20% under each limit and takes up to five rounds: the
+# top's third round of run R44 went from 2 to 2 to 7 nets over in three
+# plain rounds, stopped there, and sign-off found 3 nets over (ratios up
+# to 316 against 200). Nets still over after the last round are reported.
+set antenna_round 0
+while {[check_antennas] && $antenna_round < 5} {
+  incr antenna_round
+  repair_antennas -ratio_margin 20
   global_route -start_incremental
   global_route -end_incremental -allow_congestion
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
+}
+set antenna_left [check_antennas]
+if {$antenna_left} {
+  utl::warn FLW 952 "$antenna_left nets break an antenna rule after $antenna_round rounds of repair."
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
