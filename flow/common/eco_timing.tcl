@@ -620,18 +620,28 @@ if {[llength $long]} {
 # ECO_OWN_SIZING = 1 (flow/flow.mk), which sizes the cells of each failing
 # path itself, one cell at a time, and keeps a size only where its endpoint's
 # slack improved.
+# The failing paths are read into their endpoints and cells before any cell
+# changes: a path that find_timing_paths returned holds the graph's edges,
+# which replace_cell renews, and reading the next path after a change stopped
+# OpenSTA (an assertion in its edge table, Signal 6, the top's fourth round
+# of run R44). Pins and cells stay valid across replace_cell.
 proc own_setup_sizing {margin passes} {
   set kept 0
   for {set pass 1} {$pass <= $passes} {incr pass} {
-    set ends [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max $margin]
-    if {![llength $ends]} break
-    set changed 0
-    foreach end $ends {
-      set end_pin [$end pin]
+    set work {}
+    foreach end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max $margin] {
+      set cells {}
       foreach pin [[$end path] pins] {
         if {[get_property $pin direction] ne "output"} continue
         set cell [get_cells -quiet -of_objects $pin]
-        if {$cell eq ""} continue
+        if {$cell ne ""} { lappend cells $cell }
+      }
+      lappend work [$end pin] $cells
+    }
+    if {![llength $work]} break
+    set changed 0
+    foreach {end_pin cells} $work {
+      foreach cell $cells {
         set master [get_property $cell ref_name]
         set other [stronger_size $cell]
         if {$other eq ""} continue
@@ -645,7 +655,7 @@ proc own_setup_sizing {margin passes} {
         }
       }
     }
-    utl::info FLW 954 [format "Own sizing pass %d: %d failing endpoints, %d cells sized up." $pass [llength $ends] $changed]
+    utl::info FLW 954 [format "Own sizing pass %d: %d failing endpoints, %d cells sized up." $pass [expr {[llength $work] / 2}] $changed]
     if {!$changed} break
   }
   return $kept
