@@ -41,6 +41,7 @@ ci:
 	$(MAKE) --no-print-directory -j2 ci-function ci-flow
 	$(MAKE) --no-print-directory ci-early
 	$(MAKE) --no-print-directory formal
+	$(MAKE) --no-print-directory drc-extra-cases
 
 # The goals group is left out: die_area_um2 is measured only from a layout,
 # and a run without one fails on it. The whole runs of make signoff judge
