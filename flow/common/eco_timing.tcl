@@ -435,6 +435,25 @@ proc electrical_misses {} {
     }
     foreach driver $pin { dict set drivers [get_full_name $driver] 1 }
   }
+  # The list of violators leaves out a pin whose capacitance is over its
+  # limit by less than OpenSTA's comparison tolerance: fanout6985/X of the
+  # top drove 300.7 fF against 300 in runs R43 and R44, which sign-off
+  # failed and this session read as VIOLATED only as the worst pin. The worst
+  # pin of the full report therefore counts too.
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -verbose
+  set text [sta::redirect_string_end]
+  set worst ""
+  foreach line [split $text \n] {
+    if {[regexp {^Pin (\S+) } $line -> name]} { set worst $name }
+    if {$worst ne "" && [regexp {^Slack\s+\S+ \(VIOLATED\)} $line]} {
+      set pin [pin_by_name $worst]
+      if {$pin ne "" && [get_property $pin direction] eq "output"} {
+        dict set drivers [get_full_name $pin] 1
+      }
+      set worst ""
+    }
+  }
   # Sign-off holds clock pins to 150 ps at the typical corner, which this
   # session does not load. ECO_CLOCK_SLEW is that limit at the slow corner:
   # the partition's clock arrivals read 1.55 times slower there (1.921 ns
