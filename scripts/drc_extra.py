@@ -129,11 +129,13 @@ deadline = time.time() + args.timeout_minutes * 60
 found = 0
 
 # 1. OWN MINIMUM-AREA DECK
-own_report = os.path.join(args.out, "min_area.lyrdb")
+# KLayout resolves a relative report path against the deck's folder, so both
+# paths are made absolute.
+own_report = os.path.abspath(os.path.join(args.out, "min_area.lyrdb"))
 if os.path.exists(own_report):
     os.remove(own_report)
 if run("minimum area", [args.klayout, "-b", "-r", os.path.join(HERE, "drc", "min_area.drc"),
-                        "-rd", f"input={args.gds}", "-rd", f"topcell={args.top}",
+                        "-rd", f"input={os.path.abspath(args.gds)}", "-rd", f"topcell={args.top}",
                         "-rd", f"report={own_report}", "-rd", f"threads={args.threads}"],
        os.path.join(args.out, "min_area.log"), max(60, deadline - time.time())):
     if not os.path.isfile(own_report):
