@@ -596,8 +596,10 @@ reads sign-off's own extraction of that layout at each corner. A round
   loads past the limit;
 - locks every unchanged cell around the detailed placement and routes again
   every net of each added, resized or moved cell, but of a cell that stays
-  in place only the nets that its pins took on, with up to three rounds of
-  antenna repair.
+  in place only the nets that its pins took on, then repairs antennas 20%
+  under each limit in up to five rounds, each with its own detailed route,
+  and warns of nets still over (``FLW-0952``). Up to run R44 it took three
+  plain rounds, and R44's top went from 2 to 2 to 7 nets over in them.
 
 In the rounds named in ``ECO_CLOCK_ROUNDS`` (the partition's last, the top's
 first) clock steps come first, on sign-off's parasitics. The top's own step
@@ -628,6 +630,20 @@ the second try stopped too (``Signal 6`` in OpenSTA), and the third round's
 layout is final. R44 ran the top's third and fourth rounds again without pin
 swaps; the fourth crashed the same way and the second try stopped again, so
 pin swaps were not the cause, and again the third round's layout is final.
+The second try had stopped on the ECO's own mistake: it read each failing
+path from OpenSTA after cells on earlier paths had been swapped, and the
+swaps had renewed the graph edges that those paths held. From commit
+61b2529 it reads every path's endpoint and cells before it changes a cell;
+on R44's third-round layout it then sized 72 cells in two passes and the
+hold repair after it ran through (a trial session that stopped before the
+routing).
+
+The list of electrical violators that the round reads left out
+``fanout6985/X`` of the top at 300.7 fF against 300 (runs R43 and R44):
+OpenSTA drops a pin whose excess is below its comparison tolerance from
+that list, though it reports the same pin as ``VIOLATED`` when it is the
+worst. From commit e91bc3d the worst capacitance pin of the full report
+counts as a miss too, and on R44's layout the round upsized that pin.
 
 The last round's variant, ``eco``, holds the final layout of each level: the
 top is built on the views of the partition's ``eco`` variant, and sign-off,

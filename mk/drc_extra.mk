@@ -28,5 +28,5 @@ drc-extra-cases:
 		DRC_EXTRA_TOP=drc_cases DRC_EXTRA_DIR=$(DRC_EXTRA_DIR)/cases/good
 	! $(MAKE) --no-print-directory drc-extra DRC_EXTRA_GDS=$(DRC_EXTRA_DIR)/cases/bad.gds \
 		DRC_EXTRA_TOP=drc_cases DRC_EXTRA_DIR=$(DRC_EXTRA_DIR)/cases/bad
-	grep -q '^  M3.d in drc_cases: 1$$' $(DRC_EXTRA_DIR)/cases/bad/drc_extra.rpt
-	grep -q '^  M2.a in drc_cases: 1$$' $(DRC_EXTRA_DIR)/cases/bad/drc_extra.rpt
+	grep -q '^  M3.d in drc_cases: 1 (0 inside an SRAM outline)$$' $(DRC_EXTRA_DIR)/cases/bad/drc_extra.rpt
+	grep -q '^  M2.a in drc_cases: 1 (0 inside an SRAM outline)$$' $(DRC_EXTRA_DIR)/cases/bad/drc_extra.rpt

@@ -12,7 +12,8 @@ Every marker of either part fails the check, and so do a part that exits
 with an error or runs over its time, a missing report and a report that
 does not parse. The report lists the markers by rule and by the cell that
 holds them, so that markers inside the kit's own cells (the SRAMs) can be
-told from the design's.
+told from the design's: a marker whose shape centres inside an SRAM
+instance is counted as such, and fails all the same.
 """
 import argparse
 import glob
@@ -105,6 +106,45 @@ def markers(path):
     return counts
 
 
+def in_macros(path):
+    """Markers of one report whose first shape centres inside an SRAM instance
+    (a cell of the kit's RM_IHPSG13 family) of the cell that holds the marker,
+    as a dict {(category, cell): count}; None where that cannot be read."""
+    try:
+        import klayout.db as kdb
+        import klayout.rdb as krdb
+    except ImportError as error:
+        failures.append(f"markers not placed against the SRAMs: {error}")
+        return None
+    layout = kdb.Layout()
+    layout.read(args.gds)
+    outlines = {}
+    for cell in layout.each_cell():
+        outlines[cell.name] = [instance.dbbox() for instance in cell.each_inst()
+                               if instance.cell.name.startswith("RM_IHPSG13")]
+    report = krdb.ReportDatabase()
+    report.load(path)
+    counts = {}
+    for item in report.each_item():
+        cell = report.cell_by_id(item.cell_id()).name()
+        category = report.category_by_id(item.category_id()).name()
+        for value in item.each_value():
+            if value.is_polygon():
+                box = value.polygon().bbox()
+            elif value.is_box():
+                box = value.box()
+            elif value.is_edge_pair():
+                box = value.edge_pair().bbox()
+            elif value.is_edge():
+                box = kdb.DBox(value.edge().p1, value.edge().p2)
+            else:
+                continue
+            if any(outline.contains(box.center()) for outline in outlines.get(cell, [])):
+                counts[(category, cell)] = counts.get((category, cell), 0) + 1
+            break
+    return counts
+
+
 def judge(name, paths):
     total = 0
     for path in paths:
@@ -114,8 +154,11 @@ def judge(name, paths):
         part = sum(counts.values())
         total += part
         say(f"{name}: {os.path.basename(path)}: {part} markers")
+        inside = in_macros(path) if part else {}
         for (category, cell), count in sorted(counts.items()):
-            say(f"  {category} in {cell or '(no cell)'}: {count}")
+            within = (inside or {}).get((category, cell), 0)
+            say(f"  {category} in {cell or '(no cell)'}: {count}"
+                + (f" ({within} inside an SRAM outline)" if inside is not None else ""))
     if total:
         failures.append(f"{name} found {total} markers")
     return total
