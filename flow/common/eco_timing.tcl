@@ -712,6 +712,7 @@ if {[info exists ::env(ECO_HOLD_CELL)]} {
   set hold_master [[ord::get_db] findMaster $::env(ECO_HOLD_CELL)]
   if {$hold_master eq "NULL"} { utl::error FLW 958 "No master $::env(ECO_HOLD_CELL)." }
   set hold_cells 0
+  set ::hold_leftover_cells {}
   for {set pass 1} {$pass <= 3} {incr pass} {
     estimate_parasitics -placement
     read_signoff_spef 0
@@ -742,6 +743,7 @@ if {[info exists ::env(ECO_HOLD_CELL)]} {
       $cell setLocation $x $y
       $cell setPlacementStatus PLACED
       utl::info FLW 957 [format "%s: hold %.3f ns at pass %d, %s added." $name $hold $pass $cell_name]
+      lappend ::hold_leftover_cells [list $cell $iterm $net $hold]
       incr hold_cells
       incr added
     }
@@ -809,6 +811,42 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement
+
+# HOLD CELLS AFTER LEGALISATION
+# A hold leftover cell is placed on its pin, but the legalizer can move it
+# far off where the rows are full: in the partition's last round of run R45
+# eco_hold_cell_0, at the scan input of reference_lanes[125] in the full port
+# band, was set down where it drove 150 fF to its pin at 0.95 ns of slew, and
+# sign-off read setup at -0.450 ns there (with 1.0 ns of room at insertion).
+# Each such cell is therefore timed again where it stands, and one whose
+# endpoint's setup slack falls under ECO_SETUP_MARGIN is taken out again,
+# which leaves that pin's hold as the repair left it.
+if {[info exists ::hold_leftover_cells] && [llength $::hold_leftover_cells]} {
+  estimate_parasitics -placement
+  read_signoff_spef 0
+  set removed 0
+  foreach entry $::hold_leftover_cells {
+    lassign $entry cell iterm net hold
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set setup [get_property [sta::find_pin $name] slack_max]
+    lassign [$iterm getAvgXY] found px py
+    lassign [$cell getLocation] cx cy
+    set distance [ord::dbu_to_microns [expr {abs($px - $cx) + abs($py - $cy)}]]
+    set cell_name [$cell getName]
+    if {$setup eq "" || $setup >= $::env(ECO_SETUP_MARGIN)} {
+      utl::info FLW 949 [format "%s: %s stands %.1f um from its pin, setup %s ns, kept." $name $cell_name $distance $setup]
+      continue
+    }
+    set cell_net [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $cell_net
+    incr removed
+    utl::warn FLW 948 [format "%s: %s stood %.1f um from its pin with setup at %s ns and was taken out; hold stays at %.3f ns." $name $cell_name $distance $setup $hold]
+  }
+  utl::info FLW 947 "Hold leftover cells taken out after legalisation: $removed."
+}
 
 # WIRES OF CHANGED NETS
 # Every net on a cell that was added, resized or moved loses its wires. A
