@@ -818,9 +818,13 @@ check_placement
 # eco_hold_cell_0, at the scan input of reference_lanes[125] in the full port
 # band, was set down where it drove 150 fF to its pin at 0.95 ns of slew, and
 # sign-off read setup at -0.450 ns there (with 1.0 ns of room at insertion).
-# Each such cell is therefore timed again where it stands, and one whose
-# endpoint's setup slack falls under ECO_SETUP_MARGIN is taken out again,
-# which leaves that pin's hold as the repair left it.
+# Each such cell is therefore checked again where it stands, and one that
+# stands more than ECO_HOLD_CELL_REACH (25 um) from its pin, or whose
+# endpoint's setup slack falls under ECO_SETUP_MARGIN, is taken out again,
+# which leaves that pin's hold as the repair left it. Distance decides where
+# the estimate does not: on a trial of that round the cell stood 161.4 um
+# from its pin and the session read +0.48 ns of setup, since the estimate
+# cannot see the detour that the detailed router takes in the full band.
 if {[info exists ::hold_leftover_cells] && [llength $::hold_leftover_cells]} {
   estimate_parasitics -placement
   read_signoff_spef 0
@@ -833,7 +837,8 @@ if {[info exists ::hold_leftover_cells] && [llength $::hold_leftover_cells]} {
     lassign [$cell getLocation] cx cy
     set distance [ord::dbu_to_microns [expr {abs($px - $cx) + abs($py - $cy)}]]
     set cell_name [$cell getName]
-    if {$setup eq "" || $setup >= $::env(ECO_SETUP_MARGIN)} {
+    set reach [expr {[info exists ::env(ECO_HOLD_CELL_REACH)] ? $::env(ECO_HOLD_CELL_REACH) : 25}]
+    if {$distance <= $reach && ($setup eq "" || $setup >= $::env(ECO_SETUP_MARGIN))} {
       utl::info FLW 949 [format "%s: %s stands %.1f um from its pin, setup %s ns, kept." $name $cell_name $distance $setup]
       continue
     }
