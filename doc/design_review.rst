@@ -54,8 +54,10 @@ First review
        previous cycle.
      - Synthesized top timed in OpenSTA: every output comes from a flop and no
        input reaches an output. The bench checks the link rule at the output
-       link in every run. The placed-timing check is repeated with the
-       routed top.
+       link in every run. On the routed top of the release run R45, the
+       slow timing model that ``make handoff`` writes has 487 arcs, every
+       one related to ``clk`` and none combinational, so no input reaches
+       an output there either.
    * - R5
      - With ``out_ready`` low a read-back was accepted with no room left for its
        response, which was lost.
@@ -101,8 +103,10 @@ First review
        balanced on sign-off's extraction in the top's first ECO round, the
        routed runs R42 and R44 read 4.638 ns of insertion and 0.598 ns of
        skew at slow, 0.341 ns at fast, all met, and ``make flat-timing``
-       passes (``runs/r42_r43_closure.rst``).
-       These are development runs; the clean ``make signoff`` has not run.
+       passes (``runs/r42_r43_closure.rst``). The release run R45, one
+       ``make signoff`` on a clean checkout, reads 4.707 ns of insertion and
+       0.608 ns of skew at slow and 0.325 ns at fast, and ``make
+       flat-timing`` passes in all four contexts (``runs/r45_release.rst``).
    * - R8
      - The top's own estimate of 10,000 cells is below the plan's own count of
        its registers and multipliers, and could mislead the sizing rule.
@@ -132,7 +136,10 @@ First review
        not help (``runs/r36_r41_clock_rework.rst``). In run R42, with
        Metal2 derated less in the partition's global route, the band
        ended 334 tracks over (from 1,344), which the detailed router
-       cleared (``runs/r42_r43_closure.rst``).
+       cleared (``runs/r42_r43_closure.rst``). The release run R45 ended
+       the same 334 tracks over; there the legalizer set a hold cell of
+       the ECO's last round 161 um from its pin in the full band, which is
+       the partition's one setup miss (``runs/r45_release.rst``).
 
 Second review
 -------------

@@ -7,10 +7,12 @@ sees only the top's ports (:doc:`interface`), its abstract and its timing
 model. These notes give what the chip team must provide and what it can
 rely on.
 
-The design is not signed off. Figures below name the run that measured them:
-R34 is the partition's final layout and R35 the top's sign-off on the
-layout of R30. Figures that rest on an abstract or a timing model rather
-than on the layout are marked as estimates.
+The design is not signed off. Every figure below is from run R45, the
+release run: one ``make signoff`` on a clean checkout of commit e91bc3d
+(``runs/r45_release.rst``). The partition ends ``SIGNOFF OPEN`` on one setup
+endpoint and the top ``SIGNOFF OPEN`` on the partition's verdict (Not
+signed off, below). Figures that rest on an abstract or a timing model
+rather than on the layout are marked as estimates.
 
 Outline and pins
 ----------------
@@ -44,37 +46,26 @@ scan shift. It enters at the northwest corner beside the chip's clock
 generator. The block has no asynchronous input and no internal clock other
 than gated copies of ``clk``.
 
-The insertion delay below is the latest measured. The top's own figure is
-sign-off's mean arrival at the top's own registers, and the flat figures
-cover every flop and SRAM of both levels.
+The top's own figure is sign-off's mean arrival at the top's own registers,
+which the port budgets count from. The flat figures cover every one of the
+16,022 flops and 17 SRAMs of both levels (``make flat-timing``, with the
+netlists and sign-off's SPEF of both levels); flat timing runs at slow and
+fast only.
 
 ==================================================  =========  =========  =========
-insertion delay (ns)                                slow       typical    fast
+insertion delay from ``clk`` (ns), R45              slow       typical    fast
 ==================================================  =========  =========  =========
-top's registers from ``clk``, mean (R35 sign-off)   5.272      3.432      2.380
-partition's registers from its pin, mean (R34)      2.528      1.609      1.095
-every sink from ``clk``, latest (R34, R35 flat)     6.506      not run    2.991
-every sink from ``clk``, earliest (R34, R35 flat)   4.216      not run    1.964
+top's registers, mean (sign-off)                    4.182      2.763      1.944
+partition's registers from its own pin, mean        1.754      1.147      0.803
+every sink, latest (flat)                           4.707      not run    2.273
+every sink, earliest (flat)                         3.709      not run    1.762
+skew over every sink (flat)                         0.608      not run    0.325
 ==================================================  =========  =========  =========
 
-The limits are 5.1 ns of insertion and 0.7 ns of skew. Flat timing misses
-both at slow (6.506 ns, 1.846 ns) and the skew at fast (0.820 ns), and both
-clock trees are to be built again. The figures of the final run go in the
-table below, which is a placeholder until that run is made.
-
-.. note::
-
-   Placeholder, to be filled from the final run. No figure here is
-   measured yet.
-
-   ==========================================  =========  =========  =========
-   insertion delay from ``clk`` (ns)           slow       typical    fast
-   ==========================================  =========  =========  =========
-   top's registers, mean                       (final)    (final)    (final)
-   every sink, latest (flat)                   (final)    (final)    (final)
-   every sink, earliest (flat)                 (final)    (final)    (final)
-   skew (flat)                                 (final)    (final)    (final)
-   ==========================================  =========  =========  =========
+The limits are 5.1 ns of insertion and 0.7 ns of skew, and both are met at
+both corners. The chip's tree balances against the top's mean of 4.182 ns
+at slow (1.944 ns at fast); the block's own sinks spread from 0.47 ns before
+to 0.53 ns after it at slow.
 
 Reset and initialisation
 ------------------------
@@ -108,8 +99,8 @@ Inputs are driven as by ``sg13g2_buf_4``, and every output drives 10 fF.
 Setup uncertainty is 0.26 ns and hold uncertainty 50 ps, with 5% OCV on
 cells and nets. Every output comes straight from a flop, and no path runs
 from an input to an output. The top meets these budgets in its own sign-off
-with +0.239 ns of setup slack at slow and +0.100 ns of hold slack at fast
-(R35).
+with +0.235 ns of setup slack at slow and +0.081 ns of hold slack at fast
+(R45).
 
 Link behaviour
 --------------
@@ -142,7 +133,7 @@ bits       chains of                  flops per chain         flops
 =========  =========================  ======================  ================
 
 Lengths are traced from the routed netlists, and a random pattern shifted
-through every chain returns intact (R34 and R35, ``make scan-shift``). The
+through every chain returns intact (R45, ``make scan-shift``). The
 chains are stitched by location after placement. Each takes an equal share of
 its level's flops from west to east, in upright lanes run north and south in
 turn, so every chain starts and ends at the south edge. The order of the
@@ -167,15 +158,16 @@ pins, since the drops add.
 ==========================  ==========  ============  ==========================
 level                       share       measured      run
 ==========================  ==========  ============  ==========================
-top                         1.0%        0.11%         R35 sign-off, estimate:
-                                        (1.30 mV)     partitions by their models
-partition                   2.0%        0.07%         R34 sign-off
-                                        (0.89 mV)
+top                         1.0%        0.106%        R45 sign-off, estimate:
+                                        (1.27 mV)     partitions by their models
+partition                   2.0%        0.107%        R45 sign-off
+                                        (1.28 mV)
 ==========================  ==========  ============  ==========================
 
-Sign-off puts the power at 71.0 mW on the bench's workload at 115 MHz (R35),
-61.0 mW of it in the partitions and the SRAM, taken from their timing models,
-so this figure is an estimate too.
+Sign-off puts the power at 90.92 mW on the bench's workload at 115 MHz
+(R45), 76.1 mW of it in the partitions and the SRAM, taken from their
+timing models and the partition's own run (19.01 mW each), so this figure
+is an estimate too.
 
 =============  ==========================  ====================================
 level          signals                     power
@@ -230,16 +222,18 @@ Read-back
 writes ``build/handoff/readback.txt``, with the messages of each load counted
 by code. It fails on an error, an unlinked cell, a LEF and Liberty pin list
 that differ, a loaded net without parasitics, a ``check_setup`` finding or a
-line that it cannot place. On the views of R34 and R35:
+line that it cannot place. On the views of R45
+(``runs/excerpts/r45_handoff_readback.txt``):
 
 - OpenROAD links both netlists with every instance on a LEF master and a
   Liberty cell at all three corners, and a netlist of one ``straiten_nc``
   links to the top's abstract and model, whose 327 pins agree. The only
   warnings are ``STA-1140``, once for each further corner's Liberty of a
   macro.
-- OpenSTA reads every SPEF with no loaded net left out (292 partition and 224
-  top drivers without load), and ``check_setup`` is clean in both modes at
-  all three corners. Its slacks equal sign-off's.
+- OpenSTA reads every SPEF with no loaded net left out (133 partition and
+  51 top nets without load are not annotated), and ``check_setup`` is clean
+  in both modes at all three corners. Its slacks equal sign-off's within
+  2 ps.
 - KLayout finds one top cell in each GDS, four placements of
   ``port_canceller`` in the top, and that cell equal to the partition's own
   GDS in outline, instances and shapes by layer.
@@ -247,54 +241,61 @@ line that it cannot place. On the views of R34 and R35:
 Timing model against the layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-We held the top's slow model against the top's own timing with sign-off's
-SPEF, with the same port constraints in each (input and output delay 0,
-ideal drive, 10 fF), at slow. The model arcs are estimates:
+``make handoff-readback`` holds the top's slow model against the top's own
+timing (its netlist with sign-off's SPEF and the partition's slow model),
+with the same port constraints in each (input and output delay 0, ideal
+drive, 10 fF), at slow. The model arcs are estimates:
 
-==================  ============================  =======  ========  ===========
-port                arc                           model    layout    layout, OCV
-==================  ============================  =======  ========  ===========
-``eq_valid``        setup                         -2.527   -2.328    -1.950
-``eq_data[0]``      setup                         -3.268   -3.151    -2.828
-``out_ready``       setup                         -2.270   -2.157    -1.855
-``rst_n``           setup                         -3.549   -3.416    -3.099
-``scan_in[12]``     setup                         -1.135   -1.066    -0.926
-``eq_data[127]``    hold                          3.741    3.616     3.934
-``eq_ready``        clock to output, max          7.208    7.254     7.617
-``eq_ready``        clock to output, min          6.997    7.032     6.680
-``out_data[0]``     clock to output, max          5.921    5.897     6.191
-``out_data[0]``     clock to output, min          5.868    5.836     5.545
-==================  ============================  =======  ========  ===========
+==================  ============================  =======  =======  ========  ==========
+port                arc                           model    own      own, OCV  model-own
+==================  ============================  =======  =======  ========  ==========
+``eq_valid``        setup                         -1.794   -1.788   -1.474    -0.006
+``eq_type``         setup                         -2.389   -2.761   -2.496    +0.372
+``eq_type``         hold                          2.937    3.292    3.532     -0.355
+``eq_data[0]``      setup                         -2.514   -2.534   -2.270    +0.020
+``eq_data[127]``    setup                         -0.912   -1.166   -0.821    +0.254
+``rst_n``           setup                         -2.488   -2.836   -2.585    +0.348
+``scan_in[12]``     setup                         -0.527   -0.645   -0.472    +0.118
+``out_ready``       hold                          3.118    3.351    3.576     -0.233
+``eq_ready``        clock to output, max          5.383    5.578    5.856     -0.195
+``eq_ready``        clock to output, min          5.264    5.447    5.175     -0.183
+``out_data[0]``     clock to output, max          5.191    5.403    5.674     -0.212
+``out_data[0]``     clock to output, min          5.092    5.293    5.029     -0.201
+==================  ============================  =======  =======  ========  ==========
 
-Figures are in ns. A setup or hold figure is the time before (setup) or
-after (hold) the clock edge at ``clk`` that the input must meet, so the
-negative setup figures reflect the insertion delay. Without OCV the model is
-within 0.2 ns of the layout and is up to 0.2 ns optimistic for input setup.
-It carries no OCV. With the 5% derate the layout is 0.21 to 0.58 ns worse
-than the model at input setup, 0.06 to 0.22 ns at input hold and 0.22 to
-0.41 ns at either clock-to-output bound, over all 13 ports compared. The chip team should time the ports with that
-margin, or flat with the netlist and SPEF. The model is written on the
-flow's own extraction, not sign-off's.
+Figures are in ns, from 26 arcs of 13 ports; the full list is in the
+read-back report. A setup or hold figure is the time before (setup) or
+after (hold) the clock edge at ``clk`` that the input must meet, so a
+larger figure is the stricter one, and the negative setup figures reflect
+the insertion delay. Over all 26 arcs, against the layout without OCV the
+model is between 0.006 ns optimistic and 0.372 ns pessimistic at input
+setup, 0.015 to 0.355 ns optimistic at input hold, 0.149 to 0.212 ns
+optimistic at the late clock-to-output bound and 0.146 to 0.201 ns
+pessimistic at the early one. It carries no OCV: with the 5% derate the
+layout is up to 0.320 ns stricter than the model at input setup, 0.276 to
+0.595 ns at input hold, 0.389 to 0.483 ns later at the late clock-to-output
+bound and 0.063 to 0.094 ns earlier at the early one. The chip team should
+time the ports with that margin, or flat with the netlist and SPEF. The
+model is written on the flow's own extraction, not sign-off's.
 
 Not signed off
 --------------
 
-The top ends ``SIGNOFF OPEN`` (R35) and the project's own checks leave these
-items open:
+Run R45's open items:
 
-- One flop output of the top, ``g_spine[2].u_bank.clean_data[31]``, drives
-  332.6 fF against 300 fF at slow.
-- Flat timing misses setup by 0.093 ns in ``u_port3`` on the path from the
-  top's ``scan_in[12]`` to its first chain register, and misses the
-  insertion delay and skew limits as above. Hold passes (+0.080 ns).
-- 26 figures of flat timing fall outside the partition's first port budgets.
-  A revision covers them and is applied with the clock rework.
-- The strict antenna deck finds one gate inside ``u_port2`` at a ratio of
-  244.6 against 220.
-- The top's DRC left out the kit's extra rules, which did not finish on the
-  merged GDS.
-- The views of this hand-off are not those of a rebuild: the top's ECO
-  rounds ran an earlier stage script, and ``make`` runs them again.
+- The partition misses setup by 0.450 ns at one endpoint, from
+  ``scan_in[1]`` to ``reference_lanes[125]$_DFF_P_/SCD`` in ``func`` at slow
+  (next endpoint +0.0002 ns). A hold delay cell that the last ECO round put
+  at that pin was moved 161 um by the legalizer in the full port band. In
+  the flat design the path meets setup, because the top's scan register
+  drives ``scan_in[1]`` far earlier than the partition's budget of 5.3 ns;
+  a chip that uses the partition elsewhere must allow for it.
+- The top's sign-off is open only on the partition's verdict.
+- The top's DRC left out the kit's extra rule set, which does not finish on
+  the merged GDS. ``make drc-extra`` found no minimum-area marker and 5,120
+  off-grid Metal1 pin markers, all inside the kit's SRAM cells.
+- The standard cells are timed with the flow platform's Liberty (0.1.3), as
+  above.
 
 Partition integrator
 --------------------
@@ -334,18 +335,19 @@ scan in                           ``shift``    18.0 / 0.0 ns           18.0 / -0
 scan out                          ``shift``    22.0 / 0.0 ns           22.0 / -0.1 ns
 ================================  ===========  ======================  ======================
 
-Flat timing of R34 in the four contexts of R35, worst slack in ``func``
-(``make flat-timing``, ``runs/excerpts/r34_r35_flat_timing.txt``):
+Flat timing of R45 in the four contexts, worst slack in ``func``
+(``make flat-timing``, ``runs/excerpts/r45_flat_timing.txt``):
 
 =========  ===========  ==========  ===========  ==========
 context    setup, slow  hold, slow  setup, fast  hold, fast
 =========  ===========  ==========  ===========  ==========
-u_port0    +0.130 ns    +0.126 ns   +3.380 ns    +0.080 ns
-u_port1    +0.130       +0.126      +3.411       +0.080
-u_port2    +0.130       +0.126      +3.313       +0.080
-u_port3    -0.093       +0.126      +3.158       +0.080
-top        +0.239       +0.265      +3.190       +0.093
+u_port0    +0.000 ns    +0.263 ns   +3.183 ns    +0.094 ns
+u_port1    +0.000       +0.263      +3.160       +0.094
+u_port2    +0.001       +0.263      +3.166       +0.094
+u_port3    +0.001       +0.263      +3.179       +0.094
+top        +0.235       +0.312      +3.436       +0.069
 =========  ===========  ==========  ===========  ==========
 
-In ``shift`` every context has at least 17.35 ns of setup slack at slow and
-+0.080 ns of hold slack at fast.
+In ``shift`` every context has at least 17.85 ns of setup slack at slow and
++0.069 ns of hold slack at fast. ``make flat-budgets`` finds every
+partition port inside the revised budgets.

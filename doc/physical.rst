@@ -226,8 +226,9 @@ TopMetal2 straps (pins)   4.0          75.6      partition TopMetal1 pins
 
 Every TopMetal2 line is 4 um wide. The kit's TM2.bR spacing of 5 um applies
 only to lines wider than 5 um, so it does not arise. The static IR-drop limit
-of 3% is shared as 2.0% inside a partition and 1.0% in the top. The drop has
-not been analysed yet.
+of 3% is shared as 2.0% inside a partition and 1.0% in the top. Sign-off's
+static analysis of R45 reads 0.107% in the partition and 0.106% in the top,
+fed at the supply pins of each level.
 
 Clock plan
 ----------
@@ -261,24 +262,27 @@ The budget below holds at slow with late derates. Fast scales with the
 cells and is held to the same skew.
 
 ==========================================  ==========  ==============  ==================
-item                                        budget      margin          R42, R43 routed
+item                                        budget      margin          R45 routed
 ==========================================  ==========  ==============  ==================
-top: ``clk`` to each partition clock pin    2.5 ns      pins in 0.1 ns  2.40 to 2.57 ns
+top: ``clk`` to each partition clock pin    2.5 ns      pins in 0.1 ns  2.436 to 2.599 ns
                                                                         before the ECO's
-                                                                        pads
-partition: pin to its latest sink           2.3 ns                      2.00 to 2.02 ns
-insertion, latest sink                      4.8 ns      0.3 ns to 5.1   4.621 ns
+                                                                        pads (3 pads)
+partition: pin to its latest sink           2.3 ns                      not read alone
+insertion, latest sink                      4.8 ns      0.3 ns to 5.1   4.707 ns
 partition window: branches                  0.15 ns     pads round down
 partition window: SRAMs ahead               0.20 ns
 partition window: useful skew               0.10 ns     one pad
 partition window: input capture ahead       0.20 ns
-partition window, total                     0.45 ns                     0.527 ns
-top's own sinks                             in the partitions' window   0.418 ns
-skew                                        0.70 ns     0.15 ns         0.597 ns
+partition window, total                     0.45 ns                     0.530 ns
+top's own sinks                             in the partitions' window   0.397 ns
+skew                                        0.70 ns     0.15 ns         0.608 ns
 ==========================================  ==========  ==============  ==================
 
-The routed figures are ``make flat-timing`` on the final layouts of runs R42
-and R43 (``runs/r42_r43_closure.rst``). Runs R40 and R41, with the input
+The routed figures are ``make flat-timing`` on the release run R45, slow
+corner (``runs/r45_release.rst``); the pin arrivals are the top's first ECO
+round's reading on sign-off's extraction of the routed trunk, before it
+padded u_port2 once and u_port3 twice. Run R42 with R43 read 4.621 ns and
+0.597 ns. Runs R40 and R41, with the input
 capture registers 0.35 ns ahead and the pins balanced on the placement
 estimate only, read 0.66 ns inside each partition and 0.851 ns of skew; the
 lead was then cut to 0.20 ns, and the top's first ECO round pads the pins
@@ -630,7 +634,7 @@ the second try stopped too (``Signal 6`` in OpenSTA), and the third round's
 layout is final. R44 ran the top's third and fourth rounds again without pin
 swaps; the fourth crashed the same way and the second try stopped again, so
 pin swaps were not the cause, and again the third round's layout is final.
-The second try had stopped on the ECO's own mistake: it read each failing
+In the release run R45 the fourth round did not crash. The second try had stopped on the ECO's own mistake: it read each failing
 path from OpenSTA after cells on earlier paths had been swapped, and the
 swaps had renewed the graph edges that those paths held. From commit
 61b2529 it reads every path's endpoint and cells before it changes a cell;

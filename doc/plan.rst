@@ -310,6 +310,47 @@ level                  planned      first synthesis
 whole design           90,000       168,399
 =====================  ===========  ===============
 
+Floorplan and clocking
+----------------------
+
+This is the floorplan and clock plan as built. Its reasons, and the runs
+that decided each part, are in :doc:`physical`.
+
+- The die is 5,861.28 x 1,954.54 um (3:1). The four partitions stand in
+  one row along the north edge, ``u_port0`` to ``u_port3`` from west to
+  east, in R0 at x = 39.84 + p x 1,452.96 um and y = 260 um, 30.24 um
+  apart. The 260 um spine below them holds all of the top's standard
+  cells: a bank of registers under each partition's pin group, the input
+  stage, bit loading table and broadcast at the west end, the output merge
+  and FIFO at the east end, and the bit loading SRAM (MX) at the spine's
+  west end, its pins facing north.
+- A partition is 1,422.72 x 1,674.54 um. Its four state SRAMs stand in one
+  column at the northwest corner as two facing pairs, each pair's pins on
+  a shared channel of 142.8 um that opens east onto the update datapath.
+  Its 359 signal pins lie on the south edge's east half, on Metal2 at a
+  pitch of 1.92 um, and every port register stands in an 80 um band along
+  them.
+- The top's pins: ``clk`` on the north edge on TopMetal1 near the west
+  corner, ``rst_n`` and the equalizer link on the west edge, the output
+  link on the east edge, scan on the south edge, and the supply as
+  TopMetal2 straps (4.0 um, 75.6 um pitch) across the whole width.
+- One clock, ``clk``: 115 MHz in ``func``, 25 MHz in ``shift``. Its trunk
+  descends the west margin on TopMetal1, runs east along the spine on
+  Metal5 and splits as an H into the four partition clock pins; the top's
+  own registers hang on its four leaves. The trunk has no double-width
+  rule, which the router could not route. Inside a partition every clock
+  gate is copied for each group of up to eight registers, the tree is built
+  over the copies, the free registers and the SRAMs, and every branch is
+  balanced to the latest within 0.15 ns, with the SRAMs 0.2 ns and the
+  input capture registers 0.20 ns ahead.
+- The clock budget: 2.5 ns from ``clk`` to each partition pin, the four
+  pins within 0.1 ns of each other; 2.3 ns from a partition pin to its
+  latest sink; a window of 0.45 ns inside the partition, which the top's
+  own registers share; 4.8 ns of insertion, 0.3 ns under the limit of 5.1,
+  and 0.7 ns of skew over every flop and SRAM. The final run, R45, measured
+  4.707 ns of insertion and 0.608 ns of skew at slow, and 0.325 ns
+  of skew at fast (``make flat-timing``).
+
 RTL freeze
 ----------
 
@@ -334,13 +375,14 @@ quantity                       value                   run
 =============================  ======================  ====================
 partition outline              1,422.72 x 1,674.54 um  ``flow/outline.mk``
 die outline                    5,861.28 x 1,954.54 um  ``flow/outline.mk``
-partition cell area            645,008 um2             R34
-partition utilization          53.7%                   R34
-top cell area, own cells       519,301 um2             R30
+partition cell area            644,912 um2             R45
+partition utilization          53.71%                  R45
+top cell area, own cells       494,094 um2             R45
 =============================  ======================  ====================
 
 The top's figure counts its standard cells without fill, the partitions and
 the SRAM. The first pass measured 648,566 um2 in the partition (R08) and
 504,184 um2 in the top (R09), the second 637,401 um2 (R12) and 502,380 um2
-(R11) before the ECO, and the ECO's earlier rounds 645,074 um2 (R16),
-644,923 um2 (R26) and 518,660 um2 (R21).
+(R11) before the ECO, the ECO's earlier rounds 645,074 um2 (R16),
+644,923 um2 (R26) and 518,660 um2 (R21), and the last pass before the
+clock rework 645,008 um2 (R34) and 519,301 um2 (R30).

@@ -527,3 +527,25 @@ cells only, without the SRAMs.
      - 0 (main rules)
      - 495,620
      - ``r42_r43_closure.rst``
+   * - R45
+     - e91bc3d
+     - both
+     - the release run: one make signoff SIGNOFF_FLAGS=--record on a clean checkout, both levels from synthesis to GDS with their ECO rounds (the top's fourth did not crash), whole sign-off: partition SIGNOFF OPEN (setup at one endpoint, behind a hold cell that the legalizer moved 161 um off its pin), top SIGNOFF OPEN (levels); flat timing, flat budgets, scan shift, layout checks, strict antenna and four-state checks pass
+     - -0.450, +0.235
+     - -0.450, 0
+     - +0.094, +0.081
+     - 334, 18 (cleared by the detailed routers)
+     - 0, 0 (main rules)
+     - 644,912, 494,094
+     - ``r45_release.rst``
+   * - r45t
+     - 98b23a9 and 17c77ba (trial)
+     - partition
+     - R45's last partition ECO round again from its second, at 5 threads, with the hold leftover cell taken out after legalisation; sign-off's slack check only read: hold -0.007 ns at the pin, setup -0.040 ns on another path
+     - -0.040
+     - -0.040
+     - -0.007
+     - n/a
+     - not read
+     - not read
+     - ``r45_release.rst``
