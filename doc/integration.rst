@@ -210,10 +210,16 @@ and every output delay earlier by the mean arrival of the corner. The
 hand-off README gives the steps and the mean arrivals.
 
 The flow and sign-off time the standard cells with the flow platform's
-Liberty (revision 0.1.3). The kit's own copy (0.1.4) opens the range of
-every input pin's capacitance, which reads the partition's worst path
-0.286 ns slower, -0.156 ns at slow (``runs/liberty_revisions.rst``, ``make
-liberty-diff``). The chip must time the block with revision 0.1.3.
+Liberty (revision 0.1.3), and every view here is made with it. The kit's
+own copy (0.1.4) changes a few timing tables by under 1% and opens the
+range of every input pin's capacitance, by 5 to 25% for most cells
+(``runs/liberty_revisions.rst``). On R45's hand-off netlists ``make
+liberty-diff`` reads the partition's worst setup path (``scan_in[1]`` to
+``reference_lanes[125]``) 0.050 ns slower with 0.1.4, -0.500 ns against
+-0.450 ns at slow, most of it in the clock tree's ``sg13g2_buf_16`` stages
+(``runs/excerpts/r45_liberty_diff.txt``); on R34's worst path, a longer one
+inside the partition, it was 0.286 ns. The chip must time the block with
+revision 0.1.3; with 0.1.4 the paths measured so far lost up to 0.29 ns.
 
 Read-back
 ~~~~~~~~~

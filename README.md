@@ -99,8 +99,9 @@ Open, each in `signoff/pending` or listed here with its figure:
   fails on them; the front-end tables and density were not run on the top.
 - **Standard-cell Liberty revision.** The flow and sign-off read the flow
   platform's Liberty (0.1.3). The kit's 0.1.4 opens each input pin's
-  capacitance into a range 5 to 25% wider, which reads the partition's
-  worst path 0.29 ns slower (`runs/liberty_revisions.rst`). The hand-off
+  capacitance into a range 5 to 25% wider, which read R34's worst
+  partition path 0.29 ns slower (`runs/liberty_revisions.rst`) and R45's
+  0.050 ns slower (`runs/excerpts/r45_liberty_diff.txt`). The hand-off
   views are made with 0.1.3, and the chip must be timed with it.
 - **Timing model against the layout.** The top's slow model differs from
   the top's own timing at its ports by -0.36 to +0.37 ns without OCV
