@@ -728,6 +728,20 @@ if {[info exists ::env(ECO_HOLD_CELL)]} {
       }
       set iterm [sta::sta_to_db_pin $pin]
       set net [$iterm getNet]
+      # A pin that a buffer drives alone gets the cell at that buffer's
+      # input, so that the buffer still drives the wire to the pin: in run
+      # R45 the cell at reference_lanes[125] took the place of its buffer on
+      # a 150 fF wire (sg13g2_buf_4 there, hold9230).
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL" && [llength [$net getBTerms]] == 0 &&
+          [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+        set loads [lmap load [$net getITerms] { if {![$load isInputSignal]} continue; set load }]
+        set buffer_input [[$driver getInst] findITerm A]
+        if {[llength $loads] == 1 && $buffer_input ne "NULL" && [$buffer_input getNet] ne "NULL"} {
+          set iterm $buffer_input
+          set net [$iterm getNet]
+        }
+      }
       set cell_name "$::env(FLOW_VARIANT)_hold_cell_$hold_cells"
       set cell [odb::dbInst_create $block $hold_master $cell_name]
       set cell_net [odb::dbNet_create $block "${cell_name}_net"]
