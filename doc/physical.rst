@@ -594,7 +594,13 @@ reads sign-off's own extraction of that layout at each corner. A round
   ``ECO_HOLD_SETUP_ROOM`` (1 ns): the repair had read the top's
   ``eq_data[14]`` path as mended in three rounds without adding a cell to it
   (it had only changed the session's parasitics of the port's net), and
-  sign-off read it at -0.065 ns (run R41);
+  sign-off read it at -0.065 ns (run R41); a pin that a buffer drives
+  alone gets the cell at that buffer's input (commit b85286b), and after
+  the legalisation a cell that stands over ``ECO_HOLD_CELL_REACH`` (25 um)
+  from its pin, or whose endpoint's setup falls under the round's margin,
+  is taken out again (commits 98b23a9 and 17c77ba): in R45 the legalizer
+  had set one down 161 um away in the full port band, and sign-off read
+  -0.450 ns of setup there (``runs/r45_release.rst``);
 - buffers every SRAM output whose net is over 90% of the SRAM's 64 fF
   last, beside the SRAM pin, because setup repair can size an SRAM output's
   loads past the limit;

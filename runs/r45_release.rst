@@ -93,17 +93,28 @@ In flat timing the same path meets setup: the top's scan register feeds
 ``scan_in[1]`` far earlier than the 5.3 ns budget, and every context reads
 +0.000 ns or better.
 
-Fix and trial: the ECO now times each hold leftover cell again after the
-legalisation and takes out one that stands over ``ECO_HOLD_CELL_REACH``
-(25 um) from its pin or whose endpoint falls under ``ECO_SETUP_MARGIN``
-(commits 98b23a9 and 17c77ba). A first version judged by setup alone kept
-the cell: the session read +0.48 ns of setup, since its estimate cannot see
-the router's detour through the band. Trial r45t ran the partition's last
-round again from R45's second with the fix, at 5 threads: the cell came out
-(``FLW-0948``, 161.4 um from its pin), and sign-off read that pin's hold at
--0.007 ns at fast and setup at -0.040 ns on ``port[1]`` to
-``u_prediction.tap_im[15]``. The fix trades the miss and does not close it;
-a hold cell at that pin needs room beside it in the port band.
+Fixes and trials (``runs/excerpts/r45_trials.txt``), each a rerun of the
+partition's last round from R45's second with the ECO changed:
+
+- r45t (commits 98b23a9 and 17c77ba, 5 threads): each hold leftover cell
+  is checked again after legalisation and taken out where it stands over
+  ``ECO_HOLD_CELL_REACH`` (25 um) from its pin or its endpoint falls under
+  ``ECO_SETUP_MARGIN``. A first version judged by setup alone kept the
+  cell, since the session read +0.48 ns of setup: its estimate cannot see
+  the router's detour through the band. The cell came out (``FLW-0948``,
+  161.4 um from its pin), and sign-off read that pin's hold at -0.007 ns
+  at fast and setup at -0.040 ns on ``port[1]`` to
+  ``u_prediction.tap_im[15]``.
+- r45v (commit b85286b, 8 threads as in R45; r45u at 6 threads gave the
+  same figures): a pin that a buffer drives alone gets the cell at that
+  buffer's input, so that the buffer keeps driving the wire. The cell stood
+  13.1 um from ``hold9230/A`` and was kept; sign-off's slack check met
+  setup and hold at ``reference_lanes[125]``, but read
+  ``u_prediction.tap_im[15]`` at -0.055 ns, a path from the port register
+  ``port[1]`` through 16 buffers that R45 met by 0.0002 ns.
+
+So the scan input path is mended, and the partition then misses setup by
+0.055 ns on that long path, which the last round's changes nearby decide.
 R45 itself was not rebuilt: a second whole run takes over three hours.
 
 The top's fourth ECO round

@@ -549,3 +549,14 @@ cells only, without the SRAMs.
      - not read
      - not read
      - ``r45_release.rst``
+   * - r45v
+     - b85286b (trial)
+     - partition
+     - R45's last partition ECO round again from its second, at R45's 8 threads, with the hold leftover cell at the input of the buffer that drives its pin alone; sign-off's slack check only (r45u at 6 threads read the same): the scan input path met, u_prediction.tap_im[15] -0.055 ns
+     - -0.055
+     - -0.055
+     - +0.094 or better
+     - n/a
+     - not read
+     - not read
+     - ``r45_release.rst``

@@ -58,7 +58,7 @@ uncertainty, on sign-off's extraction. Flat figures are `make flat-timing`.
 | port budgets, flat | the partition's revised SDC | inside them | `make flat-budgets` |
 | four-state reset | no unknown control output | known for 1,200 cycles | `make fourstate` |
 | power, partition / top | | 19.01 / 90.92 mW (the top's counts the partitions by their models) | power |
-| planned size, partition / top's own | 20,000 / 10,000 cells | 37,516 / 18,335 logic cells at the first synthesis (R01) | size |
+| planned size, partition / top's own | 20,000 / 10,000 cells | 37,629 / 18,187 logic cells, buffers and ties aside (37,516 / 18,335 at the first synthesis, R01) | size |
 
 Earlier passes and their figures are in `runs/runs.rst` and the run records
 of `runs/`.
@@ -82,11 +82,14 @@ Open, each in `signoff/pending` or listed here with its figure:
   that pin a hold delay cell with 1.0 ns of setup room, but the port band is
   full and the legalizer set it down 161 um away, where it drives 150 fF at
   0.95 ns of slew. The ECO now takes such a cell out again (commits 98b23a9
-  and 17c77ba); a trial of the round with it (r45t) read hold -0.007 ns at
-  that pin and setup -0.040 ns on another path, so the fix trades the miss
-  and does not close it. R45 was not rebuilt. Flat timing meets the path,
-  since the top's scan register drives the input far earlier than its
-  budget.
+  and 17c77ba) and puts it at the input of a buffer that drives the pin
+  alone (b85286b). Trials of the round from R45's second: with the first
+  change (r45t) hold read -0.007 ns at that pin and setup -0.040 ns on
+  `port[1]` to `u_prediction.tap_im[15]`; with both (r45v, 8 threads) the
+  pin met setup and hold, but `u_prediction.tap_im[15]`, a path through 16
+  buffers that R45 met by 0.0002 ns, read -0.055 ns. R45 was not rebuilt.
+  Flat timing meets the scan path, since the top's scan register drives the
+  input far earlier than its budget.
 - **The top's levels check** is open only because the partition is.
 - **Back-end rules beyond sign-off's DRC.** Sign-off's DRC of the top
   leaves out the kit's extra rule set (`decks.extra_rules = false`), as the
