@@ -71,9 +71,8 @@ Closed in the closure runs R36 to R45, each at its cause: the clock trees
 falls inside them), the top's capacitance pins (332.6 fF in R35, 300.7 fF
 in R43 and R44, none in R45), the flat setup miss from `scan_in[12]`, the
 strict antenna markers, the top's global route overflow at the bit loading
-SRAM (18 tracks left, which the detailed router clears), OpenROAD's crash
-in the top's last ECO round (not met in R45; the fallback's own sizing
-mended), and the partition's clock pin slew.
+SRAM (18 tracks left, which the detailed router clears), and the
+partition's clock pin slew.
 
 Open, each in `signoff/pending` or listed here with its figure:
 
@@ -91,6 +90,15 @@ Open, each in `signoff/pending` or listed here with its figure:
   Flat timing meets the scan path, since the top's scan register drives the
   input far earlier than its budget.
 - **The top's levels check** is open only because the partition is.
+- **OpenROAD's crash in an ECO round.** Its setup repair crashed in the
+  top's fourth round of R43 and R44 (`Signal 11` in
+  `GlobalRouter::addDirtyNet`, from `dbInst::swapMaster`, at the first
+  move); in R45 the round ran through. The cause inside OpenROAD was not
+  found. A round that crashes so runs again with the ECO's own sizing,
+  whose stop in OpenSTA was the ECO's own mistake and is mended (commit
+  61b2529, tried on R44's third-round layout in a session that stopped
+  before routing); a round that fails twice keeps the layout of the round
+  before (`ECO_CRASHED.txt`).
 - **Back-end rules beyond sign-off's DRC.** Sign-off's DRC of the top
   leaves out the kit's extra rule set (`decks.extra_rules = false`), as the
   command allows above 10,000 cells; run in full it had not ended after 74
