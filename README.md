@@ -193,7 +193,7 @@ failing test.
 
 ## Tools
 
-The project needs the installed `signoff` command (version 1.6), which is the
+The project needs the installed `signoff` command (version 1.6d), which is the
 project's sign-off, and OpenROAD-flow-scripts in `$FLOW_HOME` with the IHP
 SG13G2 kit in `$PDK_ROOT`, Yosys with `read_slang`, SBY with Z3, OpenROAD,
 Verilator and Python 3 with pytest, Icarus Verilog and KLayout.
