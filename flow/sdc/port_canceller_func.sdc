@@ -25,6 +25,26 @@ if {![info exists ::env(SCAN_EN_FREE)]} {
   set_multicycle_path -hold 3 -from [get_ports scan_en]
 }
 
+# PORT STRAP
+# port_id is a strap: the top ties each copy's port_id to its number, and the
+# register port takes it at every edge, so that from the first edge on it
+# never changes. Its paths into the lane selects and the prediction's adders
+# get two cycles, and hold stays at the launch edge. A proof shows that the
+# next value of each copy's port register is its number in every state and
+# for every input (tests/formal/port_straps.ys, make formal). R45's setup
+# misses and near misses of the partition, -0.055 to +0.12 ns in its last
+# ECO round's trial, all started at port[1]. This file is read in the
+# functional mode only: in shift the register is a scan cell and gets one
+# cycle.
+set strap [get_cells {port[*]$_DFF_P_}]
+if {[llength $strap] != 2} {
+  error "PORT STRAP: expected the 2 registers of port, found [llength $strap]"
+}
+# Two cycles from the strap register, which holds its value (PORT STRAP).
+set_multicycle_path -setup 2 -from $strap
+# Hold stays at the launch edge, as for a path of one cycle.
+set_multicycle_path -hold 1 -from $strap
+
 # PORT DRIVE AND LOAD
 set_driving_cell -lib_cell sg13g2_buf_4 [all_inputs]
 set_load 0.010 [all_outputs]                  ;# pF

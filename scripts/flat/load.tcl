@@ -66,6 +66,22 @@ if {[info exists ::env(SCAN_EN_FREE)]} { unset ::env(SCAN_EN_FREE) }
 need_file $sdc
 source $sdc
 set_propagated_clock [all_clocks]
+
+# PORT STRAPS
+# The partition's functional constraints give the paths from its port
+# register two cycles (port_canceller_func.sdc, PORT STRAP), since the top
+# ties each copy's port_id to its number. The same exception holds inside
+# every copy here.
+if {$mode eq "func"} {
+  foreach copy $copies {
+    set strap [get_cells "$copy/port\[*\]\$_DFF_P_"]
+    if {[llength $strap] != 2} {
+      error "PORT STRAP: expected the 2 registers of port in $copy, found [llength $strap]"
+    }
+    set_multicycle_path -setup 2 -from $strap
+    set_multicycle_path -hold 1 -from $strap
+  }
+}
 set_operating_conditions -analysis_type on_chip_variation
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1

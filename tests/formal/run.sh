@@ -28,4 +28,36 @@ for proof in "${proofs[@]}"; do
     status=1
   fi
 done
+
+# PORT STRAPS
+# A yosys proof on the whole RTL (tests/formal/port_straps.ys). It must pass
+# on the RTL and fail on a copy in which u_port2's strap is 1.
+sram_lib=$FLOW_HOME/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
+[ -r "$sram_lib" ] || { echo "missing file: $sram_lib"; exit 1; }
+strap_proof() {
+  local folder=$1 log=$2 files
+  files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+  files=$(for f in $files; do printf '%s/%s ' "$folder" "$(basename "$f")"; done)
+  timeout 600 yosys -p "read_liberty -lib $sram_lib; read_verilog -sv -lib tests/formal/sg13g2_slgcp_1.sv; read_slang $files --top straiten_nc; script tests/formal/port_straps.ys" > "$log" 2>&1 \
+    && grep -q "SAT proof finished - no model found: SUCCESS" "$log"
+}
+if strap_proof rtl "$out/port_straps.log"; then
+  echo "PASS  port_straps"
+else
+  echo "FAIL  port_straps (see $out/port_straps.log)"
+  status=1
+fi
+bad=$out/port_straps_bad
+rm -rf "$bad" && mkdir -p "$bad" && cp rtl/*.sv "$bad/"
+grep -q "\.port_id       (2'd2)," "$bad/straiten_nc.sv" || { echo "FAIL  port_straps self-test: u_port2's strap not found"; exit 1; }
+sed -i "s/\.port_id       (2'd2),/.port_id       (2'd1),/" "$bad/straiten_nc.sv"
+if strap_proof "$bad" "$out/port_straps_bad.log"; then
+  echo "FAIL  port_straps self-test: the proof passed with u_port2's strap at 1"
+  status=1
+elif grep -q "SAT proof finished - model found: FAIL" "$out/port_straps_bad.log"; then
+  echo "PASS  port_straps self-test (the proof fails with u_port2's strap at 1)"
+else
+  echo "FAIL  port_straps self-test: the proof did not run (see $out/port_straps_bad.log)"
+  status=1
+fi
 exit $status
