@@ -320,6 +320,11 @@ clock pin         ``clk`` at x = 712.32 um on the south edge, Metal2, at the
                   up to run R35, where ``bc_symbol`` now stands)
 port registers    every input captured and every output launched by a flop
                   within 80 um of its pin, with only buffers and hold delay cells between
+strap             ``port_id`` must be tied to a constant: the functional SDC
+                  gives the paths from its register ``port`` two cycles
+                  (``PORT STRAP``), which holds only while the strap never
+                  changes; at-speed capture of those paths in a test needs
+                  the same two cycles
 ================  ==========================================================
 
 Port budgets count from the mean clock arrival at the partition's own

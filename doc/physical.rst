@@ -512,6 +512,24 @@ Timed in one cycle instead, ``scan_en`` missed by 4.59 ns at the top's
 partition pins, since it crosses the whole spine. Sign-off reads the same
 file without the variable and holds ``scan_en`` low by case analysis.
 
+The partition's ``port`` register samples the ``port_id`` strap at every
+edge, and the top ties each copy's strap to its number, so from the first
+edge on the register never changes. In the ``func`` file its paths get two
+cycles, with hold at the launch edge (``PORT STRAP``); the ``shift`` file
+keeps one cycle, since there the register is a scan cell. A yosys proof on
+the whole RTL (``tests/formal/port_straps.ys``, run by ``make formal``) shows
+that, from any state and for any inputs, each copy's register holds its
+number after one edge; it fails, as it must, on a copy in which ``u_port2``'s
+strap is 1. ``make flat-timing`` sets the same exception inside each copy.
+The exception was added after run R45: every partition path under +0.15 ns
+in R45's sign-off but the scan input path started at ``port[1]``, through
+the 128-bit lane selects and the prediction's adders, and its last ECO
+round, tried again as r45v, read ``u_prediction.tap_im[15]`` at -0.055 ns
+where R45 had read +0.0002 ns; with the exception sign-off read r45v at
+setup +0.164 ns. At-speed capture of these paths in a test needs the
+same two cycles; the stuck-at scan test that the chains serve is not
+affected.
+
 Flops are swapped for their scan twins right after the floorplan, because
 ``scan_replace`` crashes on this kit once the power grid exists. After the
 first global placement the chains are stitched by location between the scan

@@ -209,7 +209,7 @@ at both levels (the `goals` group is left out: its goal on `die_area_um2`
 is measured only from a layout, and the whole runs of `make signoff` judge
 every goal), the partition's flow through placement with the floorplan
 check, the top's synthesis, `signoff run --early` at both levels, the
-four-state reset check (`make fourstate`), the SBY proofs (`make formal`)
+four-state reset check (`make fourstate`), the proofs (`make formal`)
 and `make drc-extra-cases`.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, with the
@@ -227,7 +227,9 @@ partition's port budgets as the flat run sees them), `make scan-shift`
 (partition utilization, channels, TopMetal2 spacing), `make antenna-strict`
 (the top's GDS against a stricter copy of the kit's antenna deck) and
 `make fourstate`. It takes hours. `make formal` runs the SBY proofs that
-settle a mutant survivor, and `make ci` runs it too. `make signoff
+settle a mutant survivor and the yosys proof that each partition's strap
+register never changes after the first edge (with a self-test on a bad
+copy of the RTL), and `make ci` runs it too. `make signoff
 SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` from its whole runs, for
 the run that a release is made on.
 
