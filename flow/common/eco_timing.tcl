@@ -628,6 +628,75 @@ if {[llength $long]} {
   unset_dont_touch [get_nets *]
 }
 
+# REGISTERS THAT DRIVE FAR
+# In the clock rounds, a register at its largest size that starts a path
+# under the setup margin, and whose output net carries over
+# ECO_Q_BUFFER_CAP, gets an ECO_Q_BUFFER beside its output pin, which then
+# drives the net. Run R46's partition missed setup by 0.077 ns at sign-off
+# from reset_n to u_prediction.tap_im[15]: its sg13g2_sdfrbpq_2, the largest
+# size, drove 214 fF at 0.69 ns of slew, 0.83 ns from its clock, and setup
+# repair only sizes. The buffer is inserted in the database, as at the SRAM
+# outputs below; setup repair then sizes around it.
+proc start_register_pin {path_end} {
+  set start [get_property $path_end startpoint]
+  set cell [get_cells -quiet -of_objects $start]
+  if {$cell eq ""} { return "" }
+  set inst [sta::sta_to_db_inst $cell]
+  if {$inst eq "NULL"} { return "" }
+  set master [$inst getMaster]
+  if {![$master isSequential] || [$master isBlock]} { return "" }
+  set name [get_full_name $cell]
+  foreach pin [[$path_end path] pins] {
+    if {[get_property $pin direction] ne "output"} continue
+    if {[get_full_name [get_cells -of_objects $pin]] eq $name} { return $pin }
+  }
+  return ""
+}
+if {$clock_round && [info exists ::env(ECO_Q_BUFFER_CAP)]} {
+  set slow [sta::find_scene slow]
+  set q_master [[ord::get_db] findMaster $::env(ECO_Q_BUFFER)]
+  if {$q_master eq "NULL"} { utl::error FLW 956 "No master $::env(ECO_Q_BUFFER)." }
+  set q_pins {}
+  foreach end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max $::env(ECO_SETUP_MARGIN)] {
+    set pin [start_register_pin $end]
+    if {$pin eq ""} continue
+    set name [get_full_name $pin]
+    if {[dict exists $q_pins $name]} continue
+    set cell [get_cells -of_objects $pin]
+    if {[stronger_size $cell] ne ""} continue
+    set cap [sta::Net_capacitance [get_nets -of_objects $pin] $slow max]
+    if {$cap < $::env(ECO_Q_BUFFER_CAP) * 1e-15} continue
+    dict set q_pins $name [list $pin $cap]
+  }
+  set q_buffers 0
+  dict for {name entry} $q_pins {
+    lassign $entry pin cap
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    set buffer_name "$::env(FLOW_VARIANT)_q_buffer_$q_buffers"
+    incr q_buffers
+    set buffer [odb::dbInst_create $block $q_master $buffer_name]
+    set short [odb::dbNet_create $block "${buffer_name}_net"]
+    $iterm disconnect
+    $iterm connect $short
+    foreach buffer_pin [$buffer getITerms] {
+      set mterm [$buffer_pin getMTerm]
+      if {[$mterm getSigType] in {POWER GROUND}} continue
+      if {[$mterm getIoType] eq "INPUT"} { $buffer_pin connect $short }
+      if {[$mterm getIoType] eq "OUTPUT"} { $buffer_pin connect $net }
+    }
+    lassign [$iterm getAvgXY] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 957 [format "Buffered %s (%.1f fF) by %s." $name [expr {$cap * 1e15}] $buffer_name]
+  }
+  utl::info FLW 958 "Register outputs buffered at the pin: $q_buffers."
+  if {$q_buffers} {
+    estimate_parasitics -placement
+    read_signoff_spef 0
+  }
+}
+
 # SETUP AND HOLD
 # Setup repair sizes and swaps only. Its own rebuffering strung 30 single
 # buffers on the accumulator path of the first ECO round (-0.89 ns at
