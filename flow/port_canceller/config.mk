@@ -161,12 +161,6 @@ export ECO_SKEW_MAX_PADS = 1
 # the mean, where sign-off read 0.505 ns against its 0.5, so registers past
 # 0.40 ns are moved.
 export ECO_PORT_LATE = 0.40
-# In the clock rounds a register at its largest size that starts a path under
-# the setup margin and drives over 100 fF gets a buffer beside its output
-# (eco_timing.tcl, REGISTERS THAT DRIVE FAR): run R46's reset_n register
-# drove 214 fF at 0.69 ns of slew on the partition's worst path.
-export ECO_Q_BUFFER = sg13g2_buf_8
-export ECO_Q_BUFFER_CAP = 100
 
 # ROUTING
 # The hold repair of the revised minimum input budgets puts about 900 delay
