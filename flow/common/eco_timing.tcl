@@ -327,6 +327,77 @@ if {$clock_round && [info exists ::env(ECO_PORT_LATE)]} {
   utl::info FLW 967 [format "Late port registers moved: %d, mean arrival %.3f ns." $moved $mean]
 }
 
+# EARLY LAUNCH
+# In the clock rounds, a port register that starts a path under the setup
+# margin, and whose clock comes through a balance pad of the tree
+# (clock_pad_*), moves to the pad's input net, where that net has room for
+# one more load, the register's own inputs keep the setup margin beyond the
+# pad's delay, and its new arrival stays within ECO_EARLY_LAUNCH of the port
+# registers' mean and no earlier than the level's earliest register, so that
+# the window does not widen. The stopped closure run R46 missed setup by
+# 0.077 ns from reset_n, an input capture register that the tree's balance
+# had put 0.167 ns late behind clock_pad_78015, while the input capture
+# registers around it arrive PORT_INPUT_LEAD early.
+proc clock_arrival {iterm} {
+  return [get_property [sta_pin $iterm] arrival_max_rise]
+}
+if {$clock_round && [info exists ::env(ECO_EARLY_LAUNCH)]} {
+  set port_set {}
+  set port_arrivals {}
+  foreach name [port_registers] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![[$inst getMaster] isSequential]} continue
+    set iterm [clock_pin_of $inst]
+    if {$iterm eq ""} continue
+    dict set port_set $name 1
+    lappend port_arrivals [clock_arrival $iterm]
+  }
+  set port_mean [expr {[tcl::mathop::+ {*}$port_arrivals] / [llength $port_arrivals]}]
+  set earliest 1e9
+  foreach pin [get_pins -of_objects [all_registers] -filter "is_clock==1"] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival > -1e9 && $arrival < $earliest} { set earliest $arrival }
+  }
+  set early_moved 0
+  set early_done {}
+  foreach end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max $::env(ECO_SETUP_MARGIN)] {
+    set cell [get_cells -quiet -of_objects [get_property $end startpoint]]
+    if {$cell eq ""} continue
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst eq "NULL"} continue
+    set name [$inst getName]
+    if {![dict exists $port_set $name] || [dict exists $early_done $name]} continue
+    dict set early_done $name 1
+    set iterm [clock_pin_of $inst]
+    if {$iterm eq ""} continue
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set pad [$driver getInst]
+    if {![string match "*clock_pad_*" [$pad getName]] || ![string match "sg13g2_buf*" [[$pad getMaster] getName]]} {
+      utl::info FLW 962 "$name: its clock comes from [$pad getName], not a balance pad."
+      continue
+    }
+    set parent [[$pad findITerm A] getNet]
+    set loads [llength [lmap load [$parent getITerms] { if {![$load isInputSignal]} continue; set load }]]
+    set arrival [clock_arrival $iterm]
+    set early [clock_arrival [$pad findITerm A]]
+    set gain [expr {$arrival - $early}]
+    set room [worst_pin_slack $inst input]
+    if {$loads >= $::env(CTS_CLUSTER_SIZE) || $room < $gain + $::env(ECO_SETUP_MARGIN)
+        || abs($early - $port_mean) > $::env(ECO_EARLY_LAUNCH) || $early < $earliest} {
+      utl::info FLW 963 [format "%s: %.3f ns behind %s, %.3f ns before it (mean %.3f, earliest %.3f), %d loads there, inputs %.3f ns: left." \
+        $name $arrival [$pad getName] $early $port_mean $earliest $loads $room]
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $parent
+    incr early_moved
+    utl::info FLW 964 [format "%s: moved from behind %s to %s, %.3f ns earlier (%.3f ns; port mean %.3f)." \
+      $name [$pad getName] [$parent getName] $gain $early $port_mean]
+  }
+  utl::info FLW 961 "Port registers launched earlier: $early_moved."
+}
+
 # LEVEL'S OWN CLOCK STEP
 # A level may name a clock step of its own (the top balances its partitions'
 # clock pins there), which runs in the clock rounds after those above.

@@ -161,6 +161,13 @@ export ECO_SKEW_MAX_PADS = 1
 # the mean, where sign-off read 0.505 ns against its 0.5, so registers past
 # 0.40 ns are moved.
 export ECO_PORT_LATE = 0.40
+# The stopped closure run R46 read setup -0.077 ns at sign-off from the
+# reset_n register, clocked 0.167 ns late behind a balance pad while the
+# input capture registers lead. A port register that starts a path under the
+# setup margin behind a balance pad moves to the pad's input net, where its
+# new arrival stays within ECO_EARLY_LAUNCH of the port registers' mean
+# (eco_timing.tcl, EARLY LAUNCH).
+export ECO_EARLY_LAUNCH = 0.40
 
 # ROUTING
 # The hold repair of the revised minimum input budgets puts about 900 delay
