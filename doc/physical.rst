@@ -631,13 +631,27 @@ reads sign-off's own extraction of that layout at each corner. A round
 
 In the rounds named in ``ECO_CLOCK_ROUNDS`` (the partition's last, the top's
 first) clock steps come first, on sign-off's parasitics. The top's own step
-balances its partition clock pins (Top trunk); the partition has two:
+balances its partition clock pins (Top trunk); the partition has three:
 
 - useful skew, where a clock gate whose registers miss ``ECO_SKEW_TARGET``
   (0.15 ns) is delayed by pads at its clock input, as many as the target
   needs and its registers' outgoing paths allow beyond the target, at most
   ``ECO_SKEW_MAX_PADS`` (6 up to run R34, 1 from run R40 on), except at gates that clock an SRAM or a port
   register;
+- early launch (from commit 2308894), where a port register that starts a
+  path under the setup margin and is clocked behind a balance pad of the
+  tree (``clock_pad_*``) moves to the pad's input net, where that net has
+  room for one more load, the register's own inputs keep the margin beyond
+  the pad's delay, and its new arrival stays within ``ECO_EARLY_LAUNCH``
+  (0.40 ns) of the port registers' mean and no earlier than the earliest
+  register, so that the window does not widen. In the stopped closure run
+  R46 the ``reset_n`` register, an input capture register at its largest
+  size (``sg13g2_sdfrbpq_2``, 214 fF at 0.69 ns of slew), stood 0.167 ns
+  late behind ``clock_pad_78015`` on the partition's worst path (-0.077 ns
+  at sign-off), while the input capture registers around it lead. A buffer
+  beside that register's output was tried first (commit ef18f9f, reverted
+  in 3dc0de3): in trial r46q the legalizer set it down 137 um away in the
+  full port band and sign-off read -0.353 ns;
 - late port registers, where a port register more than ``ECO_PORT_LATE``
   (0.40 ns) after the port registers' mean moves to an earlier clock net of
   its own gate nearby, or else the first buffer up its clock path that stands

@@ -560,3 +560,36 @@ cells only, without the SRAMs.
      - not read
      - not read
      - ``r45_release.rst``
+   * - r45v (strap)
+     - 21be1a1 (trial)
+     - partition
+     - trial r45v's layout again under the partition SDC with the strap exception (paths from ``port`` get two cycles in ``func``, with a proof, ``make formal``); sign-off's parasitics, slack, electrical, clocks, antenna, sdc, constrained and exceptions groups passed
+     - +0.164
+     - 0
+     - +0.093
+     - n/a
+     - not read
+     - not read
+     - ``r46_r47_closure.rst``
+   * - R46
+     - 21be1a1
+     - partition
+     - first try of the closure's clean ``make signoff``, stopped during the top's flow; the partition's sign-off groups parasitics, slack, electrical, clocks and antenna, run early on its final layout: setup missed at one endpoint, u_prediction.tap_im[15] from the ``reset_n`` register (1 of 6,936), the others passed
+     - -0.077
+     - -0.077
+     - +0.098
+     - not read
+     - not read
+     - not read
+     - ``r46_r47_closure.rst``
+   * - r46q
+     - ef18f9f (trial, reverted in 3dc0de3)
+     - partition
+     - R46's last partition ECO round again from its second, at 8 threads, with a buffer beside the output of a register at its largest size that drives over 100 fF; the legalizer set it 137 um away, sign-off's slack check read 5 endpoints from ``reset_n`` under zero
+     - -0.353
+     - not read
+     - not read
+     - n/a
+     - not read
+     - not read
+     - ``r46_r47_closure.rst``
