@@ -327,75 +327,68 @@ if {$clock_round && [info exists ::env(ECO_PORT_LATE)]} {
   utl::info FLW 967 [format "Late port registers moved: %d, mean arrival %.3f ns." $moved $mean]
 }
 
-# EARLY LAUNCH
-# In the clock rounds, a port register that starts a path under the setup
-# margin, and whose clock comes through a balance pad of the tree
-# (clock_pad_*), moves to the pad's input net, where that net has room for
-# one more load, the register's own inputs keep the setup margin beyond the
-# pad's delay, and its new arrival stays within ECO_EARLY_LAUNCH of the port
-# registers' mean and no earlier than the level's earliest register, so that
-# the window does not widen. The stopped closure run R46 missed setup by
-# 0.077 ns from reset_n, an input capture register that the tree's balance
-# had put 0.167 ns late behind clock_pad_78015, while the input capture
-# registers around it arrive PORT_INPUT_LEAD early.
-proc clock_arrival {iterm} {
-  return [get_property [sta_pin $iterm] arrival_max_rise]
+# The next size of a cell's own family, or none at the largest.
+proc stronger_size {cell} {
+  if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} { return "" }
+  if {![regexp {^(.*_)(\d+)$} [get_property $cell ref_name] -> family drive]} { return "" }
+  set stronger {}
+  foreach lib_cell [get_lib_cells -quiet ${family}*] {
+    set other [get_property $lib_cell name]
+    if {[regexp "^${family}(\\d+)\$" $other -> size] && $size > $drive} { lappend stronger [list $size $other] }
+  }
+  return [lindex [lsort -integer -index 0 $stronger] 0 1]
 }
-if {$clock_round && [info exists ::env(ECO_EARLY_LAUNCH)]} {
-  set port_set {}
-  set port_arrivals {}
-  foreach name [port_registers] {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL" || ![[$inst getMaster] isSequential]} continue
-    set iterm [clock_pin_of $inst]
-    if {$iterm eq ""} continue
-    dict set port_set $name 1
-    lappend port_arrivals [clock_arrival $iterm]
-  }
-  set port_mean [expr {[tcl::mathop::+ {*}$port_arrivals] / [llength $port_arrivals]}]
-  set earliest 1e9
-  foreach pin [get_pins -of_objects [all_registers] -filter "is_clock==1"] {
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival > -1e9 && $arrival < $earliest} { set earliest $arrival }
-  }
-  set early_moved 0
-  set early_done {}
+
+# FAR REGISTERS
+# In the clock rounds, a register at its largest size that starts a path
+# under the setup margin, drives over ECO_FAR_REGISTER_CAP on sign-off's
+# extraction and has ECO_FAR_REGISTER_ROOM of setup slack at its inputs
+# moves to the centre of its output net's loads, where that centre stands
+# over 20 um from it. Runs R46 and R47 missed setup from the reset_n
+# register, an input capture register in the port band: its output net
+# to two buffers 230 um away was routed over about 700 um around the
+# band's full upright tracks (180 fF in the flow's extraction, 214 fF at
+# sign-off), while its input had 3.5 ns to spare. The paths are read
+# whole before anything else is asked of the timer: run R47's first
+# version of this step read pin slacks between path ends, and OpenSTA
+# stopped in PathExpanded on the next one.
+if {$clock_round && [info exists ::env(ECO_FAR_REGISTER_CAP)]} {
+  set slow [sta::find_scene slow]
+  set starts {}
   foreach end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max $::env(ECO_SETUP_MARGIN)] {
     set cell [get_cells -quiet -of_objects [get_property $end startpoint]]
-    if {$cell eq ""} continue
-    set inst [sta::sta_to_db_inst $cell]
-    if {$inst eq "NULL"} continue
-    set name [$inst getName]
-    if {![dict exists $port_set $name] || [dict exists $early_done $name]} continue
-    dict set early_done $name 1
-    set iterm [clock_pin_of $inst]
-    if {$iterm eq ""} continue
-    set driver [[$iterm getNet] getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set pad [$driver getInst]
-    if {![string match "*clock_pad_*" [$pad getName]] || ![string match "sg13g2_buf*" [[$pad getMaster] getName]]} {
-      utl::info FLW 962 "$name: its clock comes from [$pad getName], not a balance pad."
-      continue
-    }
-    set parent [[$pad findITerm A] getNet]
-    set loads [llength [lmap load [$parent getITerms] { if {![$load isInputSignal]} continue; set load }]]
-    set arrival [clock_arrival $iterm]
-    set early [clock_arrival [$pad findITerm A]]
-    set gain [expr {$arrival - $early}]
-    set room [worst_pin_slack $inst input]
-    if {$loads >= $::env(CTS_CLUSTER_SIZE) || $room < $gain + $::env(ECO_SETUP_MARGIN)
-        || abs($early - $port_mean) > $::env(ECO_EARLY_LAUNCH) || $early < $earliest} {
-      utl::info FLW 963 [format "%s: %.3f ns behind %s, %.3f ns before it (mean %.3f, earliest %.3f), %d loads there, inputs %.3f ns: left." \
-        $name $arrival [$pad getName] $early $port_mean $earliest $loads $room]
-      continue
-    }
-    $iterm disconnect
-    $iterm connect $parent
-    incr early_moved
-    utl::info FLW 964 [format "%s: moved from behind %s to %s, %.3f ns earlier (%.3f ns; port mean %.3f)." \
-      $name [$pad getName] [$parent getName] $gain $early $port_mean]
+    if {$cell ne ""} { dict set starts [get_full_name $cell] $cell }
   }
-  utl::info FLW 961 "Port registers launched earlier: $early_moved."
+  set reach [ord::microns_to_dbu 20]
+  set far_moved 0
+  dict for {name cell} $starts {
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst eq "NULL" || ![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+    if {[stronger_size $cell] ne ""} continue
+    set out ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set out $iterm; break }
+    }
+    if {$out eq ""} continue
+    set net [$out getNet]
+    set cap [expr {[sta::Net_capacitance [sta::find_net [$net getName]] $slow max] * 1e15}]
+    if {$cap < $::env(ECO_FAR_REGISTER_CAP)} continue
+    set room [worst_pin_slack $inst input]
+    lassign [$out getAvgXY] found x y
+    lassign [load_centre $net] cx cy
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$room < $::env(ECO_FAR_REGISTER_ROOM) || $distance <= $reach} {
+      utl::info FLW 963 [format "%s: drives %.1f fF, loads' centre %.1f um away, inputs %.3f ns: left." \
+        $name $cap [ord::dbu_to_microns $distance] $room]
+      continue
+    }
+    lassign [$inst getLocation] ix iy
+    $inst setLocation [expr {$ix + $cx - $x}] [expr {$iy + $cy - $y}]
+    incr far_moved
+    utl::info FLW 964 [format "%s: drives %.1f fF, inputs %.3f ns, moved %.1f um to its loads' centre (%.1f, %.1f)." \
+      $name $cap $room [ord::dbu_to_microns $distance] [ord::dbu_to_microns $cx] [ord::dbu_to_microns $cy]]
+  }
+  utl::info FLW 961 "Registers moved to their loads: $far_moved."
 }
 
 # LEVEL'S OWN CLOCK STEP
@@ -556,17 +549,6 @@ proc electrical_misses {} {
 # passes. The wire stays as it is, so sign-off's parasitics still hold for
 # it, and no buffer is added where repair_design would put one far from the
 # loads (run R05).
-proc stronger_size {cell} {
-  if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} { return "" }
-  if {![regexp {^(.*_)(\d+)$} [get_property $cell ref_name] -> family drive]} { return "" }
-  set stronger {}
-  foreach lib_cell [get_lib_cells -quiet ${family}*] {
-    set other [get_property $lib_cell name]
-    if {[regexp "^${family}(\\d+)\$" $other -> size] && $size > $drive} { lappend stronger [list $size $other] }
-  }
-  return [lindex [lsort -integer -index 0 $stronger] 0 1]
-}
-
 proc upsize_weak_drivers {} {
   set resized 0
   for {set round 1} {$round <= 4} {incr round} {

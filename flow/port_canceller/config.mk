@@ -161,13 +161,14 @@ export ECO_SKEW_MAX_PADS = 1
 # the mean, where sign-off read 0.505 ns against its 0.5, so registers past
 # 0.40 ns are moved.
 export ECO_PORT_LATE = 0.40
-# The stopped closure run R46 read setup -0.077 ns at sign-off from the
-# reset_n register, clocked 0.167 ns late behind a balance pad while the
-# input capture registers lead. A port register that starts a path under the
-# setup margin behind a balance pad moves to the pad's input net, where its
-# new arrival stays within ECO_EARLY_LAUNCH of the port registers' mean
-# (eco_timing.tcl, EARLY LAUNCH).
-export ECO_EARLY_LAUNCH = 0.40
+# The reset_n register drove 214 fF at sign-off over a route around the
+# port band's full upright tracks (runs R46 and R47), and the partition
+# missed setup by 0.077 ns from it. A register at its largest size that
+# starts a path under the setup margin, drives over ECO_FAR_REGISTER_CAP
+# and has ECO_FAR_REGISTER_ROOM of slack at its inputs moves to its loads
+# (eco_timing.tcl, FAR REGISTERS).
+export ECO_FAR_REGISTER_CAP = 100
+export ECO_FAR_REGISTER_ROOM = 1.0
 
 # ROUTING
 # The hold repair of the revised minimum input budgets puts about 900 delay
