@@ -638,20 +638,21 @@ balances its partition clock pins (Top trunk); the partition has three:
   needs and its registers' outgoing paths allow beyond the target, at most
   ``ECO_SKEW_MAX_PADS`` (6 up to run R34, 1 from run R40 on), except at gates that clock an SRAM or a port
   register;
-- early launch (from commit 2308894), where a port register that starts a
-  path under the setup margin and is clocked behind a balance pad of the
-  tree (``clock_pad_*``) moves to the pad's input net, where that net has
-  room for one more load, the register's own inputs keep the margin beyond
-  the pad's delay, and its new arrival stays within ``ECO_EARLY_LAUNCH``
-  (0.40 ns) of the port registers' mean and no earlier than the earliest
-  register, so that the window does not widen. In the stopped closure run
-  R46 the ``reset_n`` register, an input capture register at its largest
-  size (``sg13g2_sdfrbpq_2``, 214 fF at 0.69 ns of slew), stood 0.167 ns
-  late behind ``clock_pad_78015`` on the partition's worst path (-0.077 ns
-  at sign-off), while the input capture registers around it lead. A buffer
-  beside that register's output was tried first (commit ef18f9f, reverted
-  in 3dc0de3): in trial r46q the legalizer set it down 137 um away in the
-  full port band and sign-off read -0.353 ns;
+- far registers (from commit 27621cb), where a register at its largest
+  size that starts a path under the setup margin, drives more than
+  ``ECO_FAR_REGISTER_CAP`` (100 fF) and has ``ECO_FAR_REGISTER_ROOM``
+  (1.0 ns) of setup slack at its inputs moves to the centre of its output
+  net's loads. In runs R46 and R47 the ``reset_n`` register, an input
+  capture register in the port band (``sg13g2_sdfrbpq_2``), drove two
+  buffers 230 um away over a route of about 700 um around the band's full
+  upright tracks (214 fF at sign-off), and the partition missed setup by
+  0.077 ns from it, while its input had 3.5 ns to spare. Two earlier tries
+  failed: a buffer beside the register's output (commit ef18f9f, trial
+  r46q), which the legalizer set 137 um away in the full band (-0.353 ns),
+  and moving the register to the input net of its balance pad (commit
+  2308894), which would have put it 0.072 ns before the earliest register,
+  outside the window, and so left it; that step also stopped OpenSTA in
+  run R47 (``runs/r46_r47_closure.rst``);
 - late port registers, where a port register more than ``ECO_PORT_LATE``
   (0.40 ns) after the port registers' mean moves to an earlier clock net of
   its own gate nearby, or else the first buffer up its clock path that stands

@@ -71,3 +71,68 @@ margin beyond the pad's delay, and its new arrival stays within
 than the earliest register (``doc/physical.rst``, ECO rounds). It was not
 tried on R46's layout, whose databases were lost with the machine; its
 first run is R47.
+
+R47: the second try, stopped
+----------------------------
+
+R47 was ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of
+2308894 at 8 threads, started at 19:32 UTC; CI's run of the same checks
+ran beside it for its first 20 minutes. The partition's base layout took
+60 minutes to GDS, its first and second ECO rounds 22 and 18 minutes. In
+the third round, the clock round, the early launch step read::
+
+    [INFO FLW-0963] reset_n$_DFF_P_: 1.685 ns behind clock_pad_78015, 1.515 ns before it
+                    (mean 1.828, earliest 1.587), 2 loads there, inputs 3.505 ns: left.
+
+The pad's input arrives 0.072 ns before the partition's earliest register,
+so the step, which keeps the window, left the register where it was. On the
+next path it read, OpenROAD stopped (``Signal 11`` in OpenSTA's
+``PathExpanded::expand``, asked for a path end's startpoint); the round ran
+again with the ECO's own sizing and stopped at the same step (``Signal 6``,
+an assertion in ``Path::prevArc``), so the round kept the second round's
+layout (``ECO_CRASHED.txt``), which the round's session read at -0.45 ns of
+setup on sign-off's extraction. The step had asked the timer for pin
+arrivals and slacks between the path ends that it read, and those path ends
+no longer held. The run was stopped at 21:28 during the top's placement,
+since its partition was not the closure's.
+
+The reset_n net
+---------------
+
+R47's second-round database shows the cause of the slow ``reset_n``
+output. The register stands at (1,133.6, 58.5) um, in the port band along
+the partition's south edge, and drives two loads, ``fanout7163``
+(``sg13g2_buf_16``, 16 fF) at (1,016.5, 168.4) and ``rebuffer7803``
+(``sg13g2_buf_1``) at (1,023.4, 115.1): about 230 um apart by the shortest
+route. The routed net runs east on Metal5 along the band to x = 1,293 um,
+north at x = 1,337 to 1,340 um, west again on Metal5 at y = 121 um and
+y = 164 um, and a branch back to x = 1,025 um at y = 110 um: about 700 um,
+180 fF in the flow's extraction, nearly all of it wire. The port band's
+upright tracks are full (the hold delay cells of the revised minimum input
+budgets), so the router went round them. The register itself has 3.5 ns of
+setup slack at its inputs.
+
+Fix: in the clock round a register at its largest size that starts a path
+under the setup margin, drives over ``ECO_FAR_REGISTER_CAP`` (100 fF) and
+has ``ECO_FAR_REGISTER_ROOM`` (1.0 ns) at its inputs moves to the centre of
+its output net's loads (``doc/physical.rst``, ECO rounds). The early launch
+step is taken out. The step reads every path end first and asks the timer
+for nothing else until it has.
+
+Trial r47f
+----------
+
+r47f ran R47's last partition round again from its second at 8 threads,
+with the step of commit 27621cb (its trial ran the same code with two
+comments placed differently). The round read::
+
+    [INFO FLW-0964] reset_n$_DFF_P_: drives 220.2 fF, inputs 3.505 ns, moved 196.9 um
+                    to its loads' centre (1019.9, 141.8).
+    [INFO FLW-0961] Registers moved to their loads: 1.
+
+Its session read -0.61 ns of setup at its end, on sign-off's extraction of
+the second round's layout for every net that it did not change, so the
+moved register's nets kept their old parasitics there. Sign-off's groups
+parasitics, slack, electrical, clocks and antenna on r47f's layout
+(``runs/excerpts/r47f_partition_early.txt``): all pass, setup +0.140 ns,
+hold +0.099 ns.

@@ -593,3 +593,25 @@ cells only, without the SRAMs.
      - not read
      - not read
      - ``r46_r47_closure.rst``
+   * - R47
+     - 2308894
+     - partition
+     - second try of the closure's clean ``make signoff``, stopped during the top's placement: the partition's clock round stopped OpenSTA in the early launch step (twice), so the round kept the second round's layout, read at -0.45 ns by the round's session
+     - -0.45 (session)
+     - -2.95 (session)
+     - +0.10 (session)
+     - not read
+     - not read
+     - not read
+     - ``r46_r47_closure.rst``
+   * - r47f
+     - 27621cb (trial)
+     - partition
+     - R47's last partition round again from its second, at 8 threads, with the far register step (``reset_n`` moved 196.9 um to its loads); sign-off's parasitics, slack, electrical, clocks and antenna groups passed
+     - +0.140
+     - 0
+     - +0.099
+     - n/a
+     - not read
+     - not read
+     - ``r46_r47_closure.rst``
