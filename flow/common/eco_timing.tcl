@@ -344,7 +344,9 @@ proc stronger_size {cell} {
 # under the setup margin, drives over ECO_FAR_REGISTER_CAP on sign-off's
 # extraction and has ECO_FAR_REGISTER_ROOM of setup slack at its inputs
 # moves to the centre of its output net's loads, where that centre stands
-# over 20 um from it. Runs R46 and R47 missed setup from the reset_n
+# over 20 um from it; a port register stays inside the port band
+# (PORT_BAND_DEPTH), as the plan holds every port register within about
+# 80 um of its pin. Runs R46 and R47 missed setup from the reset_n
 # register, an input capture register in the port band: its output net
 # to two buffers 230 um away was routed over about 700 um around the
 # band's full upright tracks (180 fF in the flow's extraction, 214 fF at
@@ -361,6 +363,10 @@ if {$clock_round && [info exists ::env(ECO_FAR_REGISTER_CAP)]} {
   }
   set reach [ord::microns_to_dbu 20]
   set far_moved 0
+  set band_set {}
+  if {[info exists ::env(PORT_BAND_DEPTH)]} {
+    foreach port_name [port_registers] { dict set band_set $port_name 1 }
+  }
   dict for {name cell} $starts {
     set inst [sta::sta_to_db_inst $cell]
     if {$inst eq "NULL" || ![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
@@ -383,10 +389,18 @@ if {$clock_round && [info exists ::env(ECO_FAR_REGISTER_CAP)]} {
       continue
     }
     lassign [$inst getLocation] ix iy
-    $inst setLocation [expr {$ix + $cx - $x}] [expr {$iy + $cy - $y}]
+    set nx [expr {$ix + $cx - $x}]
+    set ny [expr {$iy + $cy - $y}]
+    if {[dict exists $band_set [$inst getName]]} {
+      set height [[$inst getBBox] getDY]
+      set top [expr {[[$block getDieArea] yMin] + [ord::microns_to_dbu $::env(PORT_BAND_DEPTH)] - $height}]
+      set ny [expr {min($ny, $top)}]
+    }
+    $inst setLocation $nx $ny
     incr far_moved
-    utl::info FLW 964 [format "%s: drives %.1f fF, inputs %.3f ns, moved %.1f um to its loads' centre (%.1f, %.1f)." \
-      $name $cap $room [ord::dbu_to_microns $distance] [ord::dbu_to_microns $cx] [ord::dbu_to_microns $cy]]
+    utl::info FLW 964 [format "%s: drives %.1f fF, inputs %.3f ns, loads' centre %.1f um away at (%.1f, %.1f), moved to (%.1f, %.1f)." \
+      $name $cap $room [ord::dbu_to_microns $distance] [ord::dbu_to_microns $cx] [ord::dbu_to_microns $cy] \
+      [ord::dbu_to_microns $nx] [ord::dbu_to_microns $ny]]
   }
   utl::info FLW 961 "Registers moved to their loads: $far_moved."
 }

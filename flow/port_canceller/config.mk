@@ -165,8 +165,9 @@ export ECO_PORT_LATE = 0.40
 # port band's full upright tracks (runs R46 and R47), and the partition
 # missed setup by 0.077 ns from it. A register at its largest size that
 # starts a path under the setup margin, drives over ECO_FAR_REGISTER_CAP
-# and has ECO_FAR_REGISTER_ROOM of slack at its inputs moves to its loads
-# (eco_timing.tcl, FAR REGISTERS).
+# and has ECO_FAR_REGISTER_ROOM of slack at its inputs moves to its loads,
+# a port register only as far as the port band's edge (eco_timing.tcl, FAR
+# REGISTERS).
 export ECO_FAR_REGISTER_CAP = 100
 export ECO_FAR_REGISTER_ROOM = 1.0
 
