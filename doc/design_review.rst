@@ -139,7 +139,12 @@ First review
        cleared (``runs/r42_r43_closure.rst``). The release run R45 ended
        the same 334 tracks over; there the legalizer set a hold cell of
        the ECO's last round 161 um from its pin in the full band, which is
-       the partition's one setup miss (``runs/r45_release.rst``).
+       the partition's one setup miss (``runs/r45_release.rst``). In runs
+       R46 and R47 the router took the output of the ``reset_n`` register
+       about 700 um round the band's full upright tracks, and the partition
+       missed setup from it by 0.077 ns (R46); the ECO's clock round now
+       moves such a register to its loads, and trial r47f met setup
+       (``runs/r46_r47_closure.rst``).
 
 Second review
 -------------

@@ -295,7 +295,11 @@ Run R45's open items:
   at that pin was moved 161 um by the legalizer in the full port band. In
   the flat design the path meets setup, because the top's scan register
   drives ``scan_in[1]`` far earlier than the partition's budget of 5.3 ns;
-  a chip that uses the partition elsewhere must allow for it.
+  a chip that uses the partition elsewhere must allow for it. The flow has
+  changed since R45 (the hold cell's placement, two cycles on paths from
+  the strap register, and a register moved to its loads), and on a trial
+  layout of those scripts the partition met setup and hold; no clean run
+  of them has yet made the views (``runs/r46_r47_closure.rst``).
 - The top's sign-off is open only on the partition's verdict.
 - The top's DRC left out the kit's extra rule set, which does not finish on
   the merged GDS. ``make drc-extra`` found no minimum-area marker and 5,120

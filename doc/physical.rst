@@ -642,7 +642,9 @@ balances its partition clock pins (Top trunk); the partition has three:
   size that starts a path under the setup margin, drives more than
   ``ECO_FAR_REGISTER_CAP`` (100 fF) and has ``ECO_FAR_REGISTER_ROOM``
   (1.0 ns) of setup slack at its inputs moves to the centre of its output
-  net's loads. In runs R46 and R47 the ``reset_n`` register, an input
+  net's loads, a port register only as far as the port band's edge (from
+  commit de1ad22), so that it stays within about 80 um of its pin. In runs
+  R46 and R47 the ``reset_n`` register, an input
   capture register in the port band (``sg13g2_sdfrbpq_2``), drove two
   buffers 230 um away over a route of about 700 um around the band's full
   upright tracks (214 fF at sign-off), and the partition missed setup by

@@ -136,3 +136,26 @@ moved register's nets kept their old parasitics there. Sign-off's groups
 parasitics, slack, electrical, clocks and antenna on r47f's layout
 (``runs/excerpts/r47f_partition_early.txt``): all pass, setup +0.140 ns,
 hold +0.099 ns.
+
+r47f set ``reset_n`` 141.8 um from the south edge, outside the 80 um port
+band that the plan holds every port register in (about 80 um from its
+pin). From commit de1ad22 a port register moves toward its loads only as
+far as the band's edge.
+
+Trial r47g
+----------
+
+r47g ran the same round with de1ad22's step (its trial ran the same code
+without the new comments), at 8 threads::
+
+    [INFO FLW-0964] reset_n$_DFF_P_: drives 220.2 fF, inputs 3.505 ns, loads' centre 196.9 um
+                    away at (1019.9, 141.8), moved to (1003.8, 76.2).
+
+The legalizer set the register down at (1,003.7, 64.3) um, its top 68 um
+from the south edge. Its output net still bends east to x = 1,210 um on
+Metal5, but the path to ``u_prediction.tap_im[15]`` read +0.274 ns at
+sign-off (-0.077 ns in R46). Sign-off's groups parasitics, slack,
+electrical, clocks and antenna passed with the same worst figures as r47f,
+setup +0.140 ns (``u_prediction.clean_data[12]``) and hold +0.099 ns
+(``runs/excerpts/r47g_partition_early.txt``). The whole partition sign-off
+ran on r47f's layout only.

@@ -615,3 +615,14 @@ cells only, without the SRAMs.
      - not read
      - not read
      - ``r46_r47_closure.rst``
+   * - r47g
+     - de1ad22 (trial)
+     - partition
+     - as r47f, with the port register held inside the port band: ``reset_n`` at (1,003.7, 64.3) um, its path to u_prediction.tap_im[15] +0.274 ns; sign-off's parasitics, slack, electrical, clocks and antenna groups passed
+     - +0.140
+     - 0
+     - +0.099
+     - n/a
+     - not read
+     - not read
+     - ``r46_r47_closure.rst``
