@@ -159,3 +159,36 @@ electrical, clocks and antenna passed with the same worst figures as r47f,
 setup +0.140 ns (``u_prediction.clean_data[12]``) and hold +0.099 ns
 (``runs/excerpts/r47g_partition_early.txt``). The whole partition sign-off
 ran on r47f's layout only.
+
+Top preview on r47f
+-------------------
+
+To see the top with the changed partition before the next clean run, the
+top was built from synthesis to GDS with its four ECO rounds on r47f's
+layout and timing views, in a working build (the partition's variant
+``eco`` there was r47f's copy, and the top's flow was run without rebuilding
+the partition). This is a preview, not a release: r47f is not r47g, and
+neither is a clean run. The scripts were 27621cb's for the top's base
+layout and de1ad22's from its second round on; the change between them
+touches only the partition's clock round.
+
+- The top's base layout took 64 minutes to GDS, with other runs beside it.
+  Its ECO rounds read -1.36, -0.32, +0.04 and +0.14 ns at their starts on
+  sign-off's extraction.
+- In the fourth round OpenROAD's setup repair crashed again (``Signal 11``
+  in ``GlobalRouter::getPinGridPositions``, from the repair's
+  ``UnbufferMove``), as in runs R43 and R44. The rerun with the ECO's own
+  sizing stopped in the detailed route with ``vector<bool>::_M_fill_insert``,
+  a failure not seen before, so the top kept the third round's layout
+  (``ECO_CRASHED.txt``).
+- Sign-off's groups parasitics, slack, electrical, clocks and antenna on
+  that layout: all pass, setup +0.139 ns, hold +0.089 ns.
+- ``make flat-timing`` on both levels' sign-off views passes. Insertion is
+  4.685 ns and skew 0.586 ns at slow, 2.288 ns and 0.353 ns at fast. Setup
+  is +0.14 ns in every partition context and +0.139 ns at the top, and hold
+  +0.099 ns and +0.046 ns (``runs/excerpts/r47f_top_preview.txt``).
+  ``make flat-budgets`` passes: the flat run falls inside the partition's revised budgets in all four contexts.
+
+The top's whole sign-off did not run on the preview: its ``levels`` group
+reads the partition's verdict, which fails ``record`` until a
+``--record`` run renews ``runs/signoff.csv``.

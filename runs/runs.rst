@@ -626,3 +626,14 @@ cells only, without the SRAMs.
      - not read
      - not read
      - ``r46_r47_closure.rst``
+   * - r47f top
+     - 27621cb and de1ad22 (preview)
+     - top
+     - the top from synthesis to GDS with four ECO rounds on r47f's partition views, in a working build; the fourth round crashed in OpenROAD twice, so the third round's layout stands; sign-off's parasitics, slack, electrical, clocks and antenna groups passed; ``make flat-timing`` passes (insertion 4.685 ns, skew 0.586 ns at slow)
+     - +0.140, +0.139
+     - 0, 0
+     - +0.099, +0.089
+     - not read
+     - not read
+     - not read
+     - ``r46_r47_closure.rst``

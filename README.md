@@ -19,7 +19,10 @@ open. Every other check of the sign-off command passes at both levels, and
 so do all of the project's own checks on R45's layouts: flat timing in all
 four partition contexts and the top, with 4.707 ns of insertion and
 0.608 ns of skew at slow, the flat port budgets, scan shift, the layout
-checks, the strict antenna deck and the four-state reset check.
+checks, the strict antenna deck and the four-state reset check. The
+partition's scripts have changed since: on trial layouts of its last ECO
+round it meets setup and hold at sign-off, but no clean `make signoff` of
+them has been run (Closed and open).
 
 ## Targets and results
 
@@ -76,19 +79,35 @@ partition's clock pin slew.
 
 Open, each in `signoff/pending` or listed here with its figure:
 
-- **Partition setup, -0.450 ns at one endpoint** (`scan_in[1]` to
+- **Partition setup, -0.450 ns at one endpoint in R45** (`scan_in[1]` to
   `reference_lanes[125]` scan data, `func`, slow). The last ECO round gave
-  that pin a hold delay cell with 1.0 ns of setup room, but the port band is
-  full and the legalizer set it down 161 um away, where it drives 150 fF at
-  0.95 ns of slew. The ECO now takes such a cell out again (commits 98b23a9
-  and 17c77ba) and puts it at the input of a buffer that drives the pin
-  alone (b85286b). Trials of the round from R45's second: with the first
-  change (r45t) hold read -0.007 ns at that pin and setup -0.040 ns on
-  `port[1]` to `u_prediction.tap_im[15]`; with both (r45v, 8 threads) the
-  pin met setup and hold, but `u_prediction.tap_im[15]`, a path through 16
-  buffers that R45 met by 0.0002 ns, read -0.055 ns. R45 was not rebuilt.
-  Flat timing meets the scan path, since the top's scan register drives the
-  input far earlier than its budget.
+  that pin a hold delay cell, which the legalizer set down 161 um away in
+  the full port band. The ECO now takes such a cell out again (commits
+  98b23a9 and 17c77ba) and puts it at the input of a buffer that drives the
+  pin alone (b85286b); paths from the partition's strap register `port`
+  get two cycles in `func`, with a proof (21be1a1, `make formal`). Since R45
+  two clean tries of the closure run were stopped: R46 (21be1a1) missed by
+  0.077 ns from the `reset_n` register, whose output the router had taken
+  about 700 um round the port band's full upright tracks, and in R47
+  (2308894) the clock round's early launch step stopped OpenSTA, so the
+  round kept the layout of the round before. That step is gone, and the
+  clock round moves such a register toward its loads, a port register only
+  as far as the port band's edge (27621cb and de1ad22). Trials of R47's
+  last partition round from its second met setup by +0.140 ns and hold by
+  +0.099 ns at sign-off: r47f, which set `reset_n` outside the band, and
+  r47g, which kept it inside (its path +0.274 ns). The whole partition
+  sign-off on r47f's layout passed every group but `record`, which
+  compares with R45's figures in `runs/signoff.csv`
+  (`runs/excerpts/r47f_partition_signoff.txt`). A preview of the top
+  built on r47f's partition views, in a working build, met setup
+  (+0.139 ns) and hold (+0.089 ns) in sign-off's slack, electrical, clocks
+  and antenna groups, and `make flat-timing` and `make flat-budgets` on it
+  pass (insertion
+  4.685 ns, skew 0.586 ns at slow; `runs/excerpts/r47f_top_preview.txt`).
+  Its fourth ECO round crashed in OpenROAD, and so did the rerun with the
+  ECO's own sizing, in a new way; the top kept its third round's layout.
+  No clean `make signoff` of the closure commit has run yet, so R45 stays
+  the release run (`runs/r46_r47_closure.rst`).
 - **The top's levels check** is open only because the partition is.
 - **OpenROAD's crash in an ECO round.** Its setup repair crashed in the
   top's fourth round of R43 and R44 (`Signal 11` in
