@@ -112,7 +112,11 @@ Open, each in `signoff/pending` or listed here with its figure:
 - **OpenROAD's crash in an ECO round.** Its setup repair crashed in the
   top's fourth round of R43 and R44 (`Signal 11` in
   `GlobalRouter::addDirtyNet`, from `dbInst::swapMaster`, at the first
-  move); in R45 the round ran through. The cause inside OpenROAD was not
+  move); in R45 the round ran through. In the top preview on r47f it
+  crashed again (`Signal 11` in `GlobalRouter::getPinGridPositions`, from
+  an `UnbufferMove`), and the rerun with the ECO's own sizing stopped in
+  the detailed route (`vector<bool>::_M_fill_insert`), so the third round's
+  layout stood (`runs/r46_r47_closure.rst`). The cause inside OpenROAD was not
   found. A round that crashes so runs again with the ECO's own sizing,
   whose stop in OpenSTA was the ECO's own mistake and is mended (commit
   61b2529, tried on R44's third-round layout in a session that stopped
