@@ -76,8 +76,8 @@ R47: the second try, stopped
 ----------------------------
 
 R47 was ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of
-2308894 at 8 threads, started at 19:32 UTC; CI's run of the same checks
-ran beside it for its first 20 minutes. The partition's base layout took
+2308894 at 8 threads, started at 19:32 UTC; a dry run of CI's checks
+ran beside it for its first 25 minutes. The partition's base layout took
 60 minutes to GDS, its first and second ECO rounds 22 and 18 minutes. In
 the third round, the clock round, the early launch step read::
 
