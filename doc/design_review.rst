@@ -107,6 +107,9 @@ First review
        ``make signoff`` on a clean checkout, reads 4.707 ns of insertion and
        0.608 ns of skew at slow and 0.325 ns at fast, and ``make
        flat-timing`` passes in all four contexts (``runs/r45_release.rst``).
+       In the closure run R48, the next clean ``make signoff``, both levels
+       pass sign-off; its ``make flat-timing`` had not finished when this
+       row was written (``runs/r48_release.rst``).
    * - R8
      - The top's own estimate of 10,000 cells is below the plan's own count of
        its registers and multipliers, and could mislead the sizing rule.
@@ -144,7 +147,11 @@ First review
        about 700 um round the band's full upright tracks, and the partition
        missed setup from it by 0.077 ns (R46); the ECO's clock round now
        moves such a register to its loads, and trial r47f met setup
-       (``runs/r46_r47_closure.rst``).
+       (``runs/r46_r47_closure.rst``). In the closure run R48 the band's
+       global route ended 346 tracks over, which the detailed router
+       cleared; the clock round moved ``reset_n`` to the band's edge, and
+       the partition met setup by +0.140 ns and hold by +0.099 ns at
+       sign-off (``runs/r48_release.rst``).
 
 Second review
 -------------

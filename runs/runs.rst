@@ -637,3 +637,14 @@ cells only, without the SRAMs.
      - not read
      - not read
      - ``r46_r47_closure.rst``
+   * - R48
+     - e3f7307
+     - both
+     - the closure run: one make signoff SIGNOFF_FLAGS=--record on a clean checkout, both levels from synthesis to GDS with their ECO rounds (the partition's clock round moved ``reset_n`` toward its loads to the port band's edge; the top's fourth round crashed in OpenROAD twice, so its third round's layout stands), whole sign-off: partition SIGNOFF PASS, top SIGNOFF PASS; strict antenna and scan shift pass; flat timing, flat budgets, layout and four-state checks not finished when recorded
+     - +0.140, +0.139
+     - 0, 0
+     - +0.099, +0.089
+     - 346, 18 (cleared by the detailed routers)
+     - 0, 0 (main rules)
+     - 644,589, 496,271
+     - ``r48_release.rst``

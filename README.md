@@ -8,59 +8,58 @@ it, and updates a per-tone 3x3 RLS predictor. It is built in IHP SG13G2 at
 115 MHz as a top level, `straiten_nc`, with four copies of one hardened
 partition, `port_canceller`, and 17 512x64 SRAMs.
 
-![The top level after routing and its ECO rounds, run R45 (commit e91bc3d)](runs/layout_straiten_nc.png)
+![The top level after routing and its ECO rounds, run R48 (commit e3f7307)](runs/layout_straiten_nc.png)
 
-**The design is not signed off.** The release run, R45, is one `make
-signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit e91bc3d. The
-partition ends `SIGNOFF OPEN` on one setup endpoint at -0.450 ns (a scan
-input in `func` mode, behind a hold cell that the legalizer moved 161 um
-off its pin), and the top ends `SIGNOFF OPEN` only because the partition is
-open. Every other check of the sign-off command passes at both levels, and
-so do all of the project's own checks on R45's layouts: flat timing in all
-four partition contexts and the top, with 4.707 ns of insertion and
-0.608 ns of skew at slow, the flat port budgets, scan shift, the layout
-checks, the strict antenna deck and the four-state reset check. The
-partition's scripts have changed since: on trial layouts of its last ECO
-round it meets setup and hold at sign-off, but no clean `make signoff` of
-them has been run (Closed and open).
+**Both levels are signed off by the sign-off command in the closure run
+R48.** R48 is one `make signoff SIGNOFF_FLAGS=--record` on a clean checkout
+of commit e3f7307: the partition ends `SIGNOFF PASS` (setup +0.140 ns,
+hold +0.099 ns) and the top `SIGNOFF PASS` (setup +0.139 ns, hold
++0.089 ns). The strict antenna deck and scan shift, which ran beside the
+sign-off, pass on R48's layouts. When this record was committed the run's
+last steps were still going (the hand-off views, flat timing, flat
+budgets, the layout checks and the four-state check), so their figures
+below are R45's or marked as not yet read, and the project's own checks
+are not yet all shown to pass on R48. `signoff run --release` had not
+finished on R48 at either level. Release 1.0 stays on run R45 until R48 has finished
+(`runs/r48_release.rst`).
 
 ## Targets and results
 
-Every figure is from run R45 (commit e91bc3d, `runs/r45_release.rst`).
+Every figure is from run R48 (commit e3f7307, `runs/r48_release.rst`).
 Slack is sign-off's, at the slow corner (1.08 V, 125 C) for setup and the
 fast corner (1.32 V, -40 C) for hold, with 5% OCV and 0.26 ns of setup
 uncertainty, on sign-off's extraction. Flat figures are `make flat-timing`.
 
-| target | limit | R45 (e91bc3d) | source |
+| target | limit | R48 (e3f7307) | source |
 |---|---|---|---|
-| partition sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`: setup at one endpoint (28 passed) | `signoff run`, `runs/excerpts/r45_partition_signoff.txt` |
-| top sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`: levels, the partition's verdict (29 passed) | `signoff run`, `runs/excerpts/r45_top_signoff.txt` |
-| release bars | pass | fail at both levels on the open items (see Release 1.0) | `signoff run --release` |
-| clock 8.70 ns, partition | setup and hold met | setup -0.450 ns at one endpoint (next +0.0002 ns), hold +0.094 ns | sign-off |
-| clock 8.70 ns, top | setup and hold met | setup +0.235 ns, hold +0.081 ns | sign-off |
+| partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS` (28 passed; lock not applicable in the run's checkout, `signoff lock` passes) | `signoff run`, `runs/excerpts/r48_partition_signoff.txt` |
+| top sign-off | `SIGNOFF PASS` | `SIGNOFF PASS` (30 passed) | `signoff run`, `runs/excerpts/r48_top_signoff.txt` |
+| release bars | pass | not run on R48; on R45 both levels failed on their open items (see Release 1.0) | `signoff run --release` |
+| clock 8.70 ns, partition | setup and hold met | setup +0.140 ns, hold +0.099 ns | sign-off |
+| clock 8.70 ns, top | setup and hold met | setup +0.139 ns, hold +0.089 ns | sign-off |
 | tone rate | one tone every 48 cycles (`NUM_CMAC` = 1) | 48 cycles | bench |
 | latency without back-pressure | 18 cycles | 15 cycles | bench |
 | die area, top / partition | 11,460,000 / 2,385,000 um2 | 11,456,106 / 2,382,402 um2 | goals |
 | mutants caught, all / control | 85% / 70% | top 86.7% / 100%, partition 96.7% / 95% | mutants |
 | coverage, lines / branches | 90% / 90% | top 100% / 100%, partition 99.3% / 99.0% | coverage |
-| slew, capacitance, fanout | Liberty's, clock pins 150 ps | met at both levels (clock pins 101 and 95 ps) | electrical, clocks |
-| port register skew, partition | 0.5 ns from the mean | 0.236 ns | clocks |
-| partition utilization | 52 +- 2% | 53.71% | `make check-layout` |
-| channels between partitions | 40 um | 30.24 um | `make check-layout` |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | no line over 5 um (4.0 um) | `make check-layout` |
-| static IR drop | 3% (2.0% partition, 1.0% top) | 0.107% and 0.106% | ir |
+| slew, capacitance, fanout | Liberty's, clock pins 150 ps | met at both levels (clock pins 98.8 and 94.2 ps) | electrical, clocks |
+| port register skew, partition | 0.5 ns from the mean | 0.254 ns | clocks |
+| partition utilization | 52 +- 2% | 53.70% (sign-off's figure; `make check-layout` had not run) | `make check-layout` |
+| channels between partitions | 40 um | 30.24 um (R45; same outline) | `make check-layout` |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | no line over 5 um in R45; not yet read in R48 | `make check-layout` |
+| static IR drop | 3% (2.0% partition, 1.0% top) | partition 0.098%; top top 0.116% | ir |
 | DRC, LVS | clean | clean at both levels (the top without the kit's extra rules) | drc, lvs |
 | antenna | ratio 200 | met at both levels | antenna |
-| strict antenna deck, top GDS | ratio 220 | 34 markers, worst 201.3, none over | `make antenna-strict` |
-| back-end rules beyond sign-off's DRC | no marker | own minimum-area deck: none; kit's back-end tables: 5,120 off-grid markers, all inside the kit's SRAM cells | `make drc-extra` |
-| scan shift | all 24 chains | 24 of 24 | `make scan-shift` |
-| setup, flat | 8.70 ns | +0.000 ns in the partitions, +0.235 ns at the top | `make flat-timing` |
-| hold, flat | 0 | +0.094 ns in the partitions, +0.069 ns at the top | `make flat-timing` |
-| insertion delay, flat | 5.1 ns | 4.707 ns at slow, 2.273 ns at fast | `make flat-timing` |
-| skew, flat | 0.7 ns | 0.608 ns at slow, 0.325 ns at fast | `make flat-timing` |
-| port budgets, flat | the partition's revised SDC | inside them | `make flat-budgets` |
-| four-state reset | no unknown control output | known for 1,200 cycles | `make fourstate` |
-| power, partition / top | | 19.01 / 90.92 mW (the top's counts the partitions by their models) | power |
+| strict antenna deck, top GDS | ratio 220 | 20 markers, worst 201.3, none over (41.0 min) | `make antenna-strict` |
+| back-end rules beyond sign-off's DRC | no marker | own minimum-area deck: none on R48's GDS; kit's back-end tables not finished when this was written (R45: 5,120 off-grid markers, all inside the kit's SRAM cells) | `make drc-extra` |
+| scan shift | all 24 chains | 24 of 24 on R48 | `make scan-shift` |
+| setup, flat | 8.70 ns | not yet read in R48 (R45: +0.000 ns in the partitions, +0.235 ns at the top) | `make flat-timing` |
+| hold, flat | 0 | not yet read in R48 (R45: +0.094 ns and +0.069 ns) | `make flat-timing` |
+| insertion delay, flat | 5.1 ns | not yet read in R48 (R45: 4.707 ns at slow, 2.273 ns at fast) | `make flat-timing` |
+| skew, flat | 0.7 ns | not yet read in R48 (R45: 0.608 ns at slow, 0.325 ns at fast) | `make flat-timing` |
+| port budgets, flat | the partition's revised SDC | not yet read in R48 (inside them in R45) | `make flat-budgets` |
+| four-state reset | no unknown control output | not yet run on R48 (known for 1,200 cycles in R45) | `make fourstate` |
+| power, partition / top | | 18.98 / 90.90 mW (the top's counts the partitions by their models) | power |
 | planned size, partition / top's own | 20,000 / 10,000 cells | 37,629 / 18,187 logic cells, buffers and ties aside (37,516 / 18,335 at the first synthesis, R01) | size |
 
 Earlier passes and their figures are in `runs/runs.rst` and the run records
@@ -68,47 +67,33 @@ of `runs/`.
 
 ## Closed and open
 
-Closed in the closure runs R36 to R45, each at its cause: the clock trees
-(flat insertion 6.506 ns and skew 1.846 ns in R34/R35, now 4.707 and
-0.608 ns), the revised partition port budgets (applied, and the flat run
-falls inside them), the top's capacitance pins (332.6 fF in R35, 300.7 fF
-in R43 and R44, none in R45), the flat setup miss from `scan_in[12]`, the
-strict antenna markers, the top's global route overflow at the bit loading
-SRAM (18 tracks left, which the detailed router clears), and the
-partition's clock pin slew.
+Closed in the closure runs R36 to R48, each at its cause: the clock trees
+(flat insertion 6.506 ns and skew 1.846 ns in R34/R35, 4.707 and 0.608 ns in R45; R48 not yet read),
+the revised partition port budgets (applied, and the flat run falls inside
+them), the top's capacitance pins (332.6 fF in R35, 300.7 fF in R43 and
+R44, none since), the flat setup miss from `scan_in[12]`, the strict
+antenna markers, the top's global route overflow at the bit loading SRAM
+(18 tracks left, which the detailed router clears), the partition's clock
+pin slew, and the partition's last setup miss: -0.450 ns in R45 behind a
+hold cell that the legalizer had set 161 um off its pin, then -0.077 ns in
+R46 from the `reset_n` register, whose output the router took about 700 um
+round the port band's full upright tracks. The ECO now takes such a hold
+cell out again or puts it at the input of the buffer that drives the pin
+alone (98b23a9, 17c77ba, b85286b), paths from the strap register `port`
+get two cycles in `func` with a proof (21be1a1, `make formal`), and the
+clock round moves a heavily loaded register with input slack to spare
+toward its loads, a port register only as far as the port band's edge
+(27621cb, de1ad22). In R48 that step moved `reset_n` 196.9 um toward its
+loads, and the partition met setup by +0.140 ns and hold by +0.099 ns
+(`runs/r48_release.rst`; R46 and R47 in `runs/r46_r47_closure.rst`).
 
 Open, each in `signoff/pending` or listed here with its figure:
 
-- **Partition setup, -0.450 ns at one endpoint in R45** (`scan_in[1]` to
-  `reference_lanes[125]` scan data, `func`, slow). The last ECO round gave
-  that pin a hold delay cell, which the legalizer set down 161 um away in
-  the full port band. The ECO now takes such a cell out again (commits
-  98b23a9 and 17c77ba) and puts it at the input of a buffer that drives the
-  pin alone (b85286b); paths from the partition's strap register `port`
-  get two cycles in `func`, with a proof (21be1a1, `make formal`). Since R45
-  two clean tries of the closure run were stopped: R46 (21be1a1) missed by
-  0.077 ns from the `reset_n` register, whose output the router had taken
-  about 700 um round the port band's full upright tracks, and in R47
-  (2308894) the clock round's early launch step stopped OpenSTA, so the
-  round kept the layout of the round before. That step is gone, and the
-  clock round moves such a register toward its loads, a port register only
-  as far as the port band's edge (27621cb and de1ad22). Trials of R47's
-  last partition round from its second met setup by +0.140 ns and hold by
-  +0.099 ns at sign-off: r47f, which set `reset_n` outside the band, and
-  r47g, which kept it inside (its path +0.274 ns). The whole partition
-  sign-off on r47f's layout passed every group but `record`, which
-  compares with R45's figures in `runs/signoff.csv`
-  (`runs/excerpts/r47f_partition_signoff.txt`). A preview of the top
-  built on r47f's partition views, in a working build, met setup
-  (+0.139 ns) and hold (+0.089 ns) in sign-off's slack, electrical, clocks
-  and antenna groups, and `make flat-timing` and `make flat-budgets` on it
-  pass (insertion
-  4.685 ns, skew 0.586 ns at slow; `runs/excerpts/r47f_top_preview.txt`).
-  Its fourth ECO round crashed in OpenROAD, and so did the rerun with the
-  ECO's own sizing, in a new way; the top kept its third round's layout.
-  No clean `make signoff` of the closure commit has run yet, so R45 stays
-  the release run (`runs/r46_r47_closure.rst`).
-- **The top's levels check** is open only because the partition is.
+- **The rest of run R48.** The hand-off views and their read-back, `make
+  flat-timing`, `make flat-budgets`, `make check-layout`, `make fourstate`,
+  the kit's back-end tables of `make drc-extra` and `signoff run --release`
+  at the top had not finished on R48 when this was committed; R48 is not
+  yet the release run.
 - **OpenROAD's crash in an ECO round.** Its setup repair crashed in the
   top's fourth round of R43 and R44 (`Signal 11` in
   `GlobalRouter::addDirtyNet`, from `dbInst::swapMaster`, at the first
@@ -116,7 +101,10 @@ Open, each in `signoff/pending` or listed here with its figure:
   crashed again (`Signal 11` in `GlobalRouter::getPinGridPositions`, from
   an `UnbufferMove`), and the rerun with the ECO's own sizing stopped in
   the detailed route (`vector<bool>::_M_fill_insert`), so the third round's
-  layout stood (`runs/r46_r47_closure.rst`). The cause inside OpenROAD was not
+  layout stood (`runs/r46_r47_closure.rst`). In the closure run R48 both
+  happened again in the same way, so R48's top is its third round's layout,
+  which sign-off's extraction read at +0.14 ns of setup before the fourth
+  (`runs/r48_release.rst`). The cause inside OpenROAD was not
   found. A round that crashes so runs again with the ECO's own sizing,
   whose stop in OpenSTA was the ECO's own mistake and is mended (commit
   61b2529, tried on R44's third-round layout in a session that stopped
