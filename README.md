@@ -16,8 +16,9 @@ of commit e3f7307: the partition ends `SIGNOFF PASS` (setup +0.140 ns,
 hold +0.099 ns) and the top `SIGNOFF PASS` (setup +0.139 ns, hold
 +0.089 ns). The strict antenna deck and scan shift, which ran beside the
 sign-off, pass on R48's layouts. When this record was committed the run's
-last steps were still going (the hand-off views, flat timing, flat
-budgets, the layout checks and the four-state check), so their figures
+last steps were still going (flat budgets, the layout checks and the
+four-state check; the hand-off views loaded back and `make flat-timing`
+passed: insertion 4.685 ns, skew 0.586 ns at slow), so their figures
 below are R45's or marked as not yet read, and the project's own checks
 are not yet all shown to pass on R48. `signoff run --release` had not
 finished on R48 at either level. Release 1.0 stays on run R45 until R48 has finished
@@ -53,10 +54,10 @@ uncertainty, on sign-off's extraction. Flat figures are `make flat-timing`.
 | strict antenna deck, top GDS | ratio 220 | 20 markers, worst 201.3, none over (41.0 min) | `make antenna-strict` |
 | back-end rules beyond sign-off's DRC | no marker | own minimum-area deck: none on R48's GDS; kit's back-end tables not finished when this was written (R45: 5,120 off-grid markers, all inside the kit's SRAM cells) | `make drc-extra` |
 | scan shift | all 24 chains | 24 of 24 on R48 | `make scan-shift` |
-| setup, flat | 8.70 ns | not yet read in R48 (R45: +0.000 ns in the partitions, +0.235 ns at the top) | `make flat-timing` |
-| hold, flat | 0 | not yet read in R48 (R45: +0.094 ns and +0.069 ns) | `make flat-timing` |
-| insertion delay, flat | 5.1 ns | not yet read in R48 (R45: 4.707 ns at slow, 2.273 ns at fast) | `make flat-timing` |
-| skew, flat | 0.7 ns | not yet read in R48 (R45: 0.608 ns at slow, 0.325 ns at fast) | `make flat-timing` |
+| setup, flat | 8.70 ns | +0.14 ns in every partition context, +0.139 ns at the top (`runs/excerpts/r48_flat_timing.txt`) | `make flat-timing` |
+| hold, flat | 0 | +0.099 ns in the partitions, +0.046 ns at the top | `make flat-timing` |
+| insertion delay, flat | 5.1 ns | 4.685 ns at slow, 2.288 ns at fast | `make flat-timing` |
+| skew, flat | 0.7 ns | 0.586 ns at slow, 0.353 ns at fast | `make flat-timing` |
 | port budgets, flat | the partition's revised SDC | not yet read in R48 (inside them in R45) | `make flat-budgets` |
 | four-state reset | no unknown control output | not yet run on R48 (known for 1,200 cycles in R45) | `make fourstate` |
 | power, partition / top | | 18.98 / 90.90 mW (the top's counts the partitions by their models) | power |
@@ -68,7 +69,7 @@ of `runs/`.
 ## Closed and open
 
 Closed in the closure runs R36 to R48, each at its cause: the clock trees
-(flat insertion 6.506 ns and skew 1.846 ns in R34/R35, 4.707 and 0.608 ns in R45; R48 not yet read),
+(flat insertion 6.506 ns and skew 1.846 ns in R34/R35, 4.685 and 0.586 ns in R48),
 the revised partition port budgets (applied, and the flat run falls inside
 them), the top's capacitance pins (332.6 fF in R35, 300.7 fF in R43 and
 R44, none since), the flat setup miss from `scan_in[12]`, the strict
@@ -89,8 +90,7 @@ loads, and the partition met setup by +0.140 ns and hold by +0.099 ns
 
 Open, each in `signoff/pending` or listed here with its figure:
 
-- **The rest of run R48.** The hand-off views and their read-back, `make
-  flat-timing`, `make flat-budgets`, `make check-layout`, `make fourstate`,
+- **The rest of run R48.** `make flat-budgets`, `make check-layout`, `make fourstate`,
   the kit's back-end tables of `make drc-extra` and `signoff run --release`
   at the top had not finished on R48 when this was committed; R48 is not
   yet the release run.
