@@ -54,10 +54,11 @@ First review
        previous cycle.
      - Synthesized top timed in OpenSTA: every output comes from a flop and no
        input reaches an output. The bench checks the link rule at the output
-       link in every run. On the routed top of the release run R45, the
-       slow timing model that ``make handoff`` writes has 487 arcs, every
-       one related to ``clk`` and none combinational, so no input reaches
-       an output there either.
+       link in every run. On the routed top of the closure run R48, the
+       slow timing model that ``make handoff`` writes has 487 arcs related
+       to ``clk`` (setup, hold and clock to output) and the two clock tree
+       groups of ``clk`` itself, none combinational, so no input reaches
+       an output there either (as on run R45).
    * - R5
      - With ``out_ready`` low a read-back was accepted with no room left for its
        response, which was lost.
@@ -108,8 +109,10 @@ First review
        0.608 ns of skew at slow and 0.325 ns at fast, and ``make
        flat-timing`` passes in all four contexts (``runs/r45_release.rst``).
        In the closure run R48, the next clean ``make signoff``, both levels
-       pass sign-off; its ``make flat-timing`` had not finished when this
-       row was written (``runs/r48_release.rst``).
+       pass sign-off and ``make flat-timing`` passes in all four contexts:
+       4.685 ns of insertion and 0.586 ns of skew at slow, 2.288 ns and
+       0.353 ns at fast, over all 16,022 flops and 17 SRAMs
+       (``runs/r48_release.rst``, ``runs/excerpts/r48_flat_timing.txt``).
    * - R8
      - The top's own estimate of 10,000 cells is below the plan's own count of
        its registers and multipliers, and could mislead the sizing rule.

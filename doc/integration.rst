@@ -53,18 +53,18 @@ netlists and sign-off's SPEF of both levels); flat timing runs at slow and
 fast only.
 
 ==================================================  =========  =========  =========
-insertion delay from ``clk`` (ns), R45              slow       typical    fast
+insertion delay from ``clk`` (ns), R48              slow       typical    fast
 ==================================================  =========  =========  =========
-top's registers, mean (sign-off)                    4.182      2.763      1.944
-partition's registers from its own pin, mean        1.754      1.147      0.803
-every sink, latest (flat)                           4.707      not run    2.273
-every sink, earliest (flat)                         3.709      not run    1.762
-skew over every sink (flat)                         0.608      not run    0.325
+top's registers, mean (sign-off)                    4.156      2.749      1.934
+partition's registers from its own pin, mean        1.764      1.154      0.810
+every sink, latest (flat)                           4.685      not run    2.288
+every sink, earliest (flat)                         3.708      not run    1.751
+skew over every sink (flat)                         0.586      not run    0.353
 ==================================================  =========  =========  =========
 
 The limits are 5.1 ns of insertion and 0.7 ns of skew, and both are met at
-both corners. The chip's tree balances against the top's mean of 4.182 ns
-at slow (1.944 ns at fast); the block's own sinks spread from 0.47 ns before
+both corners. The chip's tree balances against the top's mean of 4.156 ns
+at slow (1.934 ns at fast); the block's own sinks spread from 0.45 ns before
 to 0.53 ns after it at slow.
 
 Reset and initialisation
@@ -99,8 +99,8 @@ Inputs are driven as by ``sg13g2_buf_4``, and every output drives 10 fF.
 Setup uncertainty is 0.26 ns and hold uncertainty 50 ps, with 5% OCV on
 cells and nets. Every output comes straight from a flop, and no path runs
 from an input to an output. The top meets these budgets in its own sign-off
-with +0.235 ns of setup slack at slow and +0.081 ns of hold slack at fast
-(R45).
+with +0.139 ns of setup slack at slow and +0.089 ns of hold slack at fast
+(R48).
 
 Link behaviour
 --------------
@@ -133,7 +133,7 @@ bits       chains of                  flops per chain         flops
 =========  =========================  ======================  ================
 
 Lengths are traced from the routed netlists, and a random pattern shifted
-through every chain returns intact (R45, ``make scan-shift``). The
+through every chain returns intact (R48, ``make scan-shift``). The
 chains are stitched by location after placement. Each takes an equal share of
 its level's flops from west to east, in upright lanes run north and south in
 turn, so every chain starts and ends at the south edge. The order of the
@@ -158,15 +158,15 @@ pins, since the drops add.
 ==========================  ==========  ============  ==========================
 level                       share       measured      run
 ==========================  ==========  ============  ==========================
-top                         1.0%        0.106%        R45 sign-off, estimate:
-                                        (1.27 mV)     partitions by their models
-partition                   2.0%        0.107%        R45 sign-off
-                                        (1.28 mV)
+top                         1.0%        0.116%        R48 sign-off, estimate:
+                                        (1.39 mV)     partitions by their models
+partition                   2.0%        0.098%        R48 sign-off
+                                        (1.18 mV)
 ==========================  ==========  ============  ==========================
 
-Sign-off puts the power at 90.92 mW on the bench's workload at 115 MHz
-(R45), 76.1 mW of it in the partitions and the SRAM, taken from their
-timing models and the partition's own run (19.01 mW each), so this figure
+Sign-off puts the power at 90.90 mW on the bench's workload at 115 MHz
+(R48), 75.93 mW of it in the partitions and the SRAM, taken from their
+timing models and the partition's own run (18.98 mW each), so this figure
 is an estimate too.
 
 =============  ==========================  ====================================
@@ -228,8 +228,8 @@ Read-back
 writes ``build/handoff/readback.txt``, with the messages of each load counted
 by code. It fails on an error, an unlinked cell, a LEF and Liberty pin list
 that differ, a loaded net without parasitics, a ``check_setup`` finding or a
-line that it cannot place. On the views of R45
-(``runs/excerpts/r45_handoff_readback.txt``):
+line that it cannot place. On the views of R48
+(``runs/excerpts/r48_handoff_readback.txt``):
 
 - OpenROAD links both netlists with every instance on a LEF master and a
   Liberty cell at all three corners, and a netlist of one ``straiten_nc``
@@ -237,9 +237,10 @@ line that it cannot place. On the views of R45
   warnings are ``STA-1140``, once for each further corner's Liberty of a
   macro.
 - OpenSTA reads every SPEF with no loaded net left out (133 partition and
-  51 top nets without load are not annotated), and ``check_setup`` is clean
+  55 top nets without load are not annotated), and ``check_setup`` is clean
   in both modes at all three corners. Its slacks equal sign-off's within
-  2 ps.
+  2 ps (setup +0.140 and +0.139 ns at slow, hold +0.099 and +0.088 ns at
+  fast, partition and top).
 - KLayout finds one top cell in each GDS, four placements of
   ``port_canceller`` in the top, and that cell equal to the partition's own
   GDS in outline, instances and shapes by layer.
@@ -250,23 +251,23 @@ Timing model against the layout
 ``make handoff-readback`` holds the top's slow model against the top's own
 timing (its netlist with sign-off's SPEF and the partition's slow model),
 with the same port constraints in each (input and output delay 0, ideal
-drive, 10 fF), at slow. The model arcs are estimates:
+drive, 10 fF), at slow. The model arcs are estimates (R48):
 
 ==================  ============================  =======  =======  ========  ==========
 port                arc                           model    own      own, OCV  model-own
 ==================  ============================  =======  =======  ========  ==========
-``eq_valid``        setup                         -1.794   -1.788   -1.474    -0.006
-``eq_type``         setup                         -2.389   -2.761   -2.496    +0.372
-``eq_type``         hold                          2.937    3.292    3.532     -0.355
-``eq_data[0]``      setup                         -2.514   -2.534   -2.270    +0.020
-``eq_data[127]``    setup                         -0.912   -1.166   -0.821    +0.254
-``rst_n``           setup                         -2.488   -2.836   -2.585    +0.348
-``scan_in[12]``     setup                         -0.527   -0.645   -0.472    +0.118
-``out_ready``       hold                          3.118    3.351    3.576     -0.233
-``eq_ready``        clock to output, max          5.383    5.578    5.856     -0.195
-``eq_ready``        clock to output, min          5.264    5.447    5.175     -0.183
-``out_data[0]``     clock to output, max          5.191    5.403    5.674     -0.212
-``out_data[0]``     clock to output, min          5.092    5.293    5.029     -0.201
+``eq_valid``        setup                         -1.904   -1.909   -1.603    +0.005
+``eq_type``         setup                         -2.290   -2.658   -2.390    +0.368
+``eq_type``         hold                          2.843    3.201    3.443     -0.358
+``eq_data[0]``      setup                         -2.654   -2.678   -2.422    +0.024
+``eq_data[127]``    setup                         -2.270   -2.629   -2.359    +0.359
+``rst_n``           setup                         -2.442   -2.742   -2.497    +0.300
+``scan_in[12]``     setup                         -1.010   -1.127   -0.963    +0.117
+``out_ready``       hold                          2.375    2.528    2.792     -0.153
+``eq_ready``        clock to output, max          5.693    5.921    6.217     -0.228
+``eq_ready``        clock to output, min          5.553    5.763    5.475     -0.210
+``out_data[0]``     clock to output, max          5.063    5.257    5.520     -0.194
+``out_data[0]``     clock to output, min          4.982    5.165    4.907     -0.183
 ==================  ============================  =======  =======  ========  ==========
 
 Figures are in ns, from 26 arcs of 13 ports; the full list is in the
@@ -274,15 +275,16 @@ read-back report. A setup or hold figure is the time before (setup) or
 after (hold) the clock edge at ``clk`` that the input must meet, so a
 larger figure is the stricter one, and the negative setup figures reflect
 the insertion delay. Over all 26 arcs, against the layout without OCV the
-model is between 0.006 ns optimistic and 0.372 ns pessimistic at input
-setup, 0.015 to 0.355 ns optimistic at input hold, 0.149 to 0.212 ns
-optimistic at the late clock-to-output bound and 0.146 to 0.201 ns
-pessimistic at the early one. It carries no OCV: with the 5% derate the
-layout is up to 0.320 ns stricter than the model at input setup, 0.276 to
-0.595 ns at input hold, 0.389 to 0.483 ns later at the late clock-to-output
-bound and 0.063 to 0.094 ns earlier at the early one. The chip team should
-time the ports with that margin, or flat with the netlist and SPEF. The
-model is written on the flow's own extraction, not sign-off's.
+model is 0.005 to 0.368 ns pessimistic at input setup, 0.025 to 0.358 ns
+optimistic at input hold, 0.139 to 0.228 ns optimistic at the late
+clock-to-output bound and 0.137 to 0.210 ns pessimistic at the early one.
+It carries no OCV: with the 5% derate the layout is up to 0.309 ns
+stricter than the model at input setup, 0.265 to 0.600 ns at input hold,
+0.377 to 0.524 ns later at the late clock-to-output bound and 0.075 to
+0.099 ns earlier at the early one. The chip team should time the ports
+with that margin, or flat with the netlist and SPEF. The model is written
+on the flow's own extraction, not sign-off's. (Run R45 read the same
+pattern: 0.006 ns optimistic to 0.372 ns pessimistic at input setup.)
 
 Not signed off
 --------------

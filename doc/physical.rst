@@ -227,8 +227,9 @@ TopMetal2 straps (pins)   4.0          75.6      partition TopMetal1 pins
 Every TopMetal2 line is 4 um wide. The kit's TM2.bR spacing of 5 um applies
 only to lines wider than 5 um, so it does not arise. The static IR-drop limit
 of 3% is shared as 2.0% inside a partition and 1.0% in the top. Sign-off's
-static analysis of R45 reads 0.107% in the partition and 0.106% in the top,
-fed at the supply pins of each level.
+static analysis of the closure run R48 reads 0.098% in the partition and
+0.116% in the top, fed at the supply pins of each level (R45: 0.107% and
+0.106%).
 
 Clock plan
 ----------
@@ -261,33 +262,36 @@ skew at slow. Its parts, from the same run and the levels' own sessions:
 The budget below holds at slow with late derates. Fast scales with the
 cells and is held to the same skew.
 
-==========================================  ==========  ==============  ==================
-item                                        budget      margin          R45 routed
-==========================================  ==========  ==============  ==================
-top: ``clk`` to each partition clock pin    2.5 ns      pins in 0.1 ns  2.436 to 2.599 ns
-                                                                        before the ECO's
-                                                                        pads (3 pads)
-partition: pin to its latest sink           2.3 ns                      not read alone
-insertion, latest sink                      4.8 ns      0.3 ns to 5.1   4.707 ns
-partition window: branches                  0.15 ns     pads round down
+==========================================  ===========  ================  ==================
+item                                        budget       margin            R48 routed
+==========================================  ===========  ================  ==================
+top: ``clk`` to each partition clock pin    2.5 ns       pins in 0.1 ns    2.408 to 2.598 ns
+                                                                           before the ECO's
+                                                                           pads (4 pads)
+partition: pin to its latest sink           2.3 ns                         not read alone
+insertion, latest sink                      4.8 ns       0.3 ns to 5.1     4.685 ns
+partition window: branches                  0.15 ns      pads round down
 partition window: SRAMs ahead               0.20 ns
-partition window: useful skew               0.10 ns     one pad
+partition window: useful skew               0.10 ns      one pad
 partition window: input capture ahead       0.20 ns
-partition window, total                     0.45 ns                     0.530 ns
-top's own sinks                             in the partitions' window   0.397 ns
-skew                                        0.70 ns     0.15 ns         0.608 ns
-==========================================  ==========  ==============  ==================
+partition window, total                     0.45 ns                        0.540 ns
+top's own sinks                             within the                     0.449 ns
+                                            partitions'
+                                            window
+skew                                        0.70 ns      0.15 ns           0.586 ns
+==========================================  ===========  ================  ==================
 
-The routed figures are ``make flat-timing`` on the release run R45, slow
-corner (``runs/r45_release.rst``); the pin arrivals are the top's first ECO
+The routed figures are ``make flat-timing`` on the closure run R48, slow
+corner (``runs/r48_release.rst``); the pin arrivals are the top's first ECO
 round's reading on sign-off's extraction of the routed trunk, before it
-padded u_port2 once and u_port3 twice. Run R42 with R43 read 4.621 ns and
-0.597 ns. Runs R40 and R41, with the input
+padded u_port2 and u_port3 twice each. Run R45 read 4.707 ns of insertion,
+a window of 0.530 ns and 0.608 ns of skew; run R42 with R43 read 4.621 ns
+and 0.597 ns. Runs R40 and R41, with the input
 capture registers 0.35 ns ahead and the pins balanced on the placement
 estimate only, read 0.66 ns inside each partition and 0.851 ns of skew; the
 lead was then cut to 0.20 ns, and the top's first ECO round pads the pins
 that sign-off's extraction of the routed trunk reads early (Top trunk). The
-partition's window still reads 0.08 ns over its budget of 0.45 ns, which
+partition's window still reads 0.09 ns over its budget of 0.45 ns, which
 the skew's margin of 0.15 ns (0.70 against the window and the pins' 0.1 ns)
 takes.
 
@@ -681,7 +685,13 @@ swaps had renewed the graph edges that those paths held. From commit
 61b2529 it reads every path's endpoint and cells before it changes a cell;
 on R44's third-round layout it then sized 72 cells in two passes and the
 hold repair after it ran through (a trial session that stopped before the
-routing).
+routing). In the top preview on trial r47f and again in the closure run R48 the
+fourth round crashed in the setup repair (``Signal 11`` in
+``GlobalRouter::getPinGridPositions``, from an ``UnbufferMove``), and its
+second try sized its cells and then stopped in OpenROAD's detailed route
+(``vector<bool>::_M_fill_insert``), so there too the third round's layout is
+final; sign-off's extraction had read it at +0.14 ns of setup
+(``runs/r48_release.rst``). The cause inside OpenROAD was not found.
 
 The list of electrical violators that the round reads left out
 ``fanout6985/X`` of the top at 300.7 fF against 300 (runs R43 and R44):

@@ -347,9 +347,10 @@ that decided each part, are in :doc:`physical`.
   pins within 0.1 ns of each other; 2.3 ns from a partition pin to its
   latest sink; a window of 0.45 ns inside the partition, which the top's
   own registers share; 4.8 ns of insertion, 0.3 ns under the limit of 5.1,
-  and 0.7 ns of skew over every flop and SRAM. The final run, R45, measured
-  4.707 ns of insertion and 0.608 ns of skew at slow, and 0.325 ns
-  of skew at fast (``make flat-timing``).
+  and 0.7 ns of skew over every flop and SRAM. The closure run R48 measured
+  4.685 ns of insertion and 0.586 ns of skew at slow, and 0.353 ns
+  of skew at fast (``make flat-timing``; R45: 4.707, 0.608 and
+  0.325 ns).
 
 RTL freeze
 ----------
@@ -375,14 +376,15 @@ quantity                       value                   run
 =============================  ======================  ====================
 partition outline              1,422.72 x 1,674.54 um  ``flow/outline.mk``
 die outline                    5,861.28 x 1,954.54 um  ``flow/outline.mk``
-partition cell area            644,912 um2             R45
-partition utilization          53.71%                  R45
-top cell area, own cells       494,094 um2             R45
+partition cell area            644,589 um2             R48
+partition utilization          53.70%                  R48
+top cell area, own cells       496,271 um2             R48
 =============================  ======================  ====================
 
 The top's figure counts its standard cells without fill, the partitions and
 the SRAM. The first pass measured 648,566 um2 in the partition (R08) and
 504,184 um2 in the top (R09), the second 637,401 um2 (R12) and 502,380 um2
 (R11) before the ECO, the ECO's earlier rounds 645,074 um2 (R16),
-644,923 um2 (R26) and 518,660 um2 (R21), and the last pass before the
-clock rework 645,008 um2 (R34) and 519,301 um2 (R30).
+644,923 um2 (R26) and 518,660 um2 (R21), the last pass before the
+clock rework 645,008 um2 (R34) and 519,301 um2 (R30), and the release run
+R45 644,912 um2 and 494,094 um2.

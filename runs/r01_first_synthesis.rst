@@ -8,14 +8,14 @@ aside. The partition was synthesized once for each value of ``NUM_CMAC`` from
 the same RTL, with only the package value changed (``build/sizing/``, commit
 521281f).
 
-=========================  ===========  ============  ======================
-netlist                    logic cells  synth cells   note
-=========================  ===========  ============  ======================
+==========================  ===========  ===========  ===========================
+netlist                     logic cells  synth cells  note
+==========================  ===========  ===========  ===========================
 port_canceller, NUM_CMAC 1  37,516       46,946       chosen
 port_canceller, NUM_CMAC 2  49,558       97,957
 port_canceller, NUM_CMAC 3  61,102       120,980      over the size bar of 60,000
 straiten_nc, own cells      18,335       19,284       partitions as black boxes
-=========================  ===========  ============  ======================
+==========================  ===========  ===========  ===========================
 
 The size check's own lines::
 

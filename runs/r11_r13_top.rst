@@ -59,22 +59,22 @@ against the kit's 0.144 um2, about 0.8 um inside the south edges of
 pins end on Metal2, and the markers were not traced further. The summary of
 the checks that reported is in ``excerpts/r11_top_signoff.txt``.
 
-==============================  ==============  ==============
-figure (sign-off)               R09             R11
-==============================  ==============  ==============
-setup WNS, slow                 -1.643 ns       -1.173 ns
-failing setup endpoints         111             60
-setup TNS                       -43.4 ns        -28.0 ns
-hold WNS, fast                  -0.198 ns       -0.028 ns
-failing hold endpoints          110             7
-output hold                     -0.042 ns       passes
-slew pins over, slow            71              75
-capacitance pins over, slow     56              38
-clock fanout over 8             3 (16)          2 (16)
-clocks (port skew, slew)        pass            pass
-gate-level runs                 one start fails passes
-partition abstract              361 diffs       obstructions only
-==============================  ==============  ==============
+==============================  ================  =================
+figure (sign-off)               R09               R11
+==============================  ================  =================
+setup WNS, slow                 -1.643 ns         -1.173 ns
+failing setup endpoints         111               60
+setup TNS                       -43.4 ns          -28.0 ns
+hold WNS, fast                  -0.198 ns         -0.028 ns
+failing hold endpoints          110               7
+output hold                     -0.042 ns         passes
+slew pins over, slow            71                75
+capacitance pins over, slow     56                38
+clock fanout over 8             3 (16)            2 (16)
+clocks (port skew, slew)        pass              pass
+gate-level runs                 one start fails   passes
+partition abstract              361 diffs         obstructions only
+==============================  ================  =================
 
 The worst setup path still runs from the registered reset, here to the
 decoder's lambda register. The two wide clock buffers are the tree builder's

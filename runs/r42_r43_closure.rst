@@ -1,5 +1,5 @@
 R42 and R43: partition setup, flat skew and the top's hold closed at their causes
-================================================================================
+=================================================================================
 
 Runs R40 (partition) and R41 (top) left these misses at sign-off and in
 ``make flat-timing`` (``runs/r36_r41_clock_rework.rst``): partition setup
@@ -80,17 +80,17 @@ gate copies (16,502) with their 535 buffers (7,766), 287 tree buffers
 
 The clock tree stage took 2.6 minutes against 3.6.
 
-================================  ==================  ==================
-partition                         R40                 R42
-================================  ==================  ==================
-cell area, final                  663,450 um2         645,021 um2
-utilization (cells and SRAMs)     54.51%              53.72%
-clock pads                        1,520               255
-gate copies                       535                 445
-power (sign-off)                  24.08 mW            18.99 mW
-clock latency (mean, slow)        1.921 ns            1.754 ns
-sinks' spread inside (flat, slow) 0.64 ns             0.527 ns
-================================  ==================  ==================
+=================================  ===========  ===========
+partition                          R40          R42
+=================================  ===========  ===========
+cell area, final                   663,450 um2  645,021 um2
+utilization (cells and SRAMs)      54.51%       53.72%
+clock pads                         1,520        255
+gate copies                        535          445
+power (sign-off)                   24.08 mW     18.99 mW
+clock latency (mean, slow)         1.921 ns     1.754 ns
+sinks' spread inside (flat, slow)  0.64 ns      0.527 ns
+=================================  ===========  ===========
 
 Partition clock slew
 --------------------
@@ -200,18 +200,18 @@ Flat timing and the other checks
 
 ``make flat-timing`` on R42 and R43 (``runs/excerpts/r42_r43_flat_timing.txt``):
 
-=====================  ==================  ==================  ==============
-figure                 R40, R41            R42, R43            limit
-=====================  ==================  ==================  ==============
-insertion, slow        4.887 ns            4.621 ns            5.1 ns
-skew, slow             0.851 ns            0.597 ns            0.7 ns
-skew, fast             0.435 ns            0.342 ns            0.7 ns
-partition spread, slow 0.64 ns             0.527 ns
-top's own spread, slow 0.341 ns            0.418 ns
-setup, slow            -0.715 ns           +0.060 (partitions), 0
-                       (partitions)        -0.094 (top)
-hold, worst            -0.139 ns (top)     +0.060 ns (top, fast) 0
-=====================  ==================  ==================  ==============
+======================  ================  =====================  =====
+figure                  R40, R41          R42, R43               limit
+======================  ================  =====================  =====
+insertion, slow         4.887 ns          4.621 ns               5.1 ns
+skew, slow              0.851 ns          0.597 ns               0.7 ns
+skew, fast              0.435 ns          0.342 ns               0.7 ns
+partition spread, slow  0.64 ns           0.527 ns
+top's own spread, slow  0.341 ns          0.418 ns
+setup, slow             -0.715 ns         +0.060 (partitions),   0
+                        (partitions)      -0.094 (top)
+hold, worst             -0.139 ns (top)   +0.060 ns (top, fast)  0
+======================  ================  =====================  =====
 
 ``make flat-budgets`` passes (``runs/excerpts/budgets_r42_r43.txt``). ``make
 check-layout`` passes: utilization 53.72%, channels 30.24 um, no TopMetal2

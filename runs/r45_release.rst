@@ -11,22 +11,21 @@ list is commit 3c264d7's, and its text was reworded in a later commit
 without a change of keys.
 
 Timeline (8 threads for the flow and the sign-off runs)
-------------------------------------------------------
+-------------------------------------------------------
 
-=========================================  ==============  ============
-step                                       start to end    wall time
-=========================================  ==============  ============
-partition, synthesis to GDS                12:37 to 13:21  44 min
-partition, three ECO rounds                13:21 to 13:58  37 min
-partition timing views                     13:58 to 14:00  2 min
-top, synthesis to GDS                      14:00 to 14:28  28 min
-top, four ECO rounds                       14:28 to 15:05  37 min
-partition sign-off                         15:05 to 15:34  29 min
-top sign-off                               15:34 to 15:47  13 min
-hand-off, read-back, flat timing, flat     15:47 to 15:53  6 min
-budgets, layout checks, four-state check
-strict antenna deck (beside the sign-off)  15:05 to 15:29  24 min
-=========================================  ==============  ============
+============================================  ==============  ============
+step                                          start to end    wall time
+============================================  ==============  ============
+partition, synthesis to GDS                   12:37 to 13:21  44 min
+partition, three ECO rounds                   13:21 to 13:58  37 min
+partition timing views                        13:58 to 14:00  2 min
+top, synthesis to GDS                         14:00 to 14:28  28 min
+top, four ECO rounds                          14:28 to 15:05  37 min
+partition sign-off                            15:05 to 15:34  29 min
+top sign-off                                  15:34 to 15:47  13 min
+hand-off, read-back and the project checks    15:47 to 15:53  6 min
+strict antenna deck (beside the sign-off)     15:05 to 15:29  24 min
+============================================  ==============  ============
 
 The times are the files' and logs' own (UTC). The whole run took 3 hours
 16 minutes.
@@ -38,23 +37,23 @@ since its scripts did not change and the thread count is pinned.
 Results
 -------
 
-=======================================  ==========================  ==========================
-item                                     partition                   top
-=======================================  ==========================  ==========================
-sign-off                                 ``SIGNOFF OPEN``, 28 passed ``SIGNOFF OPEN``, 29 passed
-open                                     slack (setup at one         levels (the partition's
-                                         endpoint)                   verdict)
-global route overflow                    334 tracks                  18 tracks
-detailed route of the base variant       22.9 min, 0 violations      16.6 min, 0 violations
-setup, slow with OCV                     -0.450 ns, next +0.0002     +0.235 ns
-hold, fast                               +0.094 ns                   +0.081 ns
-utilization / cell area                  53.71% / 644,912 um2        494,094 um2
-power                                    19.01 mW                    90.92 mW (partitions by
-                                                                     their models)
-static IR drop                           0.107% (1.28 mV)            0.106% (1.27 mV)
-clock latency, slow / typical / fast     1.754 / 1.147 / 0.803 ns    4.182 / 2.763 / 1.944 ns
-port register skew                       0.236 ns                    0.213 ns
-=======================================  ==========================  ==========================
+=======================================  ============================  ============================
+item                                     partition                     top
+=======================================  ============================  ============================
+sign-off                                 ``SIGNOFF OPEN``, 28 passed   ``SIGNOFF OPEN``, 29 passed
+open                                     slack (setup at one           levels (the partition's
+                                         endpoint)                     verdict)
+global route overflow                    334 tracks                    18 tracks
+detailed route of the base variant       22.9 min, 0 violations        16.6 min, 0 violations
+setup, slow with OCV                     -0.450 ns, next +0.0002       +0.235 ns
+hold, fast                               +0.094 ns                     +0.081 ns
+utilization / cell area                  53.71% / 644,912 um2          494,094 um2
+power                                    19.01 mW                      90.92 mW (partitions by
+                                                                       their models)
+static IR drop                           0.107% (1.28 mV)              0.106% (1.27 mV)
+clock latency, slow / typical / fast     1.754 / 1.147 / 0.803 ns      4.182 / 2.763 / 1.944 ns
+port register skew                       0.236 ns                      0.213 ns
+=======================================  ============================  ============================
 
 Project checks: flat timing passes in all four contexts and at the top
 (insertion 4.707 ns and skew 0.608 ns at slow, 2.273 ns and 0.325 ns at

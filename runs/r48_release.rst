@@ -13,27 +13,34 @@ electrical, clocks and antenna, in a folder of their own) passed before the
 top's flow had ended.
 
 Timeline (8 threads for the flow and the sign-off runs)
-------------------------------------------------------
+-------------------------------------------------------
 
-=========================================  ==============  ============
-step                                       start to end    wall time
-=========================================  ==============  ============
-partition, synthesis to GDS                01:21 to 02:28  67 min
-partition, three ECO rounds                02:30 to 03:28  58 min
-partition timing views                     03:28 to 03:29  1 min
-top, synthesis to GDS                      03:29 to 04:44  75 min
-top, four ECO rounds                       04:44 to 06:04  80 min
-partition sign-off                         06:05 to 06:47  42 min
-top sign-off                               06:47 to 07:06  19 min
-hand-off, read-back, flat timing, flat     07:06 to (not    --
-                                           finished when
-                                           written)
-budgets, layout checks, four-state check
-strict antenna deck (beside the sign-off)  06:04 to 06:45  41 min
-=========================================  ==============  ============
+============================================  ==============  ============
+step                                          start to end    wall time
+============================================  ==============  ============
+partition, synthesis to GDS                   01:21 to 02:28  67 min
+partition, three ECO rounds                   02:30 to 03:28  58 min
+partition timing views                        03:28 to 03:29  1 min
+top, synthesis to GDS                         03:29 to 04:44  75 min
+top, four ECO rounds                          04:44 to 06:04  80 min
+partition sign-off                            06:05 to 06:47  42 min
+top sign-off                                  06:47 to 07:06  19 min
+hand-off views, read-back, flat timing        07:06 to 07:12  6 min
+flat budgets, when the run was stopped        07:12 to 07:15  --
+after the stop, in the run's checkout:        07:35 to 07:40  5 min
+flat budgets, layout and four-state checks
+strict antenna deck (beside the sign-off)     06:05 to 06:46  41 min
+scan shift (beside the sign-off)              06:05 to 06:21  16 min
+============================================  ==============  ============
 
-The times are the files' and logs' own (UTC), on 2026-12-27. The whole run
-had run 5 hours 45 minutes when this record was written, with its last steps still going. Both levels' base layouts took longer than R45's (44 and
+The times are the files' and logs' own (UTC), on 2026-12-27. ``make
+signoff`` had run 5 hours 54 minutes, to the start of ``make flat-budgets``,
+when it was stopped with everything else on the machine at 07:15. Its
+results stayed in the run's ``build/``, and the steps that it had not
+reached ran there from 07:35 on the same results, one ``make`` target each
+(``make flat-budgets``, ``make check-layout``, ``make fourstate``), with
+``make drc-extra``, ``make liberty-diff`` and ``signoff run --release`` at
+both levels beside them. Both levels' base layouts took longer than R45's (44 and
 28 minutes); among the causes, the partition's detailed route ran three passes with antenna
 repair between them (34 minutes), and the top's nine (55 minutes, the flow's
 ``MAX_REPAIR_ANTENNAS_ITER_DRT`` of 8), ending with one antenna net that the
@@ -42,23 +49,23 @@ ECO rounds routed again.
 Results
 -------
 
-=======================================  ==========================  ==========================
-item                                     partition                   top
-=======================================  ==========================  ==========================
-sign-off                                 ``SIGNOFF PASS``, 28 passed ``SIGNOFF PASS``, 30 passed
-global route overflow                    346 tracks                  18 tracks
-detailed route of the base variant       34 min, 3 passes, 0         55 min, 9 passes, 0
-                                         violations                  violations
-setup, slow with OCV                     +0.140 ns                   +0.139 ns
-hold, fast                               +0.099 ns                   +0.089 ns
-utilization / cell area                  53.70% / 644,589 um2        496,271 um2
-power                                    18.98 mW                    90.90 mW (partitions by
-                                                                     their models)
-static IR drop                           0.098% (1.18 mV)            0.116% (1.39 mV)
-clock latency, slow / typical / fast     1.764 / 1.154 / 0.810 ns    4.156 / 2.749 / 1.934 ns
-port register skew                       0.254 ns                    0.166 ns
-clock pin slew                           98.8 ps                     94.2 ps
-=======================================  ==========================  ==========================
+=======================================  ============================  ============================
+item                                     partition                     top
+=======================================  ============================  ============================
+sign-off                                 ``SIGNOFF PASS``, 28 passed   ``SIGNOFF PASS``, 30 passed
+global route overflow                    346 tracks                    18 tracks
+detailed route of the base variant       34 min, 3 passes, 0           55 min, 9 passes, 0
+                                         violations                    violations
+setup, slow with OCV                     +0.140 ns                     +0.139 ns
+hold, fast                               +0.099 ns                     +0.089 ns
+utilization / cell area                  53.70% / 644,589 um2          496,271 um2
+power                                    18.98 mW                      90.90 mW (partitions by
+                                                                       their models)
+static IR drop                           0.098% (1.18 mV)              0.116% (1.39 mV)
+clock latency, slow / typical / fast     1.764 / 1.154 / 0.810 ns      4.156 / 2.749 / 1.934 ns
+port register skew                       0.254 ns                      0.166 ns
+clock pin slew                           98.8 ps                       94.2 ps
+=======================================  ============================  ============================
 
 The partition's worst setup path runs from
 ``u_prediction.u_multiplier.product_high[26]`` to

@@ -45,9 +45,9 @@ uncertainty, on sign-off's extraction. Flat figures are `make flat-timing`.
 | coverage, lines / branches | 90% / 90% | top 100% / 100%, partition 99.3% / 99.0% | coverage |
 | slew, capacitance, fanout | Liberty's, clock pins 150 ps | met at both levels (clock pins 98.8 and 94.2 ps) | electrical, clocks |
 | port register skew, partition | 0.5 ns from the mean | 0.254 ns | clocks |
-| partition utilization | 52 +- 2% | 53.70% (sign-off's figure; `make check-layout` had not run) | `make check-layout` |
-| channels between partitions | 40 um | 30.24 um (R45; same outline) | `make check-layout` |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | no line over 5 um in R45; not yet read in R48 | `make check-layout` |
+| partition utilization | 52 +- 2% | 53.70% | `make check-layout`, `runs/excerpts/r48_layout_fourstate.txt` |
+| channels between partitions | 40 um | 30.24 um | `make check-layout` |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | no line over 5 um (widest 4.000 um) | `make check-layout` |
 | static IR drop | 3% (2.0% partition, 1.0% top) | partition 0.098%; top top 0.116% | ir |
 | DRC, LVS | clean | clean at both levels (the top without the kit's extra rules) | drc, lvs |
 | antenna | ratio 200 | met at both levels | antenna |
@@ -58,8 +58,8 @@ uncertainty, on sign-off's extraction. Flat figures are `make flat-timing`.
 | hold, flat | 0 | +0.099 ns in the partitions, +0.046 ns at the top | `make flat-timing` |
 | insertion delay, flat | 5.1 ns | 4.685 ns at slow, 2.288 ns at fast | `make flat-timing` |
 | skew, flat | 0.7 ns | 0.586 ns at slow, 0.353 ns at fast | `make flat-timing` |
-| port budgets, flat | the partition's revised SDC | not yet read in R48 (inside them in R45) | `make flat-budgets` |
-| four-state reset | no unknown control output | not yet run on R48 (known for 1,200 cycles in R45) | `make fourstate` |
+| port budgets, flat | the partition's revised SDC | inside them in every context, least margin 0.263 ns | `make flat-budgets`, `runs/excerpts/r48_flat_budgets.txt` |
+| four-state reset | no unknown control output | `eq_ready` and `out_valid` known for 1,200 cycles after reset | `make fourstate` |
 | power, partition / top | | 18.98 / 90.90 mW (the top's counts the partitions by their models) | power |
 | planned size, partition / top's own | 20,000 / 10,000 cells | 37,629 / 18,187 logic cells, buffers and ties aside (37,516 / 18,335 at the first synthesis, R01) | size |
 
