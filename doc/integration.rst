@@ -7,12 +7,13 @@ sees only the top's ports (:doc:`interface`), its abstract and its timing
 model. These notes give what the chip team must provide and what it can
 rely on.
 
-The design is not signed off. Every figure below is from run R45, the
-release run: one ``make signoff`` on a clean checkout of commit e91bc3d
-(``runs/r45_release.rst``). The partition ends ``SIGNOFF OPEN`` on one setup
-endpoint and the top ``SIGNOFF OPEN`` on the partition's verdict (Not
-signed off, below). Figures that rest on an abstract or a timing model
-rather than on the layout are marked as estimates.
+Every figure below is from run R48, the release run of release 1.0: one
+``make signoff`` on a clean checkout of commit e3f7307
+(``runs/r48_release.rst``). Both levels end ``SIGNOFF PASS``, and
+``signoff run --release`` passes at both levels on the same results. The
+items that stay open are listed at the end (Open items). Figures that rest
+on an abstract or a timing model rather than on the layout are marked as
+estimates.
 
 Outline and pins
 ----------------
@@ -213,13 +214,15 @@ The flow and sign-off time the standard cells with the flow platform's
 Liberty (revision 0.1.3), and every view here is made with it. The kit's
 own copy (0.1.4) changes a few timing tables by under 1% and opens the
 range of every input pin's capacitance, by 5 to 25% for most cells
-(``runs/liberty_revisions.rst``). On R45's hand-off netlists ``make
-liberty-diff`` reads the partition's worst setup path (``scan_in[1]`` to
-``reference_lanes[125]``) 0.050 ns slower with 0.1.4, -0.500 ns against
--0.450 ns at slow, most of it in the clock tree's ``sg13g2_buf_16`` stages
-(``runs/excerpts/r45_liberty_diff.txt``); on R34's worst path, a longer one
-inside the partition, it was 0.286 ns. The chip must time the block with
-revision 0.1.3; with 0.1.4 the paths measured so far lost up to 0.29 ns.
+(``runs/liberty_revisions.rst``). On R48's hand-off netlists ``make
+liberty-diff`` reads the partition's worst setup path
+(``u_prediction.u_multiplier.product_high[26]`` to
+``u_prediction.clean_data[12]``) 0.263 ns slower with 0.1.4, -0.123 ns
+against +0.140 ns at slow, most of it in the path's ``sg13g2_nand3_1`` and
+``sg13g2_nand2_2`` stages, and the partition's worst path under 0.1.4 at
+-0.150 ns (``runs/excerpts/r48_liberty_diff.txt``). The chip must time the
+block with revision 0.1.3; with 0.1.4 the partition misses setup by
+0.150 ns.
 
 Read-back
 ~~~~~~~~~
@@ -286,28 +289,20 @@ with that margin, or flat with the netlist and SPEF. The model is written
 on the flow's own extraction, not sign-off's. (Run R45 read the same
 pattern: 0.006 ns optimistic to 0.372 ns pessimistic at input setup.)
 
-Not signed off
---------------
+Open items
+----------
 
-Run R45's open items:
+Run R48's open items:
 
-- The partition misses setup by 0.450 ns at one endpoint, from
-  ``scan_in[1]`` to ``reference_lanes[125]$_DFF_P_/SCD`` in ``func`` at slow
-  (next endpoint +0.0002 ns). A hold delay cell that the last ECO round put
-  at that pin was moved 161 um by the legalizer in the full port band. In
-  the flat design the path meets setup, because the top's scan register
-  drives ``scan_in[1]`` far earlier than the partition's budget of 5.3 ns;
-  a chip that uses the partition elsewhere must allow for it. The flow has
-  changed since R45 (the hold cell's placement, two cycles on paths from
-  the strap register, and a register moved to its loads), and on a trial
-  layout of those scripts the partition met setup and hold; no clean run
-  of them has yet made the views (``runs/r46_r47_closure.rst``).
-- The top's sign-off is open only on the partition's verdict.
 - The top's DRC left out the kit's extra rule set, which does not finish on
-  the merged GDS. ``make drc-extra`` found no minimum-area marker and 5,120
-  off-grid Metal1 pin markers, all inside the kit's SRAM cells.
+  the merged GDS, as the sign-off command allows above 10,000 cells.
+  ``make drc-extra`` stands in for its minimum-area rules and runs the
+  kit's back-end tables (see the README and :doc:`verification`).
 - The standard cells are timed with the flow platform's Liberty (0.1.3), as
   above.
+- The top's timing model differs from the layout at the ports, as above.
+- The top's last ECO round crashed in OpenROAD, so the top's layout is its
+  third round's; sign-off passes on it.
 
 Partition integrator
 --------------------
@@ -352,19 +347,20 @@ scan in                           ``shift``    18.0 / 0.0 ns           18.0 / -0
 scan out                          ``shift``    22.0 / 0.0 ns           22.0 / -0.1 ns
 ================================  ===========  ======================  ======================
 
-Flat timing of R45 in the four contexts, worst slack in ``func``
-(``make flat-timing``, ``runs/excerpts/r45_flat_timing.txt``):
+Flat timing of R48 in the four contexts, worst slack in ``func``
+(``make flat-timing``, ``runs/excerpts/r48_flat_timing.txt``):
 
 =========  ===========  ==========  ===========  ==========
 context    setup, slow  hold, slow  setup, fast  hold, fast
 =========  ===========  ==========  ===========  ==========
-u_port0    +0.000 ns    +0.263 ns   +3.183 ns    +0.094 ns
-u_port1    +0.000       +0.263      +3.160       +0.094
-u_port2    +0.001       +0.263      +3.166       +0.094
-u_port3    +0.001       +0.263      +3.179       +0.094
-top        +0.235       +0.312      +3.436       +0.069
+u_port0    +0.140 ns    +0.268 ns   +3.301 ns    +0.099 ns
+u_port1    +0.140       +0.268      +3.299       +0.099
+u_port2    +0.140       +0.268      +3.302       +0.099
+u_port3    +0.140       +0.268      +3.281       +0.099
+top        +0.139       +0.327      +3.155       +0.046
 =========  ===========  ==========  ===========  ==========
 
-In ``shift`` every context has at least 17.85 ns of setup slack at slow and
-+0.069 ns of hold slack at fast. ``make flat-budgets`` finds every
-partition port inside the revised budgets.
+In ``shift`` every context has at least 17.32 ns of setup slack at slow and
++0.046 ns of hold slack at fast. ``make flat-budgets`` finds every
+partition port inside the revised budgets, with at least 0.263 ns to spare
+(``runs/excerpts/r48_flat_budgets.txt``).

@@ -29,6 +29,8 @@ hand-off views, read-back, flat timing        07:06 to 07:12  6 min
 flat budgets, when the run was stopped        07:12 to 07:15  --
 after the stop, in the run's checkout:        07:35 to 07:40  5 min
 flat budgets, layout and four-state checks
+``signoff run --release``, both levels        07:35 to 08:09  34 min
+``make drc-extra``                            07:35 to 08:27  53 min
 strict antenna deck (beside the sign-off)     06:05 to 06:46  41 min
 scan shift (beside the sign-off)              06:05 to 06:21  16 min
 ============================================  ==============  ============
@@ -71,17 +73,65 @@ The partition's worst setup path runs from
 ``u_prediction.u_multiplier.product_high[26]`` to
 ``u_prediction.clean_data[12]`` (sign-off's report). Sign-off's excerpts are
 ``runs/excerpts/r48_partition_signoff.txt`` and
-``runs/excerpts/r48_top_signoff.txt``. In the run's checkout the partition's
-lock group was not applicable (no folder of locked limits beside it when the
-run started); one was linked there before the top's sign-off, whose lock
-group passed, and ``signoff lock`` on the project passes. The strict antenna
-deck passed on the top's GDS: 20 markers, worst 201.3, none over 220, in 41.0
-minutes (``runs/excerpts/r48_antenna_strict.txt``); scan shift passed on
-every one of the 24 chains. Not finished when this record was written: the
-hand-off views and read-back, ``make flat-timing``, ``make flat-budgets``,
-``make check-layout``, ``make fourstate``, the kit's back-end tables of
-``make drc-extra`` (its minimum-area deck found no marker in 1.6 minutes)
-and ``signoff run --release`` at both levels.
+``runs/excerpts/r48_top_signoff.txt``, and the partition's worst path is
+in ``runs/excerpts/r48_partition_worst_setup.txt``. In the run's checkout
+the partition's lock group was not applicable (no folder of locked limits
+beside it when the run started); one was linked there before the top's
+sign-off, whose lock group passed, and ``signoff lock`` on the project
+passes.
+
+The project's checks
+--------------------
+
+=================================  ==========================================  ======
+check                              figure on R48                               result
+=================================  ==========================================  ======
+``make handoff``                   22 views in ``build/handoff``               done
+``make handoff-readback``          every view loaded by its consumer;          PASS
+                                   slacks as sign-off's within 2 ps
+``make flat-timing``               setup +0.14 ns in every partition context,  PASS
+                                   +0.139 ns at the top; hold +0.099 and
+                                   +0.046 ns; insertion 4.685 ns, skew
+                                   0.586 ns at slow, 2.288 and 0.353 ns at
+                                   fast
+``make flat-budgets``              every partition port inside the revised     PASS
+                                   budgets, least margin 0.263 ns
+``make scan-shift``                all 24 chains                               PASS
+``make check-layout``              utilization 53.70%, channels 30.24 um,      PASS
+                                   widest TopMetal2 line 4.000 um
+``make antenna-strict``            20 markers, worst 201.3, none over 220      PASS
+                                   (41.0 min)
+``make fourstate``                 control outputs known for 1,200 cycles      PASS
+=================================  ==========================================  ======
+
+The hand-off views, their read-back and ``make flat-timing`` ran within
+``make signoff`` (``runs/excerpts/r48_handoff_readback.txt``,
+``runs/excerpts/r48_flat_timing.txt``), as did the strict antenna deck and
+scan shift beside the sign-off (``runs/excerpts/r48_antenna_strict.txt``).
+``make flat-budgets``, ``make check-layout`` and ``make fourstate`` ran on
+the run's results in its checkout after ``make signoff`` had been stopped
+(``runs/excerpts/r48_flat_budgets.txt``,
+``runs/excerpts/r48_layout_fourstate.txt``).
+
+``make liberty-diff`` on the hand-off netlists reads the partition's worst
+setup path 0.263 ns slower with the kit's Liberty 0.1.4 than with the flow
+platform's 0.1.3 that the flow and sign-off read: -0.123 ns against
++0.140 ns, and the worst path under 0.1.4, another one inside the update,
+at -0.150 ns; most of the change is in the path's ``sg13g2_nand3_1`` and
+``sg13g2_nand2_2`` stages, whose input pins' capacitance 0.1.4 widens
+(``runs/excerpts/r48_liberty_diff.txt``). The views are made with 0.1.3,
+and the chip must time the block with it.
+
+Release bars
+------------
+
+``signoff run --release`` ran at both levels on R48's results, side by
+side at 3 threads each, from 07:35 (``runs/excerpts/r48_release.txt``): the
+partition ``SIGNOFF PASS`` (30 passed; not applicable: frozen, rebuilt,
+levels, faults; 27 minutes) and the top ``SIGNOFF PASS`` (31 passed; not
+applicable: frozen, rebuilt, faults; 34 minutes). Both note that the kit's
+extra DRC rules were not run, since each release is over 10,000 cells, and
+that density was not checked.
 
 The partition's layout
 ----------------------
@@ -128,8 +178,16 @@ extraction had read at +0.14 ns of setup and +0.08 ns of hold before the
 fourth round started. The crash is a listed open item in the README; its
 cause inside OpenROAD was not found.
 
-``make drc-extra`` ran by hand in the run's checkout on the top's final GDS,
-beside the sign-off runs, from 06:05 (``runs/excerpts/r48_drc_extra.txt``).
+``make drc-extra`` first ran by hand in the run's checkout on the top's final
+GDS beside the sign-off runs, from 06:05; its minimum-area deck found no
+marker in 1.6 minutes, and the kit's back-end tables had not ended when the
+run was stopped. It ran again there from 07:35, beside the release runs
+(``runs/excerpts/r48_drc_extra.txt``): no minimum-area marker (1.5
+minutes), and the kit's back-end tables ended after 51.2 minutes with 5,120
+``metal1_pin_Offgrid`` markers, 4,096 in ``port_canceller`` and 1,024 in the
+top, every one inside an SRAM outline, as on R45's GDS. The check fails on
+them; they come from Metal1 pin shapes off the 5 nm grid in the kit's SRAM
+cells, which the project does not change.
 The layout pictures ``runs/layout_port_canceller.png`` and
 ``runs/layout_straiten_nc.png`` are ``make image-port_canceller
 image-straiten_nc`` on R48's final databases, scaled to 800 pixels wide.

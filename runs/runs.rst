@@ -640,7 +640,7 @@ cells only, without the SRAMs.
    * - R48
      - e3f7307
      - both
-     - the closure run: one make signoff SIGNOFF_FLAGS=--record on a clean checkout, both levels from synthesis to GDS with their ECO rounds (the partition's clock round moved ``reset_n`` toward its loads to the port band's edge; the top's fourth round crashed in OpenROAD twice, so its third round's layout stands), whole sign-off: partition SIGNOFF PASS, top SIGNOFF PASS; strict antenna and scan shift pass; flat timing, flat budgets, layout and four-state checks not finished when recorded
+     - the closure run: one make signoff SIGNOFF_FLAGS=--record on a clean checkout, both levels from synthesis to GDS with their ECO rounds (the partition's clock round moved ``reset_n`` toward its loads to the port band's edge; the top's fourth round crashed in OpenROAD twice, so its third round's layout stands), whole sign-off: partition SIGNOFF PASS, top SIGNOFF PASS; signoff run --release passes at both levels; flat timing (insertion 4.685 ns, skew 0.586 ns at slow), flat budgets, scan shift, layout checks, strict antenna deck, four-state check and hand-off read-back pass (flat budgets, layout and four-state checks ran on the run's results after make signoff was stopped); the release run of release 1.0
      - +0.140, +0.139
      - 0, 0
      - +0.099, +0.089

@@ -11,18 +11,19 @@ partition, `port_canceller`, and 17 512x64 SRAMs.
 ![The top level after routing and its ECO rounds, run R48 (commit e3f7307)](runs/layout_straiten_nc.png)
 
 **Both levels are signed off by the sign-off command in the closure run
-R48.** R48 is one `make signoff SIGNOFF_FLAGS=--record` on a clean checkout
-of commit e3f7307: the partition ends `SIGNOFF PASS` (setup +0.140 ns,
-hold +0.099 ns) and the top `SIGNOFF PASS` (setup +0.139 ns, hold
-+0.089 ns). The strict antenna deck and scan shift, which ran beside the
-sign-off, pass on R48's layouts. When this record was committed the run's
-last steps were still going (flat budgets, the layout checks and the
-four-state check; the hand-off views loaded back and `make flat-timing`
-passed: insertion 4.685 ns, skew 0.586 ns at slow), so their figures
-below are R45's or marked as not yet read, and the project's own checks
-are not yet all shown to pass on R48. `signoff run --release` had not
-finished on R48 at either level. Release 1.0 stays on run R45 until R48 has finished
-(`runs/r48_release.rst`).
+R48**, and release 1.0 is made on it. R48 is one `make signoff
+SIGNOFF_FLAGS=--record` on a clean checkout of commit e3f7307: the
+partition ends `SIGNOFF PASS` (setup +0.140 ns, hold +0.099 ns) and the top
+`SIGNOFF PASS` (setup +0.139 ns, hold +0.089 ns), and `signoff run
+--release` on the same results passes at both levels. The project's own
+checks pass on R48's layouts, all but one: flat timing, flat budgets, scan
+shift, the layout checks, the strict antenna deck, the four-state check
+and the hand-off views' read-back pass, and `make drc-extra` fails on
+5,120 off-grid pin markers inside the kit's SRAM cells (Closed and open).
+`make signoff` was stopped, with everything else on the machine, at the
+start of its flat budgets; that step and the two after it then ran on the
+run's results in its checkout, as did `make drc-extra` and `signoff run
+--release`. The record is `runs/r48_release.rst`.
 
 ## Targets and results
 
@@ -35,7 +36,7 @@ uncertainty, on sign-off's extraction. Flat figures are `make flat-timing`.
 |---|---|---|---|
 | partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS` (28 passed; lock not applicable in the run's checkout, `signoff lock` passes) | `signoff run`, `runs/excerpts/r48_partition_signoff.txt` |
 | top sign-off | `SIGNOFF PASS` | `SIGNOFF PASS` (30 passed) | `signoff run`, `runs/excerpts/r48_top_signoff.txt` |
-| release bars | pass | not run on R48; on R45 both levels failed on their open items (see Release 1.0) | `signoff run --release` |
+| release bars | pass | `SIGNOFF PASS` at both levels (partition 30 passed, top 31 passed) | `signoff run --release`, `runs/excerpts/r48_release.txt` |
 | clock 8.70 ns, partition | setup and hold met | setup +0.140 ns, hold +0.099 ns | sign-off |
 | clock 8.70 ns, top | setup and hold met | setup +0.139 ns, hold +0.089 ns | sign-off |
 | tone rate | one tone every 48 cycles (`NUM_CMAC` = 1) | 48 cycles | bench |
@@ -52,7 +53,7 @@ uncertainty, on sign-off's extraction. Flat figures are `make flat-timing`.
 | DRC, LVS | clean | clean at both levels (the top without the kit's extra rules) | drc, lvs |
 | antenna | ratio 200 | met at both levels | antenna |
 | strict antenna deck, top GDS | ratio 220 | 20 markers, worst 201.3, none over (41.0 min) | `make antenna-strict` |
-| back-end rules beyond sign-off's DRC | no marker | own minimum-area deck: none on R48's GDS; kit's back-end tables not finished when this was written (R45: 5,120 off-grid markers, all inside the kit's SRAM cells) | `make drc-extra` |
+| back-end rules beyond sign-off's DRC | no marker | own minimum-area deck: none; kit's back-end tables: 5,120 off-grid Metal1 pin markers, all inside the kit's SRAM cells, so the check fails (51.2 min) | `make drc-extra`, `runs/excerpts/r48_drc_extra.txt` |
 | scan shift | all 24 chains | 24 of 24 on R48 | `make scan-shift` |
 | setup, flat | 8.70 ns | +0.14 ns in every partition context, +0.139 ns at the top (`runs/excerpts/r48_flat_timing.txt`) | `make flat-timing` |
 | hold, flat | 0 | +0.099 ns in the partitions, +0.046 ns at the top | `make flat-timing` |
@@ -90,10 +91,6 @@ loads, and the partition met setup by +0.140 ns and hold by +0.099 ns
 
 Open, each in `signoff/pending` or listed here with its figure:
 
-- **The rest of run R48.** `make flat-budgets`, `make check-layout`, `make fourstate`,
-  the kit's back-end tables of `make drc-extra` and `signoff run --release`
-  at the top had not finished on R48 when this was committed; R48 is not
-  yet the release run.
 - **OpenROAD's crash in an ECO round.** Its setup repair crashed in the
   top's fourth round of R43 and R44 (`Signal 11` in
   `GlobalRouter::addDirtyNet`, from `dbInst::swapMaster`, at the first
@@ -114,20 +111,25 @@ Open, each in `signoff/pending` or listed here with its figure:
   leaves out the kit's extra rule set (`decks.extra_rules = false`), as the
   command allows above 10,000 cells; run in full it had not ended after 74
   minutes (R41). `make drc-extra` stands in for its minimum-area rules (no
-  marker on R45's GDS, where the extra rules had found 4 M3.d and 1 M4.d
-  markers on partition pin landings of R13's) and runs the kit's back-end tables, which find 5,120
-  `metal1_pin_Offgrid` markers, all inside the 17 SRAMs, from Metal1 pin
-  shapes off the 5 nm grid in three of the kit's SRAM cells. The check
-  fails on them; the front-end tables and density were not run on the top.
+  marker on R48's GDS, as on R45's; the extra rules had found 4 M3.d and
+  1 M4.d markers on partition pin landings of R13's) and runs the kit's
+  back-end tables, which find 5,120 `metal1_pin_Offgrid` markers on R48's
+  GDS, as on R45's, all inside the 17 SRAMs, from Metal1 pin shapes off
+  the 5 nm grid in three of the kit's SRAM cells, which the project does
+  not change. The check fails on them; the front-end tables and density
+  were not run on the top (`runs/excerpts/r48_drc_extra.txt`).
 - **Standard-cell Liberty revision.** The flow and sign-off read the flow
   platform's Liberty (0.1.3). The kit's 0.1.4 opens each input pin's
   capacitance into a range 5 to 25% wider, which read R34's worst
-  partition path 0.29 ns slower (`runs/liberty_revisions.rst`) and R45's
-  0.050 ns slower (`runs/excerpts/r45_liberty_diff.txt`). The hand-off
+  partition path 0.29 ns slower (`runs/liberty_revisions.rst`) and R48's
+  0.263 ns slower: its worst path reads -0.123 ns against +0.140 ns, and
+  the partition's worst under 0.1.4 is -0.150 ns
+  (`runs/excerpts/r48_liberty_diff.txt`). So the partition, signed off on
+  0.1.3, would miss setup by 0.150 ns if timed with 0.1.4. The hand-off
   views are made with 0.1.3, and the chip must be timed with it.
 - **Timing model against the layout.** The top's slow model differs from
   the top's own timing at its ports by -0.36 to +0.37 ns without OCV
-  (`runs/excerpts/r45_handoff_readback.txt`); the chip should time the
+  (`runs/excerpts/r48_handoff_readback.txt`); the chip should time the
   ports with that margin, or flat with the netlist and SPEF.
 - Timing-driven global placement stops with `RSZ-2008` in the placer's own
   repair (run R22), so the partition is placed without it.
@@ -141,50 +143,55 @@ Open, each in `signoff/pending` or listed here with its figure:
 
 ## Release 1.0
 
-**Release 1.0 is not signed off.** It is made on run R45, the `make signoff
-SIGNOFF_FLAGS=--record` of commit e91bc3d on a clean checkout.
+Release 1.0 is made on run R48, the `make signoff SIGNOFF_FLAGS=--record`
+of commit e3f7307 on a clean checkout (`runs/r48_release.rst`).
+`runs/signoff.csv` and the layout pictures come from that run.
 
-- Sign-off: the partition `SIGNOFF OPEN` (setup at one endpoint), the top
-  `SIGNOFF OPEN` (levels). `signoff run --release` at both levels, on the
-  same layouts: the partition `SIGNOFF FAIL` (29 passed; failed: slack, the
-  open setup endpoint), the top `SIGNOFF FAIL` (30 passed; failed: levels).
-  Under the release bars an open item fails. Every bar that they name is
-  met but those two: coverage at least 90% of lines and branches, mutants
-  at least 85% caught over all modules and 70% in control logic, at most
-  60,000 logic cells in the partition, at least 95% of power pins
-  annotated, IR drop at most 2% in the partition, clock pin slew at most
-  150 ps, port register skew at most 0.5 ns (1.2 ns in `shift`), every
-  slack at least 0, the goals and the record. Both note that the kit's
-  extra DRC rules were not run, since each release is over 10,000 cells
-  (`runs/excerpts/r45_release.txt`).
+- Sign-off: the partition `SIGNOFF PASS` (28 passed) and the top
+  `SIGNOFF PASS` (30 passed). `signoff run --release` at both levels, on
+  the same results: the partition `SIGNOFF PASS` (30 passed) and the top
+  `SIGNOFF PASS` (31 passed). The release bars that they name are met:
+  coverage at least 90% of lines and branches, mutants at least 85% caught
+  over all modules and 70% in control logic, at most 60,000 logic cells in
+  the partition, at least 95% of power pins annotated, IR drop at most 2%
+  in the partition, clock pin slew at most 150 ps, port register skew at
+  most 0.5 ns (1.2 ns in `shift`), every slack at least 0, the goals and
+  the record. Both note that the kit's extra DRC rules were not run, since
+  each release is over 10,000 cells, and that density was not checked
+  (`runs/excerpts/r48_release.txt`).
 - Flat timing (`make flat-timing`), worst slack in `func`:
 
   | context | setup, slow | hold, slow | setup, fast | hold, fast |
   |---|---|---|---|---|
-  | u_port0 | +0.000 ns | +0.263 ns | +3.183 ns | +0.094 ns |
-  | u_port1 | +0.000 ns | +0.263 ns | +3.160 ns | +0.094 ns |
-  | u_port2 | +0.001 ns | +0.263 ns | +3.166 ns | +0.094 ns |
-  | u_port3 | +0.001 ns | +0.263 ns | +3.179 ns | +0.094 ns |
-  | top | +0.235 ns | +0.312 ns | +3.436 ns | +0.069 ns |
+  | u_port0 | +0.140 ns | +0.268 ns | +3.301 ns | +0.099 ns |
+  | u_port1 | +0.140 ns | +0.268 ns | +3.299 ns | +0.099 ns |
+  | u_port2 | +0.140 ns | +0.268 ns | +3.302 ns | +0.099 ns |
+  | u_port3 | +0.140 ns | +0.268 ns | +3.281 ns | +0.099 ns |
+  | top | +0.139 ns | +0.327 ns | +3.155 ns | +0.046 ns |
 
-  In `shift` every context has at least 17.85 ns of setup slack at slow and
-  +0.069 ns of hold at fast. Insertion 4.707 ns and skew 0.608 ns at slow,
-  2.273 ns and 0.325 ns at fast, over all 16,022 flops and 17 SRAMs.
-- Hand-off views: `make handoff` after `make signoff` gathers 22 views into
-  `build/handoff` (merged top GDS and the partition's GDS, LEF of each
-  level, Liberty of each level at slow, typical and fast, the final
+  In `shift` every context has at least 17.32 ns of setup slack at slow and
+  +0.046 ns of hold at fast. Insertion 4.685 ns and skew 0.586 ns at slow,
+  2.288 ns and 0.353 ns at fast, over all 16,022 flops and 17 SRAMs
+  (`runs/excerpts/r48_flat_timing.txt`). `make flat-budgets` finds every
+  partition port inside the revised budgets.
+- Hand-off views: `make handoff` within `make signoff` gathered 22 views
+  into `build/handoff` (merged top GDS and the partition's GDS, LEF of
+  each level, Liberty of each level at slow, typical and fast, the final
   netlists, SPEF of each level at each corner, and the SDC of each mode),
-  and `make handoff-readback` loads each one back in the tool that consumes
-  it (`doc/integration.rst`). Both passed in R45.
-- Open items with their figures and causes: the list above.
+  and `make handoff-readback` loaded each one back in the tool that
+  consumes it (`doc/integration.rst`, `runs/excerpts/r48_handoff_readback.txt`).
+- Open items with their figures and causes: the list above. Release 1.0
+  was first made on run R45, whose partition and top ended `SIGNOFF OPEN`
+  and failed the release bars on a partition setup miss of 0.450 ns
+  (`runs/r45_release.rst`); R48 replaces it.
 
 ## RTL freeze
 
 The RTL is frozen from commit 78c42b5 on. Its assertions were hardened
 twice more since (8ec6a97 and bda028b), without logic, and no RTL changed
 in the closure. The die is 5,861.28 x 1,954.54 um, the outline sized for
-52% (`doc/plan.rst`, RTL freeze); in R45 the partition has 644,912 um2 of
-cells (53.71% of its core with the SRAMs) and the top 494,094 um2 of its
+52% (`doc/plan.rst`, RTL freeze); in R48 the partition has 644,589 um2 of
+cells (53.70% of its core with the SRAMs) and the top 496,271 um2 of its
 own. An RTL change from here needs a reason from a report, a review or a
 failing test.
 
@@ -248,7 +255,8 @@ the run that a release is made on.
 project's own minimum-area deck (rules M1.d to M5.d, which the kit holds
 only in its extra rule set) and the kit's back-end DRC tables, and lists
 their markers by rule and cell (`doc/verification.rst`). It is not part of
-`make signoff`; in R45 it ran by hand on the run's GDS and took 34 minutes.
+`make signoff`; in R48 it ran by hand on the run's GDS and took 53 minutes
+beside the release runs (34 minutes in R45).
 
 `make flat-trial` judges both levels' clock trees before routing, with the
 flow's own estimated parasitics (`doc/verification.rst`), and `make
