@@ -65,41 +65,62 @@ ci-early:
 
 # FULL BUILD AND SIGN-OFF
 # Rebuilds both levels from a clean checkout to GDS, runs the sign-off
-# command on each level, partition first, gathers the hand-off views from
-# the final databases and the sign-off runs, and runs the project's own
-# checks. Every check runs even when one before it fails, and the target
-# fails if any did. The strict antenna deck and the scan shift simulation
-# (about 25 and 20 minutes, one core each) run beside the sign-off runs and
-# the checks after them, with their output in build/logs/, printed when
-# they end. The sign-off runs have the machine to themselves otherwise: the
-# top's mutant bench did not start in run R41 while other runs loaded it.
+# command on each level, gathers the hand-off views from the final databases
+# and the sign-off runs, and runs the project's own checks. Every check runs
+# even when one before it fails, and the target fails if any did.
+# The partition's sign-off runs beside the top's flow, on its own share of
+# the threads, as soon as the partition's views are written. The strict
+# antenna deck and the scan shift simulation (about 40 and 20 minutes, one
+# core each) read the top's final GDS and netlist, so they start when the
+# top's last ECO round has ended, and run beside the top's sign-off and the
+# checks after it. Logs of the runs in the background are in build/logs/,
+# printed when they end.
+# A run with --record is the one that a release is made on: the release bars
+# (signoff run --release) then run at each level too, the partition's after
+# its sign-off beside the top's flow, and the top's beside its sign-off.
 SIGNOFF_THREADS ?= 8
+PARTITION_SIGNOFF_THREADS ?= 6
+RELEASE_THREADS ?= 4
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the whole runs, for the
 # run that a release is made on.
 SIGNOFF_FLAGS ?=
+SIGNOFF_RELEASE := $(if $(findstring --record,$(SIGNOFF_FLAGS)),1,)
+
+partition_signoff = $(SIGNOFF) run signoff/port_canceller.toml -j $(PARTITION_SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
+release_bars = $(SIGNOFF) run signoff/$(1).toml --release -j $(RELEASE_THREADS) --out build/signoff/$(1).release
 
 .PHONY: signoff
 signoff:
-	$(MAKE) --no-print-directory -j1 -f flow/flow.mk eco-straiten_nc FLOW_THREADS=$(SIGNOFF_THREADS)
 	mkdir -p build/logs
+	$(MAKE) --no-print-directory -j1 -f flow/flow.mk abstract-port_canceller FLOW_THREADS=$(SIGNOFF_THREADS)
 	status=0; \
-	$(MAKE) --no-print-directory antenna-strict > build/logs/antenna_strict.log 2>&1 & \
-	antenna=$$!; \
-	$(MAKE) --no-print-directory scan-shift > build/logs/scan_shift.log 2>&1 & \
-	scan=$$!; \
-	for level in $(LEVELS); do \
-		$(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	done; \
-	$(MAKE) --no-print-directory handoff || status=1; \
-	$(MAKE) --no-print-directory handoff-readback || status=1; \
-	$(MAKE) --no-print-directory flat-timing || status=1; \
-	$(MAKE) --no-print-directory flat-budgets || status=1; \
-	$(MAKE) --no-print-directory check-layout || status=1; \
-	$(MAKE) --no-print-directory fourstate || status=1; \
-	wait $$scan || status=1; \
-	cat build/logs/scan_shift.log; \
-	wait $$antenna || status=1; \
-	cat build/logs/antenna_strict.log; \
+	( $(partition_signoff) $(if $(SIGNOFF_RELEASE),; $(call release_bars,port_canceller)) ) \
+		> build/logs/signoff_port_canceller.log 2>&1 & \
+	partition=$$!; \
+	$(MAKE) --no-print-directory -j1 -f flow/flow.mk eco-straiten_nc FLOW_THREADS=$(SIGNOFF_THREADS) || status=1; \
+	if [ $$status = 0 ]; then \
+		$(MAKE) --no-print-directory antenna-strict > build/logs/antenna_strict.log 2>&1 & \
+		antenna=$$!; \
+		$(MAKE) --no-print-directory scan-shift > build/logs/scan_shift.log 2>&1 & \
+		scan=$$!; \
+		$(if $(SIGNOFF_RELEASE),$(call release_bars,straiten_nc) > build/logs/release_straiten_nc.log 2>&1 & release=$$!;,) \
+		$(SIGNOFF) run signoff/straiten_nc.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	fi; \
+	wait $$partition || status=1; \
+	cat build/logs/signoff_port_canceller.log; \
+	if [ $$status = 0 ]; then \
+		$(MAKE) --no-print-directory handoff || status=1; \
+		$(MAKE) --no-print-directory handoff-readback || status=1; \
+		$(MAKE) --no-print-directory flat-timing || status=1; \
+		$(MAKE) --no-print-directory flat-budgets || status=1; \
+		$(MAKE) --no-print-directory check-layout || status=1; \
+		$(MAKE) --no-print-directory fourstate || status=1; \
+		wait $$scan || status=1; \
+		cat build/logs/scan_shift.log; \
+		wait $$antenna || status=1; \
+		cat build/logs/antenna_strict.log; \
+		$(if $(SIGNOFF_RELEASE),wait $$release || status=1; cat build/logs/release_straiten_nc.log;,) \
+	fi; \
 	exit $$status
 
 # FOUR-STATE RESET CHECK
