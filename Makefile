@@ -91,6 +91,7 @@ signoff:
 		$(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	done; \
 	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory pin-antennas || status=1; \
 	$(MAKE) --no-print-directory handoff-readback || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
 	$(MAKE) --no-print-directory flat-budgets || status=1; \

@@ -58,6 +58,12 @@ if {$corner eq "slow"} {
   close $handle
   utl::info FLW 942 "Obstructions widened to the die: $rects."
 
+  # PIN ANTENNAS
+  # The Tcl binding can't return a cell pin's antenna areas, so the ports
+  # are measured in OpenROAD's Python session, on the same database.
+  exec [info nameofexecutable] -python -no_init -no_splash -threads 1 $::env(COMMON_DIR)/pin_antennas.py write \
+    --odb $::env(RESULTS_DIR)/$stem.odb --lef $lef_file >@ stdout 2>@ stderr
+
   # The mean clock arrival at the registers and SRAMs, from the clock pin,
   # for the top's clock balance.
   set sum 0.0

@@ -15,6 +15,10 @@ set block [ord::get_db_block]
 # would open a strip to the chip's router, and stops the script.
 write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_LEF)
 
+# PIN ANTENNAS
+exec [info nameofexecutable] -python -no_init -no_splash -threads 1 [file dirname [info script]]/../../flow/common/pin_antennas.py write \
+  --odb $::env(HANDOFF_ODB) --lef $::env(HANDOFF_LEF) >@ stdout 2>@ stderr
+
 # PIN COUNT
 set handle [open $::env(HANDOFF_LEF)]
 set text [read $handle]
