@@ -45,11 +45,11 @@ def union_area(rects):
     return area
 
 
-def wire_shapes(net):
-    shapes = {}
+def wire_pieces(net):
+    pieces = []
     wire = net.getWire()
     if wire is None:
-        return shapes
+        return pieces
     paths = odb.dbWirePathItr()
     path = odb.dbWirePath()
     item = odb.dbWirePathShape()
@@ -58,15 +58,57 @@ def wire_shapes(net):
         while paths.getNextShape(item):
             shape = item.shape
             if not shape.isVia():
-                shapes.setdefault(shape.getTechLayer(), []).append(
-                    (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
+                pieces.append([(shape.getTechLayer(), (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))])
                 continue
             via = shape.getTechVia() or shape.getVia()
             x, y = shape.getViaXY()
-            for box in via.getBoxes():
-                shapes.setdefault(box.getTechLayer(), []).append(
-                    (x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax()))
-    return shapes
+            pieces.append([(box.getTechLayer(), (x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax()))
+                           for box in via.getBoxes()])
+    return pieces
+
+
+def touch(first, second):
+    return any(layer == other and rect[0] <= box[2] and box[0] <= rect[2] and rect[1] <= box[3] and box[1] <= rect[3]
+               for layer, rect in first for other, box in second)
+
+
+def by_level(layer, rect):
+    return (layer.getRoutingLevel(), rect)
+
+
+def join_levels(bterm, pieces):
+    """Routing level at which each cell pin of the port's net first joins the port."""
+    # The final databases hold each routed shape as a path of its own, so
+    # shapes, pins and vias are joined where they overlap on a layer. A
+    # cell's own pin metal can carry the route between two of its vias.
+    net = bterm.getNet()
+    metal = [[by_level(layer, rect) for layer, rect in piece if layer.getType() == "ROUTING"] for piece in pieces]
+    iterms = list(net.getITerms())
+    items = [[by_level(box.getTechLayer(), (box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+              for pin in bterm.getBPins() for box in pin.getBoxes()]]
+    items += [[by_level(layer, (rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax())) for layer, rect in iterm.getGeometries()]
+              for iterm in iterms]
+    items += [piece for piece in metal if piece]
+    tops = [max(level for level, rect in item) for item in items]
+    links = [(first, second) for first in range(len(items)) for second in range(first + 1, len(items))
+             if touch(items[first], items[second])]
+    levels = {}
+    for limit in sorted(set(tops[len(iterms) + 1:])):
+        parent = list(range(len(items)))
+
+        def find(node):
+            while parent[node] != node:
+                parent[node] = parent[parent[node]]
+                node = parent[node]
+            return node
+
+        for first, second in links:
+            if tops[first] <= limit and tops[second] <= limit:
+                parent[find(first)] = find(second)
+        for index, iterm in enumerate(iterms, start=1):
+            if iterm.getId() not in levels and tops[0] <= limit and find(index) == find(0):
+                levels[iterm.getId()] = limit
+    return levels
 
 
 def pin_layer(bterm):
@@ -93,27 +135,48 @@ def measure(block):
             others = [other.getName() for other in net.getBTerms() if other.getName() != name]
             fail(f"pin {name} is a feedthrough to {', '.join(others)}")
 
-        # An input's diodes inside the level are written as its diffusion
-        # area, because the partial metal areas count the wire that they
-        # protect.
+        # An input's diodes count only where they join the pin no later than
+        # its first gate, layer by layer, so that a diode that a higher metal
+        # joins is never taken to protect the gate before it. Every gate
+        # and a driver's or an output's diodes count in full.
+        pieces = wire_pieces(net)
+        levels = join_levels(bterm, pieces) if pieces else {}
         gates = 0.0
         drivers = 0.0
-        diodes = 0.0
+        diodes = []
+        first_gate = None
         for iterm in net.getITerms():
             mterm = iterm.getMTerm()
             master = mterm.getMaster()
             if master.isBlock() and not mterm.hasDefaultAntennaModel() and not mterm.getDiffArea():
                 fail(f"pin {name} reaches {iterm.getInst().getName()}/{mterm.getName()}, whose abstract has no antenna data")
-            if mterm.getIoType() == "INPUT":
-                gates += gate_area(mterm)
+            if pieces and iterm.getId() not in levels:
+                fail(f"pin {name} does not reach {iterm.getInst().getName()}/{mterm.getName()} through its wire")
+            level = levels.get(iterm.getId())
             if master.getType() == "CORE_ANTENNACELL":
-                diodes += diff_area(mterm)
+                diodes.append((level, diff_area(mterm)))
+            elif mterm.getIoType() == "INPUT":
+                gates += gate_area(mterm)
+                if gate_area(mterm) > 0 and level is not None:
+                    first_gate = level if first_gate is None else min(first_gate, level)
             elif mterm.getIoType() in ("OUTPUT", "INOUT"):
                 drivers += diff_area(mterm)
+        if bterm.getIoType() == "INPUT":
+            counted = [area for level, area in diodes if first_gate is not None and level <= first_gate]
+        else:
+            counted = [area for level, area in diodes]
+        left_out = len(diodes) - len(counted)
 
         metal = {}
         cut = {}
-        for layer, rects in wire_shapes(net).items():
+        layers = {}
+        shapes = {}
+        for piece in pieces:
+            for layer, rect in piece:
+                layers[layer.getName()] = layer
+                shapes.setdefault(layer.getName(), []).append(rect)
+        for layer_name, rects in shapes.items():
+            layer = layers[layer_name]
             area = union_area(rects) / scale
             if layer.getType() == "CUT":
                 cut[layer] = area
@@ -124,7 +187,8 @@ def measure(block):
             "direction": bterm.getIoType(),
             "layer": pin_layer(bterm),
             "gate": gates,
-            "diff": drivers + diodes,
+            "diff": drivers + sum(counted),
+            "left_out": left_out,
             "metal": metal,
             "cut": cut,
         }
@@ -242,11 +306,13 @@ def write(args):
     gateless = sorted(name for name, figure in figures.items() if figure["direction"] == "INPUT" and figure["gate"] == 0)
     undriven = sorted(name for name, figure in figures.items() if figure["direction"] == "OUTPUT" and figure["diff"] == 0)
     wired = [sum(figure["metal"].values()) for figure in figures.values()]
+    left_out = [figure["left_out"] for figure in figures.values() if figure["left_out"]]
     print(f"Pin antennas of {block.getName()} written to {args.lef}")
     print(f"  input gate area: {ranges(figures, 'INPUT', 'gate')}")
     print(f"  input diode area: {ranges({name: figure for name, figure in figures.items() if figure['diff'] > 0}, 'INPUT', 'diff')}")
     print(f"  output diffusion area: {ranges(figures, 'OUTPUT', 'diff')}")
     print(f"  partial metal area: {len(wired)} pins, {min(wired):.4f} to {max(wired):.4f} um2")
+    print(f"  input diodes joined above the first gate, left out: {sum(left_out)} on {len(left_out)} pins")
     print(f"  inputs that reach no gate: {', '.join(gateless) or 'none'}")
     print(f"  outputs that reach no diffusion: {', '.join(undriven) or 'none'}")
     print("PIN ANTENNAS PASS: " + "; ".join(counts))
