@@ -39,6 +39,22 @@ routing tracks of their layer.
 The abstract blocks Metal1 to TopMetal2 over the whole outline. TopMetal2
 is the kit's top layer, so nothing of the chip can be routed over the macro.
 
+Antennas
+--------
+
+The hand-off abstract gives every signal pin its antenna figures, measured
+on the top's final layout (:doc:`verification`, Pin antennas of the
+abstracts). Each input has the gate area that its net reaches inside the
+macro (0.1092 to 1.4508 um2 in R48), and each output the diffusion of its
+driver (0.7086 um2). An input also has the diffusion of the macro's own
+diodes on its net where they join no later than its gate (66 inputs, 2.0154
+to 6.0462 um2). Every pin lists the metal and cut area of its net inside
+the macro, by layer (2.17 to 436.90 um2 of metal a pin). The chip's own
+check must add that wire to the chip's wire on the same net. Each figure is
+one value per pin, so a check that needs the layer at which a diode joins
+must read the GDS. These figures stand in the abstract from release 1.1 on.
+The abstract of release 1.0 had none.
+
 Clock
 -----
 
@@ -321,6 +337,11 @@ clock pin         ``clk`` at x = 712.32 um on the south edge, Metal2, at the
                   up to run R35, where ``bc_symbol`` now stands)
 port registers    every input captured and every output launched by a flop
                   within 80 um of its pin, with only buffers and hold delay cells between
+pin antennas      gate area on every input (0 to 1.4508 um2, 0 on
+                  ``bc_symbol``, which has no load), diffusion on every
+                  output (0.7086 um2) and on the 300 inputs whose diodes
+                  join no later than their gate, metal and cut area of each
+                  net by layer
 strap             ``port_id`` must be tied to a constant: the functional SDC
                   gives the paths from its register ``port`` two cycles
                   (``PORT STRAP``), which holds only while the strap never

@@ -1,8 +1,8 @@
 # STRICT ANTENNA CHECK
 # The kit's KLayout antenna deck, copied at run time so that a diode counts
 # only from the layer where it joins the net, on the top's final GDS. The
-# partition abstract has no antenna areas, so the router's own check can't
-# judge the nets across its boundary.
+# partition abstract gives one antenna value a pin, so the router's own check
+# can't see where a diode joins a net across its boundary.
 ANTENNA_GDS ?= build/straiten_nc/results/ihp-sg13g2/straiten_nc/$(FINAL_VARIANT)/6_final.gds
 ANTENNA_TOP ?= straiten_nc
 ANTENNA_DIR ?= build/antenna

@@ -1,7 +1,7 @@
 # INPUT PORT DIODES
-# The partition's abstract carries no antenna areas, so the top's router
-# counts none of the gates behind an input pin, and the top's long wires
-# then charge them. The kit's stricter reading of the antenna rule flagged a
+# The top's long wires charge the gates behind an input pin, and the
+# abstract's one gate area a pin does not tell the top's router where
+# inside they join. The kit's stricter reading of the antenna rule flagged a
 # hold buffer 84 um inside an input pin at a ratio of 244.6 (run R35). Every
 # gate on an input net more than PORT_DIODE_REACH from the pin gets a diode
 # of PORT_DIODE beside it, joined at its own metal. Gates nearer the pin are

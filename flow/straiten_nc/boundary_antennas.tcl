@@ -1,8 +1,9 @@
 # PARTITION BOUNDARY DIODES
-# The partition's abstract carries no antenna areas, so the router cannot see
-# the gates behind its input pins, nor count the partition's own wire on the
-# nets that its outputs drive. A diode is therefore placed beside every input
-# pin of each partition and beside every gate that a partition output drives.
+# The partition's abstract gives one gate and one diffusion area a pin, so
+# the router cannot see the layer at which a gate or driver inside joins the
+# pin, nor count the partition's own wire on the nets that its outputs
+# drive. A diode is therefore placed beside every input pin of each
+# partition and beside every gate that a partition output drives.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set ::diode_master [$db findMaster $::env(BOUNDARY_DIODE)]

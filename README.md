@@ -118,6 +118,15 @@ Open, each in `signoff/pending` or listed here with its figure:
   the 5 nm grid in three of the kit's SRAM cells, which the project does
   not change. The check fails on them; the front-end tables and density
   were not run on the top (`runs/excerpts/r48_drc_extra.txt`).
+- **Pin antennas at the top.** From release 1.1 both abstracts carry each
+  signal pin's gate or diffusion area and its net's own metal, measured on
+  the level's layout (Verification, Pin antennas of the abstracts). R48's
+  top database was built on the partition abstract of release 1.0, which
+  had none, so sign-off's antenna check of R48 still notes the partition
+  inputs as not checked. A copy of that database with the new figures
+  passes the check with no note and no violation
+  (`runs/excerpts/r48_pin_antennas.txt`). The next full run is the first
+  whose own top reads them.
 - **Standard-cell Liberty revision.** The flow and sign-off read the flow
   platform's Liberty (0.1.3). The kit's 0.1.4 opens each input pin's
   capacitance into a range 5 to 25% wider, which read R34's worst
@@ -243,8 +252,9 @@ insertion delay and skew at every flop and SRAM), `make flat-budgets` (the
 partition's port budgets as the flat run sees them), `make scan-shift`
 (every chain of both levels on the routed netlists), `make check-layout`
 (partition utilization, channels, TopMetal2 spacing), `make antenna-strict`
-(the top's GDS against a stricter copy of the kit's antenna deck) and
-`make fourstate`. It takes hours. `make formal` runs the SBY proofs that
+(the top's GDS against a stricter copy of the kit's antenna deck), `make
+pin-antennas` (every signal pin of both abstracts carries its antenna
+figures) and `make fourstate`. It takes hours. `make formal` runs the SBY proofs that
 settle a mutant survivor and the yosys proof that each partition's strap
 register never changes after the first edge (with a self-test on a bad
 copy of the RTL), and `make ci` runs it too. `make signoff
