@@ -145,6 +145,7 @@ def measure(block):
         drivers = 0.0
         diodes = []
         first_gate = None
+        driver_level = None
         for iterm in net.getITerms():
             mterm = iterm.getMTerm()
             master = mterm.getMaster()
@@ -161,6 +162,7 @@ def measure(block):
                     first_gate = level if first_gate is None else min(first_gate, level)
             elif mterm.getIoType() in ("OUTPUT", "INOUT"):
                 drivers += diff_area(mterm)
+                driver_level = level
         if bterm.getIoType() == "INPUT":
             counted = [area for level, area in diodes if first_gate is not None and level <= first_gate]
         else:
@@ -189,6 +191,7 @@ def measure(block):
             "gate": gates,
             "diff": drivers + sum(counted),
             "left_out": left_out,
+            "late_driver": driver_level is not None and driver_level > pin_layer(bterm).getRoutingLevel(),
             "metal": metal,
             "cut": cut,
         }
@@ -311,6 +314,8 @@ def write(args):
     print(f"  input gate area: {ranges(figures, 'INPUT', 'gate')}")
     print(f"  input diode area: {ranges({name: figure for name, figure in figures.items() if figure['diff'] > 0}, 'INPUT', 'diff')}")
     print(f"  output diffusion area: {ranges(figures, 'OUTPUT', 'diff')}")
+    late = sum(figure["late_driver"] for figure in figures.values())
+    print(f"  outputs whose driver joins only above the pin's layer: {late}")
     print(f"  partial metal area: {len(wired)} pins, {min(wired):.4f} to {max(wired):.4f} um2")
     print(f"  input diodes joined above the first gate, left out: {sum(left_out)} on {len(left_out)} pins")
     print(f"  inputs that reach no gate: {', '.join(gateless) or 'none'}")
