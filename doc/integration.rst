@@ -47,13 +47,13 @@ on the top's final layout (:doc:`verification`, Pin antennas of the
 abstracts). Each input has the gate area that its net reaches inside the
 macro (0.1092 to 1.4508 um2 in R48), and each output the diffusion of its
 driver (0.7086 um2). 142 of the 161 drivers join their pin only through a
-higher layer, so the chip should protect the gates that an output drives
-as if the driver were not there. An input also has the diffusion of the macro's own
-diodes on its net where they join no later than its gate (66 inputs, 2.0154
-to 6.0462 um2). Every pin lists the metal and cut area of its net inside
-the macro, by layer (2.17 to 436.90 um2 of metal a pin). The chip's own
-check must add that wire to the chip's wire on the same net. Each figure is
-one value per pin, so a check that needs the layer at which a diode joins
+higher layer, so the chip should protect the gates that an output drives as
+if the driver were not there. An input also has the diffusion of the macro's
+own diodes on its net where they join no later than its gate (66 inputs,
+2.0154 to 6.0462 um2). Every pin lists the metal and cut area of its net
+inside the macro, by layer (2.17 to 436.90 um2 of metal a pin). The chip's
+own check must add that wire to the chip's wire on the same net. Each figure
+is one value per pin, so a check that needs the layer at which a diode joins
 must read the GDS. These figures stand in the abstract from release 1.1 on.
 The abstract of release 1.0 had none.
 

@@ -254,8 +254,8 @@ partition's port budgets as the flat run sees them), `make scan-shift`
 (partition utilization, channels, TopMetal2 spacing), `make antenna-strict`
 (the top's GDS against a stricter copy of the kit's antenna deck), `make
 pin-antennas` (every signal pin of both abstracts carries its antenna
-figures) and `make fourstate`. It takes hours. `make formal` runs the SBY proofs that
-settle a mutant survivor and the yosys proof that each partition's strap
+figures) and `make fourstate`. It takes hours. `make formal` runs the SBY
+proofs that settle a mutant survivor and the yosys proof that each partition's strap
 register never changes after the first edge (with a self-test on a bad
 copy of the RTL), and `make ci` runs it too. `make signoff
 SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` from its whole runs, for
