@@ -110,6 +110,7 @@ signoff:
 	cat build/logs/signoff_port_canceller.log; \
 	if [ $$status = 0 ]; then \
 		$(MAKE) --no-print-directory handoff || status=1; \
+		$(MAKE) --no-print-directory pin-antennas || status=1; \
 		$(MAKE) --no-print-directory handoff-readback || status=1; \
 		$(MAKE) --no-print-directory flat-timing || status=1; \
 		$(MAKE) --no-print-directory flat-budgets || status=1; \
