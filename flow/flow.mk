@@ -105,16 +105,22 @@ $(eval $(call flow_level,straiten_nc,abstract-port_canceller))
 
 # PARTITION ABSTRACT
 # Each timing view is written in a session of its own, because with several
-# corners loaded the fast view gets the slow clock-to-output.
+# corners loaded the fast view gets the slow clock-to-output. Views of the
+# final layout are timed on sign-off's own extraction of it, which is made
+# first into build/views.
 ABSTRACT_STAGE_abstract-port_canceller = $(firstword $(subst _, ,$(filter %_$(ABSTRACT_SOURCE),place_3_place cts_4_cts route_5_route eco_6_final)))-port_canceller
+view_extraction = $(FLOW_WORK)/views/$(1).$(FLOW_VARIANT)
 timing_view = $(call flow_make,$(1)) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/timing_view.tcl \
-	RUN_LOG_NAME_STEM=timing_view_$(or $(2),typ) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=$(2)
+	RUN_LOG_NAME_STEM=timing_view_$(or $(2),typ) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=$(2) \
+	VIEW_SPEF_DIR=$(call view_extraction,$(1))/parasitics
 
 .PHONY: abstract-port_canceller views-port_canceller views-straiten_nc
 abstract-port_canceller: $(ABSTRACT_STAGE_abstract-port_canceller)
 	$(MAKE) --no-print-directory -f $(FLOW_MK) views-port_canceller FLOW_VARIANT=$(PARTITION_VARIANT)
 
 views-port_canceller views-straiten_nc: views-%:
+	$(if $(filter 6_final,$(ABSTRACT_SOURCE)),cd $(PROJECT_DIR) && $(SIGNOFF) run signoff/$*.toml --only parasitics -j $(FLOW_THREADS) \
+		-D variant=$(FLOW_VARIANT) --out $(call view_extraction,$*))
 	$(call timing_view,$*,slow)
 	$(call timing_view,$*,fast)
 	$(call timing_view,$*,)
