@@ -26,11 +26,20 @@ handoff:
 		--signoff $(HANDOFF_SIGNOFF) --sdc-dir $(HANDOFF_SDC_DIR) --top-lef $(HANDOFF_DIR)/straiten_nc/straiten_nc.lef
 
 # Each view loaded by the tool that reads it, with every warning counted
-# (build/handoff/readback.txt), and the top's slow Liberty held against the
-# top's own timing at a few ports.
+# (build/handoff/readback.txt), the hand-off SDC's slacks held to sign-off's,
+# and every port arc of both levels' models at every corner held to the
+# level's own timing with OCV.
 handoff-readback:
 	$(HANDOFF_PYTHON) scripts/handoff/readback.py --handoff $(HANDOFF_DIR) --jobs $(HANDOFF_THREADS) \
 		--klayout-python $(HANDOFF_KLAYOUT_PYTHON)
+
+# The read-back of a copy of the hand-off with three faults, each of which
+# must fail it alone: the top's slow model with the hold of eq_type made
+# 10 ps optimistic, the partition's func SDC sourcing the sign-off
+# installation's sdc.tcl, and one sign-off slack moved by 3 ps.
+.PHONY: handoff-readback-selftest
+handoff-readback-selftest:
+	$(HANDOFF_PYTHON) scripts/handoff/readback.py --handoff $(HANDOFF_DIR) --jobs $(HANDOFF_THREADS) --selftest
 
 # The flow platform's standard-cell Liberty (0.1.3), which the flow and
 # sign-off read, against the kit's (0.1.4), on the cells of the hand-off
