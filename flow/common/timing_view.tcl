@@ -4,24 +4,24 @@ erase_non_stage_variables generate_abstract
 set stem $::env(ABSTRACT_SOURCE)
 set result [find_sdc_file $stem.odb]
 set design_stage [lindex $result 0]
-set view_corner $::env(CORNERS)
-set scene [expr {$view_corner eq "" ? "typ" : $view_corner}]
 set revision [expr {[info exists ::env(LIBERTY_REVISION)] && $::env(LIBERTY_REVISION) ne "" ? $::env(LIBERTY_REVISION) : "0.1.3"}]
 set suffix [expr {$revision eq "0.1.3" ? "" : "_lib[string map {. {}} $revision]"}]
-set work $::env(OBJECTS_DIR)/timing_view_$scene$suffix
-file mkdir $work
 
-# DESIGN AND PARASITICS
-# The stage's SDC is not read: OpenSTA keeps a driving cell once set, and
-# the model must not carry the driver that the chip adds itself. Only its
-# clocks are taken.
+# DESIGN
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$stem.odb
+
+# One corner a session, so that no view takes another corner's delays.
+# Without a corner, the session holds the typical Liberty.
+set corner $::env(CORNERS)
+set scene [expr {$corner eq "" ? "typ" : $corner}]
+set work $::env(OBJECTS_DIR)/timing_view_$scene$suffix
+file mkdir $work
 
 # LIBERTY REVISION
 # Each standard-cell Liberty names its revision, which must be the one that
 # the views are named and labelled for.
-set cell_libraries [lsearch -all -inline [expr {$view_corner eq "" ? $::env(LIB_FILES) : $::env([string toupper $view_corner]_LIB_FILES)}] *stdcell*]
+set cell_libraries [lsearch -all -inline [expr {$corner eq "" ? $::env(LIB_FILES) : $::env([string toupper $corner]_LIB_FILES)}] *stdcell*]
 if {![llength $cell_libraries]} {
   utl::error FLW 951 "No standard-cell Liberty among the $scene libraries."
 }
@@ -33,6 +33,11 @@ foreach library $cell_libraries {
     utl::error FLW 952 "LIBERTY_REVISION is $revision, but $library is revision [expr {[info exists found] ? $found : {unknown}}]."
   }
 }
+
+# CLOCKS
+# The stage's SDC is not read: OpenSTA keeps a driving cell once set, and
+# the model must not carry the driver that the chip adds itself. Only its
+# clocks are taken.
 set handle [open [lindex $result 1]]
 foreach line [split [read $handle] \n] {
   if {[string match "create_clock *" $line]} {
@@ -47,6 +52,7 @@ if {$design_stage >= 4} {
   set_propagated_clock [all_clocks]
 }
 
+# PARASITICS
 # A routed view is timed on sign-off's extraction of the corner, which
 # scales the capacitance by corner (1.12 at slow, 0.88 at fast). The flow's
 # own SPEF is the typical one at every corner.
@@ -372,7 +378,7 @@ close $input
 close $output
 utl::info FLW 948 "[file tail $lib_file]: [dict get $counts checks] check and [dict get $counts delays] delay arcs held to the level's own timing at $scene."
 
-if {$view_corner eq "slow"} {
+if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
 
   # FULL OBSTRUCTIONS
