@@ -32,11 +32,14 @@ PERIOD = 8.70
 # clock-to-output table serves both the latest and the earliest arrival,
 # whose shifts can differ by a few tenths of a ps. A model pin's capacitance
 # must lie within 10% or 1 fF of the level's own port net (pins and wire),
-# and a slack with the hand-off SDC within 2 ps of sign-off's.
+# an output's slew at 10 fF within 10% or 5 ps of the level's own, and a
+# slack with the hand-off SDC within 2 ps of sign-off's.
 PESSIMISM_LIMIT = 0.050
 OPTIMISM_LIMIT = 0.0005
 CAPACITANCE_SHARE = 0.10
 CAPACITANCE_FLOOR = 0.001
+SLEW_SHARE = 0.10
+SLEW_FLOOR = 0.005
 SLACK_LIMIT = 0.002
 
 MARK = re.compile(r"^READBACK (\S+) ?(.*)$")
@@ -273,6 +276,9 @@ foreach port [get_ports *] {
   if {$net eq ""} { error "no net on port $name" }
   mark cap "$name [format %.5f [expr {[$net capacitance [sta::cmd_scene] max] * 1e12}]]"
   if {$name eq "clk"} continue
+  if {$direction eq "output"} {
+    mark slew "$name [format %.5f [get_property $port slew_max_rise]] [format %.5f [get_property $port slew_max_fall]]"
+  }
   foreach edge {rise fall} {
     if {$direction eq "input"} {
       set kinds {max setup min hold}
@@ -559,8 +565,12 @@ def judge_arcs(parsed, level, corner, failures):
         return [], None
     tables = {}
     capacitances = {}
+    slews = {}
     for name in (own_name, model_name):
         figures = parsed[name][0]
+        for entry in figures.get("slew", []):
+            port, rise, fall = entry.split()
+            slews.setdefault(port, {})[name] = (float(rise), float(fall))
         for entry in figures.get("arc", []):
             port, kind, edge, value = entry.split()
             tables.setdefault((port, kind, edge), {})[name] = None if value == "-" else float(value)
@@ -606,7 +616,22 @@ def judge_arcs(parsed, level, corner, failures):
             failures.append(f"{level} {corner}: {port} reads {model * 1000:.1f} fF on the model and {own * 1000:.1f} fF on the netlist")
         if abs(model - own) > abs(worst_cap[0]):
             worst_cap = (model - own, port)
-    summary = (compared, len(capacitances), worst.get("optimism"), worst.get("pessimism"), worst_cap, sorted(no_path))
+    worst_slew = (0.0, "-")
+    for port, values in sorted(slews.items()):
+        own, model = values.get(own_name), values.get(model_name)
+        if own is None or model is None:
+            failures.append(f"{level} {corner}: slew of {port} is {own} on the netlist and {model} on the model")
+            continue
+        for edge, own_slew, model_slew in zip(("rise", "fall"), own, model):
+            if abs(model_slew - own_slew) > max(SLEW_FLOOR, SLEW_SHARE * own_slew):
+                failures.append(f"{level} {corner}: {port} {edge} slew {model_slew * 1000:.1f} ps on the model "
+                                f"and {own_slew * 1000:.1f} ps on the netlist")
+            if abs(model_slew - own_slew) > abs(worst_slew[0]):
+                worst_slew = (model_slew - own_slew, f"{port} {edge}")
+    if not slews:
+        failures.append(f"{level} {corner}: no output slew compared")
+    summary = (compared, len(capacitances), worst.get("optimism"), worst.get("pessimism"), worst_cap, worst_slew,
+               sorted(no_path))
     return rows, summary
 
 
@@ -729,12 +754,13 @@ def check(args):
         lines += slack_rows
     lines += ["", "port arcs of each model against its level's own timing with OCV",
               "(sign-off's driver, load and derates; pessimism in ps, every arc in readback/arcs.txt)", "",
-              "level           corner  arcs  pins  worst optimism                        worst pessimism                       worst pin cap, fF"]
-    for level, corner, (compared, pins, optimism, most, capacitance, no_path) in summaries:
+              "level           corner  arcs  pins  worst optimism                        worst pessimism"]
+    for level, corner, (compared, pins, optimism, most, capacitance, slew, no_path) in summaries:
         least = f"{optimism[0] * 1000:+6.1f} {optimism[1]}" if optimism else "-"
         worst = f"{most[0] * 1000:+6.1f} {most[1]}" if most else "-"
-        lines.append(f"{level:15s} {corner:6s} {compared:5d} {pins:5d}  {least:37s} {worst:37s} "
-                     f"{capacitance[0] * 1000:+.2f} {capacitance[1]}")
+        lines.append(f"{level:15s} {corner:6s} {compared:5d} {pins:5d}  {least:37s} {worst}")
+        lines.append(f"{'':22s} pin capacitance {capacitance[0] * 1000:+.2f} fF at {capacitance[1]}, "
+                     f"output slew {slew[0] * 1000:+.1f} ps at {slew[1]} (model less own, largest)")
         if no_path:
             lines.append(f"{'':22s} no path in either: {' '.join(no_path)}")
     lines.append("")
