@@ -784,7 +784,7 @@ FAULTS = {
 
 
 def selftest(args):
-    folder = ROOT / args.handoff / "selftest"
+    folder = ROOT / f"{args.handoff.rstrip('/')}_selftest"
     shutil.rmtree(folder, ignore_errors=True)
     for level in LEVELS:
         (folder / level).mkdir(parents=True)
