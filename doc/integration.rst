@@ -200,15 +200,41 @@ timing model, slow, typical, fast  ``LEVEL_slow.lib``, ``_typ``, ``_fast``      
                                                                                 ``make handoff``
 netlist                            ``LEVEL.v``                                  sign-off's export, with antenna diodes
 parasitics per corner              ``LEVEL_slow_1p08V_125C.spef`` and so on     sign-off's extraction
-constraints per mode               ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``      ``flow/sdc``, as sign-off read them
+constraints per mode               ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``      ``flow/sdc`` as sign-off read them, with
+                                                                                the budgets' reference pins written out
 =================================  ===========================================  ============================================
 
-The SDC files source the sign-off installation's ``sdc.tcl`` for
-``at_mean_arrival``, which puts each port budget on the register clock pin
-nearest the mean arrival. A consumer needs that file, or replaces
-``[at_mean_arrival clk]`` by ``-clock clk`` and moves every input delay later
-and every output delay earlier by the mean arrival of the corner. The
-hand-off README gives the steps and the mean arrivals.
+Each timing model is written on sign-off's own extraction of its corner
+(``make views-LEVEL`` runs sign-off's parasitics group into
+``build/views/LEVEL.VARIANT`` first). Sign-off scales the kit's nominal
+capacitance by 1.12 at slow and 0.88 at fast, so the pin capacitances of
+the slow model are about 12% above those of the typical one. The model is
+made to be timed as the chip will time it, with the 5% derate on cells and
+nets (without ``-cell_check``), an ``sg13g2_buf_4`` driving every input and
+10 fF on every output:
+
+- The setup and hold values carry the OCV inside the level, because
+  OpenSTA does not derate a check arc without ``-cell_check``. Each value
+  is the level's own worst check with OCV, from the ideal edge at the
+  pins, less what the chip adds outside the pin (the driver's delay into
+  the model's pin capacitance).
+- The clock-to-output tables are nominal, and the chip's derate applies
+  them as the level's own OCV timing does. They are taken with the input
+  slew that the driver gives at each pin, not from an ideal edge.
+- The clock pin's clock tree path arcs give the internal insertion delay
+  without OCV.
+
+One table serves both the latest and the earliest clock to output, so an
+output whose two bounds call for different shifts gets the latest one's
+where that leaves the earliest pessimistic, and else the value midway
+between them. On R48 that left at most 0.1 ps of optimism.
+
+The SDC files read alone. Their port budgets count from the register clock
+pin nearest the mean clock arrival at the level's registers, as sign-off's
+timer held it, and that pin differs by corner, so each file holds a table of
+the three pins and takes the one that the Tcl variable ``handoff_corner``
+names (``slow``, ``typ`` or ``fast``, set before the file is read). The
+flow's own SDC files still take the pin from ``at_mean_arrival``.
 
 The flow and sign-off time the standard cells with the flow platform's
 Liberty (revision 0.1.3), and every view here is made with it. The kit's
@@ -230,9 +256,10 @@ Read-back
 ``make handoff-readback`` loads every view in the tool that reads it and
 writes ``build/handoff/readback.txt``, with the messages of each load counted
 by code. It fails on an error, an unlinked cell, a LEF and Liberty pin list
-that differ, a loaded net without parasitics, a ``check_setup`` finding or a
-line that it cannot place. On the views of R48
-(``runs/excerpts/r48_handoff_readback.txt``):
+that differ, a loaded net without parasitics, a ``check_setup`` finding, a
+slack more than 2 ps from sign-off's, a model arc out of its bounds or a line
+that it cannot place. On the views of R48, made again for release 1.1
+(``runs/r48_views.rst``, ``runs/excerpts/r48_handoff_bounds.txt``):
 
 - OpenROAD links both netlists with every instance on a LEF master and a
   Liberty cell at all three corners, and a netlist of one ``straiten_nc``
@@ -241,53 +268,56 @@ line that it cannot place. On the views of R48
   macro.
 - OpenSTA reads every SPEF with no loaded net left out (133 partition and
   55 top nets without load are not annotated), and ``check_setup`` is clean
-  in both modes at all three corners. Its slacks equal sign-off's within
-  2 ps (setup +0.140 and +0.139 ns at slow, hold +0.099 and +0.088 ns at
-  fast, partition and top).
+  in both modes at all three corners. The hand-off SDC files read with no
+  other file (a session fails on any file that an SDC sources), and their
+  worst setup and hold slacks equal sign-off's to 0.1 ps in both modes at
+  all three corners, at both levels.
 - KLayout finds one top cell in each GDS, four placements of
   ``port_canceller`` in the top, and that cell equal to the partition's own
   GDS in outline, instances and shapes by layer.
 
-Timing model against the layout
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+``make handoff-readback-selftest`` reads back a copy of the hand-off with
+three faults: the top's slow model with the hold of ``eq_type`` made 10 ps
+optimistic, the partition's func SDC sourcing ``sdc.tcl``, and one sign-off
+slack moved by 3 ps. It passes only if each fault fails the read-back and
+nothing else does, which it did on R48's views.
 
-``make handoff-readback`` holds the top's slow model against the top's own
-timing (its netlist with sign-off's SPEF and the partition's slow model),
-with the same port constraints in each (input and output delay 0, ideal
-drive, 10 fF), at slow. The model arcs are estimates (R48):
+Timing models against the layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-==================  ============================  =======  =======  ========  ==========
-port                arc                           model    own      own, OCV  model-own
-==================  ============================  =======  =======  ========  ==========
-``eq_valid``        setup                         -1.904   -1.909   -1.603    +0.005
-``eq_type``         setup                         -2.290   -2.658   -2.390    +0.368
-``eq_type``         hold                          2.843    3.201    3.443     -0.358
-``eq_data[0]``      setup                         -2.654   -2.678   -2.422    +0.024
-``eq_data[127]``    setup                         -2.270   -2.629   -2.359    +0.359
-``rst_n``           setup                         -2.442   -2.742   -2.497    +0.300
-``scan_in[12]``     setup                         -1.010   -1.127   -0.963    +0.117
-``out_ready``       hold                          2.375    2.528    2.792     -0.153
-``eq_ready``        clock to output, max          5.693    5.921    6.217     -0.228
-``eq_ready``        clock to output, min          5.553    5.763    5.475     -0.210
-``out_data[0]``     clock to output, max          5.063    5.257    5.520     -0.194
-``out_data[0]``     clock to output, min          4.982    5.165    4.907     -0.183
-==================  ============================  =======  =======  ========  ==========
+The read-back times each model in a netlist of one instance, and the level
+itself on its netlist and sign-off's SPEF, both with sign-off's driver,
+load and derates and with input and output delays of 0 at the ideal edge
+of ``clk``. It compares every port arc: for each input its setup and hold,
+for each output its latest and earliest clock to output, each by edge, the
+capacitance of each pin against the port's net, and each output's slew at
+10 fF (within 10% or 5 ps). An arc that is missing
+on either side fails. A setup or hold figure is the time before (setup) or
+after (hold) the clock edge at ``clk`` that the input must meet, so a larger
+figure is the stricter one. The bounds are at most 50 ps pessimistic and
+0.5 ps optimistic, since one clock-to-output table serves both bounds.
 
-Figures are in ns, from 26 arcs of 13 ports; the full list is in the
-read-back report. A setup or hold figure is the time before (setup) or
-after (hold) the clock edge at ``clk`` that the input must meet, so a
-larger figure is the stricter one, and the negative setup figures reflect
-the insertion delay. Over all 26 arcs, against the layout without OCV the
-model is 0.005 to 0.368 ns pessimistic at input setup, 0.025 to 0.358 ns
-optimistic at input hold, 0.139 to 0.228 ns optimistic at the late
-clock-to-output bound and 0.137 to 0.210 ns pessimistic at the early one.
-It carries no OCV: with the 5% derate the layout is up to 0.309 ns
-stricter than the model at input setup, 0.265 to 0.600 ns at input hold,
-0.377 to 0.524 ns later at the late clock-to-output bound and 0.075 to
-0.099 ns earlier at the early one. The chip team should time the ports
-with that margin, or flat with the netlist and SPEF. The model is written
-on the flow's own extraction, not sign-off's. (Run R45 read the same
-pattern: 0.006 ns optimistic to 0.372 ns pessimistic at input setup.)
+=========  ======  =====  ===============================  ============  =========
+level      corner  arcs   worst optimism (ps)              worst         pin cap,
+                                                           pessimism     worst
+=========  ======  =====  ===============================  ============  =========
+partition  slow    1,428  0.1, ``clean_data[26]``          0.0           0.05 fF
+partition  typ     1,428  0.1, ``clean_data[17]``          0.0           0.05 fF
+partition  fast    1,428  0.0                              0.0           0.05 fF
+top        slow    1,296  0.2, ``out_data[59]``            0.0           0.05 fF
+top        typ     1,296  0.1, ``out_data[110]``           0.0           0.05 fF
+top        fast    1,296  0.1, ``out_data[1]``             0.0           0.05 fF
+=========  ======  =====  ===============================  ============  =========
+
+The worst optimism falls on clock-to-output arcs, where the two bounds
+call for shifts a few tenths of a ps apart. The output slew tables are not
+moved, and read up to 8.3% faster than the layout (``eq_ready`` falling,
+290.1 against 316.5 ps at fast). The partition's
+``bc_symbol``, which the partition does not read, has no arc in either.
+R48's release 1.0 models, against the same own timing, were up to 1.39 ns
+optimistic at the partition's input setup (``scan_en``), 0.39 ns at its
+input hold and 0.22 ns at its latest clock to output, and at the top up to
+2.26 ns, 0.84 ns and 0.30 ns. The causes are in ``runs/r48_views.rst``.
 
 Open items
 ----------
@@ -300,7 +330,10 @@ Run R48's open items:
   kit's back-end tables (see the README and :doc:`verification`).
 - The standard cells are timed with the flow platform's Liberty (0.1.3), as
   above.
-- The top's timing model differs from the layout at the ports, as above.
+- The top's electrical check fails at slow with the new partition models,
+  on three spine bank registers that drive 303.0 to 314.1 fF against 300
+  fF (``runs/r48_views.rst``). R48's top was repaired against the
+  partition's typical pin capacitances.
 - The top's last ECO round crashed in OpenROAD, so the top's layout is its
   third round's; sign-off passes on it.
 

@@ -648,3 +648,14 @@ cells only, without the SRAMs.
      - 0, 0 (main rules)
      - 644,589, 496,271
      - ``r48_release.rst``
+   * - R48 views
+     - 7e6972e
+     - both
+     - the timing views of both levels made again on R48's layouts, on sign-off's extraction of each corner and held to each level's own timing with OCV (every port arc at slow, typical and fast within 0.2 ps optimistic and 0.0 ps pessimistic), hand-off SDC files that read alone (slacks as sign-off's to 0.1 ps); the whole sign-off of R48's top on the new partition models ends SIGNOFF FAIL on electrical alone, three spine bank registers driving 303.0 to 314.1 fF at slow (at most 300)
+     - +0.140, +0.139
+     - 0, 0
+     - +0.099, +0.089
+     - not read
+     - not read
+     - 644,589, 496,271
+     - ``r48_views.rst``

@@ -127,10 +127,20 @@ Open, each in `signoff/pending` or listed here with its figure:
   (`runs/excerpts/r48_liberty_diff.txt`). So the partition, signed off on
   0.1.3, would miss setup by 0.150 ns if timed with 0.1.4. The hand-off
   views are made with 0.1.3, and the chip must be timed with it.
-- **Timing model against the layout.** The top's slow model differs from
-  the top's own timing at its ports by -0.36 to +0.37 ns without OCV
-  (`runs/excerpts/r48_handoff_readback.txt`); the chip should time the
-  ports with that margin, or flat with the netlist and SPEF.
+- **Timing models against the layout.** The models of both levels are
+  made on sign-off's extraction of each corner and are held, arc by arc at
+  every corner, to their level's own timing with OCV (`runs/r48_views.rst`,
+  `runs/excerpts/r48_handoff_bounds.txt`). R48's release 1.0 models were
+  up to 0.84 ns optimistic at the top's input hold and 0.30 ns at its
+  clock to output, because they were written on the typical extraction,
+  with the SDC's driver left in and with no OCV in their check arcs.
+- **Top capacitance against the new partition models.** With the
+  partition's slow model on sign-off's slow extraction, its pin
+  capacitances are 12% above R48's, and three spine bank registers of R48's
+  top drive 303.0 to 314.1 fF at slow against Liberty's 300 fF
+  (`g_spine[0].u_bank.bc_tone[4]` the worst). Sign-off's electrical check
+  of the top fails on them until the top is repaired against these models
+  (`signoff/pending`).
 - Timing-driven global placement stops with `RSZ-2008` in the placer's own
   repair (run R22), so the partition is placed without it.
 - The assertions arm in a reset's second cycle, and a two-cycle random
@@ -180,6 +190,13 @@ of commit e3f7307 on a clean checkout (`runs/r48_release.rst`).
   netlists, SPEF of each level at each corner, and the SDC of each mode),
   and `make handoff-readback` loaded each one back in the tool that
   consumes it (`doc/integration.rst`, `runs/excerpts/r48_handoff_readback.txt`).
+  The models of both levels were made again on R48's layouts for release 1.1, on
+  sign-off's extraction of each corner and with the level's own OCV in
+  their check arcs, and the read-back now holds every port arc of both
+  levels at every corner to the level's own timing (at most 0.2 ps
+  optimistic and 0.0 ps pessimistic) and the hand-off SDC's slacks to
+  sign-off's, read with no file outside the hand-off
+  (`runs/r48_views.rst`, `runs/excerpts/r48_handoff_bounds.txt`).
 - Open items with their figures and causes: the list above. Release 1.0
   was first made on run R45, whose partition and top ended `SIGNOFF OPEN`
   and failed the release bars on a partition setup miss of 0.450 ns
@@ -263,5 +280,5 @@ flow's own estimated parasitics (`doc/verification.rst`), and `make
 liberty-diff` compares the flow platform's standard-cell Liberty with the
 kit's later revision on the cells of the hand-off netlists.
 
-Other targets: `make finish-LEVEL`, `make views-LEVEL`, `make image-LEVEL`,
+Other targets: `make finish-LEVEL`, `make views-LEVEL`, `make handoff-readback-selftest`, `make image-LEVEL`,
 `make eco-LEVEL`, `make freeze-pins-port_canceller`, `make cases` (regenerates `tests/cases`), `make model-test`.
