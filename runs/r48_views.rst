@@ -30,7 +30,7 @@ derates, and took the causes apart in that order:
   ``write_timing_model`` writes the same model with or without derates. The
   setup and hold values therefore lacked the level's own OCV.
 - Clock latency and its pessimism removal. A port arc runs from the ideal
-  edge at the pins, and no clock path inside the level is shared with a
+  edge at the pins, and no clock path inside the level is common to a
   path from an input, so the pessimism removal does not enter any arc.
   The clock-to-output tables are nominal, and the chip's own derate then
   gives the level's OCV latency exactly.

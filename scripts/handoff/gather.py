@@ -72,9 +72,9 @@ repair, and sign-off reads the func SDC without it.
 def handoff_sdc(source, level, mode, pins):
     """The flow's SDC with the reference pin of the port budgets written out."""
     text = source.read_text()
-    helper = "source /opt/signoff/sdc.tcl\n"
+    sourced = "source /opt/signoff/sdc.tcl\n"
     measure = "set outside [at_mean_arrival clk]\n"
-    if text.count(helper) != 1 or text.count(measure) != 1:
+    if text.count(sourced) != 1 or text.count(measure) != 1:
         raise ValueError(f"{source}: expected one source of sdc.tcl and one at_mean_arrival")
     table = "\n".join(f"  {corner} {{{pins[corner]}}}" for corner in CORNERS)
     written = (
@@ -85,7 +85,7 @@ def handoff_sdc(source, level, mode, pins):
         "  error \"set handoff_corner to slow, typ or fast before reading this SDC\"\n"
         "}\n"
         "set outside [list -clock clk -reference_pin [get_pins [dict get $reference_pins $handoff_corner]]]\n")
-    text = text.replace(helper, "").replace(measure, written)
+    text = text.replace(sourced, "").replace(measure, written)
     if re.search(r"^\s*(source|read_sdc)\b", text, re.M) or "at_mean_arrival" in text:
         raise ValueError(f"{source}: another file or the sign-off procedure is still read")
     header = f"# Written by scripts/handoff/gather.py from {source.relative_to(ROOT)} and sign-off's timing of {level} ({mode}).\n"
