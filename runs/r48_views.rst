@@ -144,9 +144,10 @@ are now those of sign-off's slow extraction, 12% above R48's (0.2486 to
 than Liberty's 300 fF at slow: ``g_spine[0].u_bank.bc_tone[4]`` 314.1 fF,
 ``g_spine[1].u_bank.bc_tone[4]`` 313.1 fF and ``g_spine[0].u_bank.bc_ref[1]``
 303.0 fF. Sign-off's electrical check fails on them in both modes, so the
-top must be repaired against the new models. The row stands in
-``signoff/pending``, with which sign-off's timing group of the top ends
-open on electrical alone. The mean internal latency that the top's clock
+top must be repaired against the new models, which the next whole run
+does from its floorplan on. The item is listed in the README's open items
+and not in ``signoff/pending``, because sign-off fails a pending row under
+which nothing fails, and that run is to pass. The mean internal latency that the top's clock
 balance reads (``clock_latency.mk``) moves from 1.801 to 1.729 ns, since
 the driver's delay and the typical wire are out of it.
 
