@@ -147,14 +147,15 @@ eco_inputs = md5sum $(FLOW_WORK)/$(1)/results/ihp-sg13g2/$(1)/$(ECO_FROM)/6_fina
 	$(FLOW_WORK)/$(1)/results/ihp-sg13g2/$(1)/$(ECO_FROM)/6_final.sdc \
 	$(PROJECT_DIR)/flow/common/eco_timing.tcl $(PROJECT_DIR)/flow/$(1)/config.mk | cut -d' ' -f1
 eco_stamp = $(FLOW_WORK)/$(1)/results/ihp-sg13g2/$(1)/$(ECO_TO)/eco_inputs.md5
-# OpenROAD's setup repair crashed on the layout of the top's third round in
-# run R43 (Signal 11 in GlobalRouter::addDirtyNet, from dbInst::swapMaster),
-# at its first move, with any thread count and with only the layout, the
-# SPEF and the SDC loaded. A round that crashes so runs again with its own
-# sizing in place of the setup repair (ECO_OWN_SIZING), and keeps the layout
-# of the round before if that fails too, with a note (ECO_CRASHED.txt)
-# beside it that the README's open items must then name; any other failure
-# stops the build.
+# OpenROAD's setup repair crashed in the top's fourth round of runs R43,
+# R44 and R48 (Signal 11 in the global router), because the session had not
+# started the incremental global route that the repair updates on a fully
+# routed layout; the ECO script starts it before the repairs. A round that
+# still crashes so runs again with its own sizing in place of the setup
+# repair (ECO_OWN_SIZING), and keeps the layout of the round before if that
+# fails too, with a note (ECO_CRASHED.txt) beside it that names the commit
+# and the time, and that the README's open items must then name with the
+# run; any other failure stops the build.
 eco_dir = $(FLOW_WORK)/$(1)/results/ihp-sg13g2/$(1)/$(2)
 eco_log = $(FLOW_WORK)/$(1)/logs/ihp-sg13g2/$(1)/$(ECO_TO)/6_0_eco.log
 eco_crash_note = $(FLOW_WORK)/$(1)/results/ihp-sg13g2/$(1)/$(ECO_TO)/ECO_CRASHED.txt
@@ -168,7 +169,7 @@ eco-round-port_canceller eco-round-straiten_nc: eco-round-%:
 		$(call eco_inputs,$*) > $(call eco_stamp,$*); \
 	elif grep -q "^Signal 11 received" $(call eco_log,$*); then \
 		cp $(call eco_log,$*) $(call eco_log,$*).crashed; \
-		echo "ECO round $(ECO_TO) of $* crashed in OpenROAD (Signal 11, $(call eco_log,$*).crashed); it runs again with its own sizing in place of the setup repair." | tee $(call eco_crash_note,$*); \
+		echo "ECO round $(ECO_TO) of $* crashed in OpenROAD (Signal 11, $(call eco_log,$*).crashed) on commit $$(git -C $(PROJECT_DIR) rev-parse --short HEAD) at $$(date -u '+%Y-%m-%d %H:%M') UTC; it runs again with its own sizing in place of the setup repair." | tee $(call eco_crash_note,$*); \
 		if ECO_OWN_SIZING=1 $(MAKE) --no-print-directory -f $(FLOW_MK) eco-run-$* ECO_FROM=$(ECO_FROM) ECO_TO=$(ECO_TO) ECO_OWN_SIZING=1; then \
 			$(call eco_inputs,$*) > $(call eco_stamp,$*); \
 		else \

@@ -695,13 +695,25 @@ if {[llength $long]} {
   unset_dont_touch [get_nets *]
 }
 
+# ROUTER STATE FOR THE REPAIRS
+# On a layout whose every net has its wires, repair_timing takes its
+# parasitics from detailed routing and has each move update the global
+# router's incremental route. No route had been built in this session, so
+# the router held no nets and the first move that reached it crashed
+# (Signal 11 in GlobalRouter::addDirtyNet after a resize or a pin swap, in
+# getPinGridPositions after a buffer removal; the top's fourth round of runs
+# R43, R44 and R48). Rounds whose earlier steps had left a net unrouted kept
+# placement estimates and ran through. The incremental route is therefore
+# started after the last change made in the database above and ended after
+# the repairs.
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
 # SETUP AND HOLD
 # Setup repair sizes and swaps only. Its own rebuffering strung 30 single
 # buffers on the accumulator path of the first ECO round (-0.89 ns at
 # sign-off), and the long wires are buffered above.
-# Pin swaps are left out: one crashed the top's last round of run R43
-# (a segmentation fault in SwapPinsMove::swapPins, through the global
-# router's dirty-net callback on dbITerm::disconnect).
+# Pin swaps stay out, as in every round since run R44.
 # A round that OpenROAD's setup repair crashed on runs again with
 # ECO_OWN_SIZING = 1 (flow/flow.mk), which sizes the cells of each failing
 # path itself, one cell at a time, and keeps a size only where its endpoint's
@@ -755,6 +767,7 @@ if {[info exists ::env(ECO_OWN_SIZING)] && $::env(ECO_OWN_SIZING)} {
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : $::env(HOLD_SLACK_MARGIN)}]
 repair_timing -hold -hold_margin $hold_margin -verbose
 upsize_weak_drivers
+global_route -end_incremental -allow_congestion
 
 # HOLD LEFTOVERS
 # The repair read the top's input eq_data[14] to u_input.beat_data[14] as
@@ -974,10 +987,10 @@ foreach name [lsort -unique $rewired] {
 }
 utl::info FLW 995 "ECO changed $changed cells and reroutes $nets nets."
 
-# Global routing skips every net that still has its wires. Incremental
-# routing is not used, because it loses track of the nets that remove_buffers
-# joins (GRT-0703), and after antenna repair its guides were refused as
-# congested (DRT-0352).
+# Global routing skips every net that still has its wires. The repair's
+# incremental route is not carried on to here, because it loses track of the
+# nets that remove_buffers joins (GRT-0703), and after antenna repair its
+# guides were refused as congested (DRT-0352).
 source $::env(FASTROUTE_TCL)
 global_route -congestion_iterations 30 -allow_congestion
 
