@@ -695,19 +695,28 @@ if {[llength $long]} {
   unset_dont_touch [get_nets *]
 }
 
-# ROUTER STATE FOR THE REPAIRS
-# On a layout whose every net has its wires, repair_timing takes its
-# parasitics from detailed routing and has each move update the global
-# router's incremental route. No route had been built in this session, so
-# the router held no nets and the first move that reached it crashed
-# (Signal 11 in GlobalRouter::addDirtyNet after a resize or a pin swap, in
-# getPinGridPositions after a buffer removal; the top's fourth round of runs
-# R43, R44 and R48). Rounds whose earlier steps had left a net unrouted kept
-# placement estimates and ran through. The incremental route is therefore
-# started after the last change made in the database above and ended after
-# the repairs.
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
+# PARASITICS OF THE REPAIRS
+# repair_timing switches to detailed-routing parasitics whenever every net
+# has its wires, and each move then updates the global router's incremental
+# route. No route is built in this session, so the router held no nets and
+# the first move that reached it crashed (Signal 11 in addDirtyNet after a
+# resize or a pin swap, in getPinGridPositions after a buffer removal; the
+# top's fourth round of runs R43, R44 and R48). Rounds that had left a new
+# net unrouted kept the placement estimates and ran through. With the route
+# started first, the round ran through, but the repair estimated its new nets
+# from the global route: it read eq_tone[7] to u_input.eq_ready at +0.43 ns
+# after a hold cell halfway along the port's 2 mm net, the Steiner estimate
+# read -0.59 ns and sign-off -0.55 ns (trial r48c). The repairs therefore see
+# the layout as unrouted, keep the placement estimates and never reach the
+# router.
+proc repair_on_placement_estimates {args} {
+  rename ::design_is_routed ::design_is_routed_as_loaded
+  proc ::design_is_routed {args} { return 0 }
+  catch {uplevel 1 $args} result options
+  rename ::design_is_routed ""
+  rename ::design_is_routed_as_loaded ::design_is_routed
+  return -options $options $result
+}
 
 # SETUP AND HOLD
 # Setup repair sizes and swaps only. Its own rebuffering strung 30 single
@@ -761,13 +770,12 @@ proc own_setup_sizing {margin passes} {
 if {[info exists ::env(ECO_OWN_SIZING)] && $::env(ECO_OWN_SIZING)} {
   utl::info FLW 953 "Cells sized up on failing paths: [own_setup_sizing $::env(ECO_SETUP_MARGIN) 3]."
 } else {
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering -skip_pin_swap -verbose
+  repair_on_placement_estimates repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering -skip_pin_swap -verbose
 }
 # Hold takes ECO_HOLD_MARGIN where the level sets one, else the flow's margin.
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : $::env(HOLD_SLACK_MARGIN)}]
-repair_timing -hold -hold_margin $hold_margin -verbose
+repair_on_placement_estimates repair_timing -hold -hold_margin $hold_margin -verbose
 upsize_weak_drivers
-global_route -end_incremental -allow_congestion
 
 # HOLD LEFTOVERS
 # The repair read the top's input eq_data[14] to u_input.beat_data[14] as
@@ -987,10 +995,10 @@ foreach name [lsort -unique $rewired] {
 }
 utl::info FLW 995 "ECO changed $changed cells and reroutes $nets nets."
 
-# Global routing skips every net that still has its wires. The repair's
-# incremental route is not carried on to here, because it loses track of the
-# nets that remove_buffers joins (GRT-0703), and after antenna repair its
-# guides were refused as congested (DRT-0352).
+# Global routing skips every net that still has its wires. Incremental
+# routing is not used, because it loses track of the nets that remove_buffers
+# joins (GRT-0703), and after antenna repair its guides were refused as
+# congested (DRT-0352).
 source $::env(FASTROUTE_TCL)
 global_route -congestion_iterations 30 -allow_congestion
 
