@@ -302,7 +302,9 @@ Run R48's open items:
   above.
 - The top's timing model differs from the layout at the ports, as above.
 - The top's last ECO round crashed in OpenROAD, so the top's layout is its
-  third round's; sign-off passes on it.
+  third round's; sign-off passes on it. The ECO's scripts have been mended
+  since, and the round ran through on a copy of that layout, but no release
+  has been made with it yet.
 
 Partition integrator
 --------------------

@@ -148,14 +148,15 @@ eco_inputs = md5sum $(FLOW_WORK)/$(1)/results/ihp-sg13g2/$(1)/$(ECO_FROM)/6_fina
 	$(PROJECT_DIR)/flow/common/eco_timing.tcl $(PROJECT_DIR)/flow/$(1)/config.mk | cut -d' ' -f1
 eco_stamp = $(FLOW_WORK)/$(1)/results/ihp-sg13g2/$(1)/$(ECO_TO)/eco_inputs.md5
 # OpenROAD's setup repair crashed in the top's fourth round of runs R43,
-# R44 and R48 (Signal 11 in the global router), because the session had not
-# started the incremental global route that the repair updates on a fully
-# routed layout; the ECO script starts it before the repairs. A round that
-# still crashes so runs again with its own sizing in place of the setup
-# repair (ECO_OWN_SIZING), and keeps the layout of the round before if that
-# fails too, with a note (ECO_CRASHED.txt) beside it that names the commit
-# and the time, and that the README's open items must then name with the
-# run; any other failure stops the build.
+# R44 and R48 (Signal 11 in the global router): on a layout whose every net
+# had its wires, the repair updated the router's incremental route, which
+# the session had never built. The ECO script now keeps the repairs on
+# placement estimates, away from the router. A round that still crashes so
+# runs again with its own sizing in place of the setup repair
+# (ECO_OWN_SIZING), and keeps the layout of the round before if that fails
+# too, with a note (ECO_CRASHED.txt) beside it that names the commit and the
+# time, and that the README's open items must then name with the run; any
+# other failure stops the build.
 eco_dir = $(FLOW_WORK)/$(1)/results/ihp-sg13g2/$(1)/$(2)
 eco_log = $(FLOW_WORK)/$(1)/logs/ihp-sg13g2/$(1)/$(ECO_TO)/6_0_eco.log
 eco_crash_note = $(FLOW_WORK)/$(1)/results/ihp-sg13g2/$(1)/$(ECO_TO)/ECO_CRASHED.txt

@@ -648,3 +648,25 @@ cells only, without the SRAMs.
      - 0, 0 (main rules)
      - 644,589, 496,271
      - ``r48_release.rst``
+   * - r48c
+     - 8e68278 (trial)
+     - top
+     - the top's fourth ECO round again on R48's third-round layout, in a copy of R48's build, with the global router's incremental route started before the repairs: ran through to GDS (13 cells changed, 27 nets routed again); sign-off's timing and layout groups: setup fails on ``eq_tone[7]`` to ``u_input.eq_ready``, behind a hold cell that the repair had judged on the global route's estimate (stopped during drc)
+     - -0.553
+     - -0.553
+     - +0.101
+     - not read
+     - not read
+     - not read
+     - ``r48c_r48d_eco_round4.rst``
+   * - r48d
+     - 7dcdb41 (trial)
+     - top
+     - as r48c, with the repairs on placement estimates: ran through to GDS (10 cells sized, 23 nets routed again); sign-off's timing, layout and decks groups pass (17 groups), with drc and lvs
+     - +0.262
+     - 0
+     - +0.089
+     - not read
+     - 0 (main rules)
+     - 496,358
+     - ``r48c_r48d_eco_round4.rst``

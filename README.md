@@ -92,21 +92,28 @@ loads, and the partition met setup by +0.140 ns and hold by +0.099 ns
 Open, each in `signoff/pending` or listed here with its figure:
 
 - **OpenROAD's crash in an ECO round.** Its setup repair crashed in the
-  top's fourth round of R43 and R44 (`Signal 11` in
-  `GlobalRouter::addDirtyNet`, from `dbInst::swapMaster`, at the first
-  move); in R45 the round ran through. In the top preview on r47f it
-  crashed again (`Signal 11` in `GlobalRouter::getPinGridPositions`, from
-  an `UnbufferMove`), and the rerun with the ECO's own sizing stopped in
-  the detailed route (`vector<bool>::_M_fill_insert`), so the third round's
-  layout stood (`runs/r46_r47_closure.rst`). In the closure run R48 both
-  happened again in the same way, so R48's top is its third round's layout,
-  which sign-off's extraction read at +0.14 ns of setup before the fourth
-  (`runs/r48_release.rst`). The cause inside OpenROAD was not
-  found. A round that crashes so runs again with the ECO's own sizing,
-  whose stop in OpenSTA was the ECO's own mistake and is mended (commit
-  61b2529, tried on R44's third-round layout in a session that stopped
-  before routing); a round that fails twice keeps the layout of the round
-  before (`ECO_CRASHED.txt`).
+  top's fourth round of R43, R44, the top preview on r47f and R48
+  (`Signal 11` in `GlobalRouter::addDirtyNet` from a resize or a pin swap,
+  or in `GlobalRouter::getPinGridPositions` from an `UnbufferMove`), and the
+  second try with the ECO's own sizing stopped in OpenSTA or in the detailed
+  route, so R48's top is its third round's layout. On a copy of that layout
+  the crash came back and its cause was found (trials r48c and r48d,
+  `runs/r48c_r48d_eco_round4.rst`): where every net has its wires,
+  `repair_timing` takes detailed-routing parasitics and each move calls the
+  global router, which the ECO's session had never built. From commit
+  7dcdb41 the repairs keep the placement estimates, and the fourth round
+  then ran through to GDS on R48's third-round layout, where sign-off's
+  timing groups read setup +0.262 ns and hold +0.089 ns. No whole run has
+  used the new script yet, so the item stays open until one does. A round
+  that still crashes runs again with the ECO's own sizing and, failing that,
+  keeps the layout of the round before, with a note (`ECO_CRASHED.txt`)
+  that names the commit and the time; this item must then name that run.
+- **Parasitics after the ECO's repairs.** The ECO reads sign-off's SPEF
+  again after its repairs, and the nets that the repairs made then carry no
+  wire at all, not their Steiner estimates (181 fF before the read, 0 after,
+  at a hold cell of trial r48c). The ECO's checks after the repair (hold
+  leftovers, hold cells after legalisation) so see new nets too light;
+  sign-off, which extracts the routed layout, is not affected.
 - **Back-end rules beyond sign-off's DRC.** Sign-off's DRC of the top
   leaves out the kit's extra rule set (`decks.extra_rules = false`), as the
   command allows above 10,000 cells; run in full it had not ended after 74
