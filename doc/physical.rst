@@ -693,8 +693,8 @@ second try sized its cells and then stopped in OpenROAD's detailed route
 final; sign-off's extraction had read it at +0.14 ns of setup
 (``runs/r48_release.rst``).
 
-The cause was found on a copy of R48's third-round layout (trials r48c and
-r48d, ``runs/r48c_r48d_eco_round4.rst``). ``repair_timing`` takes
+The cause was found on a copy of R48's third-round layout (trials r48c to
+r48e, ``runs/r48c_r48e_eco_round4.rst``). ``repair_timing`` takes
 detailed-routing parasitics whenever every net has its wires, and each
 move then calls the global router, which the ECO's session never builds,
 so the router holds no nets. Rounds that had inserted buffers or pads
@@ -706,7 +706,8 @@ estimate at +0.43 ns, and sign-off read -0.55 ns. The repairs now run with
 OpenROAD's ``design_is_routed`` held at 0, so they keep the Steiner
 estimates and never reach the router. On that layout the fourth round then
 ran through to GDS, and sign-off's timing groups read setup +0.262 ns and
-hold +0.089 ns (r48d).
+hold +0.089 ns (r48d). The second try with the own sizing also ran through
+on it, past the detailed route pass where R48's had stopped (r48e).
 
 The list of electrical violators that the round reads left out
 ``fanout6985/X`` of the top at 300.7 fF against 300 (runs R43 and R44):

@@ -658,7 +658,7 @@ cells only, without the SRAMs.
      - not read
      - not read
      - not read
-     - ``r48c_r48d_eco_round4.rst``
+     - ``r48c_r48e_eco_round4.rst``
    * - r48d
      - 7dcdb41 (trial)
      - top
@@ -669,4 +669,15 @@ cells only, without the SRAMs.
      - not read
      - 0 (main rules)
      - 496,358
-     - ``r48c_r48d_eco_round4.rst``
+     - ``r48c_r48e_eco_round4.rst``
+   * - r48e
+     - 7dcdb41 (trial)
+     - top
+     - as r48d, with the ECO's own sizing in place of the setup repair (``ECO_OWN_SIZING=1``, the fallback's second try): 142 cells sized up, ran through to GDS past the detailed route pass where R48's second try had stopped (116 cells changed, 208 nets routed again); sign-off's timing groups pass
+     - +0.399
+     - 0
+     - +0.100
+     - not read
+     - not read
+     - not read
+     - ``r48c_r48e_eco_round4.rst``

@@ -1,5 +1,5 @@
-Trials r48c and r48d: the top's fourth ECO round
-================================================
+Trials r48c to r48e: the top's fourth ECO round
+===============================================
 
 The top's fourth ECO round crashed in OpenROAD's setup repair in runs R43,
 R44 and R48 and in the top preview on r47f, and its second try with the
@@ -15,7 +15,7 @@ trial ran the ECO script in its own session as ``flow/flow.mk`` does (ORFS
 ``run`` with ``RUN_SCRIPT``, 4 threads), then ``do-6_report do-gds``. The
 extraction step of ``eco-run-straiten_nc`` was not run again, since R48's
 is of the same layout. The lines quoted here are in
-``runs/excerpts/r48c_r48d_top_round4.txt``.
+``runs/excerpts/r48c_r48e_top_round4.txt``.
 
 The crash
 ---------
@@ -52,13 +52,14 @@ Whether the mode is taken depends on the steps before the repair. Every
 round of R48 that ran through, at both levels, had inserted buffers, pads
 or clones before its repair (the top's rounds 1 to 3 added 265, 32 and 2),
 which left new nets without wires, so its repair ran on the placement
-estimates that the script intends. The top's fourth round
-inserted none. A trial copy of the script printed ``routed 1`` just before
-its repair.
+estimates that the script intends. The top's fourth round inserted none,
+and a trial copy of the script printed ``routed 1`` just before its
+repair.
 
 The ECO's own sizing avoids the setup repair but not the hold repair after
-it, which takes the same mode. That may be how R48's second try came to
-stop in the detailed route, but it was not shown.
+it, which took the same mode in R48's second try and added nine hold
+buffers there without crashing. That may be how the second try came to stop
+in the detailed route, but it was not shown.
 
 Trial r48c: the incremental route started
 -----------------------------------------
@@ -80,7 +81,7 @@ A session stopped after the repairs read that path three ways:
 load on the new nets                  ``eq_tone[7]``  ``hold8532/X``    slack
 ====================================  ==============  ================  =========
 global route (as in the repair)       231 fF          122 fF            +0.434 ns
-Steiner estimate, slow layers x 1.2   368 fF          184 fF            -0.588 ns
+Steiner estimate, as the script's     368 fF          184 fF            -0.588 ns
 sign-off's extraction of r48c         542 fF          213 fF            -0.553 ns
 ====================================  ==============  ================  =========
 
@@ -100,27 +101,43 @@ Trial r48d (variant ``eco4u``) ran through to GDS in 17 minutes. The setup
 repair sized 10 cells (0.139 to 0.306 ns in the session), and the hold
 repair found ``u_input.beat_tone[7]`` at +0.079 ns against its margin of
 0.10 ns and added nothing; on the Steiner estimate that port's net leaves
-no setup room for a cell (above).
-10 cells changed and 23 nets were routed again, the detailed route ended
-with no violation, and one antenna net was repaired in one round.
+no setup room for a cell (above). 10 cells changed and 23 nets were routed
+again, the detailed route ended with no violation, and one antenna net was
+repaired in one round.
 
-=========================================  ===============  ===============  ===============
-top, fourth round on R48's third-round      R48 (round 3     r48c (route      r48d (placement
-layout                                      kept)            started)         estimates)
-=========================================  ===============  ===============  ===============
-round                                       crashed twice    to GDS           to GDS
-cells changed, nets routed again            none             13, 27           10, 23
-setup, slow, sign-off                       +0.139 ns        -0.553 ns        +0.262 ns
-hold, fast, sign-off                        +0.089 ns        +0.101 ns        +0.089 ns
-=========================================  ===============  ===============  ===============
+=====================================  ==============  ==============  ===============  ==============
+top, fourth round on R48's             R48 (round 3    r48c (route     r48d (placement  r48e (own
+third-round layout                     kept)           started)        estimates)       sizing, second
+                                                                                        try)
+=====================================  ==============  ==============  ===============  ==============
+round                                  crashed twice   to GDS          to GDS           to GDS
+cells changed, nets routed again       none            13, 27          10, 23           116, 208
+setup, slow, sign-off                  +0.139 ns       -0.553 ns       +0.262 ns        +0.399 ns
+hold, fast, sign-off                   +0.089 ns       +0.101 ns       +0.089 ns        +0.100 ns
+=====================================  ==============  ==============  ===============  ==============
 
 ``signoff run signoff/straiten_nc.toml -D variant=eco4u --only
-timing,layout,decks -j 4`` passed the groups that it printed: slack,
-electrical, clocks, parasitics, corners, sdc, constrained, exceptions,
-placement, grid, antenna, macros, power (see the excerpt for the rest).
-The worst setup path is still the broadcast clock gate of ``g_spine[3]``
-from ``u_broadcast.stage_valid[6]``, and the worst hold path is
-``eq_tone[7]`` to ``u_input.beat_tone[7]``.
+timing,layout,decks -j 4`` passed all 17 groups that it ran, drc and lvs
+among them, and the logic groups (size, equiv, rtl, structure, crossings),
+gatesim and levels passed in runs of their own on the same layout. The
+worst setup path is still the broadcast clock gate of
+``g_spine[3]`` from ``u_broadcast.stage_valid[6]``, and the worst hold
+path is ``eq_tone[7]`` to ``u_input.beat_tone[7]``.
+
+The second try
+--------------
+
+Trial r48e ran the same round on 7dcdb41 with ``ECO_OWN_SIZING=1``, as
+``flow/flow.mk``'s second try does (variant ``eco4s``). The own sizing
+sized up 142 cells on the 17 failing endpoints, as in R48's second try,
+but its hold repair, now on the placement estimates, added one buffer where
+R48's had added nine, and the hold leftover step one cell at
+``u_input.beat_tone[7]``. 116 cells changed and 208 nets were routed again.
+The detailed route passed its third pass, where R48's second try had
+stopped, and ended with no violation, and the round reached GDS in 12
+minutes. Sign-off's timing groups (``--only timing``) passed with setup
++0.399 ns, on ``u_table.word[10]`` to
+``u_broadcast.g_lane[0].u_scaler.product_high_i[20]``, and hold +0.100 ns.
 
 What was not run or stays open
 ------------------------------
@@ -136,8 +153,16 @@ What was not run or stays open
   script's comment on that read says. The checks after the repair (hold
   leftovers and the hold cells after legalisation) therefore see new nets
   too light. This was not changed here.
-- The second try with the ECO's own sizing was not run on the new script,
-  and R48's stop in its detailed route was not reproduced.
+- R48's stop in its second try's detailed route was not reproduced, so
+  whether the nine hold buffers of its detailed-routing mode caused it was
+  not shown. r48e's layout was read by sign-off's timing groups only.
+- The own sizing of the second try read 0.137 ns better at sign-off than
+  OpenROAD's setup repair on this layout (r48e against r48d). The rounds
+  still start with OpenROAD's repair; this was not tried on other rounds.
+- No whole sign-off ran on r48d's layout. The function groups (bench,
+  coverage, mutants) do not depend on the layout and were not run again,
+  and goals and record need the figures of a whole run, so a run of them
+  alone could not judge them.
 - The partition's rounds, the whole ``make signoff``, flat timing and the
   project's other checks were not run on the new script. In R48 every
   partition round had left new nets unrouted before its repair, so its

@@ -97,14 +97,16 @@ Open, each in `signoff/pending` or listed here with its figure:
   or in `GlobalRouter::getPinGridPositions` from an `UnbufferMove`), and the
   second try with the ECO's own sizing stopped in OpenSTA or in the detailed
   route, so R48's top is its third round's layout. On a copy of that layout
-  the crash came back and its cause was found (trials r48c and r48d,
-  `runs/r48c_r48d_eco_round4.rst`): where every net has its wires,
+  the crash came back and its cause was found (trials r48c to r48e,
+  `runs/r48c_r48e_eco_round4.rst`): where every net has its wires,
   `repair_timing` takes detailed-routing parasitics and each move calls the
   global router, which the ECO's session had never built. From commit
   7dcdb41 the repairs keep the placement estimates, and the fourth round
   then ran through to GDS on R48's third-round layout, where sign-off's
-  timing groups read setup +0.262 ns and hold +0.089 ns. No whole run has
-  used the new script yet, so the item stays open until one does. A round
+  timing groups read setup +0.262 ns and hold +0.089 ns; the second try
+  with the ECO's own sizing ran through too (+0.399 ns, +0.100 ns, trial
+  r48e). No whole run has used the new script yet, so the item stays open
+  until one does. A round
   that still crashes runs again with the ECO's own sizing and, failing that,
   keeps the layout of the round before, with a note (`ECO_CRASHED.txt`)
   that names the commit and the time; this item must then name that run.
