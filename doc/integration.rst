@@ -353,7 +353,9 @@ Run R48's open items:
   fF (``runs/r48_views.rst``). R48's top was repaired against the
   partition's typical pin capacitances.
 - The top's last ECO round crashed in OpenROAD, so the top's layout is its
-  third round's; sign-off passes on it.
+  third round's; sign-off passes on it. The ECO's scripts have been mended
+  since, and the round ran through on a copy of that layout, but no release
+  has been made with it yet.
 
 Partition integrator
 --------------------

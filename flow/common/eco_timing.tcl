@@ -695,13 +695,34 @@ if {[llength $long]} {
   unset_dont_touch [get_nets *]
 }
 
+# PARASITICS OF THE REPAIRS
+# repair_timing switches to detailed-routing parasitics whenever every net
+# has its wires, and each move then updates the global router's incremental
+# route. No route is built in this session, so the router held no nets and
+# the first move that reached it crashed (Signal 11 in addDirtyNet after a
+# resize or a pin swap, in getPinGridPositions after a buffer removal; the
+# top's fourth round of runs R43, R44 and R48). Rounds that had left a new
+# net unrouted kept the placement estimates and ran through. With the route
+# started first, the round ran through, but the repair estimated its new nets
+# from the global route: it read eq_tone[7] to u_input.eq_ready at +0.43 ns
+# after a hold cell halfway along the port's 2 mm net, the Steiner estimate
+# read -0.59 ns and sign-off -0.55 ns (trial r48c). The repairs therefore see
+# the layout as unrouted, keep the placement estimates and never reach the
+# router.
+proc repair_on_placement_estimates {args} {
+  rename ::design_is_routed ::design_is_routed_as_loaded
+  proc ::design_is_routed {args} { return 0 }
+  catch {uplevel 1 $args} result options
+  rename ::design_is_routed ""
+  rename ::design_is_routed_as_loaded ::design_is_routed
+  return -options $options $result
+}
+
 # SETUP AND HOLD
 # Setup repair sizes and swaps only. Its own rebuffering strung 30 single
 # buffers on the accumulator path of the first ECO round (-0.89 ns at
 # sign-off), and the long wires are buffered above.
-# Pin swaps are left out: one crashed the top's last round of run R43
-# (a segmentation fault in SwapPinsMove::swapPins, through the global
-# router's dirty-net callback on dbITerm::disconnect).
+# Pin swaps stay out, as in every round since run R44.
 # A round that OpenROAD's setup repair crashed on runs again with
 # ECO_OWN_SIZING = 1 (flow/flow.mk), which sizes the cells of each failing
 # path itself, one cell at a time, and keeps a size only where its endpoint's
@@ -749,11 +770,11 @@ proc own_setup_sizing {margin passes} {
 if {[info exists ::env(ECO_OWN_SIZING)] && $::env(ECO_OWN_SIZING)} {
   utl::info FLW 953 "Cells sized up on failing paths: [own_setup_sizing $::env(ECO_SETUP_MARGIN) 3]."
 } else {
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering -skip_pin_swap -verbose
+  repair_on_placement_estimates repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering -skip_pin_swap -verbose
 }
 # Hold takes ECO_HOLD_MARGIN where the level sets one, else the flow's margin.
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : $::env(HOLD_SLACK_MARGIN)}]
-repair_timing -hold -hold_margin $hold_margin -verbose
+repair_on_placement_estimates repair_timing -hold -hold_margin $hold_margin -verbose
 upsize_weak_drivers
 
 # HOLD LEFTOVERS
