@@ -21,10 +21,11 @@ SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 export SRAM_MASTER = $(SRAM_NAME)
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_NAME).lef
 export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM_NAME).gds
-export ADDITIONAL_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
-export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
-export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
-export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
+SRAM_CORNER_TYP = typ_1p20V_25C
+SRAM_CORNER_SLOW = slow_1p08V_125C
+SRAM_CORNER_FAST = fast_1p32V_m55C
+level_libs = $(SRAM_DIR)/lib/$(SRAM_NAME)_$(SRAM_CORNER_$(1)).lib
+include $(PROJECT_DIR)/flow/common/liberty.mk
 export CORNERS = slow fast
 
 # The platform's value carries its own quotes, which break the flow's vars.tcl.

@@ -30,10 +30,16 @@ export SRAM_MASTER = $(SRAM_NAME)
 export PARTITION_MASTER = port_canceller
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_NAME).lef $(PARTITION_RESULTS)/port_canceller.lef
 export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM_NAME).gds $(PARTITION_RESULTS)/6_final.gds
-export ADDITIONAL_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib $(PARTITION_RESULTS)/port_canceller_typ.lib
-export ADDITIONAL_TYP_LIBS = $(ADDITIONAL_LIBS)
-export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib $(PARTITION_RESULTS)/port_canceller_slow.lib
-export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib $(PARTITION_RESULTS)/port_canceller_fast.lib
+SRAM_CORNER_TYP = typ_1p20V_25C
+SRAM_CORNER_SLOW = slow_1p08V_125C
+SRAM_CORNER_FAST = fast_1p32V_m55C
+VIEW_CORNER_TYP = typ
+VIEW_CORNER_SLOW = slow
+VIEW_CORNER_FAST = fast
+# Under 0.1.4 the partition is read by its views of that revision.
+level_libs = $(SRAM_DIR)/lib/$(SRAM_NAME)_$(SRAM_CORNER_$(1)).lib \
+  $(PARTITION_RESULTS)/port_canceller_$(VIEW_CORNER_$(1))$(2).lib
+include $(PROJECT_DIR)/flow/common/liberty.mk
 export CORNERS = slow fast
 
 # SYNTHESIS
