@@ -13,12 +13,37 @@ FLAT_PARTITION_SPEF ?= build/signoff/port_canceller/parasitics/{corner}.spef
 
 FLAT_BUDGET_OUT ?= build/flat/budgets
 FLAT_BUDGET_SESSIONS ?= func:slow,func:fast
+# The standard-cell Liberty revision, 0.1.3 as sign-off reads it or the
+# kit's 0.1.4; results under 0.1.4 go to folders with the suffix _lib014.
+LIBERTY_REVISION ?= 0.1.3
 
 .PHONY: flat-timing flat-budgets flat-placed-netlists
 flat-timing:
-	$(FLAT_PYTHON) scripts/flat/flat_timing.py --sta $(FLAT_STA) --jobs $(FLAT_JOBS) \
+	$(FLAT_PYTHON) scripts/flat/flat_timing.py --sta $(FLAT_STA) --jobs $(FLAT_JOBS) --revision $(LIBERTY_REVISION) \
 		--top-netlist $(FLAT_TOP_NETLIST) --partition-netlist $(FLAT_PARTITION_NETLIST) \
 		--top-spef '$(FLAT_TOP_SPEF)' --partition-spef '$(FLAT_PARTITION_SPEF)'
+
+# LEVEL TIMING
+# Each level alone, from the netlist and SPEF of its sign-off run, in both
+# modes at slow and fast, with its clock insertion and skew: the top reads
+# the partition's timing views of the same revision. Sign-off judges the
+# levels under 0.1.3; make timing-lib014 judges under 0.1.4 what sign-off
+# judges of timing under 0.1.3, at both levels and flat.
+LEVEL_SIGNOFF ?= build/signoff
+LEVEL_PARTITION_VIEWS ?= build/port_canceller/results/ihp-sg13g2/port_canceller/$(FINAL_VARIANT)/port_canceller_{corner}{suffix}.lib
+
+.PHONY: level-timing-port_canceller level-timing-straiten_nc timing-lib014
+level-timing-port_canceller level-timing-straiten_nc: level-timing-%:
+	$(FLAT_PYTHON) scripts/flat/flat_timing.py --level $* --sta $(FLAT_STA) --jobs $(FLAT_JOBS) --revision $(LIBERTY_REVISION) \
+		--netlist $(LEVEL_SIGNOFF)/$*/layout/final.v --spef '$(LEVEL_SIGNOFF)/$*/parasitics/{corner}.spef' \
+		--partition-views '$(LEVEL_PARTITION_VIEWS)'
+
+timing-lib014:
+	status=0; \
+	for target in level-timing-port_canceller level-timing-straiten_nc flat-timing; do \
+		$(MAKE) --no-print-directory $$target LIBERTY_REVISION=0.1.4 || status=1; \
+	done; \
+	exit $$status
 
 # The partition's port budgets as the flat run sees them, against the
 # figures of the partition's SDC.

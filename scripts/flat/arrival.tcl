@@ -4,8 +4,11 @@
 # CLOCK SINKS
 # Every flop and every SRAM. Clock gates are not sinks, and the SRAM's Liberty
 # has no register group, so its A_CLK pins are added by name.
+# The top timed alone reads the partition by its view, whose clock pin is
+# no sink: the flat run counts the partition's registers instead.
 set sinks {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] eq "port_canceller"} continue
   dict set sinks [get_full_name $pin] [list $pin 0]
 }
 foreach memory [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_512x64_c2_bm_bist"] {
@@ -16,7 +19,7 @@ foreach memory [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_512x6
 # ARRIVALS
 # The rising edge leaves clk at 0, so its arrival is the insertion delay.
 # Late arrivals carry the late derate and early ones the early derate.
-set contexts [concat $copies top]
+set contexts [concat $copies $top_context]
 foreach context [concat $contexts all] {
   dict set found $context {sinks 0 memories 0 late_max {} late_min {} early_max {} early_min {} latest - earliest - unreached 0}
 }

@@ -16,23 +16,31 @@ MEMORY = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 # CORNERS AND MODES
 # The names are sign-off's, which also names its SPEF files after them.
-# The standard cells are the flow platform's Liberty, which the flow and
-# sign-off read. The kit's own copy is a later revision (0.1.4 against
-# 0.1.3) and read the partition's worst path 0.29 ns slower (runs R26, R30).
+# The standard cells are read in either revision: the flow platform's
+# 0.1.3, which the flow and sign-off read, or the kit's own 0.1.4, which
+# read the partition's worst path 0.29 ns slower (runs R26, R30). A level's
+# views made under 0.1.4 carry the suffix _lib014.
 KIT = Path(os.environ.get("PDK_ROOT", "/nonexistent")) / "ihp-sg13g2" / "libs.ref"
 PLATFORM = Path(os.environ.get("FLOW_HOME", "/nonexistent")) / "platforms" / "ihp-sg13g2" / "lib"
+REVISIONS = {
+    "0.1.3": (PLATFORM, ""),
+    "0.1.4": (KIT / "sg13g2_stdcell" / "lib", "_lib014"),
+}
 CORNERS = {
-    "slow": ("slow_1p08V_125C", [
-        PLATFORM / "sg13g2_stdcell_slow_1p08V_125C.lib",
-        KIT / f"sg13g2_sram/lib/{MEMORY}_slow_1p08V_125C.lib"]),
-    "fast": ("fast_1p32V_m40C", [
-        PLATFORM / "sg13g2_stdcell_fast_1p32V_m40C.lib",
-        KIT / f"sg13g2_sram/lib/{MEMORY}_fast_1p32V_m55C.lib"]),
+    "slow": ("slow_1p08V_125C", KIT / f"sg13g2_sram/lib/{MEMORY}_slow_1p08V_125C.lib"),
+    "fast": ("fast_1p32V_m40C", KIT / f"sg13g2_sram/lib/{MEMORY}_fast_1p32V_m55C.lib"),
 }
-MODES = {
-    "func": "flow/sdc/straiten_nc_func.sdc",
-    "shift": "flow/sdc/straiten_nc_shift.sdc",
-}
+MODES = ["func", "shift"]
+LEVELS = ["port_canceller", "straiten_nc"]
+
+
+def liberty(args, corner):
+    folder, suffix = REVISIONS[args.revision]
+    corner_name, memory = CORNERS[corner]
+    files = [folder / f"sg13g2_stdcell_{corner_name}.lib", memory]
+    if args.level == "straiten_nc":
+        files.append(ROOT / args.partition_views.format(corner=corner, suffix=suffix))
+    return files
 
 # The SPEF reader names what it could not place, and any such line fails.
 SPEF_LOST = re.compile(r"\.spef line \d+, .*not found", re.I)
@@ -40,7 +48,17 @@ ERROR = re.compile(r"^Error.*$", re.M)
 
 
 def arguments():
-    parser = argparse.ArgumentParser(description="Flat timing of straiten_nc and its four partition copies")
+    parser = argparse.ArgumentParser(description="Flat timing of straiten_nc and its four partition copies, "
+                                     "or the timing of one level alone (--level)")
+    parser.add_argument("--revision", choices=sorted(REVISIONS), default=os.environ.get("LIBERTY_REVISION") or "0.1.3",
+                        help="standard-cell Liberty revision, default LIBERTY_REVISION or 0.1.3")
+    parser.add_argument("--level", choices=LEVELS,
+                        help="time this level alone, from its own netlist and SPEF (the top with the partition's views)")
+    parser.add_argument("--netlist", help="the level's netlist, default build/signoff/LEVEL/layout/final.v")
+    parser.add_argument("--spef", help="the level's SPEF, default build/signoff/LEVEL/parasitics/{corner}.spef")
+    parser.add_argument("--partition-views",
+                        default="build/port_canceller/results/ihp-sg13g2/port_canceller/eco/port_canceller_{corner}{suffix}.lib",
+                        help="the partition's timing views that the top alone reads")
     # Sign-off writes each level's netlist beside its SPEF, from one database.
     # The flow's 6_final.v leaves out the antenna diodes that the SPEF names.
     parser.add_argument("--top-netlist", default="build/signoff/straiten_nc/layout/final.v")
@@ -65,8 +83,17 @@ def arguments():
     parser.add_argument("--leave-out-spef", action="append", default=[], choices=COPIES,
                         help="do not read the partition SPEF into this copy (test of the annotation check)")
     args = parser.parse_args()
+    suffix = REVISIONS[args.revision][1]
+    if args.level:
+        if args.budgets or args.placed or args.leave_out_spef:
+            parser.error("--level takes none of --budgets, --placed and --leave-out-spef")
+        args.netlist = args.netlist or f"build/signoff/{args.level}/layout/final.v"
+        args.spef = args.spef or f"build/signoff/{args.level}/parasitics/{{corner}}.spef"
     if args.out is None:
-        args.out = "build/flat/budgets" if args.budgets else "build/flat"
+        if args.level:
+            args.out = f"build/level_timing/{args.level}{suffix}"
+        else:
+            args.out = f"build/flat{suffix}/budgets" if args.budgets else f"build/flat{suffix}"
     if args.sessions is None:
         args.sessions = "func:slow,func:fast" if args.budgets else "func:slow,func:fast,shift:slow,shift:fast"
     return args
@@ -78,12 +105,17 @@ def tcl_list(items):
 
 # SESSIONS
 def session(args, mode, corner):
-    corner_name, liberty = CORNERS[corner]
+    corner_name = CORNERS[corner][0]
     folder = ROOT / args.out / f"{mode}_{corner}"
     folder.mkdir(parents=True, exist_ok=True)
     for stale in folder.glob("*.tsv"):
         stale.unlink()
-    if args.placed:
+    if args.level:
+        top_netlist = ROOT / args.netlist
+        partition_netlist = ""
+        top_spef = ROOT / args.spef.format(corner=corner_name)
+        partition_spef = ""
+    elif args.placed:
         top_netlist = ROOT / "build/flat/straiten_nc_place.v"
         partition_netlist = ROOT / "build/flat/port_canceller_place.v"
         top_spef = partition_spef = ""
@@ -92,7 +124,9 @@ def session(args, mode, corner):
         partition_netlist = ROOT / args.partition_netlist
         top_spef = ROOT / args.top_spef.format(corner=corner_name)
         partition_spef = ROOT / args.partition_spef.format(corner=corner_name)
-    spef_copies = [copy for copy in COPIES if copy not in args.leave_out_spef]
+    copies = [] if args.level else COPIES
+    spef_copies = [copy for copy in copies if copy not in args.leave_out_spef]
+    design = args.level or "straiten_nc"
     if args.budgets:
         steps = ["load.tcl", "budget.tcl"]
     else:
@@ -100,13 +134,15 @@ def session(args, mode, corner):
     lines = [
         f"set mode {mode}",
         f"set corner {corner_name}",
-        f"set liberty {tcl_list(liberty)}",
+        f"set liberty {tcl_list(liberty(args, corner))}",
+        f"set design {design}",
+        f"set top_context {design if args.level else 'top'}",
         f"set top_netlist {{{top_netlist}}}",
         f"set partition_netlist {{{partition_netlist}}}",
         f"set top_spef {{{top_spef}}}",
         f"set partition_spef {{{partition_spef}}}",
-        f"set sdc {{{MODES[mode]}}}",
-        f"set copies {tcl_list(COPIES)}",
+        f"set sdc {{flow/sdc/{design}_{mode}.sdc}}",
+        f"set copies {tcl_list(copies)}",
         f"set spef_copies {tcl_list(spef_copies)}",
         f"set out {{{folder}}}",
     ]
@@ -157,9 +193,10 @@ def judge_session(args, mode, corner, folder, code):
     if lost:
         failures.append(f"{name}: {len(lost)} SPEF objects not found, first: {lost[0]}")
     if not args.placed:
+        wanted = 1 if args.level else 1 + len(COPIES)
         reads = len(re.findall(r"^FLAT read_spef ", text, re.M))
-        if reads != 1 + len(COPIES):
-            failures.append(f"{name}: {reads} of {1 + len(COPIES)} SPEF files read")
+        if reads != wanted:
+            failures.append(f"{name}: {reads} of {wanted} SPEF files read")
         unannotated = re.search(r"^FLAT unannotated_drivers (\d+)", text, re.M)
         if not unannotated or int(unannotated.group(1)):
             failures.append(f"{name}: unannotated drivers {unannotated.group(1) if unannotated else 'not reported'}")
@@ -182,7 +219,7 @@ def judge(args, mode, corner, folder, code):
             failures.append(f"{name}: {checks['unconstrained_endpoints']} unconstrained endpoints")
         if int(checks["check_setup_lines"]):
             failures.append(f"{name}: check_setup is not clean; see {os.path.relpath(folder, ROOT)}/check_setup.txt")
-    if slack and {row["context"] for row in slack} != set(CONTEXTS):
+    if slack and {row["context"] for row in slack} != set(contexts(args)):
         failures.append(f"{name}: slack table lacks a context")
     for row in slack:
         if row["endpoints"] == "0":
@@ -205,6 +242,10 @@ def judge(args, mode, corner, folder, code):
         if float(row["skew"]) > args.max_skew:
             failures.append(f"{name}: skew {row['skew']} ns over {args.max_skew}")
     return slack, arrival, checks, failures
+
+
+def contexts(args):
+    return [args.level] if args.level else CONTEXTS
 
 
 # PORT BUDGETS
@@ -357,18 +398,28 @@ def main():
             arrival_rows.append([mode, corner, row["context"], row["sinks"], row["memories"], row["late_max"],
                                  row["early_min"], row.get("skew", "-"), row["latest"], row["earliest"]])
 
-    source = "placed netlists WITHOUT PARASITICS (development run)" if args.placed else "netlists with the SPEF of both levels"
+    if args.placed:
+        source = "placed netlists WITHOUT PARASITICS (development run)"
+    elif args.level:
+        source = f"{args.netlist} with {args.spef}"
+        if args.level == "straiten_nc":
+            source += f", partition views {args.partition_views.format(corner='{corner}', suffix=REVISIONS[args.revision][1])}"
+    else:
+        source = "netlists with the SPEF of both levels"
+    source += f", standard-cell Liberty {args.revision}"
     # A run with a switch or without every session can fail, and never pass.
     whole = (set(wanted) == {(mode, corner) for mode in MODES for corner in CORNERS} and not args.placed
              and not args.leave_out_spef and (args.max_insertion, args.max_skew) == (5.1, 0.7))
-    verdict = "FLAT TIMING FAIL" if failures else "FLAT TIMING PASS" if whole else "FLAT TIMING PARTIAL"
-    timing = [f"Flat timing of straiten_nc, {source}", ""]
+    check = f"LEVEL TIMING {args.level}" if args.level else "FLAT TIMING"
+    verdict = f"{check} FAIL" if failures else f"{check} PASS" if whole else f"{check} PARTIAL"
+    title = f"Timing of {args.level} alone" if args.level else "Flat timing of straiten_nc"
+    timing = [f"{title}, {source}", ""]
     timing += table(["mode", "corner", "context", "endpoints", "setup_wns", "setup_tns", "hold_wns", "hold_tns"], slack_rows)
     timing += ["", "Worst paths"]
     timing += table(["mode", "corner", "context", "check", "startpoint", "endpoint"], path_rows)
     timing += ["", "Sessions"]
     timing += table(["mode", "corner", "unconstrained", "check_setup_lines", "seconds"], check_rows)
-    clock = [f"Clock insertion delay and skew of straiten_nc, {source}",
+    clock = [f"Clock insertion delay and skew of {args.level or 'straiten_nc'}, {source}",
              f"limits: insertion {args.max_insertion} ns, skew {args.max_skew} ns", ""]
     clock += table(["mode", "corner", "context", "sinks", "srams", "insertion", "earliest", "skew", "latest sink", "earliest sink"],
                    arrival_rows)

@@ -8,7 +8,7 @@ proc need_file {path} {
 proc context_of {name} {
   set head [lindex [split $name /] 0]
   if {[string first / $name] > 0 && $head in $::copies} { return $head }
-  return top
+  return $::top_context
 }
 
 # LIBRARIES
@@ -18,11 +18,15 @@ foreach library $liberty {
 }
 
 # NETLISTS
+# A level timed alone has no partition netlist, and the top then reads the
+# partition by its views.
 need_file $top_netlist
-need_file $partition_netlist
 read_verilog $top_netlist
-read_verilog $partition_netlist
-link_design straiten_nc
+if {$partition_netlist ne ""} {
+  need_file $partition_netlist
+  read_verilog $partition_netlist
+}
+link_design $design
 
 # A copy left unlinked would be a black box with no paths inside.
 foreach copy $copies {

@@ -7,7 +7,7 @@ proc worst_path {pin side} {
 }
 
 # ENDPOINT SLACKS
-set contexts [concat $copies top]
+set contexts [concat $copies $top_context]
 foreach context $contexts {
   dict set found $context {endpoints 0 setup_wns {} setup_tns 0.0 setup_pin {} hold_wns {} hold_tns 0.0 hold_pin {}}
 }
