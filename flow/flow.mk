@@ -6,6 +6,8 @@ FLOW_THREADS ?= 8
 FLOW_WORK ?= $(PROJECT_DIR)/build
 RTL_DIR ?= $(PROJECT_DIR)/rtl
 FLOW_VARIANT ?= base
+# The standard-cell Liberty revision (flow/common/liberty.mk)
+LIBERTY_REVISION ?= 0.1.3
 # The timing ECO's rounds at each level, each a variant; the last, eco,
 # holds the final layout.
 ECO_ROUNDS_port_canceller ?= eco1 eco2 eco
@@ -105,14 +107,23 @@ $(eval $(call flow_level,straiten_nc,abstract-port_canceller))
 
 # PARTITION ABSTRACT
 # Each timing view is written in a session of its own, because with several
-# corners loaded the fast view gets the slow clock-to-output.
+# corners loaded the fast view gets the slow clock-to-output. The views of
+# the standard-cell revision 0.1.4 carry the suffix _lib014.
 ABSTRACT_STAGE_abstract-port_canceller = $(firstword $(subst _, ,$(filter %_$(ABSTRACT_SOURCE),place_3_place cts_4_cts route_5_route eco_6_final)))-port_canceller
+view_suffix = $(if $(filter 0.1.4,$(LIBERTY_REVISION)),_lib014)
 timing_view = $(call flow_make,$(1)) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/timing_view.tcl \
-	RUN_LOG_NAME_STEM=timing_view_$(or $(2),typ) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=$(2)
+	RUN_LOG_NAME_STEM=timing_view_$(or $(2),typ)$(view_suffix) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=$(2)
+
+# The top's ECO rounds read the partition's views of both revisions. Those
+# of 0.1.4 are written first, so that the abstract and the clock latency
+# that the top reads come from the 0.1.3 session.
+partition_views_lib014 = $(foreach corner,slow fast typ,$(FLOW_WORK)/port_canceller/results/ihp-sg13g2/port_canceller/$(PARTITION_VARIANT)/port_canceller_$(corner)_lib014.lib)
 
 .PHONY: abstract-port_canceller views-port_canceller views-straiten_nc
 abstract-port_canceller: $(ABSTRACT_STAGE_abstract-port_canceller)
-	$(MAKE) --no-print-directory -f $(FLOW_MK) views-port_canceller FLOW_VARIANT=$(PARTITION_VARIANT)
+	$(MAKE) --no-print-directory -f $(FLOW_MK) views-port_canceller FLOW_VARIANT=$(PARTITION_VARIANT) LIBERTY_REVISION=0.1.4
+	$(MAKE) --no-print-directory -f $(FLOW_MK) views-port_canceller FLOW_VARIANT=$(PARTITION_VARIANT) LIBERTY_REVISION=0.1.3
+	ls $(partition_views_lib014) > /dev/null
 
 views-port_canceller views-straiten_nc: views-%:
 	$(call timing_view,$*,slow)
@@ -131,6 +142,15 @@ views-port_canceller views-straiten_nc: views-%:
 SIGNOFF ?= signoff
 eco_out = $(FLOW_WORK)/signoff/$(1).eco_$(2)
 
+# A round repairs against the slow and fast corners of both standard-cell
+# revisions, so that the layout keeps its margin under the kit's 0.1.4 as
+# well as under the 0.1.3 that sign-off reads (runs/liberty_revisions.rst).
+# The scenes of the revision not chosen (LIBERTY_REVISION,
+# flow/common/liberty.mk) carry its suffix and read their corner's SPEF.
+ECO_SCENES_0.1.3 = slow fast slow_lib014 fast_lib014
+ECO_SCENES_0.1.4 = slow fast slow_lib013 fast_lib013
+ECO_SCENES ?= $(ECO_SCENES_$(LIBERTY_REVISION))
+
 .PHONY: eco-port_canceller eco-straiten_nc eco-round-port_canceller eco-round-straiten_nc
 eco-port_canceller eco-straiten_nc: eco-%: finish-%
 	from=$(FLOW_VARIANT); \
@@ -145,7 +165,8 @@ eco-port_canceller eco-straiten_nc: eco-%: finish-%
 # whose checksums the round keeps beside its GDS.
 eco_inputs = md5sum $(FLOW_WORK)/$(1)/results/ihp-sg13g2/$(1)/$(ECO_FROM)/6_final.odb \
 	$(FLOW_WORK)/$(1)/results/ihp-sg13g2/$(1)/$(ECO_FROM)/6_final.sdc \
-	$(PROJECT_DIR)/flow/common/eco_timing.tcl $(PROJECT_DIR)/flow/$(1)/config.mk | cut -d' ' -f1
+	$(PROJECT_DIR)/flow/common/eco_timing.tcl $(PROJECT_DIR)/flow/$(1)/config.mk \
+	$(PROJECT_DIR)/flow/common/liberty.mk | cut -d' ' -f1
 eco_stamp = $(FLOW_WORK)/$(1)/results/ihp-sg13g2/$(1)/$(ECO_TO)/eco_inputs.md5
 # OpenROAD's setup repair crashed on the layout of the top's third round in
 # run R43 (Signal 11 in GlobalRouter::addDirtyNet, from dbInst::swapMaster),
@@ -187,7 +208,7 @@ eco-run-port_canceller eco-run-straiten_nc: eco-run-%:
 		$(FLOW_WORK)/$*/results/ihp-sg13g2/$*/$(ECO_FROM)/6_final.sdc \
 		$(FLOW_WORK)/$*/results/ihp-sg13g2/$*/$(ECO_TO)/
 	$(call flow_make,$*) FLOW_VARIANT=$(ECO_TO) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco_timing.tcl \
-		RUN_LOG_NAME_STEM=6_0_eco ECO_SPEF_DIR=$(call eco_out,$*,$(ECO_FROM))/parasitics
+		RUN_LOG_NAME_STEM=6_0_eco ECO_SPEF_DIR=$(call eco_out,$*,$(ECO_FROM))/parasitics CORNERS="$(ECO_SCENES)"
 	$(call flow_make,$*) FLOW_VARIANT=$(ECO_TO) do-6_report do-gds
 
 # LAYOUT PICTURES

@@ -19,13 +19,21 @@ if {![info exists ::env(ECO_SPEF_DIR)] || $::env(ECO_SPEF_DIR) eq ""} {
 # longer names can pass 1% (run R42's first round: 496 of 49,194 after its
 # setup repair); those keep their estimates, so only the first read is held
 # to the limit.
+# The round's scenes are the slow and fast corners of both standard-cell
+# revisions (flow/flow.mk, ECO_SCENES), and a scene such as slow_lib014
+# reads the SPEF of its corner, the name before the underscore.
+proc spef_corner {scene} {
+  return [lindex [split $scene _] 0]
+}
+
 proc read_signoff_spef {{check 1}} {
-  foreach corner $::env(CORNERS) {
+  foreach scene $::env(CORNERS) {
+    set corner [spef_corner $scene]
     set files [glob -nocomplain $::env(ECO_SPEF_DIR)/${corner}_*.spef]
     if {[llength $files] != 1} {
       utl::error FLW 996 "Expected one SPEF of corner $corner in $::env(ECO_SPEF_DIR), found [llength $files]."
     }
-    read_spef -corner $corner [lindex $files 0]
+    read_spef -corner $scene [lindex $files 0]
   }
   sta::redirect_string_begin
   report_parasitic_annotation
@@ -52,6 +60,17 @@ set_propagated_clock [all_clocks]
 report_worst_slack -max
 report_tns
 report_worst_slack -min
+
+# Worst setup and hold of each scene
+proc report_scenes {} {
+  foreach scene $::env(CORNERS) {
+    set setup [sta::worst_slack_scene [sta::find_scene $scene] max]
+    set hold [sta::worst_slack_scene [sta::find_scene $scene] min]
+    utl::info FLW 932 [format "Scene %s: setup %.3f ns, hold %.3f ns." $scene \
+      [sta::time_sta_ui $setup] [sta::time_sta_ui $hold]]
+  }
+}
+report_scenes
 
 # SNAPSHOT
 # Master, place and nets of every cell, so that pin swaps count as changes too
@@ -590,11 +609,14 @@ upsize_weak_drivers
 # that hold is not overstated. The resizer keeps the estimates consistent
 # only when they come first, so sign-off's SPEF is read again over them.
 set slow [sta::find_scene slow]
-foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
-  set tech_layer [[ord::get_db_tech] findLayer $layer]
-  set_layer_rc -corner slow -layer $layer \
-    -resistance [expr {[est::layer_resistance $tech_layer $slow] * 1e-9}] \
-    -capacitance [expr {1.2 * [est::layer_capacitance $tech_layer $slow] * 1e6}]
+foreach scene $::env(CORNERS) {
+  if {[spef_corner $scene] ne "slow"} continue
+  foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    set_layer_rc -corner $scene -layer $layer \
+      -resistance [expr {[est::layer_resistance $tech_layer $slow] * 1e-9}] \
+      -capacitance [expr {1.2 * [est::layer_capacitance $tech_layer $slow] * 1e6}]
+  }
 }
 estimate_parasitics -placement
 read_signoff_spef
@@ -871,6 +893,7 @@ utl::info FLW 965 "SRAM outputs over 90% of their limit buffered at the pin: $sr
 report_worst_slack -max
 report_tns
 report_worst_slack -min
+report_scenes
 
 # INPUT PORT DIODES
 # Hold buffers that this round put on input nets get their diodes too.
