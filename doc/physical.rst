@@ -92,6 +92,16 @@ channel across the lower SRAMs, and it drew hundreds of vertical tracks over
 them (run R05). Every word therefore leaves its channel eastwards, and the
 logic fills the east half and the south band beside the pins.
 
+The area without rows is about 711 x 565 um, a sixth of the partition. We
+looked at it again when closing timing under the kit's Liberty 0.1.4
+(``runs/r48_liberty_014.rst``). R48's partition global route ends with all
+of its overflow in the port band, below y = 100 um and east of x = 700 um,
+and with none under the column or beside it (``scripts/congestion_map.py``
+on the router's last congestion report). That overflow comes from the hold
+delay cells at the pins. Rows under the column would add no tracks in the
+band, and logic placed there could again reach the SRAM channels only
+across the lower pair, so the area stays empty.
+
 Rows are cut 10 um around every SRAM (``MACRO_HALO``). The kit has no tap or
 end cells.
 
@@ -597,6 +607,13 @@ reads sign-off's own extraction of that layout at each corner. A round
 
 - reads the level's SDC again over sign-off's parasitics, so that the port
   budgets count from this layout's mean clock arrival, as sign-off's do;
+- times four scenes, the slow and fast corners of both standard-cell
+  Liberty revisions (``ECO_SCENES``: ``slow fast slow_lib014 fast_lib014``
+  under the default ``LIBERTY_REVISION`` of 0.1.3), each with the SPEF of
+  its corner, so that every repair below meets its margin under the kit's
+  0.1.4 as well as under the 0.1.3 that sign-off reads
+  (``runs/liberty_revisions.rst``); the top's scenes of 0.1.4 read the
+  partition's views of that revision (``_lib014``);
 - clones each clock buffer that drives more than ``CTS_CLUSTER_SIZE`` loads
   on its own input net, one clone for each further group of 8 loads taken in
   order of x, so that no stage is added to the branch;
