@@ -214,15 +214,28 @@ The flow and sign-off time the standard cells with the flow platform's
 Liberty (revision 0.1.3), and every view here is made with it. The kit's
 own copy (0.1.4) changes a few timing tables by under 1% and opens the
 range of every input pin's capacitance, by 5 to 25% for most cells
-(``runs/liberty_revisions.rst``). On R48's hand-off netlists ``make
-liberty-diff`` reads the partition's worst setup path
-(``u_prediction.u_multiplier.product_high[26]`` to
-``u_prediction.clean_data[12]``) 0.263 ns slower with 0.1.4, -0.123 ns
-against +0.140 ns at slow, most of it in the path's ``sg13g2_nand3_1`` and
-``sg13g2_nand2_2`` stages, and the partition's worst path under 0.1.4 at
--0.150 ns (``runs/excerpts/r48_liberty_diff.txt``). The chip must time the
-block with revision 0.1.3; with 0.1.4 the partition misses setup by
-0.150 ns.
+(``runs/liberty_revisions.rst``). R48's layouts read as follows under both
+revisions, in ``func`` with setup at slow and hold at fast (``make
+level-timing-LEVEL`` and ``make flat-timing``, with ``LIBERTY_REVISION``;
+``runs/excerpts/r48_timing_lib014.txt``):
+
+============================  ============  ============  ============  ============
+R48                           setup, 0.1.3  setup, 0.1.4  hold, 0.1.3   hold, 0.1.4
+============================  ============  ============  ============  ============
+partition alone               +0.140 ns     -0.150 ns     +0.099 ns     +0.071 ns
+top alone (partition views)   +0.139 ns     -0.034 ns     +0.088 ns     +0.036 ns
+flat, every partition copy    +0.140 ns     -0.150 ns     +0.099 ns     +0.071 ns
+flat, the top's own paths     +0.139 ns     -0.035 ns     +0.046 ns     +0.047 ns
+============================  ============  ============  ============  ============
+
+Flat insertion delay and skew at slow are 4.685 and 0.586 ns under 0.1.3 and
+4.723 and 0.598 ns under 0.1.4, within 5.1 and 0.7 ns. The chip must time
+release 1.0 with revision 0.1.3. With 0.1.4 the partition misses setup by
+0.150 ns (``u_update.units[0].u_scaler_re.result[2]`` to
+``u_update.entries[0].diagonal_value[13]``) and the top by 0.035 ns. Timing
+views written under 0.1.4 carry the suffix ``_lib014``
+(``port_canceller_slow_lib014.lib`` and so on). The trials of closing both
+levels under both revisions are in ``runs/r48_liberty_014.rst``.
 
 Read-back
 ~~~~~~~~~
@@ -299,7 +312,8 @@ Run R48's open items:
   ``make drc-extra`` stands in for its minimum-area rules and runs the
   kit's back-end tables (see the README and :doc:`verification`).
 - The standard cells are timed with the flow platform's Liberty (0.1.3), as
-  above.
+  above. Under the kit's 0.1.4 the partition misses setup by 0.150 ns and
+  the top by 0.035 ns.
 - The top's timing model differs from the layout at the ports, as above.
 - The top's last ECO round crashed in OpenROAD, so the top's layout is its
   third round's; sign-off passes on it.

@@ -110,3 +110,9 @@ again on 0.1.4.
 Not checked: the typical corner, the SRAM Liberty (the same file in both
 places) and the top's own worst path under 0.1.4, which the flat run of R26
 and R30 read at -0.070 ns.
+
+The flow and the project's own timing have since taken a choice of
+revision (``LIBERTY_REVISION``), and the ECO rounds repair against the
+0.1.4 corners as well. On R48 the top alone reads -0.034 ns under 0.1.4.
+The trials of closing R48 under both revisions are in
+``runs/r48_liberty_014.rst``.

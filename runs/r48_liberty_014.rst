@@ -1,0 +1,124 @@
+Closing R48 under the kit's Liberty 0.1.4
+=========================================
+
+R48 is signed off with the flow platform's standard-cell Liberty 0.1.3. The
+kit as installed ships 0.1.4, whose input pin capacitance ranges are open
+(``runs/liberty_revisions.rst``), and a chip team that times the block with
+it finds both levels failing. These trials ran on copies of R48's results.
+Each is one ECO round, judged by sign-off's timing groups under 0.1.3 and by
+the project's own level check under 0.1.4.
+
+R48 under both revisions
+------------------------
+
+``LIBERTY_REVISION`` (0.1.3 by default, or 0.1.4) now chooses the
+standard-cell Liberty of every step of a level (``flow/common/liberty.mk``),
+of ``make level-timing-LEVEL`` and of ``make flat-timing``. ``make
+timing-lib014`` runs both level checks and the flat run under 0.1.4. On
+R48 it fails (``runs/excerpts/r48_timing_lib014.txt``)::
+
+   FAIL func/slow: setup slack -0.15 ns in port_canceller
+   FAIL func/slow: setup slack -0.034 ns in straiten_nc
+   FAIL func/slow: setup slack -0.15 ns in u_port0
+   FAIL func/slow: setup slack -0.035 ns in top
+   FLAT TIMING FAIL
+
+Under 0.1.3 the level checks read sign-off's own figures (partition +0.140
+and +0.099 ns, top +0.139 and +0.088 ns). The top loses 0.174 ns under
+0.1.4 and not the 0.31 ns of the flat run of R26 and R30. Its worst path
+under 0.1.4 runs from ``u_table.word[36]`` to the gain multiplier of lane 2.
+The partition's worst path under 0.1.4 is
+``u_update.units[0].u_scaler_re.result[2]`` to
+``u_update.entries[0].diagonal_value[13]``.
+
+Rounds with both revisions' scenes
+----------------------------------
+
+Every ECO round now times four scenes, the slow and fast corners of both
+revisions, each with sign-off's SPEF of its corner. Its first reading on
+R48's partition equals sign-off's under both revisions (slow +0.140 ns,
+slow_lib014 -0.150 ns, fast_lib014 hold +0.071 ns), so the scenes are set
+up as sign-off and the level check read them.
+
+Trial eco4l ran one such round on R48's partition layout. With the margin
+of 0.10 ns at the 0.1.4 corner, 88 endpoints needed repair against 14 in
+R48's last round. The round buffered 38 long nets on failing paths, sized 51
+cells and stalled at ``u_prediction.clean_data[12]``. Sign-off then read
+-1.492 ns (``runs/excerpts/eco4l_partition_trial.txt``)::
+
+     1   56.8673    0.7386    0.6156    7.5850 ^ _65881_/Y (sg13g2_nor2_1)
+     1   41.9191    0.3467    0.4943    8.0793 v _65882_/Y (sg13g2_nand2_2)
+     1  107.0855    0.5655    0.5144   10.3468 v _65939_/Y (sg13g2_nand2_2)
+     1  186.8046    0.6614    0.7731   11.1199 ^ _65940_/Y (sg13g2_nand2_2)
+
+The legalizer had moved cells whose nets but not master had changed. In the
+full rows above the port band it shifted 14 such cells, six of them by more
+than 20 um (``_65940_`` by 80.8 um), and the rerouted nets into the output
+registers grew to 100 to 190 fF. The legalisation now keeps every cell of
+unchanged master and place locked, and gives a resized cell that it sets
+down over 10 um away its old size and place back (``ECO_RESIZE_REACH``).
+Trial eco4m ran the same round with that step. Ten resized cells went back,
+and sign-off read -0.831 ns at the same endpoint
+(``runs/excerpts/eco4m_partition_trial.txt``). The long-wire step had put a
+``sg13g2_buf_16`` into the net before ``_65930_``, which still drives
+162.6 fF into ``clean_data[12]``, and the round's own estimate after its
+changes read -0.362 ns at slow where it had started at +0.140 ns.
+
+Trial eco3l ran the top's third round again from R48's ``eco2`` with the
+four scenes, on R48's partition views of both revisions. It passes at both
+levels of its check (``runs/excerpts/eco3l_top_trial.txt``). Sign-off reads
++0.093 ns of setup and +0.109 ns of hold, and the top alone reads +0.023 ns
+and +0.060 ns under 0.1.4. The margin under 0.1.3 fell from +0.139 to
++0.093 ns, as the round traded it for the 0.1.4 corner.
+
+Floorplan
+---------
+
+The partition's global route of R48 leaves 346 tracks of overflow to the
+detailed router. ``scripts/congestion_map.py`` sums its last congestion
+report in 100 um tiles. All of the overflow lies in the port band, below
+y = 100 um and between x = 700 um and the east edge, and none lies in the
+area without rows under the SRAM column (x below 711.36 um, y below
+576.86 um)::
+
+   x    700  y      0          29        18
+   x    800  y      0           1        45
+   x    900  y      0           0        42
+   x   1000  y      0           0        62
+   ...
+   overflow in x 0 to 711.36, y 0 to 576.86 um: 0
+
+The overflow comes from the hold delay cells of the port band, and it costs
+setup where a net into an output register detours around the full band
+(``_65930_`` stands 125 um from ``clean_data[12]`` and drives 166 fF in
+R48). Rows under the column would add no tracks in the band, and logic
+placed there would again reach the SRAM channels across the lower pair
+(run R05). The area stays empty, and no partition run was made with rows
+there.
+
+Results
+-------
+
+Setup at slow and hold at fast, in ``func``:
+
+==========================  ================  ================  ================  ================
+layout                      setup, 0.1.3      setup, 0.1.4      hold, 0.1.3       hold, 0.1.4
+==========================  ================  ================  ================  ================
+R48 partition               +0.140 ns         -0.150 ns         +0.099 ns         +0.071 ns
+trial eco4l                 -1.492 ns         -1.766 ns         +0.110 ns         +0.090 ns
+trial eco4m                 -0.831 ns         -1.101 ns         +0.110 ns         +0.094 ns
+R48 top                     +0.139 ns         -0.034 ns         +0.088 ns         +0.036 ns
+trial eco3l (top)           +0.093 ns         +0.023 ns         +0.109 ns         +0.060 ns
+==========================  ================  ================  ================  ================
+
+Figures under 0.1.3 are sign-off's and those under 0.1.4 the level check's,
+but for R48's hold under 0.1.3 at the top, which is the level check's
+(sign-off reads +0.089 ns).
+
+Not run
+-------
+
+No trial was signed off whole. Sign-off ran its parasitics, slack, clocks,
+electrical and antenna groups on each trial layout, and the level check its
+``func`` sessions on the partition trials. The flat run under both
+revisions ran on trial eco3l with R48's partition.

@@ -59,6 +59,7 @@ uncertainty, on sign-off's extraction. Flat figures are `make flat-timing`.
 | hold, flat | 0 | +0.099 ns in the partitions, +0.046 ns at the top | `make flat-timing` |
 | insertion delay, flat | 5.1 ns | 4.685 ns at slow, 2.288 ns at fast | `make flat-timing` |
 | skew, flat | 0.7 ns | 0.586 ns at slow, 0.353 ns at fast | `make flat-timing` |
+| setup and hold under the kit's Liberty 0.1.4 | met at both levels and flat | missed: setup -0.150 ns in the partition and every copy, -0.034 ns at the top alone, -0.035 ns flat; hold +0.071 and +0.036 ns (Closed and open) | `make timing-lib014`, `runs/excerpts/r48_timing_lib014.txt` |
 | port budgets, flat | the partition's revised SDC | inside them in every context, least margin 0.263 ns | `make flat-budgets`, `runs/excerpts/r48_flat_budgets.txt` |
 | four-state reset | no unknown control output | `eq_ready` and `out_valid` known for 1,200 cycles after reset | `make fourstate` |
 | power, partition / top | | 18.98 / 90.90 mW (the top's counts the partitions by their models) | power |
@@ -120,13 +121,24 @@ Open, each in `signoff/pending` or listed here with its figure:
   were not run on the top (`runs/excerpts/r48_drc_extra.txt`).
 - **Standard-cell Liberty revision.** The flow and sign-off read the flow
   platform's Liberty (0.1.3). The kit's 0.1.4 opens each input pin's
-  capacitance into a range 5 to 25% wider, which read R34's worst
-  partition path 0.29 ns slower (`runs/liberty_revisions.rst`) and R48's
-  0.263 ns slower: its worst path reads -0.123 ns against +0.140 ns, and
-  the partition's worst under 0.1.4 is -0.150 ns
-  (`runs/excerpts/r48_liberty_diff.txt`). So the partition, signed off on
-  0.1.3, would miss setup by 0.150 ns if timed with 0.1.4. The hand-off
-  views are made with 0.1.3, and the chip must be timed with it.
+  capacitance into a range 5 to 25% wider (`runs/liberty_revisions.rst`).
+  R48 under each revision, setup at slow and hold at fast in `func`
+  (`make level-timing-LEVEL`, `make flat-timing`, `make timing-lib014`;
+  `runs/excerpts/r48_timing_lib014.txt`):
+
+  | R48 | setup, 0.1.3 | setup, 0.1.4 | hold, 0.1.3 | hold, 0.1.4 |
+  |---|---|---|---|---|
+  | partition | +0.140 ns | -0.150 ns | +0.099 ns | +0.071 ns |
+  | top alone | +0.139 ns | -0.034 ns | +0.088 ns | +0.036 ns |
+  | flat, partition copies | +0.140 ns | -0.150 ns | +0.099 ns | +0.071 ns |
+  | flat, top | +0.139 ns | -0.035 ns | +0.046 ns | +0.047 ns |
+
+  So the block, signed off on 0.1.3, misses setup if timed with 0.1.4, and
+  the chip must be timed with 0.1.3. The ECO rounds now repair against
+  both revisions' corners. A trial of the top's third round with them
+  (eco3l) meets both (+0.093 ns under 0.1.3 at sign-off, +0.023 ns under
+  0.1.4); the partition's trials did not close
+  (`runs/r48_liberty_014.rst`).
 - **Timing model against the layout.** The top's slow model differs from
   the top's own timing at its ports by -0.36 to +0.37 ns without OCV
   (`runs/excerpts/r48_handoff_readback.txt`); the chip should time the
@@ -262,6 +274,10 @@ beside the release runs (34 minutes in R45).
 flow's own estimated parasitics (`doc/verification.rst`), and `make
 liberty-diff` compares the flow platform's standard-cell Liberty with the
 kit's later revision on the cells of the hand-off netlists.
+`LIBERTY_REVISION=0.1.4` makes the flow and the project's own timing read
+the kit's standard-cell Liberty, and `make timing-lib014` checks both
+levels alone (`make level-timing-LEVEL`) and flat under it, as sign-off
+checks them under 0.1.3.
 
 Other targets: `make finish-LEVEL`, `make views-LEVEL`, `make image-LEVEL`,
 `make eco-LEVEL`, `make freeze-pins-port_canceller`, `make cases` (regenerates `tests/cases`), `make model-test`.
