@@ -621,7 +621,7 @@ reads sign-off's own extraction of that layout at each corner. A round
   size;
 - removes chains of four or more single-load buffers that stand less than
   40 um apart on average, and buffers nets over 40 fF on failing paths every
-  250 um;
+  250 um (left out with ``ECO_LONG_WIRES`` = 0);
 - repairs setup by sizing only (pin swaps too up to run R43), with ``ECO_SETUP_MARGIN``, and
   hold with ``ECO_HOLD_MARGIN`` (the flow's ``HOLD_SLACK_MARGIN`` where a
   level sets none); both margins stand for the nets that the round changes,
@@ -643,7 +643,10 @@ reads sign-off's own extraction of that layout at each corner. A round
 - buffers every SRAM output whose net is over 90% of the SRAM's 64 fF
   last, beside the SRAM pin, because setup repair can size an SRAM output's
   loads past the limit;
-- locks every unchanged cell around the detailed placement and routes again
+- locks every cell of unchanged master and place around the detailed
+  placement, gives a resized cell that the legalizer sets down over
+  ``ECO_RESIZE_REACH`` (10 um) away its old size and place back (trials
+  eco4l and eco4m, ``runs/r48_liberty_014.rst``), and routes again
   every net of each added, resized or moved cell, but of a cell that stays
   in place only the nets that its pins took on, then repairs antennas 20%
   under each limit in up to five rounds, each with its own detailed route,

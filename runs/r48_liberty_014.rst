@@ -64,6 +64,26 @@ and sign-off read -0.831 ns at the same endpoint
 162.6 fF into ``clean_data[12]``, and the round's own estimate after its
 changes read -0.362 ns at slow where it had started at +0.140 ns.
 
+Trial eco4n ran the round once more without the long-wire step
+(``ECO_LONG_WIRES`` = 0). OpenROAD's setup repair then crashed at its first
+move (``Signal 11`` in ``GlobalRouter::addDirtyNet``, from
+``dbInst::swapMaster``, as in the top's rounds of R43 and R48), and the
+round ran again with the ECO's own sizing, which sized 314 cells. The
+legalizer set 42 of them down more than 10 um away, and they went back.
+The round's own estimate ended at +0.187 ns at slow and -0.021 ns at
+slow_lib014, but sign-off read -0.203 ns over 3 endpoints, again
+``clean_data[12]``, and under 0.1.4 the level check read -0.480 ns
+(``runs/excerpts/eco4n_partition_trial.txt``). The round also took
+``u_state_store.state_word[106]`` to 310.3 fF (limit 300) and the clock pin
+slew of ``reset_n`` to 176 ps at typical (limit 150), which a further round
+would have to repair. The round rerouted 856 nets, and the path reached
+``clean_data[12]`` 0.35 ns later than in R48, through the same 157 fF net
+of ``_65930_``::
+
+     2  116.7259    0.1119    0.1827    8.9784 ^ rebuffer8323/X (sg13g2_buf_8)
+     7  132.0730    0.0728    0.2024    9.1807 ^ rebuffer8322/X (sg13g2_buf_16)
+     1  156.7012    0.7686    0.6379    9.8186 v _65930_/Y (sg13g2_nand2_2)
+
 Trial eco3l ran the top's third round again from R48's ``eco2`` with the
 four scenes, on R48's partition views of both revisions. It passes at both
 levels of its check (``runs/excerpts/eco3l_top_trial.txt``). Sign-off reads
@@ -107,6 +127,7 @@ layout                      setup, 0.1.3      setup, 0.1.4      hold, 0.1.3     
 R48 partition               +0.140 ns         -0.150 ns         +0.099 ns         +0.071 ns
 trial eco4l                 -1.492 ns         -1.766 ns         +0.110 ns         +0.090 ns
 trial eco4m                 -0.831 ns         -1.101 ns         +0.110 ns         +0.094 ns
+trial eco4n                 -0.203 ns         -0.480 ns         +0.110 ns         +0.093 ns
 R48 top                     +0.139 ns         -0.034 ns         +0.088 ns         +0.036 ns
 trial eco3l (top)           +0.093 ns         +0.023 ns         +0.109 ns         +0.060 ns
 ==========================  ================  ================  ================  ================
@@ -115,10 +136,33 @@ Figures under 0.1.3 are sign-off's and those under 0.1.4 the level check's,
 but for R48's hold under 0.1.3 at the top, which is the level check's
 (sign-off reads +0.089 ns).
 
+What remains
+------------
+
+The top closes under both revisions with the four scenes (trial eco3l),
+at 0.046 ns less margin under 0.1.3. The partition does not. Every round on
+its closed layout reroutes hundreds of nets through the full rows above and
+in the port band, and the detours cost more than sizing gains there. The
+paths that remain end in the output registers ``clean_data[*]`` of the
+band, whose last gate drives about 160 fF over a detour, and
+``sg13g2_nand2_2`` has no larger size. Sizing alone does not recover
+the 0.15 ns. The margin is lost to the port band's congestion, which a
+partition run with fewer hold delay cells in the band, or with its output
+registers' drivers placed in it, would have to win back; no such run was
+made. R48 stays the release, signed off under 0.1.3.
+
 Not run
 -------
 
 No trial was signed off whole. Sign-off ran its parasitics, slack, clocks,
 electrical and antenna groups on each trial layout, and the level check its
 ``func`` sessions on the partition trials. The flat run under both
-revisions ran on trial eco3l with R48's partition.
+revisions ran on trial eco3l with R48's partition
+(``runs/excerpts/eco3l_flat_timing.txt``: top +0.092 and +0.022 ns, the
+partition copies as R48's). The top's fourth round was not run, no round
+was run from the base layouts, and no whole ``make signoff`` was run with
+the four scenes, so how the release flow's rounds fare with them from the
+base layouts is not known. The partition's views under 0.1.4, which the top's
+scenes and its level check read, were made with a scratch copy of
+``flow/common/timing_view.tcl`` that writes them under the ``_lib014``
+names.

@@ -648,3 +648,47 @@ cells only, without the SRAMs.
      - 0, 0 (main rules)
      - 644,589, 496,271
      - ``r48_release.rst``
+   * - eco4l
+     - 59561de (trial)
+     - partition
+     - one ECO round on R48's partition layout with both revisions' scenes; the legalizer shifted unchanged cells above the port band by up to 86 um; sign-off's parasitics, slack, electrical, clocks and antenna groups: slack failed; -1.766 ns under 0.1.4 (level check)
+     - -1.492
+     - -6.382
+     - +0.110
+     - n/a
+     - not read
+     - not read
+     - ``r48_liberty_014.rst``
+   * - eco4m
+     - 6e38840 (trial)
+     - partition
+     - as eco4l, with unchanged cells locked and 10 resized cells given back their old size and place; slack failed at ``clean_data[12]``; -1.101 ns under 0.1.4 (level check)
+     - -0.831
+     - -7.016
+     - +0.110
+     - n/a
+     - not read
+     - not read
+     - ``r48_liberty_014.rst``
+   * - eco4n
+     - 6e38840 with ``ECO_LONG_WIRES`` = 0 (trial)
+     - partition
+     - as eco4m without the long-wire step; the setup repair crashed in OpenROAD and the round ran again with the ECO's own sizing; slack, electrical (310.3 fF) and clocks (176 ps at typical) failed; -0.480 ns under 0.1.4 (level check)
+     - -0.203
+     - -0.473
+     - +0.110
+     - n/a
+     - not read
+     - not read
+     - ``r48_liberty_014.rst``
+   * - eco3l
+     - 6e38840 (trial)
+     - top
+     - the top's third ECO round again from R48's eco2 with both revisions' scenes, on R48's partition views; sign-off's parasitics, slack, electrical, clocks and antenna groups passed; +0.023 ns and hold +0.060 ns under 0.1.4 (level check); flat top +0.092 and +0.022 ns
+     - +0.093
+     - 0
+     - +0.109
+     - n/a
+     - not read
+     - not read
+     - ``r48_liberty_014.rst``

@@ -708,7 +708,12 @@ proc long_wires {margin} {
   }
   return [get_nets -quiet [dict keys $nets]]
 }
-set long [long_wires $::env(ECO_SETUP_MARGIN)]
+# ECO_LONG_WIRES = 0 leaves this step out, for a round on a layout whose
+# remaining paths run through the full port band (trial eco4n).
+set long {}
+if {![info exists ::env(ECO_LONG_WIRES)] || $::env(ECO_LONG_WIRES)} {
+  set long [long_wires $::env(ECO_SETUP_MARGIN)]
+}
 utl::info FLW 983 "Buffering [llength $long] long nets on failing paths."
 if {[llength $long]} {
   set_dont_touch [get_nets *]

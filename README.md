@@ -137,8 +137,9 @@ Open, each in `signoff/pending` or listed here with its figure:
   the chip must be timed with 0.1.3. The ECO rounds now repair against
   both revisions' corners. A trial of the top's third round with them
   (eco3l) meets both (+0.093 ns under 0.1.3 at sign-off, +0.023 ns under
-  0.1.4); the partition's trials did not close
-  (`runs/r48_liberty_014.rst`).
+  0.1.4); the partition's three trials did not close, the best at
+  -0.203 ns under 0.1.3 and -0.480 ns under 0.1.4, since every round
+  reroutes nets through the full port band (`runs/r48_liberty_014.rst`).
 - **Timing model against the layout.** The top's slow model differs from
   the top's own timing at its ports by -0.36 to +0.37 ns without OCV
   (`runs/excerpts/r48_handoff_readback.txt`); the chip should time the
