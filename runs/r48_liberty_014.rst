@@ -24,8 +24,8 @@ R48 it fails (``runs/excerpts/r48_timing_lib014.txt``)::
    FLAT TIMING FAIL
 
 Under 0.1.3 the level checks read sign-off's own figures (partition +0.140
-and +0.099 ns, top +0.139 and +0.088 ns). The top loses 0.174 ns under
-0.1.4 and not the 0.31 ns of the flat run of R26 and R30. Its worst path
+and +0.099 ns, top +0.139 and +0.088 ns). The top loses 0.174 ns flat under
+0.1.4, not the 0.31 ns of the flat run of R26 and R30. Its worst path
 under 0.1.4 runs from ``u_table.word[36]`` to the gain multiplier of lane 2.
 The partition's worst path under 0.1.4 is
 ``u_update.units[0].u_scaler_re.result[2]`` to
@@ -53,8 +53,8 @@ cells and stalled at ``u_prediction.clean_data[12]``. Sign-off then read
 
 The legalizer had moved cells whose nets but not master had changed. In the
 full rows above the port band it shifted 14 such cells, six of them by more
-than 20 um (``_65940_`` by 80.8 um), and the rerouted nets into the output
-registers grew to 100 to 190 fF. The legalisation now keeps every cell of
+than 20 um (``_65940_`` by 80.8 um), and the rerouted nets of the path
+read 42 to 187 fF. The legalisation now keeps every cell of
 unchanged master and place locked, and gives a resized cell that it sets
 down over 10 um away its old size and place back (``ECO_RESIZE_REACH``).
 Trial eco4m ran the same round with that step. Ten resized cells went back,
@@ -67,7 +67,7 @@ changes read -0.362 ns at slow where it had started at +0.140 ns.
 Trial eco4n ran the round once more without the long-wire step
 (``ECO_LONG_WIRES`` = 0). OpenROAD's setup repair then crashed at its first
 move (``Signal 11`` in ``GlobalRouter::addDirtyNet``, from
-``dbInst::swapMaster``, as in the top's rounds of R43 and R48), and the
+``dbInst::swapMaster``, as in the top's fourth round of R43), and the
 round ran again with the ECO's own sizing, which sized 314 cells. The
 legalizer set 42 of them down more than 10 um away, and they went back.
 The round's own estimate ended at +0.187 ns at slow and -0.021 ns at
@@ -85,8 +85,8 @@ of ``_65930_``::
      1  156.7012    0.7686    0.6379    9.8186 v _65930_/Y (sg13g2_nand2_2)
 
 Trial eco3l ran the top's third round again from R48's ``eco2`` with the
-four scenes, on R48's partition views of both revisions. It passes at both
-levels of its check (``runs/excerpts/eco3l_top_trial.txt``). Sign-off reads
+four scenes, on R48's partition views of both revisions. It meets setup
+and hold under both revisions (``runs/excerpts/eco3l_top_trial.txt``). Sign-off reads
 +0.093 ns of setup and +0.109 ns of hold, and the top alone reads +0.023 ns
 and +0.060 ns under 0.1.4. The margin under 0.1.3 fell from +0.139 to
 +0.093 ns, as the round traded it for the 0.1.4 corner.
@@ -108,10 +108,10 @@ area without rows under the SRAM column (x below 711.36 um, y below
    ...
    overflow in x 0 to 711.36, y 0 to 576.86 um: 0
 
-The overflow comes from the hold delay cells of the port band, and it costs
-setup where a net into an output register detours around the full band
-(``_65930_`` stands 125 um from ``clean_data[12]`` and drives 166 fF in
-R48). Rows under the column would add no tracks in the band, and logic
+The overflow comes from the hold delay cells of the port band (run R40),
+and it costs setup where a net into an output register is routed round the
+full band: in R48 ``_65930_`` stands 125 um from ``clean_data[12]`` and
+drives 166 fF into it. Rows under the column would add no tracks in the band, and logic
 placed there would again reach the SRAM channels across the lower pair
 (run R05). The area stays empty, and no partition run was made with rows
 there.
