@@ -92,6 +92,16 @@ channel across the lower SRAMs, and it drew hundreds of vertical tracks over
 them (run R05). Every word therefore leaves its channel eastwards, and the
 logic fills the east half and the south band beside the pins.
 
+The area without rows is about 711 x 565 um, a sixth of the partition. We
+looked at it again when closing timing under the kit's Liberty 0.1.4
+(``runs/r48_liberty_014.rst``). R48's partition global route ends with all
+of its overflow in the port band, below y = 100 um and east of x = 700 um,
+and with none under the column or beside it (``scripts/congestion_map.py``
+on the router's last congestion report). That overflow comes from the hold
+delay cells at the pins. Rows under the column would add no tracks in the
+band, and logic placed there could again reach the SRAM channels only
+across the lower pair, so the area stays empty.
+
 Rows are cut 10 um around every SRAM (``MACRO_HALO``). The kit has no tap or
 end cells.
 
@@ -597,6 +607,13 @@ reads sign-off's own extraction of that layout at each corner. A round
 
 - reads the level's SDC again over sign-off's parasitics, so that the port
   budgets count from this layout's mean clock arrival, as sign-off's do;
+- times four scenes, the slow and fast corners of both standard-cell
+  Liberty revisions (``ECO_SCENES``: ``slow fast slow_lib014 fast_lib014``
+  under the default ``LIBERTY_REVISION`` of 0.1.3), each with the SPEF of
+  its corner, so that every repair below meets its margin under the kit's
+  0.1.4 as well as under the 0.1.3 that sign-off reads
+  (``runs/liberty_revisions.rst``); the top's scenes of 0.1.4 read the
+  partition's views of that revision (``_lib014``);
 - clones each clock buffer that drives more than ``CTS_CLUSTER_SIZE`` loads
   on its own input net, one clone for each further group of 8 loads taken in
   order of x, so that no stage is added to the branch;
@@ -604,7 +621,7 @@ reads sign-off's own extraction of that layout at each corner. A round
   size;
 - removes chains of four or more single-load buffers that stand less than
   40 um apart on average, and buffers nets over 40 fF on failing paths every
-  250 um;
+  250 um (left out with ``ECO_LONG_WIRES`` = 0);
 - repairs setup by sizing only (pin swaps too up to run R43), with ``ECO_SETUP_MARGIN``, and
   hold with ``ECO_HOLD_MARGIN`` (the flow's ``HOLD_SLACK_MARGIN`` where a
   level sets none); both margins stand for the nets that the round changes,
@@ -626,7 +643,10 @@ reads sign-off's own extraction of that layout at each corner. A round
 - buffers every SRAM output whose net is over 90% of the SRAM's 64 fF
   last, beside the SRAM pin, because setup repair can size an SRAM output's
   loads past the limit;
-- locks every unchanged cell around the detailed placement and routes again
+- locks every cell of unchanged master and place around the detailed
+  placement, gives a resized cell that the legalizer sets down over
+  ``ECO_RESIZE_REACH`` (10 um) away its old size and place back (trials
+  eco4l and eco4m, ``runs/r48_liberty_014.rst``), and routes again
   every net of each added, resized or moved cell, but of a cell that stays
   in place only the nets that its pins took on, then repairs antennas 20%
   under each limit in up to five rounds, each with its own detailed route,

@@ -19,13 +19,21 @@ if {![info exists ::env(ECO_SPEF_DIR)] || $::env(ECO_SPEF_DIR) eq ""} {
 # longer names can pass 1% (run R42's first round: 496 of 49,194 after its
 # setup repair); those keep their estimates, so only the first read is held
 # to the limit.
+# The round's scenes are the slow and fast corners of both standard-cell
+# revisions (flow/flow.mk, ECO_SCENES), and a scene such as slow_lib014
+# reads the SPEF of its corner, the name before the underscore.
+proc spef_corner {scene} {
+  return [lindex [split $scene _] 0]
+}
+
 proc read_signoff_spef {{check 1}} {
-  foreach corner $::env(CORNERS) {
+  foreach scene $::env(CORNERS) {
+    set corner [spef_corner $scene]
     set files [glob -nocomplain $::env(ECO_SPEF_DIR)/${corner}_*.spef]
     if {[llength $files] != 1} {
       utl::error FLW 996 "Expected one SPEF of corner $corner in $::env(ECO_SPEF_DIR), found [llength $files]."
     }
-    read_spef -corner $corner [lindex $files 0]
+    read_spef -corner $scene [lindex $files 0]
   }
   sta::redirect_string_begin
   report_parasitic_annotation
@@ -52,6 +60,17 @@ set_propagated_clock [all_clocks]
 report_worst_slack -max
 report_tns
 report_worst_slack -min
+
+# Worst setup and hold of each scene
+proc report_scenes {} {
+  foreach scene $::env(CORNERS) {
+    set setup [sta::worst_slack_scene [sta::find_scene $scene] max]
+    set hold [sta::worst_slack_scene [sta::find_scene $scene] min]
+    utl::info FLW 932 [format "Scene %s: setup %.3f ns, hold %.3f ns." $scene \
+      [sta::time_sta_ui $setup] [sta::time_sta_ui $hold]]
+  }
+}
+report_scenes
 
 # SNAPSHOT
 # Master, place and nets of every cell, so that pin swaps count as changes too
@@ -590,11 +609,14 @@ upsize_weak_drivers
 # that hold is not overstated. The resizer keeps the estimates consistent
 # only when they come first, so sign-off's SPEF is read again over them.
 set slow [sta::find_scene slow]
-foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
-  set tech_layer [[ord::get_db_tech] findLayer $layer]
-  set_layer_rc -corner slow -layer $layer \
-    -resistance [expr {[est::layer_resistance $tech_layer $slow] * 1e-9}] \
-    -capacitance [expr {1.2 * [est::layer_capacitance $tech_layer $slow] * 1e6}]
+foreach scene $::env(CORNERS) {
+  if {[spef_corner $scene] ne "slow"} continue
+  foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    set_layer_rc -corner $scene -layer $layer \
+      -resistance [expr {[est::layer_resistance $tech_layer $slow] * 1e-9}] \
+      -capacitance [expr {1.2 * [est::layer_capacitance $tech_layer $slow] * 1e6}]
+  }
 }
 estimate_parasitics -placement
 read_signoff_spef
@@ -686,7 +708,12 @@ proc long_wires {margin} {
   }
   return [get_nets -quiet [dict keys $nets]]
 }
-set long [long_wires $::env(ECO_SETUP_MARGIN)]
+# ECO_LONG_WIRES = 0 leaves this step out, for a round on a layout whose
+# remaining paths run through the full port band (trial eco4n).
+set long {}
+if {![info exists ::env(ECO_LONG_WIRES)] || $::env(ECO_LONG_WIRES)} {
+  set long [long_wires $::env(ECO_SETUP_MARGIN)]
+}
 utl::info FLW 983 "Buffering [llength $long] long nets on failing paths."
 if {[llength $long]} {
   set_dont_touch [get_nets *]
@@ -892,6 +919,7 @@ utl::info FLW 965 "SRAM outputs over 90% of their limit buffered at the pin: $sr
 report_worst_slack -max
 report_tns
 report_worst_slack -min
+report_scenes
 
 # INPUT PORT DIODES
 # Hold buffers that this round put on input nets get their diodes too.
@@ -900,17 +928,53 @@ if {[info exists ::env(PORT_DIODE)]} {
 }
 
 # LEGALISATION
-# Only new and resized cells move, so that every other wire stays valid.
+# Only new and resized cells move, so that every other wire stays valid. A
+# cell of unchanged master and place is locked even where its nets changed:
+# in trial eco4l the legalizer shifted such cells above the port band by up
+# to 86 um (_65940_ by 80.8 um), and sign-off then read their rerouted nets
+# at up to 187 fF and the partition at -1.49 ns.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} continue
-  if {[dict get $before $name] ne [cell_state $inst]} continue
+  lassign [dict get $before $name] master location
+  if {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]} continue
   if {[$inst getPlacementStatus] ne "PLACED"} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
 detailed_placement
+
+# A resized cell that the legalizer set down more than ECO_RESIZE_REACH
+# (10 um) from its place takes its old size and place back, since its
+# rerouted nets would cost more than the size gained.
+set reach [ord::microns_to_dbu [expr {[info exists ::env(ECO_RESIZE_REACH)] ? $::env(ECO_RESIZE_REACH) : 10}]]
+set reverted {}
+dict for {name state} $before {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} continue
+  lassign $state master location
+  if {$master eq [[$inst getMaster] getName]} continue
+  lassign $location x y
+  lassign [$inst getLocation] new_x new_y
+  if {abs($new_x - $x) + abs($new_y - $y) <= $reach} continue
+  utl::info FLW 933 [format "%s: set down %.1f um off as %s, back to %s." $name \
+    [ord::dbu_to_microns [expr {abs($new_x - $x) + abs($new_y - $y)}]] [[$inst getMaster] getName] $master]
+  replace_cell [sta::find_instance $name] $master
+  $inst setLocation $x $y
+  lappend reverted $inst
+}
+if {[llength $reverted]} {
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || $inst in $reverted} continue
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+  detailed_placement
+  foreach inst $held { $inst setPlacementStatus PLACED }
+}
+utl::info FLW 934 "Resized cells given back their old size and place: [llength $reverted]."
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement
 
