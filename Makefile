@@ -66,8 +66,9 @@ ci-early:
 # FULL BUILD AND SIGN-OFF
 # Rebuilds both levels from a clean checkout to GDS, runs the sign-off
 # command on each level, gathers the hand-off views from the final databases
-# and the sign-off runs, and runs the project's own checks. Every check runs
-# even when one before it fails, and the target fails if any did.
+# and the sign-off runs, and runs the project's own checks. Once the top's
+# layout is built, every check runs even when one before it fails, and the
+# target fails if any did.
 # The partition's sign-off runs beside the top's flow, on its own share of
 # the threads, as soon as the partition's views are written. The strict
 # antenna deck and the scan shift simulation (about 40 and 20 minutes, one
@@ -93,12 +94,12 @@ release_bars = $(SIGNOFF) run signoff/$(1).toml --release -j $(RELEASE_THREADS) 
 signoff:
 	mkdir -p build/logs
 	$(MAKE) --no-print-directory -j1 -f flow/flow.mk abstract-port_canceller FLOW_THREADS=$(SIGNOFF_THREADS)
-	status=0; \
+	status=0; built=1; \
 	( $(partition_signoff) $(if $(SIGNOFF_RELEASE),; $(call release_bars,port_canceller)) ) \
 		> build/logs/signoff_port_canceller.log 2>&1 & \
 	partition=$$!; \
-	$(MAKE) --no-print-directory -j1 -f flow/flow.mk eco-straiten_nc FLOW_THREADS=$(SIGNOFF_THREADS) || status=1; \
-	if [ $$status = 0 ]; then \
+	$(MAKE) --no-print-directory -j1 -f flow/flow.mk eco-straiten_nc FLOW_THREADS=$(SIGNOFF_THREADS) || { status=1; built=0; }; \
+	if [ $$built = 1 ]; then \
 		$(MAKE) --no-print-directory antenna-strict > build/logs/antenna_strict.log 2>&1 & \
 		antenna=$$!; \
 		$(MAKE) --no-print-directory scan-shift > build/logs/scan_shift.log 2>&1 & \
@@ -108,11 +109,13 @@ signoff:
 	fi; \
 	wait $$partition || status=1; \
 	cat build/logs/signoff_port_canceller.log; \
-	if [ $$status = 0 ]; then \
+	if [ $$built = 1 ]; then \
 		$(MAKE) --no-print-directory handoff || status=1; \
 		$(MAKE) --no-print-directory pin-antennas || status=1; \
 		$(MAKE) --no-print-directory handoff-readback || status=1; \
+		$(MAKE) --no-print-directory handoff-readback-selftest || status=1; \
 		$(MAKE) --no-print-directory flat-timing || status=1; \
+		$(MAKE) --no-print-directory timing-lib014 || status=1; \
 		$(MAKE) --no-print-directory flat-budgets || status=1; \
 		$(MAKE) --no-print-directory check-layout || status=1; \
 		$(MAKE) --no-print-directory fourstate || status=1; \
