@@ -25,6 +25,13 @@ start of its flat budgets; that step and the two after it then ran on the
 run's results in its checkout, as did `make drc-extra` and `signoff run
 --release`. The record is `runs/r48_release.rst`.
 
+Release 1.1, which changes the hand-off views, the timing ECO and the
+choice of standard-cell Liberty, is prepared on the main line, and its
+whole run is still to be made (Release 1.1). Until then the sign-off and
+release figures here are R48's, on the flow of commit e3f7307, and the
+trials of the new steps on copies of R48's results are named where they
+are quoted.
+
 ## Targets and results
 
 Every figure is from run R48 (commit e3f7307, `runs/r48_release.rst`).
@@ -183,6 +190,38 @@ Open, each in `signoff/pending` or listed here with its figure:
   times its tracks (run R06).
 - A known weakness of the update rule, found by model runs and not fixed, is
   listed as V1 in `doc/design_review.rst`.
+
+## Release 1.1
+
+Release 1.0 stays at commit e3f7307 (run R48), and `make signoff` on a
+checkout of that commit rebuilds it. Release 1.1 is prepared on the main
+line and will be made on one whole `make signoff SIGNOFF_FLAGS=--record`
+of its release commit; that run has not been made yet, so the figures of
+this README are still R48's. What changes since 1.0:
+
+- The timing views of both levels are made on sign-off's extraction of
+  each corner, with the port driver's slew and the level's own OCV in their
+  check arcs, and `make handoff-readback` holds every port arc of both
+  levels at slow, typical and fast to the level's own timing with OCV (at
+  most 50 ps pessimistic, and 0.5 ps optimistic for the shared
+  clock-to-output table; on R48's layouts 0.2 ps at most). It is seen to
+  fail on a copy with one arc made optimistic (`make
+  handoff-readback-selftest`).
+- The hand-off SDC files read with no file outside the hand-off and carry
+  sign-off's reference pin of the port budgets for each corner; their
+  slacks equal sign-off's to 0.1 ps on R48.
+- Both LEF abstracts carry each signal pin's antenna figures, measured on
+  the level's layout (`make pin-antennas`).
+- `LIBERTY_REVISION` chooses the standard-cell Liberty (0.1.3 by default,
+  or the kit's 0.1.4). The ECO rounds repair against the slow and fast
+  corners of both, and `make timing-lib014` checks both levels alone and
+  flat under 0.1.4. The hand-off views say which revision made them.
+- The ECO's repairs keep the placement estimates and no longer reach the
+  global router, which cured the crash of the top's fourth round on R48's
+  layout, and the ECO's legalisation keeps every cell of unchanged master
+  and place where it stands.
+- `make signoff` runs the partition's sign-off beside the top's flow and,
+  with `--record`, the release bars at both levels.
 
 ## Release 1.0
 
