@@ -607,13 +607,16 @@ reads sign-off's own extraction of that layout at each corner. A round
 
 - reads the level's SDC again over sign-off's parasitics, so that the port
   budgets count from this layout's mean clock arrival, as sign-off's do;
-- times four scenes, the slow and fast corners of both standard-cell
-  Liberty revisions (``ECO_SCENES``: ``slow fast slow_lib014 fast_lib014``
-  under the default ``LIBERTY_REVISION`` of 0.1.3), each with the SPEF of
-  its corner, so that every repair below meets its margin under the kit's
-  0.1.4 as well as under the 0.1.3 that sign-off reads
-  (``runs/liberty_revisions.rst``); the top's scenes of 0.1.4 read the
-  partition's views of that revision (``_lib014``);
+- times, at the top, four scenes, the slow and fast corners of both
+  standard-cell Liberty revisions (``ECO_SCENES_straiten_nc``: ``slow fast
+  slow_lib014 fast_lib014`` under the default ``LIBERTY_REVISION`` of
+  0.1.3), each with the SPEF of its corner, so that every repair below
+  meets its margin under the kit's 0.1.4 as well as under the 0.1.3 that
+  sign-off reads (``runs/liberty_revisions.rst``); the top's scenes of 0.1.4
+  read the partition's views of that revision (``_lib014``). The
+  partition's rounds time the chosen revision's slow and fast corners
+  alone: with both revisions' scenes its rounds from the base layout ended
+  at -0.987 ns at sign-off (trial r48q, ``runs/r48_liberty_014.rst``);
 - clones each clock buffer that drives more than ``CTS_CLUSTER_SIZE`` loads
   on its own input net, one clone for each further group of 8 loads taken in
   order of x, so that no stage is added to the branch;
@@ -643,10 +646,7 @@ reads sign-off's own extraction of that layout at each corner. A round
 - buffers every SRAM output whose net is over 90% of the SRAM's 64 fF
   last, beside the SRAM pin, because setup repair can size an SRAM output's
   loads past the limit;
-- locks every cell of unchanged master and place around the detailed
-  placement, gives a resized cell that the legalizer sets down over
-  ``ECO_RESIZE_REACH`` (10 um) away its old size and place back (trials
-  eco4l and eco4m, ``runs/r48_liberty_014.rst``), and routes again
+- locks every unchanged cell around the detailed placement and routes again
   every net of each added, resized or moved cell, but of a cell that stays
   in place only the nets that its pins took on, then repairs antennas 20%
   under each limit in up to five rounds, each with its own detailed route,

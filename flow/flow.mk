@@ -149,14 +149,21 @@ views-port_canceller views-straiten_nc: views-%:
 SIGNOFF ?= signoff
 eco_out = $(FLOW_WORK)/signoff/$(1).eco_$(2)
 
-# A round repairs against the slow and fast corners of both standard-cell
-# revisions, so that the layout keeps its margin under the kit's 0.1.4 as
-# well as under the 0.1.3 that sign-off reads (runs/liberty_revisions.rst).
-# The scenes of the revision not chosen (LIBERTY_REVISION,
-# flow/common/liberty.mk) carry its suffix and read their corner's SPEF.
+# The top's rounds repair against the slow and fast corners of both
+# standard-cell revisions, so that its layout keeps its margin under the
+# kit's 0.1.4 as well as under the 0.1.3 that sign-off reads
+# (runs/liberty_revisions.rst). The scenes of the revision not chosen
+# (LIBERTY_REVISION, flow/common/liberty.mk) carry its suffix and read their
+# corner's SPEF. The partition's rounds repair against the chosen
+# revision's corners alone: with both revisions' scenes its three rounds
+# from the base layout ended at -0.987 ns at sign-off, against +0.140 ns
+# with one revision, because the extra repair rerouted nets through the
+# full port band into the output registers (trials r48q and r48r,
+# runs/r48_liberty_014.rst).
 ECO_SCENES_0.1.3 = slow fast slow_lib014 fast_lib014
 ECO_SCENES_0.1.4 = slow fast slow_lib013 fast_lib013
-ECO_SCENES ?= $(ECO_SCENES_$(LIBERTY_REVISION))
+ECO_SCENES_straiten_nc ?= $(ECO_SCENES_$(LIBERTY_REVISION))
+ECO_SCENES_port_canceller ?= slow fast
 
 .PHONY: eco-port_canceller eco-straiten_nc eco-round-port_canceller eco-round-straiten_nc
 eco-port_canceller eco-straiten_nc: eco-%: finish-%
@@ -217,7 +224,7 @@ eco-run-port_canceller eco-run-straiten_nc: eco-run-%:
 		$(FLOW_WORK)/$*/results/ihp-sg13g2/$*/$(ECO_FROM)/6_final.sdc \
 		$(FLOW_WORK)/$*/results/ihp-sg13g2/$*/$(ECO_TO)/
 	$(call flow_make,$*) FLOW_VARIANT=$(ECO_TO) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco_timing.tcl \
-		RUN_LOG_NAME_STEM=6_0_eco ECO_SPEF_DIR=$(call eco_out,$*,$(ECO_FROM))/parasitics CORNERS="$(ECO_SCENES)"
+		RUN_LOG_NAME_STEM=6_0_eco ECO_SPEF_DIR=$(call eco_out,$*,$(ECO_FROM))/parasitics CORNERS="$(or $(ECO_SCENES),$(ECO_SCENES_$*))"
 	$(call flow_make,$*) FLOW_VARIANT=$(ECO_TO) do-6_report do-gds
 
 # LAYOUT PICTURES

@@ -91,6 +91,47 @@ and hold under both revisions (``runs/excerpts/eco3l_top_trial.txt``). Sign-off 
 and +0.060 ns under 0.1.4. The margin under 0.1.3 fell from +0.139 to
 +0.093 ns, as the round traded it for the 0.1.4 corner.
 
+A buffer after the last gate
+----------------------------
+
+Trial eco4b ran the round once more on R48's partition layout with a trial
+step that put an ``sg13g2_buf_4`` after each gate at its largest size that
+drove over 80 fF on a failing path (three gates, ``_65930_`` among them).
+The legalizer set the buffer down away from the gate in the full rows, so
+that ``_65930_`` still drove 57.5 fF and the buffer 114.9 fF, and the two
+together took 0.68 ns where the gate alone had taken 0.64 ns. Sign-off
+read -0.557 ns at ``clean_data[12]``, and the level check -0.839 ns under
+0.1.4 (``runs/excerpts/eco4b_partition_trial.txt``). The step was not
+kept.
+
+Rounds from the base layout
+---------------------------
+
+The release flow runs the partition's three rounds from its base layout,
+not a fourth on its closed one, so the rounds ran again from R48's base
+layout in copies of R48's build, with the ECO of the release 1.1 line:
+
+* r48p: four scenes, with the legalisation of eco4m. Sign-off read
+  -0.894 ns at ``clean_data[14]``, behind ``_65912_``, which the
+  legalisation had given back its ``sg13g2_nand2_1`` and which drove
+  77.5 fF in 0.69 ns. The same step had given ``_67984_`` back its
+  ``sg13g2_mux2_1`` (306.8 fF, limit 300) and a clock pad back its
+  ``sg13g2_buf_1`` (263 ps of slew at ``port[0]`` at typical, limit 150)
+  (``runs/excerpts/r48p_partition_chain.txt``).
+* r48q: four scenes, with R48's legalisation. Sign-off read -0.987 ns at
+  ``clean_data[12]``, whose last gate ``_65930_`` drove 169.2 fF in
+  0.66 ns, and the level check -1.26 ns under 0.1.4
+  (``runs/excerpts/r48q_partition_chain.txt``).
+* r48r: the two scenes of 0.1.3 alone, with R48's legalisation. Every
+  round's first and last readings equal R48's, and sign-off read +0.140 ns
+  of setup and +0.099 ns of hold, R48's figures, with the level check at
+  -0.150 ns under 0.1.4 (``runs/excerpts/r48r_partition_chain.txt``).
+
+So the repairs against the 0.1.4 corners, not the other changes of the
+line, cost the partition its setup margin, and the legalisation of eco4m
+is taken out again. The partition's rounds repair against one revision,
+and the top's against both.
+
 Floorplan
 ---------
 
@@ -140,29 +181,32 @@ What remains
 ------------
 
 The top closes under both revisions with the four scenes (trial eco3l),
-at 0.046 ns less margin under 0.1.3. The partition does not. Every round on
-its closed layout reroutes hundreds of nets through the full rows above and
-in the port band, and the detours cost more than sizing gains there. The
+at 0.046 ns less margin under 0.1.3. The partition does not, after three
+different attempts: one round with both revisions' scenes on its closed
+layout (eco4l to eco4n), a buffer after each heavy last gate (eco4b), and
+the three rounds from the base layout with both revisions' scenes (r48p,
+r48q). Each reroutes hundreds of nets through the full rows above and in
+the port band, and the detours cost more than the sizing gains there. The
 paths that remain end in the output registers ``clean_data[*]`` of the
 band, whose last gate drives about 160 fF over a detour, and
-``sg13g2_nand2_2`` has no larger size. Sizing alone does not recover
-the 0.15 ns. The margin is lost to the port band's congestion, which a
-partition run with fewer hold delay cells in the band, or with its output
-registers' drivers placed in it, would have to win back; no such run was
-made. R48 stays the release, signed off under 0.1.3.
+``sg13g2_nand2_2`` has no larger size. The margin is lost to the port
+band's congestion, which a partition run with fewer hold delay cells in
+the band, or with its output registers' drivers placed in it, would have
+to win back; no such run was made. The partition's miss of 0.150 ns under
+0.1.4 stands in ``signoff/pending`` with this cause.
 
 Not run
 -------
 
 No trial was signed off whole. Sign-off ran its parasitics, slack, clocks,
-electrical and antenna groups on each trial layout, and the level check its
-``func`` sessions on the partition trials. The flat run under both
-revisions ran on trial eco3l with R48's partition
-(``runs/excerpts/eco3l_flat_timing.txt``: top +0.092 and +0.022 ns, the
-partition copies as R48's). The top's fourth round was not run, no round
-was run from the base layouts, and no whole ``make signoff`` was run with
-the four scenes, so how the release flow's rounds fare with them from the
-base layouts is not known. The partition's views under 0.1.4, which the top's
-scenes and its level check read, were made with a scratch copy of
+electrical and antenna groups on each trial layout (on r48p to r48r and
+eco4b without antenna), and the level check its ``func`` sessions on the
+partition trials but r48p. The flat run under both revisions ran on trial
+eco3l with R48's partition (``runs/excerpts/eco3l_flat_timing.txt``: top
++0.092 and +0.022 ns, the partition copies as R48's). The top's rounds
+were not run from its base layout with the four scenes, and no whole
+``make signoff`` was run with them, so how the top's rounds fare from its
+base layout, on the partition views of release 1.1, is not known. The
+partition's views under 0.1.4 for eco3l were made with a scratch copy of
 ``flow/common/timing_view.tcl`` that writes them under the ``_lib014``
 names.

@@ -736,3 +736,47 @@ cells only, without the SRAMs.
      - not read
      - not read
      - ``r48_liberty_014.rst``
+   * - eco4b
+     - 8b4bbcf with a trial step, not kept
+     - partition
+     - one ECO round on R48's partition layout with both revisions' scenes and a buffer after each gate at its largest size driving over 80 fF on a failing path (3 buffers); the legalizer set the buffer apart from the gate, and the two took 0.68 ns where the gate alone took 0.64 ns; -0.839 ns under 0.1.4 (level check); capacitance 302.2 fF (limit 300)
+     - -0.557
+     - -2.548
+     - +0.110
+     - n/a
+     - not read
+     - not read
+     - ``r48_liberty_014.rst``
+   * - r48p
+     - 8b4bbcf (trial)
+     - partition
+     - the three ECO rounds again from R48's base layout with both revisions' scenes and eco4m's legalisation, which gave a nand2 and a mux2 back their smaller size and a clock pad its buf_1; slack, electrical (306.8 fF) and clocks (263 ps at port[0]) failed
+     - -0.894
+     - -2.696
+     - +0.109
+     - n/a
+     - not read
+     - not read
+     - ``r48_liberty_014.rst``
+   * - r48q
+     - 8b4bbcf with R48's legalisation (trial)
+     - partition
+     - the three ECO rounds again from R48's base layout with both revisions' scenes and R48's legalisation; slack failed at clean_data[12], whose last gate drove 169.2 fF; -1.26 ns under 0.1.4 (level check)
+     - -0.987
+     - -8.915
+     - +0.109
+     - n/a
+     - not read
+     - not read
+     - ``r48_liberty_014.rst``
+   * - r48r
+     - 8b4bbcf with R48's legalisation and the scenes of 0.1.3 alone (trial)
+     - partition
+     - the three ECO rounds again from R48's base layout with the scenes of 0.1.3 alone: every round's readings and sign-off's parasitics, slack, electrical and clocks groups as R48's; -0.150 ns under 0.1.4 (level check)
+     - +0.140
+     - 0
+     - +0.099
+     - n/a
+     - not read
+     - not read
+     - ``r48_liberty_014.rst``

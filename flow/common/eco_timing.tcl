@@ -19,9 +19,9 @@ if {![info exists ::env(ECO_SPEF_DIR)] || $::env(ECO_SPEF_DIR) eq ""} {
 # longer names can pass 1% (run R42's first round: 496 of 49,194 after its
 # setup repair); those keep their estimates, so only the first read is held
 # to the limit.
-# The round's scenes are the slow and fast corners of both standard-cell
-# revisions (flow/flow.mk, ECO_SCENES), and a scene such as slow_lib014
-# reads the SPEF of its corner, the name before the underscore.
+# The round's scenes are the slow and fast corners of one or both
+# standard-cell revisions (flow/flow.mk, ECO_SCENES), and a scene such as
+# slow_lib014 reads the SPEF of its corner, the name before the underscore.
 proc spef_corner {scene} {
   return [lindex [split $scene _] 0]
 }
@@ -928,53 +928,17 @@ if {[info exists ::env(PORT_DIODE)]} {
 }
 
 # LEGALISATION
-# Only new and resized cells move, so that every other wire stays valid. A
-# cell of unchanged master and place is locked even where its nets changed:
-# in trial eco4l the legalizer shifted such cells above the port band by up
-# to 86 um (_65940_ by 80.8 um), and sign-off then read their rerouted nets
-# at up to 187 fF and the partition at -1.49 ns.
+# Only new and resized cells move, so that every other wire stays valid.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} continue
-  lassign [dict get $before $name] master location
-  if {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]} continue
+  if {[dict get $before $name] ne [cell_state $inst]} continue
   if {[$inst getPlacementStatus] ne "PLACED"} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
 detailed_placement
-
-# A resized cell that the legalizer set down more than ECO_RESIZE_REACH
-# (10 um) from its place takes its old size and place back, since its
-# rerouted nets would cost more than the size gained.
-set reach [ord::microns_to_dbu [expr {[info exists ::env(ECO_RESIZE_REACH)] ? $::env(ECO_RESIZE_REACH) : 10}]]
-set reverted {}
-dict for {name state} $before {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} continue
-  lassign $state master location
-  if {$master eq [[$inst getMaster] getName]} continue
-  lassign $location x y
-  lassign [$inst getLocation] new_x new_y
-  if {abs($new_x - $x) + abs($new_y - $y) <= $reach} continue
-  utl::info FLW 933 [format "%s: set down %.1f um off as %s, back to %s." $name \
-    [ord::dbu_to_microns [expr {abs($new_x - $x) + abs($new_y - $y)}]] [[$inst getMaster] getName] $master]
-  replace_cell [sta::find_instance $name] $master
-  $inst setLocation $x $y
-  lappend reverted $inst
-}
-if {[llength $reverted]} {
-  set held {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED" || $inst in $reverted} continue
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-  detailed_placement
-  foreach inst $held { $inst setPlacementStatus PLACED }
-}
-utl::info FLW 934 "Resized cells given back their old size and place: [llength $reverted]."
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement
 

@@ -29,7 +29,7 @@ export FAST_LIB_FILES = $(call stdcell_lib,$(LIBERTY_REVISION),FAST) $(ADDITIONA
 export TYP_LIB_FILES = $(call stdcell_lib,$(LIBERTY_REVISION),TYP) $(ADDITIONAL_TYP_LIBS)
 
 # ECO SCENES
-# The timing ECO repairs against both revisions' slow and fast corners
+# The top's timing ECO repairs against both revisions' slow and fast corners
 # (flow/flow.mk, ECO_SCENES), the other revision's as scenes of their own.
 export SLOW_LIB013_LIB_FILES = $(call stdcell_lib,0.1.3,SLOW) $(call level_libs,SLOW,$(VIEW_SUFFIX_0.1.3))
 export FAST_LIB013_LIB_FILES = $(call stdcell_lib,0.1.3,FAST) $(call level_libs,FAST,$(VIEW_SUFFIX_0.1.3))

@@ -159,12 +159,20 @@ Open, each in `signoff/pending` or listed here with its figure:
   | flat, top | +0.139 ns | -0.035 ns | +0.046 ns | +0.047 ns |
 
   So the block, signed off on 0.1.3, misses setup if timed with 0.1.4, and
-  the chip must be timed with 0.1.3. The ECO rounds now repair against
-  both revisions' corners. A trial of the top's third round with them
+  the chip must be timed with 0.1.3. The top's ECO rounds now repair
+  against both revisions' corners, and a trial of its third round with them
   (eco3l) meets both (+0.093 ns under 0.1.3 at sign-off, +0.023 ns under
-  0.1.4); the partition's three trials did not close, the best at
-  -0.203 ns under 0.1.3 and -0.480 ns under 0.1.4, since every round
-  reroutes nets through the full port band (`runs/r48_liberty_014.rst`).
+  0.1.4). The partition's do not: three different attempts missed, each
+  worse under 0.1.3 than R48 (`runs/r48_liberty_014.rst`). One round with
+  both revisions' scenes on R48's layout read -1.492 to -0.203 ns (trials
+  eco4l to eco4n), a buffer after each heavy last gate at its largest size
+  -0.557 ns (eco4b), and the three rounds again from the base layout with
+  both revisions' scenes -0.894 ns and -0.987 ns (r48p, r48q), where the
+  same rounds with one revision's scenes gave R48's +0.140 ns again
+  (r48r). Every repair against 0.1.4 reroutes nets through the full port
+  band into the output registers `clean_data[*]`. The partition's miss of
+  0.150 ns under 0.1.4 therefore stands in `signoff/pending`
+  (`timing-lib014`), and its rounds repair against one revision.
 - **Timing models against the layout.** The models of both levels are
   made on sign-off's extraction of each corner and are held, arc by arc at
   every corner, to their level's own timing with OCV (`runs/r48_views.rst`,
@@ -213,13 +221,14 @@ this README are still R48's. What changes since 1.0:
 - Both LEF abstracts carry each signal pin's antenna figures, measured on
   the level's layout (`make pin-antennas`).
 - `LIBERTY_REVISION` chooses the standard-cell Liberty (0.1.3 by default,
-  or the kit's 0.1.4). The ECO rounds repair against the slow and fast
-  corners of both, and `make timing-lib014` checks both levels alone and
-  flat under 0.1.4. The hand-off views say which revision made them.
+  or the kit's 0.1.4). The top's ECO rounds repair against the slow and
+  fast corners of both, and `make timing-lib014` checks both levels alone
+  and flat under 0.1.4. The hand-off views say which revision made them.
+  The partition misses setup by 0.150 ns under 0.1.4 (`signoff/pending`).
 - The ECO's repairs keep the placement estimates and no longer reach the
   global router, which cured the crash of the top's fourth round on R48's
-  layout, and the ECO's legalisation keeps every cell of unchanged master
-  and place where it stands.
+  layout. With them the partition's rounds from R48's base layout gave
+  R48's layout again (+0.140 ns, trial r48r).
 - `make signoff` runs the partition's sign-off beside the top's flow and,
   with `--record`, the release bars at both levels.
 
