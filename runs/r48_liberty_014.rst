@@ -132,6 +132,16 @@ line, cost the partition its setup margin, and the legalisation of eco4m
 is taken out again. The partition's rounds repair against one revision,
 and the top's against both.
 
+Trial eco3v then ran the top's third round again from R48's ``eco2`` with
+both revisions' scenes, on partition views of this line made from r48r's
+partition. Sign-off read +0.068 ns of setup and +0.111 ns of hold, and the
+level check -0.002 ns under 0.1.4. Its electrical group failed on
+``hold8155/X`` at 300.8 fF (limit 300), a hold buffer of R48's earlier
+rounds that drives a partition input, whose pin capacitance the new slow
+model raises by 12%; the top's fourth round reads such a pin from sign-off's
+extraction and sizes its driver, and no fourth round was run on eco3v
+(``runs/excerpts/eco3v_top_trial.txt``).
+
 Floorplan
 ---------
 

@@ -780,3 +780,14 @@ cells only, without the SRAMs.
      - not read
      - not read
      - ``r48_liberty_014.rst``
+   * - eco3v
+     - b2b7d9f (trial)
+     - top
+     - the top's third ECO round again from R48's eco2 with both revisions' scenes, on the release 1.1 partition views of trial r48r's partition; electrical failed on hold8155/X at 300.8 fF (limit 300), a hold buffer of R48's earlier rounds at a partition input; -0.002 ns under 0.1.4 (level check)
+     - +0.068
+     - 0
+     - +0.111
+     - n/a
+     - not read
+     - not read
+     - ``r48_liberty_014.rst``
