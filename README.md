@@ -188,7 +188,10 @@ Open, each in `signoff/pending` or listed here with its figure:
   of the top fails on them until the top is repaired against these models,
   which the next whole run does from its floorplan on. The item is kept
   here and not in `signoff/pending`, because sign-off fails a pending row
-  under which nothing fails, and that run is to pass.
+  under which nothing fails, and that run is to pass. The top's third
+  round, run again from R48's second on these models, left one pin over:
+  a hold buffer of the earlier rounds at 300.8 fF (trial eco3v,
+  `runs/r48_liberty_014.rst`), which a fourth round would read and size.
 - Timing-driven global placement stops with `RSZ-2008` in the placer's own
   repair (run R22), so the partition is placed without it.
 - The assertions arm in a reset's second cycle, and a two-cycle random
