@@ -7,10 +7,12 @@ sees only the top's ports (:doc:`interface`), its abstract and its timing
 model. These notes give what the chip team must provide and what it can
 rely on.
 
-Every figure below is from run R48, the release run of release 1.0: one
-``make signoff`` on a clean checkout of commit e3f7307
-(``runs/r48_release.rst``). Both levels end ``SIGNOFF PASS``, and
-``signoff run --release`` passes at both levels on the same results. The
+Every figure below is from run R49, the release run of release 1.1: one
+``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit
+7ebf33a (``runs/r49_release.rst``). Both levels end ``SIGNOFF PASS``, and
+``signoff run --release`` passes at both levels on the same results.
+Release 1.0 (run R48, commit e3f7307) is described in
+``runs/r48_release.rst``. The
 items that stay open are listed at the end (Open items). Figures that rest
 on an abstract or a timing model rather than on the layout are marked as
 estimates.
@@ -45,13 +47,13 @@ Antennas
 The hand-off abstract gives every signal pin its antenna figures, measured
 on the top's final layout (:doc:`verification`, Pin antennas of the
 abstracts). Each input has the gate area that its net reaches inside the
-macro (0.1092 to 1.4508 um2 in R48), and each output the diffusion of its
-driver (0.7086 um2). 142 of the 161 drivers join their pin only through a
+macro (0.1092 to 1.4508 um2 in R49), and each output the diffusion of its
+driver (0.7086 um2). 141 of the 161 drivers join their pin only through a
 higher layer, so the chip should protect the gates that an output drives as
 if the driver were not there. An input also has the diffusion of the macro's
-own diodes on its net where they join no later than its gate (66 inputs,
-2.0154 to 6.0462 um2). Every pin lists the metal and cut area of its net
-inside the macro, by layer (2.17 to 436.90 um2 of metal a pin). The chip's
+own diodes on its net where they join no later than its gate (68 inputs,
+2.0154 to 4.0308 um2). Every pin lists the metal and cut area of its net
+inside the macro, by layer (2.26 to 427.97 um2 of metal a pin). The chip's
 own check must add that wire to the chip's wire on the same net. Each figure
 is one value per pin, so a check that needs the layer at which a diode joins
 must read the GDS. These figures stand in the abstract from release 1.1 on.
@@ -72,19 +74,21 @@ netlists and sign-off's SPEF of both levels); flat timing runs at slow and
 fast only.
 
 ==================================================  =========  =========  =========
-insertion delay from ``clk`` (ns), R48              slow       typical    fast
+insertion delay from ``clk`` (ns), R49              slow       typical    fast
 ==================================================  =========  =========  =========
-top's registers, mean (sign-off)                    4.156      2.749      1.934
+top's registers, mean (sign-off)                    4.116      2.736      1.935
 partition's registers from its own pin, mean        1.764      1.154      0.810
-every sink, latest (flat)                           4.685      not run    2.288
-every sink, earliest (flat)                         3.708      not run    1.751
-skew over every sink (flat)                         0.586      not run    0.353
+every sink, latest (flat)                           4.769      not run    2.336
+every sink, earliest (flat)                         3.697      not run    1.719
+skew over every sink (flat)                         0.683      not run    0.436
 ==================================================  =========  =========  =========
 
 The limits are 5.1 ns of insertion and 0.7 ns of skew, and both are met at
-both corners. The chip's tree balances against the top's mean of 4.156 ns
-at slow (1.934 ns at fast); the block's own sinks spread from 0.45 ns before
-to 0.53 ns after it at slow.
+both corners. The chip's tree balances against the top's mean of 4.116 ns
+at slow (1.935 ns at fast); the block's own sinks spread from 0.42 ns before
+to 0.65 ns after it at slow. The flat figures are under the standard-cell
+Liberty 0.1.3; under 0.1.4 the latest sink is 4.809 ns and the skew
+0.694 ns at slow.
 
 Reset and initialisation
 ------------------------
@@ -118,8 +122,8 @@ Inputs are driven as by ``sg13g2_buf_4``, and every output drives 10 fF.
 Setup uncertainty is 0.26 ns and hold uncertainty 50 ps, with 5% OCV on
 cells and nets. Every output comes straight from a flop, and no path runs
 from an input to an output. The top meets these budgets in its own sign-off
-with +0.139 ns of setup slack at slow and +0.089 ns of hold slack at fast
-(R48).
+with +0.393 ns of setup slack at slow and +0.104 ns of hold slack at fast
+(R49).
 
 Link behaviour
 --------------
@@ -152,7 +156,7 @@ bits       chains of                  flops per chain         flops
 =========  =========================  ======================  ================
 
 Lengths are traced from the routed netlists, and a random pattern shifted
-through every chain returns intact (R48, ``make scan-shift``). The
+through every chain returns intact (R49, ``make scan-shift``). The
 chains are stitched by location after placement. Each takes an equal share of
 its level's flops from west to east, in upright lanes run north and south in
 turn, so every chain starts and ends at the south edge. The order of the
@@ -177,14 +181,14 @@ pins, since the drops add.
 ==========================  ==========  ============  ==========================
 level                       share       measured      run
 ==========================  ==========  ============  ==========================
-top                         1.0%        0.116%        R48 sign-off, estimate:
-                                        (1.39 mV)     partitions by their models
-partition                   2.0%        0.098%        R48 sign-off
+top                         1.0%        0.119%        R49 sign-off, estimate:
+                                        (1.43 mV)     partitions by their models
+partition                   2.0%        0.098%        R49 sign-off
                                         (1.18 mV)
 ==========================  ==========  ============  ==========================
 
-Sign-off puts the power at 90.90 mW on the bench's workload at 115 MHz
-(R48), 75.93 mW of it in the partitions and the SRAM, taken from their
+Sign-off puts the power at 90.70 mW on the bench's workload at 115 MHz
+(R49), 75.93 mW of it in the partitions and the SRAM, taken from their
 timing models and the partition's own run (18.98 mW each), so this figure
 is an estimate too.
 
@@ -245,7 +249,7 @@ nets (without ``-cell_check``), an ``sg13g2_buf_4`` driving every input and
 One table serves both the latest and the earliest clock to output, so an
 output whose two bounds call for different shifts gets the latest one's
 where that leaves the earliest pessimistic, and else the value midway
-between them. On R48 that left at most 0.1 ps of optimism.
+between them. On R49 that left at most 0.2 ps of optimism.
 
 The SDC files read alone. Their port budgets count from the register clock
 pin nearest the mean clock arrival at the level's registers, as sign-off's
@@ -255,31 +259,34 @@ names (``slow``, ``typ`` or ``fast``, set before the file is read). The
 flow's own SDC files still take the pin from ``at_mean_arrival``.
 
 The flow and sign-off time the standard cells with the flow platform's
-Liberty (revision 0.1.3), and every view here is made with it. The kit's
+Liberty (revision 0.1.3), and every view here is made with it; the
+partition's views are also written under 0.1.4, for the top's own timing. The kit's
 own copy (0.1.4) changes a few timing tables by under 1% and opens the
 range of every input pin's capacitance, by 5 to 25% for most cells
-(``runs/liberty_revisions.rst``). R48's layouts read as follows under both
-revisions, in ``func`` with setup at slow and hold at fast (``make
-level-timing-LEVEL`` and ``make flat-timing``, with ``LIBERTY_REVISION``;
-``runs/excerpts/r48_timing_lib014.txt``):
+(``runs/liberty_revisions.rst``). R49's layouts read as follows under both
+revisions, in ``func`` with setup at slow and hold at fast (sign-off under
+0.1.3 for each level alone; ``make level-timing-LEVEL`` under 0.1.4 and
+``make flat-timing`` under both, with ``LIBERTY_REVISION``;
+``runs/excerpts/r49_flat_timing.txt``, ``runs/excerpts/r49_timing_lib014.txt``):
 
 ============================  ============  ============  ============  ============
-R48                           setup, 0.1.3  setup, 0.1.4  hold, 0.1.3   hold, 0.1.4
+R49                           setup, 0.1.3  setup, 0.1.4  hold, 0.1.3   hold, 0.1.4
 ============================  ============  ============  ============  ============
 partition alone               +0.140 ns     -0.150 ns     +0.099 ns     +0.071 ns
-top alone (partition views)   +0.139 ns     -0.034 ns     +0.088 ns     +0.036 ns
+top alone (partition views)   +0.393 ns     +0.211 ns     +0.104 ns     +0.067 ns
 flat, every partition copy    +0.140 ns     -0.150 ns     +0.099 ns     +0.071 ns
-flat, the top's own paths     +0.139 ns     -0.035 ns     +0.046 ns     +0.047 ns
+flat, the top's own paths     +0.393 ns     +0.210 ns     +0.010 ns     +0.009 ns
 ============================  ============  ============  ============  ============
 
-Flat insertion delay and skew at slow are 4.685 and 0.586 ns under 0.1.3 and
-4.723 and 0.598 ns under 0.1.4, within 5.1 and 0.7 ns. The chip must time
-release 1.0 with revision 0.1.3. With 0.1.4 the partition misses setup by
-0.150 ns (``u_update.units[0].u_scaler_re.result[2]`` to
-``u_update.entries[0].diagonal_value[13]``) and the top by 0.035 ns. Timing
-views written under 0.1.4 carry the suffix ``_lib014``
-(``port_canceller_slow_lib014.lib`` and so on). The trials of closing both
-levels under both revisions are in ``runs/r48_liberty_014.rst``.
+Flat insertion delay and skew at slow are 4.769 and 0.683 ns under 0.1.3 and
+4.809 and 0.694 ns under 0.1.4, within 5.1 and 0.7 ns. The chip must time
+release 1.1 with revision 0.1.3. With 0.1.4 the partition, and so every
+copy in the flat run, misses setup by 0.150 ns
+(``u_update.units[0].u_scaler_re.result[2]`` to
+``u_update.entries[0].diagonal_value[13]``); the top's own paths meet it.
+Timing views written under 0.1.4 carry the suffix ``_lib014``
+(``port_canceller_slow_lib014.lib`` and so on). The trials of closing the
+partition under both revisions are in ``runs/r48_liberty_014.rst``.
 
 Read-back
 ~~~~~~~~~
@@ -289,8 +296,8 @@ writes ``build/handoff/readback.txt``, with the messages of each load counted
 by code. It fails on an error, an unlinked cell, a LEF and Liberty pin list
 that differ, a loaded net without parasitics, a ``check_setup`` finding, a
 slack more than 2 ps from sign-off's, a model arc out of its bounds or a line
-that it cannot place. On the views of R48, made again for release 1.1
-(``runs/r48_views.rst``, ``runs/excerpts/r48_handoff_bounds.txt``):
+that it cannot place. On the views of R49
+(``runs/excerpts/r49_handoff_readback.txt``):
 
 - OpenROAD links both netlists with every instance on a LEF master and a
   Liberty cell at all three corners, and a netlist of one ``straiten_nc``
@@ -298,11 +305,11 @@ that it cannot place. On the views of R48, made again for release 1.1
   warnings are ``STA-1140``, once for each further corner's Liberty of a
   macro.
 - OpenSTA reads every SPEF with no loaded net left out (133 partition and
-  55 top nets without load are not annotated), and ``check_setup`` is clean
+  54 top nets without load are not annotated), and ``check_setup`` is clean
   in both modes at all three corners. The hand-off SDC files read with no
   other file (a session fails on any file that an SDC sources), and their
-  worst setup and hold slacks equal sign-off's to 0.1 ps in both modes at
-  all three corners, at both levels.
+  worst setup and hold slacks equal sign-off's to 0.1 ps (0.0 ps on R49) in
+  both modes at all three corners, at both levels.
 - KLayout finds one top cell in each GDS, four placements of
   ``port_canceller`` in the top, and that cell equal to the partition's own
   GDS in outline, instances and shapes by layer.
@@ -311,7 +318,7 @@ that it cannot place. On the views of R48, made again for release 1.1
 three faults: the top's slow model with the hold of ``eq_type`` made 10 ps
 optimistic, the partition's func SDC sourcing ``sdc.tcl``, and one sign-off
 slack moved by 3 ps. It passes only if each fault fails the read-back and
-nothing else does, which it did on R48's views.
+nothing else does, which it did on R49's views.
 
 Timing models against the layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -335,15 +342,15 @@ level      corner  arcs   worst optimism (ps)              worst         pin cap
 partition  slow    1,428  0.1, ``clean_data[26]``          0.0           0.05 fF
 partition  typ     1,428  0.1, ``clean_data[17]``          0.0           0.05 fF
 partition  fast    1,428  0.0                              0.0           0.05 fF
-top        slow    1,296  0.2, ``out_data[59]``            0.0           0.05 fF
-top        typ     1,296  0.1, ``out_data[110]``           0.0           0.05 fF
-top        fast    1,296  0.1, ``out_data[1]``             0.0           0.05 fF
+top        slow    1,296  0.2, ``out_data[88]``            0.0           0.05 fF
+top        typ     1,296  0.1, ``out_data[43]``            0.0           0.05 fF
+top        fast    1,296  0.0                              0.0           0.05 fF
 =========  ======  =====  ===============================  ============  =========
 
 The worst optimism falls on clock-to-output arcs, where the two bounds
 call for shifts a few tenths of a ps apart. The output slew tables are not
-moved, and read up to 8.3% faster than the layout (``eq_ready`` falling,
-290.1 against 316.5 ps at fast). The partition's
+moved, and read up to 8.0% faster than the layout (``eq_ready`` falling,
+289.9 against 315.1 ps at fast). The partition's
 ``bc_symbol``, which the partition does not read, has no arc in either.
 R48's release 1.0 models, against the same own timing, were up to 1.39 ns
 optimistic at the partition's input setup (``scan_en``), 0.39 ns at its
@@ -353,23 +360,21 @@ input hold and 0.22 ns at its latest clock to output, and at the top up to
 Open items
 ----------
 
-Run R48's open items:
+Run R49's open items:
 
 - The top's DRC left out the kit's extra rule set, which does not finish on
   the merged GDS, as the sign-off command allows above 10,000 cells.
   ``make drc-extra`` stands in for its minimum-area rules and runs the
-  kit's back-end tables (see the README and :doc:`verification`).
+  kit's back-end tables, which mark Metal1 pin shapes off the 5 nm grid
+  inside the kit's SRAM cells (see the README and :doc:`verification`).
 - The standard cells are timed with the flow platform's Liberty (0.1.3), as
-  above. Under the kit's 0.1.4 the partition misses setup by 0.150 ns and
-  the top by 0.035 ns.
-- The top's electrical check fails at slow with the new partition models,
-  on three spine bank registers that drive 303.0 to 314.1 fF against 300
-  fF (``runs/r48_views.rst``). R48's top was repaired against the
-  partition's typical pin capacitances.
-- The top's last ECO round crashed in OpenROAD, so the top's layout is its
-  third round's; sign-off passes on it. The ECO's scripts have been mended
-  since, and the round ran through on a copy of that layout, but no release
-  has been made with it yet.
+  above. Under the kit's 0.1.4 the partition misses setup by 0.150 ns, and
+  so does every copy in the flat run; the top's own paths meet it.
+- Two flat figures are met with little to spare: the skew over every sink
+  under 0.1.4 (0.694 ns against 0.7) and the hold of the top's output
+  ``out_data[99]`` at fast (+0.010 ns under 0.1.3, +0.009 ns under 0.1.4),
+  against the output budget above. Sign-off, which times the top with the
+  partition's models, reads +0.104 ns as the top's worst hold.
 
 Partition integrator
 --------------------
@@ -419,20 +424,20 @@ scan in                           ``shift``    18.0 / 0.0 ns           18.0 / -0
 scan out                          ``shift``    22.0 / 0.0 ns           22.0 / -0.1 ns
 ================================  ===========  ======================  ======================
 
-Flat timing of R48 in the four contexts, worst slack in ``func``
-(``make flat-timing``, ``runs/excerpts/r48_flat_timing.txt``):
+Flat timing of R49 in the four contexts, worst slack in ``func``, under
+0.1.3 (``make flat-timing``, ``runs/excerpts/r49_flat_timing.txt``):
 
 =========  ===========  ==========  ===========  ==========
 context    setup, slow  hold, slow  setup, fast  hold, fast
 =========  ===========  ==========  ===========  ==========
-u_port0    +0.140 ns    +0.268 ns   +3.301 ns    +0.099 ns
-u_port1    +0.140       +0.268      +3.299       +0.099
-u_port2    +0.140       +0.268      +3.302       +0.099
-u_port3    +0.140       +0.268      +3.281       +0.099
-top        +0.139       +0.327      +3.155       +0.046
+u_port0    +0.140 ns    +0.268 ns   +3.310 ns    +0.099 ns
+u_port1    +0.140       +0.268      +3.309       +0.099
+u_port2    +0.140       +0.268      +3.307       +0.099
+u_port3    +0.140       +0.268      +3.286       +0.099
+top        +0.393       +0.343      +3.255       +0.010
 =========  ===========  ==========  ===========  ==========
 
-In ``shift`` every context has at least 17.32 ns of setup slack at slow and
-+0.046 ns of hold slack at fast. ``make flat-budgets`` finds every
-partition port inside the revised budgets, with at least 0.263 ns to spare
-(``runs/excerpts/r48_flat_budgets.txt``).
+In ``shift`` every context has at least 17.29 ns of setup slack at slow and
++0.010 ns of hold slack at fast. ``make flat-budgets`` finds every
+partition port inside the revised budgets, with at least 0.116 ns to spare
+(``u_port3/init_busy``, ``runs/excerpts/r49_flat_budgets.txt``).

@@ -347,10 +347,10 @@ that decided each part, are in :doc:`physical`.
   pins within 0.1 ns of each other; 2.3 ns from a partition pin to its
   latest sink; a window of 0.45 ns inside the partition, which the top's
   own registers share; 4.8 ns of insertion, 0.3 ns under the limit of 5.1,
-  and 0.7 ns of skew over every flop and SRAM. The closure run R48 measured
-  4.685 ns of insertion and 0.586 ns of skew at slow, and 0.353 ns
-  of skew at fast (``make flat-timing``; R45: 4.707, 0.608 and
-  0.325 ns).
+  and 0.7 ns of skew over every flop and SRAM. The release run R49
+  measured 4.769 ns of insertion and 0.683 ns of skew at slow, and
+  0.436 ns of skew at fast (``make flat-timing``; R48: 4.685, 0.586 and
+  0.353 ns; R45: 4.707, 0.608 and 0.325 ns).
 
 RTL freeze
 ----------
@@ -376,9 +376,9 @@ quantity                       value                   run
 =============================  ======================  ====================
 partition outline              1,422.72 x 1,674.54 um  ``flow/outline.mk``
 die outline                    5,861.28 x 1,954.54 um  ``flow/outline.mk``
-partition cell area            644,589 um2             R48
-partition utilization          53.70%                  R48
-top cell area, own cells       496,271 um2             R48
+partition cell area            644,589 um2             R49 (as R48)
+partition utilization          53.70%                  R49 (as R48)
+top cell area, own cells       496,313 um2             R49 (R48: 496,271)
 =============================  ======================  ====================
 
 The top's figure counts its standard cells without fill, the partitions and

@@ -791,3 +791,14 @@ cells only, without the SRAMs.
      - not read
      - not read
      - ``r48_liberty_014.rst``
+   * - R49
+     - 7ebf33a
+     - both
+     - the release run of release 1.1: one make signoff SIGNOFF_FLAGS=--record on a clean checkout with the locked limits beside it, 3 h 22 min; the partition's layout is R48's again; the top built on the release 1.1 partition views with ECO rounds against both standard-cell revisions, all four rounds ran through; partition SIGNOFF PASS, top SIGNOFF PASS, lock compared at both; signoff run --release passes at both levels; hand-off, pin antennas, read-back (every port arc at most 0.2 ps optimistic, 0.0 ps pessimistic) and its self-test, flat timing (insertion 4.769 ns, skew 0.683 ns at slow), flat budgets, scan shift, layout checks, strict antenna deck and four-state check pass; make timing-lib014 fails on the partition's -0.150 ns under 0.1.4 (signoff/pending), the top meets 0.1.4 alone (+0.211 ns) and flat (+0.210 ns)
+     - +0.140, +0.393
+     - 0, 0
+     - +0.099, +0.104
+     - 346, 15 (cleared by the detailed routers)
+     - 0, 0 (main rules)
+     - 644,589, 496,313
+     - ``r49_release.rst``
