@@ -194,6 +194,50 @@ Second review
        ``bc_mute``.
      - Model test ``test_muted_victim_keeps_state``; bench run ``muted``.
 
+Pipeline change of release 1.2
+------------------------------
+
+These cases were worked through the schedules and the package offsets while
+the two register stages of release 1.2 were added (:doc:`plan`, RTL
+freeze). Each is covered by a check that runs in CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - P1
+     - With the step register, a rank-one entry is loaded at the end of its
+       RANK slot + 5 instead of + 4. In the two-unit schedule of release 1.1
+       UPPER (0, 1) in slot 46 read ``A[0][1]`` in cycle 45, the cycle of its
+       load after RANK (0, 1) in slot 40, so it took the previous tone's
+       entry. In the three-unit schedule DIAGONAL (0, 1) in slot 44 read
+       ``A[1][1]`` from RANK (1, 1) in slot 38 one cycle early in the same way.
+     - high
+     - The DIAGONAL and UPPER slots of both schedules moved (the two-unit
+       write-back from cycle 55 to 56). The update engine counts at
+       elaboration every entry read that falls before its tone's load or
+       after the next tone's, and stops on any.
+     - ``make formal``: ``entry_hazards`` and its self-test on a copy whose
+       last UPPER slot comes two cycles early; bench passes at ``NUM_CMAC``
+       of 1, 2 and 3.
+   * - P2
+     - A cleaned tone now reaches the merge registers a cycle later. With the
+       response delay left at 15 cycles, a read-back accepted one cycle after
+       a tone would reach the merge in the same cycle as that tone.
+     - high
+     - The response delay of the output merge and the engine's error cycle
+       follow ``OUT_CYCLE`` and ``CLEAN_CYCLE`` of ``straiten_pkg``, which
+       moved to 16 and 14 together.
+     - Bench run ``fifo``, whose tone and register reads fall between
+       tones, against the output merge's assertion that a tone and a
+       response are never due in one cycle; ``latency_cycles`` 16 against 18
+       in the ``workload`` run.
+
 Found during verification
 -------------------------
 

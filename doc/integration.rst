@@ -133,7 +133,7 @@ Link behaviour
 - With ``NUM_CMAC = 1`` a tone beat is accepted every 48 cycles at most, so a
   512-tone symbol takes 214 us of its 250 us. Configuration beats are not tied
   to that interval.
-- A cleaned tone leaves 15 cycles after its beat is accepted when ``out_ready``
+- A cleaned tone leaves 16 cycles after its beat is accepted when ``out_ready``
   is high. The output FIFO holds four beats, and back-pressure on the output
   link stops acceptance on the input link without loss.
 

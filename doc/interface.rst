@@ -91,7 +91,7 @@ A tone read or register read returns exactly one beat with ``out_type`` = 1,
 ``out_symbol`` = 0 and ``out_tone`` equal to the command's ``eq_tone``.
 ``out_data[127:124]`` repeats the opcode, ``out_data[63:0]`` holds the value,
 and the other bits are 0. Responses and cleaned tones leave in the order in
-which their beats were accepted. A response leaves 15 cycles after its command
+which their beats were accepted. A response leaves 16 cycles after its command
 is accepted, the same as a tone, when ``out_ready`` is high.
 
 Outcomes where requests meet
@@ -148,8 +148,8 @@ port               dir  width  cycle  description
 ``cfg_enable``     in   4             port enables
 ``cfg_lambda``     in   16            forgetting factor ``L``
 ``cfg_clear``      in   4             one-cycle pulse: initialise port ``q``'s state
-``clean_valid``    out  1      13     the cleaned sample is valid
-``clean_data``     out  32     13     cleaned sample, Q in bits 31:16, I in bits 15:0
+``clean_valid``    out  1      14     the cleaned sample is valid
+``clean_data``     out  32     14     cleaned sample, Q in bits 31:16, I in bits 15:0
 ``init_busy``      out  1             state initialisation in progress; 1 from reset
 ``scan_en``        in   1             scan shift enable
 ``scan_in``        in   4             scan chain inputs
@@ -157,6 +157,6 @@ port               dir  width  cycle  description
 =================  ===  =====  =====  =======================================================
 
 ``bc_valid`` follows ``bc_tone_valid`` by exactly five cycles, and
-``clean_valid`` follows ``bc_valid`` by exactly six. A partition writes the
+``clean_valid`` follows ``bc_valid`` by exactly seven. A partition writes the
 tone's state back at the end of cycle ``WRITEBACK_CYCLE`` of ``straiten_pkg``.
 The configuration inputs change only while no tone is in flight.

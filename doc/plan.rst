@@ -57,20 +57,24 @@ cycle  where            step
 6      top, west        broadcast register
 7      spine            spine register, ``bc_valid`` at the partition pins
 8      partition        input register
-9-11   partition        three complex products and their sum
-12     partition        subtract, round and saturate
-13     partition        output register, ``clean_valid`` at the pins
-14     spine            merge register under each partition
-15     top, east        output register, ``out_valid``
+9-12   partition        three complex products and their sum
+13     partition        round and saturate
+14     partition        output register, ``clean_valid`` at the pins
+15     spine            merge register under each partition
+16     top, east        output register, ``out_valid``
 =====  ===============  =====================================================
 
 The input register copies the link in every cycle. Since the link holds an
 offered beat until it is taken, it already holds the beat in the accepting
 cycle, and ``eq_ready`` is that cycle's flop.
 
-The latency from acceptance to ``out_valid`` is 15 cycles without
+The latency from acceptance to ``out_valid`` is 16 cycles without
 back-pressure, against the specification's 18. Every stage that crosses a
-region boundary has a register at each end.
+region boundary has a register at each end. Up to release 1.1 the last
+product, the sum and the saturation shared cycle 12 and the latency was 15
+cycles. That path was the partition's worst under the kit's standard-cell
+Liberty 0.1.4, so the accumulator now takes the last product in cycle 12 and
+the output register saturates it in cycle 13.
 
 Tone beats are accepted only in the first cycle of the tone interval, which is
 48, 24 or 16 cycles for ``NUM_CMAC`` of 1, 2 or 3. The interval counter runs
@@ -365,6 +369,27 @@ only in a reset's second cycle, for a failing gate-level run of the top from
 a random start (run R09), also without logic. From here on an RTL
 change needs a reason from a report, a review or a failing test, and is
 recorded with it.
+
+Release 1.2 changes the RTL for one report. Under the kit's standard-cell
+Liberty 0.1.4 the partition of run R49 missed setup by 0.150 ns (``make
+timing-lib014``). The worst endpoints were the update engine's rank-one and
+tap entries (``u_update.entries[*]``), behind a scaler result that drives
+every consumer, a 20-bit adder and the clamp in one cycle, and the output
+register ``u_prediction.clean_data``, behind the products, the sum and the
+saturation. Two register stages cut those paths:
+
+- The update engine adds each rank-one or tap term to its state field in a
+  step register of its own and clamps the sum into the entry a cycle later.
+  The DIAGONAL and UPPER slots of the two- and three-unit schedules moved so
+  that each reads its entries after their load, and the write-back of the
+  two-unit schedule moved from cycle 55 to 56. The one-unit schedule, which
+  is built, keeps its slots and its write-back in cycle 62.
+- The prediction's accumulator takes the last product and the output
+  register saturates it a cycle later, so ``clean_valid`` is high in cycle 14
+  and the latency is 16 cycles.
+
+The model computes no cycles, so it is unchanged, and the testbench passes
+unchanged with ``latency_cycles`` at 16.
 
 The outline is the one of ``flow/outline.mk``, sized from the first
 synthesis for 52% utilization. The final layouts, after the timing ECO,

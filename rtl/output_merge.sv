@@ -16,7 +16,7 @@ module output_merge
   input  logic [8:0]   item_tone,
   input  logic [63:0]  item_value,
 
-  // MERGE REGISTERS, CYCLE 14
+  // MERGE REGISTERS, CYCLE 15
   input  logic [3:0]   clean_valid,
   input  logic [127:0] clean_data,
 

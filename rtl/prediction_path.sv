@@ -14,7 +14,7 @@ module prediction_path (
   output logic                update,          // cycle 8: this tone's state is to be updated
   output logic [2:0][31:0]    reference_now,   // r[i] in cycle 8
   output logic [2:0][31:0]    reference_held,  // r[i] from cycle 9
-  output logic [31:0]         error,           // eps from cycle 14
+  output logic [31:0]         error,           // eps from cycle 15
   output logic                clean_valid,
   output logic [31:0]         clean_data
 );
@@ -27,6 +27,7 @@ module prediction_path (
   logic               tap_enable;
   logic [2:0]         stage_valid;          // cycles 9, 10 and 11
   logic               final_valid;          // cycle 12
+  logic               round_valid;          // cycle 13
   logic [31:0]        reference_next;
   logic [31:0]        tap_next;
   logic signed [16:0] tap_re;
@@ -93,11 +94,13 @@ module prediction_path (
     if (!reset_n) begin
       stage_valid <= '0;
       final_valid <= 1'b0;
+      round_valid <= 1'b0;
       clean_valid <= 1'b0;
     end else begin
       stage_valid <= {stage_valid[1:0], valid};
       final_valid <= stage_valid[2];
-      clean_valid <= final_valid;
+      round_valid <= final_valid;
+      clean_valid <= round_valid;
     end
   end
 
@@ -157,7 +160,10 @@ module prediction_path (
   // ACCUMULATION
   // The accumulator starts at v * 2^13 + 4095 in cycle 9 and subtracts each
   // term, so that its top bits are v - ((sum + 4096) >>> 13) without a final
-  // adder or a start multiplexer in the adder path.
+  // adder or a start multiplexer in the adder path. It also takes the last
+  // term in cycle 12, and the output register saturates it a cycle later,
+  // because product, adder and saturation together were the partition's
+  // deepest path.
   assign base_re = {{6{victim[15]}}, victim[15:0], 13'h0fff};
   assign base_im = {{6{victim[31]}}, victim[31:16], 13'h0fff};
   assign total_re = acc_re - product[0] + product[1];
@@ -165,7 +171,7 @@ module prediction_path (
 
   clock_gate u_acc_gate (
     .clk     (clk),
-    .enable  (|stage_valid),
+    .enable  (|stage_valid | final_valid),
     .scan_en (scan_en),
     .gclk    (acc_clk)
   );
@@ -183,13 +189,13 @@ module prediction_path (
   // OUTPUT REGISTER
   clock_gate u_clean_gate (
     .clk     (clk),
-    .enable  (final_valid),
+    .enable  (round_valid),
     .scan_en (scan_en),
     .gclk    (clean_clk)
   );
 
   always_ff @(posedge clean_clk) begin
-    clean_data <= {saturate(total_im), saturate(total_re)};
+    clean_data <= {saturate(acc_im), saturate(acc_re)};
   end
 
   // RE-SLICE

@@ -14,13 +14,13 @@ package straiten_pkg;
   localparam int BC_TONE_CYCLE = 2;               // bc_tone_valid high at the partition pins
   localparam int BC_DATA_CYCLE = 7;               // bc_valid high at the partition pins
   localparam int STATE_READ_CYCLE = 3;            // partition SRAM read, address taken at the end of this cycle
-  localparam int CLEAN_CYCLE = 13;                // clean_valid high at the partition pins
-  localparam int OUT_CYCLE = 15;                  // out_valid high at the top, without back-pressure
+  localparam int CLEAN_CYCLE = 14;                // clean_valid high at the partition pins
+  localparam int OUT_CYCLE = 16;                  // out_valid high at the top, without back-pressure
 
   // Write-back: the partition SRAM write takes place at the end of this cycle.
   // The update engine's schedule sets it, and its phase in the tone interval
-  // differs from the read's (14, 7 and 4 against 3).
-  localparam int WRITEBACK_CYCLE = (NUM_CMAC == 1) ? 62 : (NUM_CMAC == 2) ? 55 : 52;
+  // differs from the read's (14, 8 and 4 against 3).
+  localparam int WRITEBACK_CYCLE = (NUM_CMAC == 1) ? 62 : (NUM_CMAC == 2) ? 56 : 52;
 
   // FORGETTING FACTOR
   localparam logic [15:0] LAMBDA_MIN = 16'd63488;   // 1 - 2^-5

@@ -10,7 +10,7 @@ module update_engine
   input  logic               start,            // cycle 8: the tone is to be updated
   input  logic [2:0][31:0]   reference_now,    // r[i] in cycle 8
   input  logic [2:0][31:0]   reference_held,   // r[i] from cycle 9
-  input  logic [31:0]        error,            // eps from cycle 14
+  input  logic [31:0]        error,            // eps from cycle 15
   input  logic [255:0]       state_word,       // from cycle 5
   input  logic [15:0]        lambda_value,     // L
   input  logic [16:0]        inverse,          // IL
@@ -24,8 +24,11 @@ module update_engine
   // One row per multiply slot: the cycle of the multiply after the tone's
   // acceptance, the unit and the operation. Operands are loaded one cycle
   // before the slot, the accumulator holds the result two cycles after it and
-  // the scaled result follows two cycles later. Every unit uses each slot
-  // modulo TONE_INTERVAL at most once, so consecutive tones never collide.
+  // the scaled result follows two cycles later. A rank-one or tap step takes
+  // one cycle more to reach its entry, so a DIAGONAL or UPPER slot comes at
+  // least seven cycles after the RANK slots whose entries it reads. Every
+  // unit uses each slot modulo TONE_INTERVAL at most once, so consecutive
+  // tones never collide.
   //
   //   MATRIX     U[row] += M[row][column] r[column]
   //   QUADRATIC  S += Re(conj(r[row]) u[row])
@@ -78,9 +81,9 @@ module update_engine
     '{41, 0, RANK,      1, 1}, '{41, 1, RANK,      1, 2},
     '{42, 0, RANK,      2, 2}, '{42, 1, RANK,      0, 2},
     '{43, 1, TAP,       0, 0}, '{44, 1, TAP,       1, 1}, '{45, 1, TAP,       2, 2},
-    '{46, 0, UPPER,     0, 1},
-    '{47, 0, DIAGONAL,  0, 1}, '{47, 1, UPPER,     1, 2},
-    '{48, 0, DIAGONAL,  2, 2}, '{48, 1, UPPER,     0, 2}
+    '{47, 0, UPPER,     0, 1},
+    '{48, 0, DIAGONAL,  0, 1}, '{48, 1, UPPER,     1, 2},
+    '{49, 0, DIAGONAL,  2, 2}, '{49, 1, UPPER,     0, 2}
   };
 
   localparam slot_t SCHEDULE_THREE [SLOT_COUNT] = '{
@@ -89,11 +92,11 @@ module update_engine
     '{11, 0, MATRIX,    0, 2}, '{11, 1, MATRIX,    1, 2}, '{11, 2, MATRIX,    2, 2},
     '{16, 0, QUADRATIC, 0, 0}, '{17, 0, QUADRATIC, 1, 1}, '{18, 0, QUADRATIC, 2, 2},
     '{33, 1, GAIN,      0, 0}, '{33, 2, GAIN,      1, 1}, '{34, 1, GAIN,      2, 2},
-    '{37, 0, RANK,      0, 0}, '{37, 1, RANK,      0, 1}, '{37, 2, RANK,      1, 2},
-    '{38, 0, RANK,      2, 2}, '{38, 1, RANK,      1, 1}, '{38, 2, RANK,      0, 2},
+    '{37, 0, RANK,      0, 0}, '{37, 1, RANK,      1, 1}, '{37, 2, RANK,      0, 1},
+    '{38, 0, RANK,      2, 2}, '{38, 1, RANK,      1, 2}, '{38, 2, RANK,      0, 2},
     '{39, 0, TAP,       0, 0}, '{39, 1, TAP,       1, 1}, '{39, 2, TAP,       2, 2},
-    '{44, 0, UPPER,     0, 1}, '{44, 1, UPPER,     1, 2}, '{44, 2, DIAGONAL,  0, 1},
-    '{45, 0, DIAGONAL,  2, 2}, '{45, 1, UPPER,     0, 2}
+    '{44, 0, UPPER,     0, 1}, '{44, 2, DIAGONAL,  0, 1},
+    '{45, 0, DIAGONAL,  2, 2}, '{45, 1, UPPER,     0, 2}, '{46, 1, UPPER,     1, 2}
   };
 
   function automatic slot_t entry(input int n);
@@ -156,6 +159,48 @@ module update_engine
   function automatic int level(input int cycle, input int ready);
     return (cycle - ready) / TONE_INTERVAL;
   endfunction
+
+  // ENTRY READS
+  // A step entry is loaded at the end of its RANK or TAP slot + 5. Each read
+  // must come after this tone's load and no later than the cycle of the next
+  // tone's load, one interval on. DIAGONAL and UPPER read the rank-one
+  // entries in the cycle before their slot, the normaliser reads the upper
+  // entries at NORMALISE_CYCLE and the write-back the taps at WRITEBACK_CYCLE.
+  function automatic int read_faults(input int read, input int written);
+    return (read <= written || read > written + TONE_INTERVAL) ? 1 : 0;
+  endfunction
+
+  function automatic int entry_hazards();
+    int faults;
+    faults = 0;
+    for (int r = 0; r < SLOT_COUNT; r++) begin
+      automatic slot_t producer = entry(r);
+      automatic int written = int'(producer.slot) + 5;
+      if (producer.operation == TAP) begin
+        faults += read_faults(WRITEBACK_CYCLE, written);
+      end
+      if (producer.operation == RANK && producer.row != producer.column) begin
+        faults += read_faults(WRITEBACK_CYCLE - 1, written);
+      end
+      if (producer.operation == RANK) begin
+        for (int d = 0; d < SLOT_COUNT; d++) begin
+          automatic slot_t consumer = entry(d);
+          automatic logic reads = 1'b0;
+          if (consumer.operation == DIAGONAL && producer.row == producer.column) begin
+            reads = (consumer.row == producer.row) || (consumer.column == producer.row);
+          end else if (consumer.operation == UPPER && producer.row != producer.column) begin
+            reads = (consumer.row == producer.row) && (consumer.column == producer.column);
+          end
+          if (reads) begin
+            faults += read_faults(int'(consumer.slot) - 1, written);
+          end
+        end
+      end
+    end
+    return faults;
+  endfunction
+
+  localparam int ENTRY_HAZARDS = entry_hazards();
 
   // TONE AGE
   // active[c] is high in cycle c after the acceptance of a tone that updates.
@@ -353,32 +398,29 @@ module update_engine
   logic [2:0]                       scaled_upper_load;
   logic [2:0][37:0]                 scaled_upper_next;
   logic [2:0][37:0]                 scaled_upper;      // B[i][j] before the capped-lane rule
+  logic [NUM_CMAC-1:0]              step_load;
+  logic [NUM_CMAC-1:0]              step_subtract;
+  logic signed [19:0]               step_field_re [NUM_CMAC];
+  logic signed [19:0]               step_field_im [NUM_CMAC];
+  logic signed [19:0]               step_re [NUM_CMAC];
+  logic signed [19:0]               step_im [NUM_CMAC];
   logic [143:0]                     matrix_fields;
   logic [5:0]                       exponent_next;
 
   // STEP ARITHMETIC
   // A[i][i] = max(0, D[i] - dM[i][i])
-  function automatic logic [18:0] rank_diagonal(input logic [15:0] diagonal, input logic signed [18:0] term);
-    logic signed [19:0] value;
-    value = 20'(diagonal) - 20'(term);
-    return value[19] ? '0 : 19'(value);
-  endfunction
-
-  // A[i][j] = O[i][j] - dM[i][j], one part
-  function automatic logic [18:0] rank_upper(input logic [15:0] upper, input logic signed [18:0] term);
-    return 19'($signed(upper)) - term;
+  function automatic logic [18:0] clamped_diagonal(input logic signed [19:0] sum);
+    return sum[19] ? '0 : 19'(sum);
   endfunction
 
   // W[i] = sat16(W[i] + step), one part
-  function automatic logic [15:0] tap_step(input logic [15:0] tap, input logic signed [18:0] term);
-    logic signed [19:0] value;
-    value = 20'($signed(tap)) + 20'(term);
-    if (value > 20'sd32767) begin
+  function automatic logic [15:0] saturated_tap(input logic signed [19:0] sum);
+    if (sum > 20'sd32767) begin
       return 16'h7fff;
-    end else if (value < -20'sd32768) begin
+    end else if (sum < -20'sd32768) begin
       return 16'h8000;
     end
-    return 16'(value);
+    return 16'(sum);
   endfunction
 
   // The cap 2^(14+E) is above every scaled diagonal entry once E exceeds 4.
@@ -622,9 +664,72 @@ module update_engine
     assign gain[row] = value;
   end
 
-  // SCALED RESULTS
-  // A[i][j] = M[i][j] - dM[i][j], the new taps and the lambda-scaled entries
-  // are registered as the scalers deliver them.
+  // STEP SUMS
+  // The rank-one and tap terms are added to their state fields as the
+  // scalers deliver them, and clamped into their entries one cycle later.
+  // Scaler fanout, adder and clamp in one cycle were the partition's
+  // deepest path.
+  always_comb begin
+    for (int unit = 0; unit < NUM_CMAC; unit++) begin
+      step_load[unit] = 1'b0;
+      step_subtract[unit] = 1'b0;
+      step_field_re[unit] = '0;
+      step_field_im[unit] = '0;
+    end
+    for (int n = 0; n < SLOT_COUNT; n++) begin
+      automatic int cycle = int'(entry(n).slot) + 4;
+      automatic int unit = int'(entry(n).unit);
+      automatic int row = int'(entry(n).row);
+      automatic int column = int'(entry(n).column);
+      if (active[cycle]) begin
+        case (entry(n).operation)
+          RANK: begin
+            step_load[unit] = 1'b1;
+            step_subtract[unit] = 1'b1;
+            if (row == column) begin
+              step_field_re[unit] = step_field_re[unit] | 20'(matrix_field(cycle, row));
+            end else begin
+              step_field_re[unit] = step_field_re[unit]
+                                  | 20'($signed(matrix_field(cycle, 3 + 2 * upper_index(row, column))));
+              step_field_im[unit] = step_field_im[unit]
+                                  | 20'($signed(matrix_field(cycle, 4 + 2 * upper_index(row, column))));
+            end
+          end
+          TAP: begin
+            step_load[unit] = 1'b1;
+            step_field_re[unit] = step_field_re[unit]
+                                | 20'($signed(taps[level(cycle, STATE_READY)][32*row +: 16]));
+            step_field_im[unit] = step_field_im[unit]
+                                | 20'($signed(taps[level(cycle, STATE_READY)][32*row+16 +: 16]));
+          end
+          default: begin
+          end
+        endcase
+      end
+    end
+  end
+
+  for (genvar unit = 0; unit < NUM_CMAC; unit++) begin : steps
+    logic step_clk;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .enable  (step_load[unit]),
+      .scan_en (scan_en),
+      .gclk    (step_clk)
+    );
+
+    always_ff @(posedge step_clk) begin
+      step_re[unit] <= step_subtract[unit] ? step_field_re[unit] - 20'(scaled_re[unit])
+                                           : step_field_re[unit] + 20'(scaled_re[unit]);
+      step_im[unit] <= step_subtract[unit] ? step_field_im[unit] - 20'(scaled_im[unit])
+                                           : step_field_im[unit] + 20'(scaled_im[unit]);
+    end
+  end
+
+  // ENTRY LOADS
+  // A[i][j] = M[i][j] - dM[i][j] and the new taps come from the step sums,
+  // the lambda-scaled entries straight from the scalers.
   always_comb begin
     diagonal_load = '0;
     diagonal_next = '0;
@@ -639,30 +744,31 @@ module update_engine
     scaled_upper_next = '0;
     for (int n = 0; n < SLOT_COUNT; n++) begin
       automatic int cycle = int'(entry(n).slot) + 4;
+      automatic int step_cycle = int'(entry(n).slot) + 5;
       automatic int unit = int'(entry(n).unit);
       automatic int row = int'(entry(n).row);
       automatic int column = int'(entry(n).column);
-      if (active[cycle]) begin
-        case (entry(n).operation)
-          RANK: begin
+      case (entry(n).operation)
+        RANK: begin
+          if (active[step_cycle]) begin
             if (row == column) begin
               diagonal_load[row] = 1'b1;
-              diagonal_next[row] = diagonal_next[row]
-                                 | rank_diagonal(matrix_field(cycle, row), scaled_re[unit]);
+              diagonal_next[row] = diagonal_next[row] | clamped_diagonal(step_re[unit]);
             end else begin
               upper_load[upper_index(row, column)] = 1'b1;
               upper_next[upper_index(row, column)] = upper_next[upper_index(row, column)]
-                | {rank_upper(matrix_field(cycle, 4 + 2 * upper_index(row, column)), scaled_im[unit]),
-                   rank_upper(matrix_field(cycle, 3 + 2 * upper_index(row, column)), scaled_re[unit])};
+                                                   | {19'(step_im[unit]), 19'(step_re[unit])};
             end
           end
-          TAP: begin
+        end
+        TAP: begin
+          if (active[step_cycle]) begin
             tap_load[row] = 1'b1;
-            tap_next[row] = tap_next[row]
-              | {tap_step(taps[level(cycle, STATE_READY)][32*row+16 +: 16], scaled_im[unit]),
-                 tap_step(taps[level(cycle, STATE_READY)][32*row +: 16], scaled_re[unit])};
+            tap_next[row] = tap_next[row] | {saturated_tap(step_im[unit]), saturated_tap(step_re[unit])};
           end
-          DIAGONAL: begin
+        end
+        DIAGONAL: begin
+          if (active[cycle]) begin
             scaled_diagonal_load[row] = 1'b1;
             scaled_diagonal_next[row] = scaled_diagonal_next[row]
                                       | capped_value(scaled_re[unit], exponent_at(cycle));
@@ -674,15 +780,17 @@ module update_engine
               capped_next[column] = capped_next[column] | over_cap(scaled_im[unit], exponent_at(cycle));
             end
           end
-          UPPER: begin
+        end
+        UPPER: begin
+          if (active[cycle]) begin
             scaled_upper_load[upper_index(row, column)] = 1'b1;
             scaled_upper_next[upper_index(row, column)] = scaled_upper_next[upper_index(row, column)]
                                                         | {scaled_im[unit], scaled_re[unit]};
           end
-          default: begin
-          end
-        endcase
-      end
+        end
+        default: begin
+        end
+      endcase
     end
   end
 
@@ -787,9 +895,20 @@ module update_engine
   // SCHEDULE CHECKS
   always_ff @(posedge clk) begin
     assert (NORMALISE_CYCLE >= larger(DIAGONAL_DONE + 1, UPPER_DONE)
-            && WRITEBACK_CYCLE >= last_cycle(TAP, 5)
+            && WRITEBACK_CYCLE >= last_cycle(TAP, 6)
             && WRITEBACK_CYCLE % TONE_INTERVAL != STATE_READ_CYCLE % TONE_INTERVAL)
       else $error("update_engine: WRITEBACK_CYCLE %0d does not fit the schedule", WRITEBACK_CYCLE);
+  end
+
+  // ENTRY HAZARDS
+  // The schedule is fixed, so these counts at elaboration cover every input.
+  if (ENTRY_HAZARDS != 0) begin : entry_hazard
+    $error("update_engine: %0d entry reads fall outside their tone's write and the next", ENTRY_HAZARDS);
+  end
+
+  always_ff @(posedge clk) begin
+    assert (ENTRY_HAZARDS == 0)
+      else $error("update_engine: %0d entry reads fall outside their tone's write and the next", ENTRY_HAZARDS);
   end
 
 endmodule

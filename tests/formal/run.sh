@@ -60,4 +60,35 @@ else
   echo "FAIL  port_straps self-test: the proof did not run (see $out/port_straps_bad.log)"
   status=1
 fi
+
+# ENTRY HAZARDS
+# The update engine counts at elaboration every read of a rank-one or tap
+# entry that falls before its tone's load or after the next tone's, and
+# stops on any. It must elaborate on the RTL and stop on a copy whose last
+# UPPER slot comes two cycles early.
+engine_files="straiten_pkg.sv clock_gate.sv interval_delay.sv bit_length.sv result_scaler.sv vector_scale.sv denominator_path.sv reciprocal_unit.sv matrix_normaliser.sv complex_mac.sv complex_multiplier.sv update_engine.sv"
+engine_elaborates() {
+  local folder=$1 log=$2 files
+  files=$(for f in $engine_files; do printf '%s/%s ' "$folder" "$f"; done)
+  timeout 600 yosys -p "read_slang $files tests/formal/sg13g2_slgcp_1.sv --top update_engine" > "$log" 2>&1
+}
+if engine_elaborates rtl "$out/entry_hazards.log"; then
+  echo "PASS  entry_hazards"
+else
+  echo "FAIL  entry_hazards (see $out/entry_hazards.log)"
+  status=1
+fi
+bad=$out/entry_hazards_bad
+rm -rf "$bad" && mkdir -p "$bad" && cp rtl/*.sv "$bad/"
+grep -q "'{56, 0, UPPER,     0, 2}" "$bad/update_engine.sv" || { echo "FAIL  entry_hazards self-test: the last UPPER slot not found"; exit 1; }
+sed -i "s/'{56, 0, UPPER,     0, 2}/'{54, 0, UPPER,     0, 2}/" "$bad/update_engine.sv"
+if engine_elaborates "$bad" "$out/entry_hazards_bad.log"; then
+  echo "FAIL  entry_hazards self-test: the engine elaborated with the last UPPER slot at 54"
+  status=1
+elif grep -q "entry reads fall outside" "$out/entry_hazards_bad.log"; then
+  echo "PASS  entry_hazards self-test (elaboration stops with the last UPPER slot at 54)"
+else
+  echo "FAIL  entry_hazards self-test: elaboration failed for another reason (see $out/entry_hazards_bad.log)"
+  status=1
+fi
 exit $status
