@@ -201,6 +201,22 @@ These cases were worked through the schedules and the package offsets while
 the two register stages of release 1.2 were added (:doc:`plan`, RTL
 freeze). Each is covered by a check that runs in CI.
 
+The change was then reviewed on the requirements, the plan and the interface
+notes, with the package, the schedule tables and checks of the update
+engine, the output merge and the input stage, by a reviewer who had no part
+in it. It showed no fault. It worked latency, the tone interval, response
+order with back-pressure, the repeated-tone window, every schedule's entry
+reads and the single SRAM port through cycle by cycle at one, two and three
+units, and asked for two things:
+
+- A check that no unit uses one phase of the tone interval twice, which the
+  schedule comment claimed without a check. It is row P3.
+- Whether the cap of the two-unit schedule, whose DIAGONAL slots 48 and 49
+  compare in cycles 52 and 53, reads the current tone's exponent in both,
+  since the per-tone copies of ``E`` change level between them. It does,
+  because the cap takes ``exponent_at`` of each slot's own cycle (levels 1
+  and 2, both the current tone's).
+
 .. list-table::
    :header-rows: 1
    :widths: 5 30 7 30 28
@@ -237,6 +253,16 @@ freeze). Each is covered by a check that runs in CI.
        tones, against the output merge's assertion that a tone and a
        response are never due in one cycle; ``latency_cycles`` 16 against 18
        in the ``workload`` run.
+   * - P3
+     - Nothing checked that each unit uses a phase of the tone interval at
+       most once. A slot moved onto another's phase, as the DIAGONAL and
+       UPPER slots were moved here, would issue two operations to one unit
+       in one cycle.
+     - medium
+     - The update engine counts at elaboration the pairs of slots that share
+       a unit and a phase, and stops on any.
+     - ``make formal``: the elaboration of ``entry_hazards`` and the
+       self-test on a copy whose first GAIN slot is in slot 9's phase.
 
 Found during verification
 -------------------------

@@ -202,6 +202,23 @@ module update_engine
 
   localparam int ENTRY_HAZARDS = entry_hazards();
 
+  // Counts pairs of slots that share a unit and a phase of the tone interval.
+  function automatic int slot_collisions();
+    int faults;
+    faults = 0;
+    for (int n = 0; n < SLOT_COUNT; n++) begin
+      for (int m = n + 1; m < SLOT_COUNT; m++) begin
+        if (entry(n).unit == entry(m).unit
+            && int'(entry(n).slot) % TONE_INTERVAL == int'(entry(m).slot) % TONE_INTERVAL) begin
+          faults++;
+        end
+      end
+    end
+    return faults;
+  endfunction
+
+  localparam int SLOT_COLLISIONS = slot_collisions();
+
   // TONE AGE
   // active[c] is high in cycle c after the acceptance of a tone that updates.
   logic [WRITEBACK_CYCLE:8] active;
@@ -900,10 +917,14 @@ module update_engine
       else $error("update_engine: WRITEBACK_CYCLE %0d does not fit the schedule", WRITEBACK_CYCLE);
   end
 
-  // ENTRY HAZARDS
+  // ENTRY HAZARDS AND SLOT COLLISIONS
   // The schedule is fixed, so these counts at elaboration cover every input.
   if (ENTRY_HAZARDS != 0) begin : entry_hazard
     $error("update_engine: %0d entry reads fall outside their tone's write and the next", ENTRY_HAZARDS);
+  end
+
+  if (SLOT_COLLISIONS != 0) begin : slot_collision
+    $error("update_engine: %0d pairs of slots share a unit and a phase of the tone interval", SLOT_COLLISIONS);
   end
 
   always_ff @(posedge clk) begin

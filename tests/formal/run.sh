@@ -65,7 +65,8 @@ fi
 # The update engine counts at elaboration every read of a rank-one or tap
 # entry that falls before its tone's load or after the next tone's, and
 # stops on any. It must elaborate on the RTL and stop on a copy whose last
-# UPPER slot comes two cycles early.
+# UPPER slot comes two cycles early. With no hazard, the same elaboration
+# also passes the slot collision count below.
 engine_files="straiten_pkg.sv clock_gate.sv interval_delay.sv bit_length.sv result_scaler.sv vector_scale.sv denominator_path.sv reciprocal_unit.sv matrix_normaliser.sv complex_mac.sv complex_multiplier.sv update_engine.sv"
 engine_elaborates() {
   local folder=$1 log=$2 files
@@ -89,6 +90,23 @@ elif grep -q "entry reads fall outside" "$out/entry_hazards_bad.log"; then
   echo "PASS  entry_hazards self-test (elaboration stops with the last UPPER slot at 54)"
 else
   echo "FAIL  entry_hazards self-test: elaboration failed for another reason (see $out/entry_hazards_bad.log)"
+  status=1
+fi
+
+# The same elaboration stops on two slots of one unit in one phase of the
+# tone interval: a copy moves the first GAIN slot from 39 to 57, the phase
+# of slot 9.
+bad=$out/slot_collisions_bad
+rm -rf "$bad" && mkdir -p "$bad" && cp rtl/*.sv "$bad/"
+grep -q "'{39, 0, GAIN,      0, 0}" "$bad/update_engine.sv" || { echo "FAIL  slot_collisions self-test: the first GAIN slot not found"; exit 1; }
+sed -i "s/'{39, 0, GAIN,      0, 0}/'{57, 0, GAIN,      0, 0}/" "$bad/update_engine.sv"
+if engine_elaborates "$bad" "$out/slot_collisions_bad.log"; then
+  echo "FAIL  slot_collisions self-test: the engine elaborated with two slots in one phase"
+  status=1
+elif grep -q "pairs of slots share a unit" "$out/slot_collisions_bad.log"; then
+  echo "PASS  slot_collisions self-test (elaboration stops with the first GAIN slot at 57)"
+else
+  echo "FAIL  slot_collisions self-test: elaboration failed for another reason (see $out/slot_collisions_bad.log)"
   status=1
 fi
 exit $status
