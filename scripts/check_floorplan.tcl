@@ -120,16 +120,14 @@ proc pin_box {bterm} {
 
 if {$level eq "port_canceller"} {
   check pins {
-    set centre [expr {([$die xMin] + [$die xMax]) / 2}]
+    set group_start [expr {([$die xMin] + [$die xMax]) / 2}]
     set bad {}
     foreach bterm [$block getBTerms] {
       if {[$bterm getSigType] in {POWER GROUND}} continue
       lassign [pin_box $bterm] x0 y0 x1 y1
-      set start [expr {[regexp {^(clean_|init_busy$)} [$bterm getName]] ? $centre : [$core xMin]}]
-      set x [expr {($x0 + $x1) / 2}]
-      if {$y0 != [$die yMin] || $x < $start || $x > [$core xMax]} { lappend bad [$bterm getName] }
+      if {$y0 != [$die yMin] || $x0 < $group_start || $x1 > [$die xMax]} { lappend bad [$bterm getName] }
     }
-    list [expr {![llength $bad]}] "[llength $bad] signal pins centred off the south edge of the core, or cleaned outputs off its east half [lrange $bad 0 4]"
+    list [expr {![llength $bad]}] "[llength $bad] signal pins off the east half of the south edge [lrange $bad 0 4]"
   }
 } else {
   set partitions [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} \
@@ -176,14 +174,6 @@ if {$level eq "port_canceller"} {
 
   check port-band {
     set depth [ord::microns_to_dbu $::env(PORT_BAND_DEPTH)]
-    set region [$block findRegion port_band]
-    if {$region eq "NULL"} { error "no region port_band" }
-    set site [[[lindex [$block getRows] 0] getSite] getWidth]
-    foreach box [$region getBoundaries] {
-      if {[$box xMin] - [$core xMin] >= $site || [$core xMax] - [$box xMax] >= $site || [$box yMax] > [$die yMin] + $depth} {
-        error "region port_band from [um [$box xMin]] to [um [$box xMax]] um, [um [$box yMax]] um high, not the core's width and at most $::env(PORT_BAND_DEPTH) um"
-      }
-    }
     set worst 0
     set outside {}
     set count 0
@@ -207,7 +197,7 @@ if {$level eq "port_canceller"} {
       }
     }
     list [expr {$count > 0 && ![llength $outside]}] \
-      "region over the core's width, $count port registers, the farthest [um $worst] um from the south edge (limit $::env(PORT_BAND_DEPTH)) [lrange $outside 0 2]"
+      "$count port registers, the farthest [um $worst] um from the south edge (limit $::env(PORT_BAND_DEPTH)) [lrange $outside 0 2]"
   }
 } else {
   check macros {

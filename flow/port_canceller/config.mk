@@ -47,11 +47,6 @@ export POST_MACRO_PLACE_TCL = $(COMMON_DIR)/sram_capture.tcl
 export SRAM_CAPTURE_DEPTH = 30
 export MACRO_HALO = 10
 export PORT_BAND_DEPTH = 80
-# Open rows above the port band's western half, under the SRAM column
-# (rows.tcl), for the gates, repair and clock buffers and hold cells beside
-# the band there, which the band's region keeps out: 13,000 um2 at 60%
-# density over 700 um. Run fp03 put 11,700 um2 there.
-export PORT_BAND_CORRIDOR = 30.24
 export DONT_BUFFER_PORTS = 1
 # The plan's 100 um overflowed where two SRAMs' words leave a channel (run R04).
 # 142.8 um is 19 router tiles plus 6 um, which puts both pin edges of a pair
@@ -62,7 +57,7 @@ export TAPCELL_TCL = $(LEVEL_DIR)/rows.tcl
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 
 # PINS
-# The pins stand where run fp02's pin placer put them under the pin group rule
+# The pins stand where run R08's pin placer put them under the pin group rule
 # of pins.tcl, frozen by scripts/freeze_pins.py in pin_assignment.tcl. The
 # flow sources that file at the floorplan and then skips its own pin placer,
 # so that a new synthesis or placement cannot move a pin under the top

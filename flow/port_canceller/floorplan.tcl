@@ -80,14 +80,14 @@ foreach bterm [$block getBTerms] {
 }
 
 # PORT BAND
-# The pin group takes the whole south edge of the core. Its registers and
+# The pin group takes the east half of the south edge. Its registers and
 # buffers are held in a band PORT_BAND_DEPTH deep above it, so that one set of
 # port budgets holds in every copy of the partition.
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set band_depth [ord::microns_to_dbu $::env(PORT_BAND_DEPTH)]
 source $::env(COMMON_DIR)/regions.tcl
-create_region port_band [$core xMin] [$core yMin] \
+create_region port_band [expr {([$die xMin] + [$die xMax]) / 2}] [$core yMin] \
   [$core xMax] [expr {[$die yMin] + $band_depth}] [dict keys $port_registers]
 utl::info FLW 902 "Port band holds [dict size $port_registers] registers and buffers."
 
