@@ -102,6 +102,17 @@ delay cells at the pins. Rows under the column would add no tracks in the
 band, and logic placed there could again reach the SRAM channels only
 across the lower pair, so the area stays empty.
 
+We then tried the pin group and the band over the core's whole width (runs
+fp01 to fp03, ``runs/fp01_fp03_port_band.rst``), with the band's rows under
+the column and a corridor of open rows above its west half for the cells
+that the band's region keeps out. The partition's global route then ended
+with no overflow, and the nets into ``clean_data`` were routed direct. The
+top did not route: 198 of u_port0's pins then stand over the bit loading
+SRAM, and their nets and the equalizer link's share the strip between that
+SRAM and the partition, where the top's global route ended 12,097 tracks
+over. The pin group therefore stays on the east half until the spine's west
+end is laid out for pins over the SRAM.
+
 Rows are cut 10 um around every SRAM (``MACRO_HALO``). The kit has no tap or
 end cells.
 

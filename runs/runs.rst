@@ -802,3 +802,36 @@ cells only, without the SRAMs.
      - 0, 0 (main rules)
      - 644,589, 496,313
      - ``r49_release.rst``
+   * - fp01
+     - 9d61aef with the full-width pin group and band (trial)
+     - partition
+     - placement: detailed placement stopped (DPL-0036, 67 cells under the SRAM column without rows); pins by the rule, 29 of 32 clean_data pins at the west end
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not read
+     - not read
+     - ``fp01_fp03_port_band.rst``
+   * - fp02
+     - fp01 with an open corridor over the band's west half and the cleaned outputs on the east half (trial)
+     - partition
+     - pin placement by the rule (3_2_place_iop), frozen into pin_assignment.tcl at 8f8d542
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not read
+     - not read
+     - ``fp01_fp03_port_band.rst``
+   * - fp03
+     - 8f8d542 (trial)
+     - both
+     - partition to global route on fp02's frozen pins: no overflow (R49 346), clean_data D nets 84 um of routed wire on average (R49 233), 1,193 clock pads (R49 255); the top on fp03's clock tree views to global route with MAX_PLACE_STEP_COEF=1.0 (the stock value diverged, GPL-0307): 12,097 tracks over, through the strip over the bit loading SRAM; reverted at da5d4c6
+     - +0.12, -3.84 (flow, partition after and top before the route's repair)
+     - n/a
+     - -0.02, -0.06
+     - 0, 12097
+     - not read
+     - not read
+     - ``fp01_fp03_port_band.rst``
