@@ -802,3 +802,14 @@ cells only, without the SRAMs.
      - 0, 0 (main rules)
      - 644,589, 496,313
      - ``r49_release.rst``
+   * - bd01
+     - f51ffe2 with the band's region and rows over the core's width (trial, not kept)
+     - partition
+     - synthesis to global route of the release 1.2 RTL on R49's frozen pins, 27 min: 692 of the band's 696 cells stay east of the centre line, 181 tracks over, all in the band's tiles above the pins (the new RTL on R49's floorplan 315); 3,913 clock pads at 2.551 to 2.801 ns (R49 255) behind one misplaced tree buffer
+     - -0.16 (flow, after the route's repair)
+     - n/a
+     - -0.31
+     - 181
+     - not read
+     - not read
+     - ``bd_port_band_rows.rst``
