@@ -47,6 +47,16 @@ if {[info exists ::env(CLOCK_PORT_BUFFER)] && $::env(CLOCK_PORT_BUFFER) ne ""} {
   utl::info FLW 979 "Clock port buffer inserted ahead of [llength $loads] loads."
 }
 
+# A partition counts at its pin arrival plus its mean internal latency,
+# scaled by PARTITION_CLOCK_DERATE where the latency was timed without the
+# late derate that every arrival here carries.
+set ::partition_latency 0.0
+if {[info exists ::env(PARTITION_MASTER)] && [info exists ::env(PARTITION_CLOCK_LATENCY)]} {
+  set derate [expr {[info exists ::env(PARTITION_CLOCK_DERATE)] ? $::env(PARTITION_CLOCK_DERATE) : 1.0}]
+  set ::partition_latency [expr {$::env(PARTITION_CLOCK_LATENCY) * $derate}]
+  utl::info FLW 973 [format "Partition latency %.3f ns (%.3f ns, derate %.3f)." $::partition_latency $::env(PARTITION_CLOCK_LATENCY) $derate]
+}
+
 proc pin_arrival {pin} {
   return [get_property [get_pins $pin] arrival_max_rise]
 }
@@ -138,7 +148,7 @@ proc measure_branches {} {
       utl::warn FLW 983 "No clock arrival at [full_name $iterm]."
       continue
     }
-    dict set branches [full_name $iterm] [list [list $iterm] [expr {$arrival + $::env(PARTITION_CLOCK_LATENCY)}] 1]
+    dict set branches [full_name $iterm] [list [list $iterm] [expr {$arrival + $::partition_latency}] 1]
   }
   foreach pin [get_pins -of_objects [all_registers] -filter "is_clock==1"] {
     set iterm [sta::sta_to_db_pin $pin]

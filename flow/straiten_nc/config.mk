@@ -116,6 +116,12 @@ export SRAM_CLOCK_LEAD = 0.20
 # slow timing view was written.
 -include $(PARTITION_RESULTS)/clock_latency.mk
 export PARTITION_CLOCK_LATENCY
+# The views of release 1.1 time that mean without the SDC's derates (1.729
+# ns in run R49, against R48's 1.801 with them), while every arrival that the
+# top compares it with carries the late derate of 1.05. Unscaled, it hung
+# the top's registers 0.07 ns early; flat timing of R49 reads the
+# partition's mean 1.80 ns after its pin.
+export PARTITION_CLOCK_DERATE = 1.05
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 200
 # The builder's own rule for root nets (double spacing on every layer) is
@@ -136,11 +142,14 @@ export ECO_HOLD_MARGIN = 0.10
 # HOLD LEFTOVERS), where setup keeps a nanosecond.
 export ECO_HOLD_CELL = sg13g2_dlygate4sd3_1
 export ECO_HOLD_SETUP_ROOM = 1.0
-# The first round balances the partitions' clock pins on sign-off's
-# extraction of the routed trunk (partition_clock_pins.tcl). A pad of drive
-# 16 before a partition's clock pin is counted at 0.10 ns at slow: two of
-# them took the latest sinks of u_port2 and u_port3 0.20 ns later, and the
-# flat skew from 0.851 to 0.689 ns, on R41's layout with R40's partition.
+# The first round balances the partitions' clock pins and the top's own
+# groups on sign-off's extraction of the routed trunk
+# (partition_clock_pins.tcl). A pad of drive 16 before a partition's clock
+# pin is counted at 0.10 ns at slow: two of them took the latest sinks of
+# u_port2 and u_port3 0.20 ns later, and the flat skew from 0.851 to 0.689
+# ns, on R41's layout with R40's partition. With the partitions alone
+# padded, run R49's east groups stood 0.25 and 0.30 ns before their
+# partitions, and the flat skew read 0.683 ns.
 export ECO_CLOCK_ROUNDS = eco1
 export ECO_CLOCK_TCL = $(LEVEL_DIR)/partition_clock_pins.tcl
 export PARTITION_CLOCK_PIN = clk
