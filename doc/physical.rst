@@ -310,7 +310,12 @@ sign-off's extraction, which was 0.2 ns on the trunk of run R35. The
 partition's window is its registers' balance tolerance, the SRAMs' lead and
 the useful skew of the timing ECO. The top balances its own registers to
 the partition pins' arrival plus the partition's mean internal latency
-(``clock_latency.mk``), so they fall inside the same window.
+(``clock_latency.mk``), so they fall inside the same window. The timing
+views of release 1.1 write that latency without the SDC's derates (1.729 ns,
+against 1.801 ns in R48's views), so the top scales it by the late derate of
+1.05 (``PARTITION_CLOCK_DERATE``) to compare it with its own derated
+arrivals; flat timing of R49 reads the partition's mean 1.80 ns after its
+pin.
 
 Partition tree
 ~~~~~~~~~~~~~~
@@ -393,9 +398,30 @@ sign-off's extraction of run R41 read the partition clock pins at 2.575
 therefore pads each pin that arrives more than half a pad before the latest,
 on sign-off's extraction of the routed layout, with as many buffers of drive
 16 between its trunk leaf and the pin as bring it nearest to the latest, each
-counted at 0.10 ns; the trunk leaf keeps the top's own group net. On a trial
-on R41's layout two pads on each east pin took their partitions' latest
-sinks 0.20 ns later and the flat skew at slow from 0.851 to 0.689 ns.
+counted at 0.10 ns. On a trial on R41's layout two pads on each east pin took
+their partitions' latest sinks 0.20 ns later and the flat skew at slow from
+0.851 to 0.689 ns.
+
+The top's own groups hang from the same leaves, so they come early with the
+east pins, and the pins' pads left them there: in R49 the registers of
+groups 2 and 3 stood 0.25 and 0.30 ns before their partitions' mean, group 3
+held the earliest sink of the design (``g_spine[3].u_bank.bc_sample[22]``,
+4.086 ns at slow against 4.769 ns at u_port2's latest), and the output
+registers in group 3 stood 0.20 ns before the flat mean arrival at fast,
+which left 0.010 ns of hold at ``out_data[99]``. The same ECO step now also
+pads each group whose registers' mean arrival is over half a pad before the
+latest partition's mean, between its trunk leaf and its first delay buffer.
+A group later than every partition by more than half a pad raises the
+target, so that the partitions are padded to it. The step
+reads every arrival on sign-off's extraction and finds the groups by
+tracing the registers' clock paths to their delay buffer, so it holds for
+any pin position and trunk as long as the top's registers hang from the
+trunk leaves through ``clock_group_N_delay_1`` (``clock_trunk.tcl``) and
+the partitions keep identical trees whose mean the view gives. On trial sk1,
+the top rebuilt from R49's placement, the groups' means came within 0.05 ns
+of the partitions' and the flat skew at slow read 0.590 ns under Liberty
+0.1.3 and 0.602 ns under 0.1.4, with +0.116 ns of hold at ``out_data[99]``
+(``runs/sk_flat_skew.rst``).
 
 The same balance script then pads the top's branches, with each partition
 counted at its pin arrival plus its mean internal latency. The delay that

@@ -802,3 +802,14 @@ cells only, without the SRAMs.
      - 0, 0 (main rules)
      - 644,589, 496,313
      - ``r49_release.rst``
+   * - sk1
+     - fbd83e8
+     - top
+     - trial: the top rebuilt from R49's placement on R49's partition, from the clock tree through its four ECO rounds (4 threads, 54 + 55 min), with the partition latency derated and the first round padding the top's groups as well as the partition pins; flat skew at slow 0.590 ns (0.1.3) and 0.602 ns (0.1.4) against R49's 0.683 and 0.694, insertion 4.706 and 4.745 ns, hold at out_data[99] +0.116 and +0.119 ns; sign-off's timing group alone passes
+     - +0.345
+     - 0
+     - +0.116
+     - 16
+     - not run
+     - not read
+     - ``sk_flat_skew.rst``
