@@ -21,6 +21,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+source [file join $::env(COMMON_DIR) scene_slack.tcl]
+report_scene_slack "Global route before repair"
 
 if {![info exists ::env(GRT_REPAIR)] || $::env(GRT_REPAIR)} {
   set_placement_padding -global \
@@ -47,6 +49,7 @@ if {![info exists ::env(GRT_REPAIR)] || $::env(GRT_REPAIR)} {
   estimate_parasitics -global_routing
   report_worst_slack -max
   report_worst_slack -min
+  report_scene_slack "Global route after repair"
 }
 
 write_guides $::env(RESULTS_DIR)/route.guide

@@ -35,3 +35,12 @@ export SLOW_LIB013_LIB_FILES = $(call stdcell_lib,0.1.3,SLOW) $(call level_libs,
 export FAST_LIB013_LIB_FILES = $(call stdcell_lib,0.1.3,FAST) $(call level_libs,FAST,$(VIEW_SUFFIX_0.1.3))
 export SLOW_LIB014_LIB_FILES = $(call stdcell_lib,0.1.4,SLOW) $(call level_libs,SLOW,$(VIEW_SUFFIX_0.1.4))
 export FAST_LIB014_LIB_FILES = $(call stdcell_lib,0.1.4,FAST) $(call level_libs,FAST,$(VIEW_SUFFIX_0.1.4))
+
+# REPAIR CORNERS
+# A level's flow from placement to global route may also repair against the
+# other revision's slow corner, a corner of its own beside the chosen
+# revision's slow and fast ones (REPAIR_CORNERS), so that its margin under
+# both revisions is built before routing.
+REPAIR_CORNERS_0.1.3 = slow fast slow_lib014
+REPAIR_CORNERS_0.1.4 = slow fast slow_lib013
+REPAIR_CORNERS = $(REPAIR_CORNERS_$(LIBERTY_REVISION))

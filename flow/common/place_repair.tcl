@@ -1,6 +1,8 @@
 # Setup repair before the tree, so that placement is judged on the paths that
 # the RTL leaves rather than on unsized gates. Hold waits for the tree.
 estimate_parasitics -placement
+source [file join $::env(COMMON_DIR) scene_slack.tcl]
+report_scene_slack "Placement before repair"
 repair_timing_helper -setup
 detailed_placement
 
@@ -8,3 +10,4 @@ detailed_placement
 # the floorplan.
 global_connect
 estimate_parasitics -placement
+report_scene_slack "Placement after repair"

@@ -26,7 +26,12 @@ SRAM_CORNER_SLOW = slow_1p08V_125C
 SRAM_CORNER_FAST = fast_1p32V_m55C
 level_libs = $(SRAM_DIR)/lib/$(SRAM_NAME)_$(SRAM_CORNER_$(1)).lib
 include $(PROJECT_DIR)/flow/common/liberty.mk
-export CORNERS = slow fast
+# Every stage times the other revision's slow corner too, so that placement,
+# clock tree and global route repair build setup margin under both
+# revisions. The ECO rounds and the timing views set CORNERS of their own.
+# Repairs on the routed layout against 0.1.4 rerouted hundreds of nets through
+# the full port band and lost the margin (trials r48p and r48q).
+export CORNERS = $(REPAIR_CORNERS)
 
 # The platform's value carries its own quotes, which break the flow's vars.tcl.
 export REMOVE_CELLS_FOR_LEC = bondpad_70* sg13g2*
