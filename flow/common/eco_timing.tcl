@@ -17,8 +17,7 @@ if {![info exists ::env(ECO_SPEF_DIR)] || $::env(ECO_SPEF_DIR) eq ""} {
 
 # After the repair has changed nets, the share of drivers that the SPEF no
 # longer names can pass 1% (run R42's first round: 496 of 49,194 after its
-# setup repair); those keep their estimates, so only the first read is held
-# to the limit.
+# setup repair), so only the first read is held to the limit.
 # The round's scenes are the slow and fast corners of one or both
 # standard-cell revisions (flow/flow.mk, ECO_SCENES), and a scene such as
 # slow_lib014 reads the SPEF of its corner, the name before the underscore.
@@ -26,7 +25,87 @@ proc spef_corner {scene} {
   return [lindex [split $scene _] 0]
 }
 
-proc read_signoff_spef {{check 1}} {
+# NETS THAT THE SPEF DOES NOT NAME
+# Once the SPEF is read, a net that it does not name carries no wire at all,
+# and one whose pins changed lacks its new pins: in trial r48c the hold
+# buffer hold8532/X drove 181 fF on its estimate and 0.0 fF after the read.
+# The repairs add and change such nets, and their wires are routed again at
+# the end of the round, so each of them with a load gets its placement
+# estimate at every scene after each read. A driver with loads that still
+# has no parasitics then stops the round.
+proc unannotated_drivers {} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set text [sta::redirect_string_end]
+  set missing 0
+  set partial 0
+  set drivers {}
+  foreach line [split $text \n] {
+    if {[regexp {Found (\d+) unannotated drivers} $line -> missing]} continue
+    if {[regexp {Found (\d+) partially unannotated drivers} $line -> partial]} continue
+    # Drivers stand one space in, a partly annotated driver's loads two.
+    if {[regexp {^ (\S+)$} $line -> name]} { lappend drivers $name }
+  }
+  return [list $missing $partial $drivers]
+}
+
+# The net of a driver from that report, or "" where it has no load
+proc loaded_net {driver} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $driver]
+  if {$bterm ne "NULL"} {
+    set net [$bterm getNet]
+  } else {
+    set pin [sta::find_pin $driver]
+    if {$pin eq "NULL"} { utl::error FLW 928 "No driver $driver from the annotation report." }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+  }
+  if {$net eq "NULL"} { return "" }
+  set loads [llength [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]]
+  incr loads [llength [lmap bterm [$net getBTerms] { if {[$bterm getIoType] ne "OUTPUT"} continue; set bterm }]]
+  if {!$loads} { return "" }
+  return [sta::find_net [$net getName]]
+}
+
+proc net_load_ff {net} {
+  return [expr {[sta::Net_capacitance $net [sta::find_scene [lindex $::env(CORNERS) 0]] max] * 1e15}]
+}
+
+proc estimate_unannotated_nets {first} {
+  lassign [unannotated_drivers] missing partial drivers
+  set estimated {}
+  foreach driver $drivers {
+    set net [loaded_net $driver]
+    if {$net eq ""} continue
+    set read [net_load_ff $net]
+    est::estimate_parasitic_net $net
+    lappend estimated [list [get_full_name $net] $read [net_load_ff $net]]
+  }
+  set estimated [lsort -real -decreasing -index 2 $estimated]
+  utl::info FLW 926 [format "Parasitics: %d drivers unannotated and %d in part, %d nets with loads take their estimates." \
+    $missing $partial [llength $estimated]]
+  foreach entry [lrange $estimated 0 9] {
+    lassign $entry name read load
+    utl::info FLW 927 [format "%s: %.1f fF as read, %.1f fF estimated at %s." $name $read $load [lindex $::env(CORNERS) 0]]
+  }
+  # A net of an unchanged layout missing from sign-off's SPEF is a fault of
+  # that extraction, which the estimate only covers.
+  if {$first} {
+    foreach entry $estimated {
+      utl::warn FLW 924 "[lindex $entry 0] has loads but no parasitics in $::env(ECO_SPEF_DIR); it takes its estimate."
+    }
+  }
+  lassign [unannotated_drivers] missing partial drivers
+  set bare {}
+  foreach driver $drivers {
+    if {[loaded_net $driver] ne ""} { lappend bare $driver }
+  }
+  if {[llength $bare]} {
+    utl::error FLW 925 "[llength $bare] drivers with loads have no parasitics after the estimates, [lindex $bare 0] first."
+  }
+}
+
+proc read_signoff_spef {{check 1} {first 0}} {
   foreach scene $::env(CORNERS) {
     set corner [spef_corner $scene]
     set files [glob -nocomplain $::env(ECO_SPEF_DIR)/${corner}_*.spef]
@@ -43,10 +122,12 @@ proc read_signoff_spef {{check 1}} {
   if {$check && $missing > $drivers / 100} {
     utl::error FLW 989 "$missing of $drivers drivers have no parasitics in $::env(ECO_SPEF_DIR)."
   }
+  estimate_unannotated_nets $first
 }
 
 set_propagated_clock [all_clocks]
-read_signoff_spef
+estimate_parasitics -placement
+read_signoff_spef 1 1
 
 # PORT BUDGETS
 # The written SDC keeps the reference register that the flow chose for the
@@ -915,6 +996,7 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 965 "SRAM outputs over 90% of their limit buffered at the pin: $sram_buffers."
+estimate_unannotated_nets 0
 
 report_worst_slack -max
 report_tns
