@@ -37,16 +37,15 @@ proc unannotated_drivers {} {
   sta::redirect_string_begin
   report_parasitic_annotation -report_unannotated
   set text [sta::redirect_string_end]
-  set missing 0
-  set partial 0
   set drivers {}
+  set kind ""
   foreach line [split $text \n] {
-    if {[regexp {Found (\d+) unannotated drivers} $line -> missing]} continue
-    if {[regexp {Found (\d+) partially unannotated drivers} $line -> partial]} continue
+    if {[regexp {Found \d+ unannotated drivers} $line]} { set kind unannotated; continue }
+    if {[regexp {Found \d+ partially unannotated drivers} $line]} { set kind partial; continue }
     # Drivers stand one space in, a partly annotated driver's loads two.
-    if {[regexp {^ (\S+)$} $line -> name]} { lappend drivers $name }
+    if {[regexp {^ (\S+)$} $line -> name]} { lappend drivers [list $name $kind] }
   }
-  return [list $missing $partial $drivers]
+  return $drivers
 }
 
 # The net of a driver from that report, or "" where it has no load
@@ -72,32 +71,33 @@ proc net_load_ff {net} {
 }
 
 proc estimate_unannotated_nets {first} {
-  lassign [unannotated_drivers] missing partial drivers
-  set estimated {}
-  foreach driver $drivers {
+  set estimated {unannotated {} partial {}}
+  foreach entry [unannotated_drivers] {
+    lassign $entry driver kind
     set net [loaded_net $driver]
     if {$net eq ""} continue
     set read [net_load_ff $net]
     est::estimate_parasitic_net $net
-    lappend estimated [list [get_full_name $net] $read [net_load_ff $net]]
+    dict lappend estimated $kind [list [get_full_name $net] $read [net_load_ff $net]]
   }
-  set estimated [lsort -real -decreasing -index 2 $estimated]
-  utl::info FLW 926 [format "Parasitics: %d drivers unannotated and %d in part, %d nets with loads take their estimates." \
-    $missing $partial [llength $estimated]]
-  foreach entry [lrange $estimated 0 9] {
-    lassign $entry name read load
-    utl::info FLW 927 [format "%s: %.1f fF as read, %.1f fF estimated at %s." $name $read $load [lindex $::env(CORNERS) 0]]
+  utl::info FLW 926 [format "Nets with loads that the SPEF leaves unannotated: %d, in part: %d; they take their estimates." \
+    [llength [dict get $estimated unannotated]] [llength [dict get $estimated partial]]]
+  dict for {kind entries} $estimated {
+    foreach entry [lrange [lsort -real -decreasing -index 2 $entries] 0 4] {
+      lassign $entry name read load
+      utl::info FLW 927 [format "%s (%s): %.1f fF as read, %.1f fF estimated at %s." $name $kind $read $load [lindex $::env(CORNERS) 0]]
+    }
   }
   # A net of an unchanged layout missing from sign-off's SPEF is a fault of
   # that extraction, which the estimate only covers.
   if {$first} {
-    foreach entry $estimated {
+    foreach entry [concat {*}[dict values $estimated]] {
       utl::warn FLW 924 "[lindex $entry 0] has loads but no parasitics in $::env(ECO_SPEF_DIR); it takes its estimate."
     }
   }
-  lassign [unannotated_drivers] missing partial drivers
   set bare {}
-  foreach driver $drivers {
+  foreach entry [unannotated_drivers] {
+    lassign $entry driver kind
     if {[loaded_net $driver] ne ""} { lappend bare $driver }
   }
   if {[llength $bare]} {
@@ -703,53 +703,9 @@ estimate_parasitics -placement
 read_signoff_spef
 
 # BUFFER CHAINS
-# Earlier repair strung up to 35 single-load buffers in series on side paths
-# of the multipliers (4 ns of the worst path to product_low[39]). Every chain
-# of four or more whose buffers stand on average less than 40 um apart goes,
-# and a joined net on a failing path is buffered again below as a long wire.
-# Repeaters along a long wire stand further apart and stay: a second round
-# that removed the first round's 97 repeaters as chains read 0.22 ns worse
-# at sign-off than the first (runs R14 and R15).
-proc chain_step {names} {
-  set block [ord::get_db_block]
-  set total 0
-  set previous ""
-  foreach name $names {
-    lassign [[$block findInst $name] getLocation] x y
-    if {$previous ne ""} {
-      lassign $previous px py
-      incr total [expr {abs($x - $px) + abs($y - $py)}]
-    }
-    set previous [list $x $y]
-  }
-  return [ord::dbu_to_microns [expr {$total / ([llength $names] - 1)}]]
-}
-set chained {}
-set fed {}
-foreach inst [$block getInsts] {
-  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
-  set net [[$inst findITerm X] getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-  set loads [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
-  if {[llength $loads] != 1} continue
-  set next [[lindex $loads 0] getInst]
-  if {[string match sg13g2_buf_* [[$next getMaster] getName]]} {
-    dict set chained [$inst getName] [$next getName]
-    dict set fed [$next getName] 1
-  }
-}
-set removed {}
-dict for {head next} $chained {
-  if {[dict exists $fed $head]} continue
-  set chain [list $head]
-  while {[dict exists $chained [lindex $chain end]]} { lappend chain [dict get $chained [lindex $chain end]] }
-  if {[llength $chain] >= 4 && [chain_step $chain] < 40} { lappend removed {*}$chain }
-}
-# remove_buffers with no argument strips every buffer, the clock tree too.
-if {[llength $removed]} {
-  utl::info FLW 986 "Removing [llength $removed] chained buffers."
-  remove_buffers {*}$removed
-}
+# A joined net on a failing path is buffered again below as a long wire.
+source [file join $::env(COMMON_DIR) buffer_chains.tcl]
+remove_buffer_chains
 
 # DRIVERS AT THEIR LARGEST SIZE
 # A driver that still misses (an SRAM read data pin, which allows 64 fF, or a
