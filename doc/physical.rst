@@ -597,6 +597,43 @@ that also allows congestion. Both levels repair every failing endpoint with a
 setup margin of 0.3 ns over the flow's estimates, since sign-off's slow
 extraction reads slower.
 
+With ``REPAIR_BOTH_REVISIONS`` = 1 the partition also times the other
+standard-cell revision's slow corner from placement to global route, a third
+corner beside the chosen revision's slow and fast ones (``REPAIR_CORNERS`` in
+``flow/common/liberty.mk``: ``slow fast slow_lib014`` under the default
+0.1.3), so that its repairs at placement, after the clock tree and at global
+route build setup margin under the kit's 0.1.4 before routing, where repairs
+against 0.1.4 had rerouted hundreds of nets through the full port band and
+lost more than they gained (trials r48p and r48q,
+``runs/r48_liberty_014.rst``). In trial fl2 (``runs/fl_repair_014.rst``) it
+raised setup after the tree from -0.214 to +0.213 ns under 0.1.4 and from
++0.120 to +0.270 ns under 0.1.3, but the routed partition's worst path then
+ended in an output register of the port band, and after the ECO rounds it
+read -0.776 ns under 0.1.3 and -1.035 ns under 0.1.4 (R49: +0.140 and
+-0.150 ns), so the setting stays off until the port band is relieved. Each
+repair step logs the worst setup and hold of every corner before and after it
+(``FLW-0933``). Note that:
+
+- OpenSTA links every corner's cells to those of the first Liberty read, the
+  chosen revision's slow one. The conditional arcs of ``a21o`` B1,
+  ``mux2`` S and ``mux4`` S0 and S1 do not match between the revisions
+  (``STA-1111``), so the third corner times them with the first library's
+  tables. At slow those tables are equal in both revisions (``report_dcalc``
+  reads the same delays to 0.1 ps as a session of 0.1.4 alone), but at fast
+  a fourth corner of 0.1.4 would time those arcs with the slow tables (0.290
+  against 0.134 ns on one ``mux2_1``), so no fast corner of the other
+  revision is added. ``STA-1140`` only notes that the two revisions' slow
+  libraries share a name.
+- The clock tree is built and balanced with the third corner loaded, and
+  the balance reads each branch at its later arrival of the two revisions.
+  The tree of trial fl2 has 563 branches and 458 balance pads where R49's
+  has 558 and 255.
+- After the clock tree the setup repair strung single-load buffers in
+  chains on side paths (83 buffers in 7 chains in trial fl1, 33 of them
+  3.8 ns of the worst path). The chains go whatever the corners
+  (``flow/common/buffer_chains.tcl``, as in the ECO rounds) and a second
+  setup pass sizes and swaps only before hold repair. R49's tree had none.
+
 Sign-off's extraction still finds long routed nets much slower than the
 flow's estimates, so both levels end with a timing ECO on the routed
 database (``flow/common/eco_timing.tcl``, ``make eco-LEVEL``). It runs in
@@ -630,6 +667,13 @@ reads sign-off's own extraction of that layout at each corner. A round
   level sets none); both margins stand for the nets that the round changes,
   which it can only estimate, and each level's configuration names the run
   whose gap between the round's own figures and sign-off's set them;
+- gives every net with loads that sign-off's SPEF leaves unannotated, or
+  annotated without some of its pins, its placement estimate after each read
+  of the SPEF (``est::estimate_parasitic_net``), because OpenSTA otherwise
+  leaves such a net without any wire: the nets that a round adds read 0 fF
+  in its later checks (trial r48c). A driver with loads still without
+  parasitics stops the round (``FLW-0925``), and a net with loads missing
+  from the first read, of the unchanged layout, is warned (``FLW-0924``);
 - reads sign-off's SPEF again over fresh estimates after the hold repair
   and puts one delay cell (``ECO_HOLD_CELL``) in front of each register or
   SRAM pin still short of half the hold margin, where its setup slack leaves

@@ -802,3 +802,25 @@ cells only, without the SRAMs.
      - 0, 0 (main rules)
      - 644,589, 496,313
      - ``r49_release.rst``
+   * - fl1
+     - c34c6da
+     - partition
+     - trial on R49's RTL and floorplan, global route: the flow from placement to global route repairs against slow_lib014 beside slow and fast; the tree's setup repair strung 83 chained buffers and stopped at -0.305 ns; not routed
+     - -0.379 (-0.619 under 0.1.4)
+     - not read
+     - +0.050
+     - 327
+     - not read
+     - 638,325
+     - ``fl_repair_014.rst``
+   * - fl2
+     - 90620cc
+     - partition
+     - trial on R49's RTL and floorplan, final layout after the three ECO rounds: fl1 with the tree's buffer chains removed; +0.270 / +0.213 ns after the tree under 0.1.3 / 0.1.4 (R49 +0.120 / -0.214), lost at routing in the port band (clean_data[2]); level check -1.035 ns under 0.1.4; not signed off
+     - -0.776 (level check)
+     - -3.474
+     - +0.101
+     - 343 (cleared by the detailed router)
+     - 0
+     - 646,456
+     - ``fl_repair_014.rst``

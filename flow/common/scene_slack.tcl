@@ -1,5 +1,4 @@
-# Worst setup and hold of each corner that the session loaded (CORNERS), the
-# other revision's slow corner among them.
+# WORST SLACK OF EACH CORNER
 proc report_scene_slack {stage} {
   foreach scene $::env(CORNERS) {
     set found [sta::find_scene $scene]

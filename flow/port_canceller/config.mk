@@ -26,12 +26,16 @@ SRAM_CORNER_SLOW = slow_1p08V_125C
 SRAM_CORNER_FAST = fast_1p32V_m55C
 level_libs = $(SRAM_DIR)/lib/$(SRAM_NAME)_$(SRAM_CORNER_$(1)).lib
 include $(PROJECT_DIR)/flow/common/liberty.mk
-# Every stage times the other revision's slow corner too, so that placement,
-# clock tree and global route repair build setup margin under both
-# revisions. The ECO rounds and the timing views set CORNERS of their own.
-# Repairs on the routed layout against 0.1.4 rerouted hundreds of nets through
-# the full port band and lost the margin (trials r48p and r48q).
-export CORNERS = $(REPAIR_CORNERS)
+# REPAIR_BOTH_REVISIONS = 1 makes every stage time the other revision's slow
+# corner too, so that placement, clock tree and global route repair build
+# setup margin under both revisions; the ECO rounds and the timing views set
+# CORNERS of their own. It stays off: in trial fl2 it raised setup after the
+# tree from -0.214 to +0.213 ns under 0.1.4, but the routed partition's worst
+# path then ended in an output register of the full port band, and after the
+# ECO rounds it read -0.776 ns under 0.1.3 and -1.035 ns under 0.1.4, against
+# R49's +0.140 and -0.150 ns.
+REPAIR_BOTH_REVISIONS ?= 0
+export CORNERS = $(if $(filter 1,$(REPAIR_BOTH_REVISIONS)),$(REPAIR_CORNERS),slow fast)
 
 # The platform's value carries its own quotes, which break the flow's vars.tcl.
 export REMOVE_CELLS_FOR_LEC = bondpad_70* sg13g2*
