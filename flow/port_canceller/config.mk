@@ -98,6 +98,9 @@ export PLACE_DENSITY = 0.60
 export MAX_PLACE_STEP_COEF = 1.0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/place_repair.tcl
+# Registers that feed the SRAMs move to the drivers of their inputs before
+# the repair (sram_write_registers.tcl).
+export SRAM_WRITE_REACH = 150
 # Repair works on every failing endpoint, and aims 0.3 ns beyond the flow's
 # estimates: at the worst fifth and no margin, the routed partition missed by
 # 1.38 ns at sign-off's slow extraction, 0.6 ns more than the flow's own
