@@ -879,3 +879,36 @@ cells only, without the SRAMs.
      - 0
      - 646,456
      - ``fl_repair_014.rst``
+   * - rtl12
+     - 13c362e
+     - partition
+     - trial of the release 1.2 RTL on the release 1.1 flow, global route: -0.64 / -0.88 ns under 0.1.3 / 0.1.4 after the tree behind a chain of about 44 repair buffers; the route's repair ended at the normaliser's write registers; not routed
+     - -1.09
+     - not read
+     - -0.39
+     - not read
+     - not run
+     - not read
+     - ``int_release12_trials.rst``
+   * - int1
+     - d3d2af1
+     - partition
+     - trial of the release 1.2 RTL with the third corner and the chain removal, first ECO round: placement -0.041 / -0.224 ns, tree +0.294 / +0.242 ns under 0.1.3 / 0.1.4, global route's repair -0.914 / -1.056 ns on a write register of ``matrix_fields`` (input net routed 1,807 um), base route -1.10 ns; later rounds lost with the machine
+     - -0.37
+     - -3.34 (base route)
+     - +0.10
+     - 274
+     - not read
+     - not read
+     - ``int_release12_trials.rst``
+   * - int2
+     - 3e97979
+     - partition
+     - trial: int1 with the SRAM write registers moved to their drivers (98 moved), global route: placement +0.169 / -0.046 ns, tree +0.298 / +0.236 ns; the route's repair had passed -0.398 ns when the machine was replaced; not routed
+     - -0.398 (in repair)
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+     - ``int_release12_trials.rst``
