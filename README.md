@@ -10,6 +10,14 @@ partition, `port_canceller`, and 17 512x64 SRAMs.
 
 ![The top level after routing and its ECO rounds, run R49 (commit 7ebf33a)](runs/layout_straiten_nc.png)
 
+**The main line holds the work of release 1.2, not yet signed off.** It
+changes the RTL (a register stage in the prediction path and a step
+register in the update chain, 13c362e, for the partition's setup miss
+under the kit's Liberty 0.1.4) and the partition's and top's flow (Closed
+and open). The figures below are release 1.1's, run R49 on commit 7ebf33a,
+and the latency in the table is R49's RTL's (15 cycles; the release 1.2 RTL
+gives 16 in the bench).
+
 **Both levels are signed off by the sign-off command in run R49**, and
 release 1.1 is made on it. R49 is one `make signoff SIGNOFF_FLAGS=--record`
 on a clean checkout of commit 7ebf33a with the locked limits beside it,
@@ -309,7 +317,15 @@ line they are R49's.
 
 The RTL is frozen from commit 78c42b5 on. Its assertions were hardened
 twice more since (8ec6a97 and bda028b), without logic, and no RTL changed
-in the closure. The die is 5,861.28 x 1,954.54 um, the outline sized for
+in the closure of releases 1.0 and 1.1. For release 1.2 the partition's
+RTL changed once, for the setup miss under the kit's Liberty 0.1.4
+(`make liberty-diff` and `make timing-lib014` on R48 and R49): commit
+13c362e adds a register stage between the prediction's last product and
+`clean_data` (latency 15 to 16 cycles) and a step register in each update
+unit, with the hazard between an entry's write and its next read held by an
+elaboration check, run with a self-test by `make formal`, and by an
+assertion (13c362e, f51ffe2; `doc/plan.rst`, RTL freeze). The bench and its
+cases are unchanged. The die is 5,861.28 x 1,954.54 um, the outline sized for
 52% (`doc/plan.rst`, RTL freeze); in R49 the partition has 644,589 um2 of
 cells (53.70% of its core with the SRAMs) and the top 496,313 um2 of its
 own. An RTL change from here needs a reason from a report, a review or a
