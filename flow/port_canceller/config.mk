@@ -29,12 +29,12 @@ include $(PROJECT_DIR)/flow/common/liberty.mk
 # REPAIR_BOTH_REVISIONS = 1 makes every stage time the other revision's slow
 # corner too, so that placement, clock tree and global route repair build
 # setup margin under both revisions; the ECO rounds and the timing views set
-# CORNERS of their own. It stays off: in trial fl2 it raised setup after the
-# tree from -0.214 to +0.213 ns under 0.1.4, but the routed partition's worst
-# path then ended in an output register of the full port band, and after the
-# ECO rounds it read -0.776 ns under 0.1.3 and -1.035 ns under 0.1.4, against
-# R49's +0.140 and -0.150 ns.
-REPAIR_BOTH_REVISIONS ?= 0
+# CORNERS of their own. It is on for the release 1.2 RTL: in trial int2 (with
+# the write registers moved to their drivers) placement read +0.169 / -0.046 ns
+# under 0.1.3 / 0.1.4 after repair. On the release 1.1 RTL (trial fl2) it
+# had ended after the ECO rounds at -0.776 / -1.035 ns, the worst path in an
+# output register of the port band that the new prediction stage now feeds.
+REPAIR_BOTH_REVISIONS ?= 1
 export CORNERS = $(if $(filter 1,$(REPAIR_BOTH_REVISIONS)),$(REPAIR_CORNERS),slow fast)
 
 # The platform's value carries its own quotes, which break the flow's vars.tcl.
