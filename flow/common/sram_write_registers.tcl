@@ -23,6 +23,7 @@ proc reaches_sram {net depth} {
 set block [ord::get_db_block]
 set reach [ord::microns_to_dbu $::env(SRAM_WRITE_REACH)]
 set moved 0
+set ties 0
 foreach cell [all_registers -cells] {
   set inst [sta::sta_to_db_inst $cell]
   if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL" || [$inst isFixed]} continue
@@ -40,6 +41,21 @@ foreach cell [all_registers -cells] {
   if {abs($x - $dx) + abs($y - $dy) > $reach} {
     $inst setLocation $dx $dy
     incr moved
+    # A tie cell that serves this register alone goes with it. Left
+    # behind in the SRAM channel, its net ran back over the SRAM column:
+    # in run R51 such nets made 553 of the 1,606 overflowed gcells of the
+    # partition's global route.
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [llength [$net getITerms]] != 2} continue
+      foreach other [$net getITerms] {
+        set tie [$other getInst]
+        if {$tie ne $inst && [string match *tie* [[$tie getMaster] getName]] && ![$tie isFixed]} {
+          $tie setLocation $dx $dy
+          incr ties
+        }
+      }
+    }
   }
 }
-utl::info FLW 960 "SRAM write registers moved to the drivers of their inputs: $moved."
+utl::info FLW 960 "SRAM write registers moved to the drivers of their inputs: $moved, with $ties tie cells of their own."
