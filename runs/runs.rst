@@ -912,3 +912,25 @@ cells only, without the SRAMs.
      - not run
      - not read
      - ``int_release12_trials.rst``
+   * - R50
+     - 3e97979
+     - partition
+     - release candidate (``make signoff SIGNOFF_FLAGS=--record``), stopped in the partition's detailed route: 408 violations after 11 passes behind 2,135 tracks of global-route overflow over the SRAM column, from the moved write registers' ties; clock tree +0.204 ns, global route's repair -0.290 ns
+     - -0.290 (global route)
+     - not read
+     - +0.008 (global route)
+     - 2,135
+     - 408 (not converged)
+     - not read
+     - ``r50_r51_tie_overflow.rst``
+   * - R51
+     - da93c6d
+     - partition
+     - release candidate as R50 with ``REPAIR_BOTH_REVISIONS`` = 1, stopped in the detailed route: 429 violations after 14 passes behind 1,961 tracks of overflow; tree +0.298 / +0.236 ns, global route's repair +0.036 / -0.279 ns under 0.1.3 / 0.1.4
+     - +0.036 (global route)
+     - not read
+     - +0.052 (global route)
+     - 1,961
+     - 429 (not converged)
+     - not read
+     - ``r50_r51_tie_overflow.rst``
