@@ -419,9 +419,29 @@ if {$clock_round && [info exists ::env(ECO_PORT_LATE)]} {
         $name $arrival $mean [$buffer getName] [ord::dbu_to_microns $cx] [ord::dbu_to_microns $cy]]
       continue
     }
+    set old [$iterm getNet]
     $iterm disconnect
     $iterm connect $best
     incr moved
+    # The clock net that the register leaves is routed again. Left with no
+    # load, it goes with the buffers that drove only it: in run R52 a clock
+    # pad kept an output net with no load, which has no route guide, and the
+    # detailed router stopped on it (DRT-0222).
+    while {1} {
+      set loads [lmap load [$old getITerms] { if {![$load isInputSignal]} continue; set load }]
+      set driver [$old getFirstOutput]
+      if {[llength $loads] || [llength [$old getBTerms]] || $driver eq "NULL"
+          || ![string match "sg13g2_buf*" [[[$driver getInst] getMaster] getName]]} {
+        lappend ::eco_left_nets [$old getName]
+        break
+      }
+      set buffer [$driver getInst]
+      set input [[$buffer findITerm A] getNet]
+      utl::info FLW 934 "[$buffer getName] drove only [$old getName] and is taken out."
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $old
+      set old $input
+    }
     utl::info FLW 969 [format "%s: %.3f ns against a mean of %.3f, moved to %s (driver at %.3f)." $name $arrival $mean [$best getName] $best_arrival]
   }
   utl::info FLW 967 [format "Late port registers moved: %d, mean arrival %.3f ns." $moved $mean]
@@ -1030,7 +1050,7 @@ if {[info exists ::hold_leftover_cells] && [llength $::hold_leftover_cells]} {
 # it. The nets that removed chains joined are covered, since their loads
 # took them on.
 set changed 0
-set rewired {}
+set rewired [expr {[info exists ::eco_left_nets] ? $::eco_left_nets : {}}]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set state [cell_state $inst]
