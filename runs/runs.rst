@@ -934,3 +934,14 @@ cells only, without the SRAMs.
      - 429 (not converged)
      - not read
      - ``r50_r51_tie_overflow.rst``
+   * - R52
+     - faa56d7, 2ffd02a
+     - both
+     - release candidate stopped after 106 min in the partition's clock round (DRT-0222 on a clock pad left without a load), resumed on 2ffd02a as a trial with the base layout and first two rounds kept: partition ``SIGNOFF PASS``, under 0.1.4 alone setup +0.038 ns and hold +0.014 ns; the top's figures in the record as far as they came
+     - +0.133 (partition sign-off)
+     - 0
+     - +0.043
+     - 349 (partition)
+     - 0
+     - 639,680 (partition)
+     - ``r52_trial.rst``

@@ -13,10 +13,22 @@ partition, `port_canceller`, and 17 512x64 SRAMs.
 **The main line holds the work of release 1.2, not yet signed off.** It
 changes the RTL (a register stage in the prediction path and a step
 register in the update chain, 13c362e, for the partition's setup miss
-under the kit's Liberty 0.1.4) and the partition's and top's flow (Closed
-and open). The figures below are release 1.1's, run R49 on commit 7ebf33a,
-and the latency in the table is R49's RTL's (15 cycles; the release 1.2 RTL
-gives 16 in the bench).
+under the kit's Liberty 0.1.4) and the partition's flow: repair against
+0.1.4's slow corner beside 0.1.3's from placement on
+(`REPAIR_BOTH_REVISIONS`), removal of the repair's buffer chains after the
+clock tree, the SRAM write registers and their ties moved to the drivers of
+their inputs, estimates for the nets that the ECO's repairs make, and the
+top's tree aimed at the partition's derived latency. No release run of it
+has ended yet. R50 and R51 stopped in the partition's detailed route behind
+global-route overflow from the moved registers' ties
+(`runs/r50_r51_tie_overflow.rst`); R52 stopped in the partition's clock
+round on a clock pad left without a load, and was resumed on the fix as a
+trial (`runs/r52_trial.rst`). In R52 the partition ends `SIGNOFF PASS`
+(setup +0.133 ns, hold +0.043 ns, latency 16 cycles) and meets timing
+alone under 0.1.4 too (setup +0.038 ns, hold +0.014 ns); R52's top and
+flat figures are in its record as far as they came. The figures below are
+release 1.1's, run R49 on commit 7ebf33a, and the latency in the table is
+R49's RTL's (15 cycles; the release 1.2 RTL gives 16 in the bench).
 
 **Both levels are signed off by the sign-off command in run R49**, and
 release 1.1 is made on it. R49 is one `make signoff SIGNOFF_FLAGS=--record`
@@ -175,20 +187,36 @@ Open, each in `signoff/pending` or listed here with its figure:
   the top's output `out_data[99]` at fast is +0.010 ns under 0.1.3 and
   +0.009 ns under 0.1.4 (R48 +0.046 ns). Both are met. Neither is judged
   by sign-off, which times the top with the partition's models (+0.104 ns
-  of hold at the top); the ECO rounds do not read the flat run.
+  of hold at the top); the ECO rounds do not read the flat run. The cause
+  of the change from R48 is the partition's latency in its release 1.1
+  views, 1.729 ns without the SDC's derates against 1.801 ns in R48's,
+  which aimed the top's tree 0.07 ns early, and the top's east groups,
+  left 0.25 and 0.30 ns early once the first ECO round padded the
+  partition clock pins alone (`runs/sk_flat_skew.rst`). The main line
+  derates the view latency (`PARTITION_CLOCK_DERATE`) and pads the top's
+  groups in that round too; trial sk1, R49's top rebuilt so, read 0.590 /
+  0.602 ns of flat skew and +0.116 / +0.119 ns of flat hold at
+  `out_data[99]` under 0.1.3 / 0.1.4. No release run has it yet.
 - **The ECO's scenes of 0.1.4.** The top's ECO reads the 0.1.4 Liberty as
   further corners beside 0.1.3's in one session. OpenSTA warns that both
   libraries share a name (`STA-1140`) and that a few arcs of 0.1.4 find no
   match in 0.1.3's cells (`STA-1111`: `sg13g2_a21o` B1, `sg13g2_mux2` S,
   `sg13g2_mux4` S0 and S1), so the ECO's 0.1.4 readings are an
-  approximation whose error was not measured. The release figures under
-  0.1.4 are those of `make timing-lib014`, which reads 0.1.4 alone.
-- **Parasitics after the ECO's repairs.** The ECO reads sign-off's SPEF
-  again after its repairs, and the nets that the repairs made then carry no
-  wire at all, not their Steiner estimates (181 fF before the read, 0 after,
-  at a hold cell of trial r48c). The ECO's checks after the repair (hold
-  leftovers, hold cells after legalisation) so see new nets too light;
-  sign-off, which extracts the routed layout, is not affected.
+  approximation whose error was not measured. With 0.1.4's fast corner
+  loaded beside 0.1.3's, those arcs take 0.1.3's slow tables at fast
+  (`mux2` S to X 0.290 ns against 0.134 ns alone, `runs/fl_repair_014.rst`),
+  so the top ECO's hold readings under `fast_lib014` are optimistic there.
+  The release figures under 0.1.4 are those of `make timing-lib014`, which
+  reads 0.1.4 alone.
+- **Parasitics after the ECO's repairs.** In release 1.1 the ECO reads
+  sign-off's SPEF again after its repairs, and the nets that the repairs
+  made then carry no wire at all, not their Steiner estimates (181 fF
+  before the read, 0 after, at a hold cell of trial r48c), so the ECO's
+  checks after the repair see new nets too light; sign-off, which extracts
+  the routed layout, is not affected. On the main line such nets take
+  their placement estimates after the read (`FLW-0926`, `FLW-0927`; in
+  R52's partition clock round three nets, such as `net10478` at 7.0 fF
+  estimated against 2.7 fF as read). No release run has it yet.
 - **Back-end rules beyond sign-off's DRC.** Sign-off's DRC of the top
   leaves out the kit's extra rule set (`decks.extra_rules = false`), as the
   command allows above 10,000 cells; run in full it had not ended after 74
