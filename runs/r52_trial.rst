@@ -92,4 +92,21 @@ The round padded the partition clock pins (``u_port0`` 1 pad to
 ``u_port3`` 3) and the top's own groups 3 and 2 (2 and 1 pads) toward a
 target of 4.380 ns.
 
-When this record was written (07:59 UTC), the top was in its first ECO round; its later rounds, sign-off, the hand-off views and the flat checks had not run.
+The later rounds' first readings, each on sign-off's extraction of the
+round before (``FLW-0932``), setup at slow and hold at fast under 0.1.3 /
+0.1.4:
+
+====================  =====================  =====================  =====================
+after round           setup, R52             hold, R52              setup, R49
+====================  =====================  =====================  =====================
+base layout           -0.937 / -1.081 ns     -0.046 / -0.094 ns     -1.410 / -1.526 ns
+1 (703 cells)         -0.133 / -0.397 ns     +0.068 / +0.020 ns     -0.032 / -0.260 ns
+2 (173 cells)         -0.002 / -0.258 ns     +0.109 / +0.062 ns     +0.361 / +0.096 ns
+====================  =====================  =====================  =====================
+
+When this record was written (08:26 UTC) the top was in its third ECO
+round, with a fourth to come; its sign-off, the hand-off views, ``make
+timing-lib014`` and the flat checks had not run, and the session's stop
+ended the run there. After two rounds the top stands 0.36 ns of setup
+under R49's at the same point, so whether it closes under 0.1.4 on the
+release 1.2 partition is not known; the top's worst paths were not read.
