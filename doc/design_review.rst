@@ -267,8 +267,9 @@ units, and asked for two things:
 Found during verification
 -------------------------
 
-These were found by model runs during implementation, not by a review. Each
-stays open until the specification changes.
+These were found by model runs and by simulation at the ports after
+implementation, not by a review. The specification, the model and the RTL
+were changed together for each.
 
 .. list-table::
    :header-rows: 1
@@ -280,14 +281,19 @@ stays open until the specification changes.
      - fix, or reason for none
      - test or run
    * - V1
-     - Six symbols of full-scale samples at the smallest forgetting factor
-       saturate ``O`` at +-32767 while ``D`` sits at the floor. ``M`` goes
-       indefinite, every update zeroes the three diagonals and ``E`` climbs to
-       about 55. After 3,000 symbols of normal traffic the tone had not
-       recovered, with 30 to 500 times the prediction error power of a fresh
-       state.
-     - medium
-     - None yet. Only a state clear recovers the tone. A fix changes the
-       update rule of the specification, the model and the RTL together.
-     - Model probe recorded in :doc:`verification` (Known weakness of the
-       update); no test, since RTL and model agree.
+     - An update with ``alpha`` much larger than ``lambda`` removed nearly all
+       of P along r, and the separately rounded ``u``, ``k`` and ``dM`` left
+       ``A`` indefinite. One impulse symbol at the reset lambda, or a disabled
+       port's raw sample beside two decision errors in steady state, was
+       enough: ``E`` climbed, ``O`` saturated, and the tone stayed noisier than
+       its input. Six symbols of full-scale samples at the smallest lambda did
+       the same.
+     - high
+     - Step 9 adds 16 LSB to each diagonal entry of ``A``, more than the
+       rounding errors of the update together, so ``M`` stays positive
+       definite.
+     - Model tests ``test_update_keeps_any_definite_state_definite``,
+       ``test_disabled_port_reference_keeps_p_definite`` and
+       ``test_impulse_recovery``; bench runs ``disabled`` (the disabled-port
+       case, after a clear) and ``ingress`` (an impulse symbol and the
+       recovery after it).

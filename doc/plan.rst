@@ -215,7 +215,8 @@ The steps, on the state read for the tone:
 9. Rank-one term: ``sp = sx + E + 25 - 2*su``;
    ``dM[i][j] = rshr(k[i] * conj(u[j]), sp)`` for ``i <= j`` (real part only
    on the diagonal), each clamped to -131072 to 131071.
-   ``A[i][j] = M[i][j] - dM[i][j]``; a negative ``A[i][i]`` becomes 0.
+   ``A[i][j] = M[i][j] - dM[i][j]`` for ``i < j`` and
+   ``A[i][i] = M[i][i] + 16 - dM[i][i]``; a negative ``A[i][i]`` becomes 0.
 10. Diagonal with the factor ``1/lambda``: ``B[i][i] = (A[i][i] * IL + 32768)
     >> 16``. The cap is ``C = 2^(14+E)``. If ``B[i][i] > C`` the lane is
     capped and ``B[i][i] = C``. The cap holds each diagonal entry of ``P`` at
@@ -236,6 +237,20 @@ The steps, on the state read for the tone:
     the floor after strong ingress can grow again by ``1/lambda`` each update,
     since ``F * (1/lambda - 1) >= 0.5`` LSB.
 14. Write back ``D[i]``, ``O[i][j] = sat16(B[i][j])``, ``W[i]`` and ``E``.
+
+The loading of 16 LSB on each diagonal entry in step 9 keeps ``M`` positive
+definite. When ``alpha`` is much larger than ``lambda`` an update removes
+nearly all of ``P`` along ``r``. This happens in the first updates after
+initialisation, after an impulse, and in steady state where one reference
+lane is far larger than the others, such as a disabled port's raw sample
+beside two decision errors. The exact downdate then leaves a few LSB or less
+along ``r``, while ``u``, ``k`` and ``dM``, each rounded on its own, are off by a
+few LSB. Without the loading ``A`` can be indefinite there, and steps 10 to 14
+never restore definiteness: the floor lifts only the diagonal, ``E`` climbs
+and ``O`` saturates. The loading is larger than these rounding errors
+together, so ``A`` stays positive definite, and the factor ``1/lambda``, the
+normalisation and the floor keep it so. It acts like a small regularisation
+and costs about 0.05 dB of cancellation.
 
 The largest forgetting factor is ``1 - 2^-10`` (``L = 65472``) and the
 smallest ``1 - 2^-5`` (``L = 63488``). The top clamps a written value into

@@ -32,6 +32,7 @@ ENABLES_RESET = 0xF
 INITIAL_DIAGONAL = 16384          # delta = 2^-12 at E = 0
 DIAGONAL_CAP_BASE = 14            # cap C = 2^(14 + E)
 TERM_LIMIT = 131071               # 18-bit clamp of tap and rank-one terms
+DIAGONAL_LOADING = 16             # added to each A[i][i] in step 9
 EXPONENT_MAX = 63
 
 UPPER_PAIRS = ((0, 1), (0, 2), (1, 2))
@@ -408,7 +409,8 @@ def update_taps(taps, gains, error, shift_x, exponent, shift_u):
 
 
 def rank_one_update(matrix, gains, vector, shift_x, exponent, shift_u):
-    """Update step 9: A[i][j] = M[i][j] - dM[i][j] for i <= j.
+    """Update step 9: A[i][j] = M[i][j] - dM[i][j] for i < j, and
+    A[i][i] = M[i][i] + 16 - dM[i][i].
 
     Returns (diagonal, upper): the real diagonal, with negative entries set
     to 0, and the complex upper entries in UPPER_PAIRS order.
@@ -417,7 +419,7 @@ def rank_one_update(matrix, gains, vector, shift_x, exponent, shift_u):
     diagonal = []
     for lane in range(NUM_LANES):
         term = cmul(gains[lane], conj(vector[lane]))[0]
-        value = matrix[lane][lane][0] - clamp_term(rshr(term, shift))
+        value = matrix[lane][lane][0] + DIAGONAL_LOADING - clamp_term(rshr(term, shift))
         diagonal.append(max(0, value))
     upper = []
     for row, column in UPPER_PAIRS:

@@ -425,6 +425,12 @@ module update_engine
   logic [5:0]                       exponent_next;
 
   // STEP ARITHMETIC
+  // Each diagonal entry of A takes 16 LSB more than M - dM. The loading is
+  // larger than the rounding error of u, k, dM, the 1/lambda scaling and
+  // the normalisation together, so A stays positive definite when an update
+  // removes nearly all of P along r.
+  localparam logic [19:0] DIAGONAL_LOADING = 20'd16;
+
   // A[i][i] = max(0, D[i] - dM[i][i])
   function automatic logic [18:0] clamped_diagonal(input logic signed [19:0] sum);
     return sum[19] ? '0 : 19'(sum);
@@ -704,7 +710,7 @@ module update_engine
             step_load[unit] = 1'b1;
             step_subtract[unit] = 1'b1;
             if (row == column) begin
-              step_field_re[unit] = step_field_re[unit] | 20'(matrix_field(cycle, row));
+              step_field_re[unit] = step_field_re[unit] | (20'(matrix_field(cycle, row)) + DIAGONAL_LOADING);
             end else begin
               step_field_re[unit] = step_field_re[unit]
                                   | 20'($signed(matrix_field(cycle, 3 + 2 * upper_index(row, column))));

@@ -457,6 +457,7 @@ def build_disabled():
     case.set_enables(0x7)
     case.set_lambda(sm.LAMBDA_MIN)
     case.symbols(lines, 130)
+    definite_traffic(case, random.Random(1313))
     return case
 
 
@@ -652,6 +653,7 @@ def build_ingress():
     for line in lines.values():
         line.burst[2] = 1.0
     case.symbols(lines, 70)
+    impulse_traffic(case, random.Random(1414))
     return case
 
 
@@ -675,6 +677,62 @@ def build_muted():
         case.write_tone(tone, lines[tone].word())
     case.symbols(lines, 20)
     return case
+
+
+B6_WORD = 0x6400640064006400      # b = 6 and G = 1024 on every lane
+MASKED_WORD = 0x0400040004000400  # b = 0 and G = 1024 on every lane
+COMMON_LEVEL = 600.0 * math.sqrt(2.0)
+OWN_LEVEL = 60.0 * math.sqrt(2.0)
+
+
+def common_noise(rng, points):
+    """Four ports of one tone: 600 rms per axis of one source on every port,
+    60 rms of each port's own, and a b = 6 point on each port if ``points``."""
+    source = complex_gauss(rng, COMMON_LEVEL)
+    samples = []
+    for _ in range(sm.NUM_PORTS):
+        value = source + complex_gauss(rng, OWN_LEVEL)
+        if points:
+            point = constellation_point(rng, 6)
+            value += complex(point[0], point[1])
+        samples.append(to_sample(value))
+    return samples
+
+
+def definite_traffic(case, rng):
+    """Port 3 disabled beside b = 6 traffic: its raw sample is a reference
+    far larger than the decision errors, and the first updates of tone 5
+    remove nearly all of P along it."""
+    case.clear(0xF)
+    case.set_lambda(sm.LAMBDA_RESET)
+    case.set_enables(0x7)
+    for tone in range(8):
+        case.write_tone(tone, B6_WORD)
+    first = [[(-3375, -21226), (-19492, 11817), (-20442, 27865), (-21509, -19657)],
+             [(-13239, 27403), (-29166, 18975), (-13463, -12611), (-3007, 13959)],
+             [(4304, 20759), (-3947, 4455), (28823, 4129), (20226, -20772)]]
+    for samples in first:
+        case.tone(5, samples)
+    for symbol in range(40):
+        for tone in range(8):
+            case.tone(tone, common_noise(rng, True), 1 if tone == 0 else 0)
+
+
+def impulse_traffic(case, rng):
+    """Masked tones under common noise, one symbol of full-scale samples, and
+    the recovery after it, at the forgetting factor after reset."""
+    case.set_lambda(sm.LAMBDA_RESET)
+    tones = (200, 201, 202, 203)
+    for tone in tones:
+        case.write_tone(tone, MASKED_WORD)
+    for symbol in range(451):
+        for tone in tones:
+            if symbol == 150:
+                samples = [(rng.choice((32767, -32768)), rng.choice((32767, -32768)))
+                           for _ in range(sm.NUM_PORTS)]
+            else:
+                samples = common_noise(rng, False)
+            case.tone(tone, samples, 1 if tone == tones[0] else 0)
 
 
 BUILDERS = [build_workload, build_gaps, build_clear, build_reset, build_fifo, build_repeat,

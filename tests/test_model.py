@@ -65,6 +65,20 @@ def mean_powers(history, tone, port, first, last=None):
     return uncancelled, residual
 
 
+def definite(state):
+    """Exact test of the decoded M: every leading principal minor is positive."""
+    diagonal = state.diagonal
+    o01, o02, o12 = state.upper
+    size01 = o01[0] ** 2 + o01[1] ** 2
+    size02 = o02[0] ** 2 + o02[1] ** 2
+    size12 = o12[0] ** 2 + o12[1] ** 2
+    cycle = sm.cmul(sm.cmul(o01, o12), sm.conj(o02))[0]
+    minor2 = diagonal[0] * diagonal[1] - size01
+    minor3 = (diagonal[0] * diagonal[1] * diagonal[2] + 2 * cycle - diagonal[0] * size12
+              - diagonal[1] * size02 - diagonal[2] * size01)
+    return diagonal[0] > 0 and minor2 > 0 and minor3 > 0
+
+
 def eigenvalues(state):
     matrix = np.array([[complex(*entry) for entry in row] for row in state.matrix()])
     return np.linalg.eigvalsh(matrix)
@@ -188,11 +202,11 @@ def test_rank_one_update_by_hand():
     matrix = sm.PartitionState((100, 20000, 20000), ((0, 0),) * 3, ((0, 0),) * 3, 0).matrix()
     diagonal, upper = sm.rank_one_update(matrix, [(300, 0), (0, 0), (0, 0)],
                                          [(200, 0), (0, 1000), (0, 0)], 1, 0, 13)
-    assert diagonal == [0, 20000, 20000]
+    assert diagonal == [0, 20016, 20016]
     assert upper == [(0, 131072), (0, 0), (0, 0)]
     diagonal, upper = sm.rank_one_update(matrix, [(7, 0), (0, 0), (0, 0)],
                                          [(3, 0), (0, 0), (0, 0)], 3, 0, 13)
-    assert diagonal == [95, 20000, 20000]
+    assert diagonal == [111, 20016, 20016]
 
 
 def test_normalise_down():
@@ -247,7 +261,7 @@ def test_zero_references_keep_initial_state():
 
 def test_single_update_by_hand():
     state = sm.update(sm.INITIAL_STATE, [(100, 0), (0, 0), (0, 0)], (500, -300), 64881)
-    assert state.diagonal == (4776, 16384, 16384)
+    assert state.diagonal == (4792, 16384, 16384)
     assert state.upper == ((0, 0), (0, 0), (0, 0))
     assert state.taps == ((29141, 17484), (0, 0), (0, 0))
     assert state.exponent == 0
@@ -469,6 +483,138 @@ def test_muted_victim_keeps_state():
     uncancelled, residual = mean_powers(history, 80, 0, 0)
     assert residual < 3 * converged
     assert residual < uncancelled / 10
+
+
+# POSITIVE DEFINITE P
+
+def random_definite_state(rng):
+    """A random positive definite state, with eigenvalue ratios up to 2^22."""
+    while True:
+        basis = np.linalg.qr(rng.normal(size=(3, 3)) + 1j * rng.normal(size=(3, 3)))[0]
+        top = rng.uniform(16384, 32767)
+        values = top * 2.0 ** -rng.uniform(0, 22, size=3)
+        values[rng.integers(3)] = top
+        matrix = basis @ np.diag(values) @ basis.conj().T
+        diagonal = tuple(int(round(matrix[i][i].real)) for i in range(3))
+        upper = tuple((int(round(matrix[i][j].real)), int(round(matrix[i][j].imag)))
+                      for i, j in sm.UPPER_PAIRS)
+        exponent = int(rng.choice([0, 1, 2, rng.integers(0, 64)]))
+        if exponent <= 1 and max(diagonal) > 1 << (14 + exponent):
+            continue
+        if max(diagonal) > 32767 or max(abs(part) for entry in upper for part in entry) > 32767:
+            continue
+        state = sm.PartitionState(diagonal, upper, ((0, 0),) * 3, exponent)
+        if definite(state):
+            return state
+
+
+def random_references(rng):
+    """Three references: random, extreme, full-scale or with a lane at zero."""
+    kind = rng.integers(5)
+    if kind == 0:
+        return [(int(rng.choice([32767, -32768])), int(rng.choice([32767, -32768])))
+                for _ in range(3)]
+    magnitudes = rng.choice([0, 1, 30, 600, 5000, 20000, 32767], size=3) if kind < 3 \
+        else 2.0 ** rng.uniform(0, 15, size=3)
+    if kind == 4:
+        magnitudes[rng.integers(3)] = 0
+    values = magnitudes * np.exp(1j * rng.uniform(-np.pi, np.pi, size=3))
+    return [(sm.sat16(int(value.real)), sm.sat16(int(value.imag))) for value in values]
+
+
+def test_update_keeps_any_definite_state_definite():
+    rng = np.random.default_rng(2024)
+    for _ in range(4000):
+        state = random_definite_state(rng)
+        refs = random_references(rng)
+        lam = int(rng.choice([sm.LAMBDA_MIN, sm.LAMBDA_RESET, sm.LAMBDA_MAX,
+                              rng.integers(sm.LAMBDA_MIN, sm.LAMBDA_MAX + 1)]))
+        result = sm.update(state, refs, (0, 0), lam)
+        assert definite(result), (state, refs, lam, result)
+
+
+B6_WORD = 0x6400640064006400
+B6_LEVELS = (-28672, -20480, -12288, -4096, 4096, 12288, 20480, 28672)
+
+
+def common_noise_samples(rng, points=True):
+    """Four ports of one tone: b = 6 points (or none) plus 600 rms of one source
+    on every port and 60 rms of each port's own, per axis."""
+    source = rng.normal(0, 600, size=2)
+    samples = []
+    for _ in range(sm.NUM_PORTS):
+        value = source + rng.normal(0, 60, size=2)
+        if points:
+            value = value + rng.choice(B6_LEVELS, size=2)
+        samples.append((sm.sat16(int(round(value[0]))), sm.sat16(int(round(value[1])))))
+    return samples
+
+
+def error_power(samples, bitload):
+    return np.mean([sum(part ** 2 for part in sm.slice_error(sample, bitload)) for sample in samples])
+
+
+def test_disabled_port_reference_keeps_p_definite():
+    model = sm.StraitenModel()
+    model.beat(config_beat(sm.OP_ENABLE_WRITE, 0x7))
+    for tone in range(8):
+        model.beat(config_beat(sm.OP_TONE_WRITE, B6_WORD, tone))
+    first = [[(-3375, -21226), (-19492, 11817), (-20442, 27865), (-21509, -19657)],
+             [(-13239, 27403), (-29166, 18975), (-13463, -12611), (-3007, 13959)],
+             [(4304, 20759), (-3947, 4455), (28823, 4129), (20226, -20772)]]
+    for samples in first:
+        model.beat(sm.Beat(sm.TYPE_TONE, 0, 5, sm.pack_lanes(samples)))
+        assert definite(model.state(1, 5)), model.state(1, 5)
+    rng = np.random.default_rng(30)
+    inputs, outputs = {}, {}
+    for symbol in range(600):
+        for tone in range(8):
+            samples = common_noise_samples(rng)
+            cleaned = sm.unpack_lanes(model.beat(sm.Beat(sm.TYPE_TONE, 0, tone,
+                                                         sm.pack_lanes(samples))).data)
+            for port in range(3):
+                assert definite(model.state(port, tone)), (symbol, port, tone)
+                if symbol >= 400:
+                    inputs.setdefault((port, tone), []).append(samples[port])
+                    outputs.setdefault((port, tone), []).append(cleaned[port])
+    for key in inputs:
+        assert error_power(outputs[key], 6) < 0.1 * error_power(inputs[key], 6), key
+
+
+def masked_tone_run(impulse, lam, symbols_after, seed):
+    """Eight masked tones under common noise, with or without one symbol of
+    full-scale samples after 150 symbols; returns the model and the output
+    power per port and tone over the last 200 symbols."""
+    model = sm.StraitenModel()
+    model.beat(config_beat(sm.OP_LAMBDA_WRITE, lam))
+    for tone in range(8):
+        model.beat(config_beat(sm.OP_TONE_WRITE, 0x0400040004000400, tone))
+    rng = np.random.default_rng(seed)
+    extremes = np.random.default_rng(seed + 1)
+    power_sum = np.zeros((sm.NUM_PORTS, 8))
+    total = 150 + 1 + symbols_after
+    for symbol in range(total):
+        for tone in range(8):
+            samples = common_noise_samples(rng, points=False)
+            if symbol == 150 and impulse:
+                samples = [(int(extremes.choice([32767, -32768])), int(extremes.choice([32767, -32768])))
+                           for _ in range(sm.NUM_PORTS)]
+            cleaned = sm.unpack_lanes(model.beat(sm.Beat(sm.TYPE_TONE, 0, tone,
+                                                         sm.pack_lanes(samples))).data)
+            for port in range(sm.NUM_PORTS):
+                assert definite(model.state(port, tone)), (symbol, port, tone)
+                if symbol >= total - 200:
+                    power_sum[port][tone] += cleaned[port][0] ** 2 + cleaned[port][1] ** 2
+    return power_sum / 200
+
+
+@pytest.mark.parametrize("lam", [sm.LAMBDA_RESET, sm.LAMBDA_MIN])
+def test_impulse_recovery(lam):
+    # The same noise with and without the impulse symbol; 400 to 600 symbols
+    # after it every port and tone is back within 3 dB of the run without it.
+    undisturbed = masked_tone_run(False, lam, 600, 41)
+    recovered = masked_tone_run(True, lam, 600, 41)
+    assert np.all(recovered < 2.0 * undisturbed), 10 * np.log10(recovered / undisturbed)
 
 
 # CASE FILES

@@ -236,8 +236,6 @@ Open, each in `signoff/pending` or listed here with its figure:
 - The plan's double-width rule on the Metal5 clock trunk is not applied: the
   global router counted a wire under a non-default rule at about a hundred
   times its tracks (run R06).
-- A known weakness of the update rule, found by model runs and not fixed, is
-  listed as V1 in `doc/design_review.rst`.
 
 ## Release 1.1
 
