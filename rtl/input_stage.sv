@@ -6,7 +6,7 @@ module input_stage
 ) (
   input  logic         clk,
   input  logic         reset_n,
-  input  logic         eq_reset_n,     // reset pin, for the link check only
+  input  logic         eq_reset_n,     // reset pin, unregistered
 
   // EQUALIZER LINK
   input  logic         eq_valid,
@@ -250,7 +250,10 @@ module input_stage
     end
   end
 
-  assign ready_next = eq_valid & ~ready_q & ~table_busy & (&port_ready) & admit;
+  // Ready also takes the unregistered reset, because reset_n lags the pin by
+  // a cycle. Judged on reset_n alone, eq_ready could rise in the second reset
+  // cycle and take a beat that the reset then loses.
+  assign ready_next = eq_valid & eq_reset_n & ~ready_q & ~table_busy & (&port_ready) & admit;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -281,13 +284,21 @@ module input_stage
   end
 
   // LINK RULE
-  // A sender may withdraw its beat when it asserts reset, one cycle before
-  // reset_n reaches this stage. The beat taken then is cleared by the reset.
+  // A beat taken in the first reset cycle is lost with the beats in flight,
+  // so the sender is free to change or withdraw it there.
   always_ff @(posedge clk) begin
     if (reset_n && armed == 16'h5A3C && eq_reset_n && ready_q) begin
       assert (eq_valid && eq_type == beat_type && eq_symbol == beat_symbol && eq_tone == beat_tone &&
               eq_data == beat_data)
         else $error("input_stage: beat changed or withdrawn before the transfer");
+    end
+  end
+
+  // NO ACCEPTANCE IN RESET
+  always_ff @(posedge clk) begin
+    if (armed == 16'h5A3C) begin
+      assert (!(ready_q && !reset_n))
+        else $error("input_stage: eq_ready high while the input stage is in reset");
     end
   end
 

@@ -317,6 +317,9 @@ def build_clear():
     return case
 
 
+LAMBDA_BEFORE_RESET = 64000
+
+
 def build_reset():
     """Resets of minimum length at pseudo-random points in mid-traffic."""
     rng = random.Random(404)
@@ -324,7 +327,7 @@ def build_reset():
     tones = [2, 9, 200, 509]
     lines = {tone: plain_line(rng) for tone in tones}
     case.load(lines)
-    case.set_lambda(64000)
+    case.set_lambda(LAMBDA_BEFORE_RESET)
     case.symbols(lines, 8)
     case.reset_point(400)
     case.symbols(lines, 6)
@@ -349,6 +352,24 @@ def build_reset():
     case.read_register(sm.REGISTER_ENABLES)
     case.load(lines)
     case.symbols(lines, 6)
+
+    # Resets that start among table writes, which take two cycles each. The
+    # register read behind the writes is offered in the first reset cycle
+    # whenever the reset starts just after a transfer. With the link idle
+    # before the reset (the last point) it is offered there every time.
+    for window in (24, 24, 24, 24, 24, 24, 1):
+        case.set_lambda(LAMBDA_BEFORE_RESET)
+        case.reset_point(window)
+        if window > 1:
+            for tone in range(16):
+                case.write_tone(tone, rng.getrandbits(64))
+        case.after_reset()
+        case.read_register(sm.REGISTER_LAMBDA)
+        case.write_tone(tones[1], lines[tones[1]].word())
+        case.read_tone(tones[1])
+        case.drain()
+    case.load(lines)
+    case.symbols(lines, 2)
     return case
 
 
