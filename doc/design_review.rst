@@ -267,8 +267,9 @@ units, and asked for two things:
 Found during verification
 -------------------------
 
-These were found by model runs during implementation, not by a review. Each
-stays open until the specification changes.
+These were found during implementation, not by a review, V1 by model runs
+and V2 by the bench at the top level's ports. V1 stays open until the
+specification changes.
 
 .. list-table::
    :header-rows: 1
@@ -291,3 +292,18 @@ stays open until the specification changes.
        update rule of the specification, the model and the RTL together.
      - Model probe recorded in :doc:`verification` (Known weakness of the
        update); no test, since RTL and model agree.
+   * - V2
+     - A register read offered in the first cycle of ``rst_n`` low was taken
+       in the second and never answered. The input stage cleared its
+       ``eq_ready`` flop only from its registered reset, still high at the
+       end of the first reset cycle, so any beat judged acceptable there
+       (a read, a table write, a tone at its interval slot, a command whose
+       write-back wait ends) was taken while the stage was in reset.
+     - high
+     - The ``eq_ready`` flop also takes the ``rst_n`` pin, an input-to-register
+       path inside the 3.5 ns input budget. ``eq_ready`` is low from the
+       second cycle of ``rst_n`` low, and the beat stays on the link until
+       initialisation ends.
+     - Bench run ``reset`` (resets among table writes, a register read
+       offered in the first reset cycle); the input stage's assertion that
+       ``eq_ready`` is low while its reset is low.

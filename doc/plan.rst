@@ -391,6 +391,11 @@ saturation. Two register stages cut those paths:
 The model computes no cycles, so it is unchanged, and the testbench passes
 unchanged with ``latency_cycles`` at 16.
 
+The input stage's ``eq_ready`` flop also takes the ``rst_n`` pin, for a
+failing bench run (:doc:`design_review`, row V2). The change adds an
+input-to-register path within the input budget of ``rst_n`` and no path
+from an input to an output. No layout has been built with it yet.
+
 The outline is the one of ``flow/outline.mk``, sized from the first
 synthesis for 52% utilization. The final layouts, after the timing ECO,
 measure as follows (``make check-layout``, and the sign-off's placement
