@@ -134,8 +134,10 @@ Link behaviour
   512-tone symbol takes 214 us of its 250 us. Configuration beats are not tied
   to that interval.
 - A cleaned tone leaves 16 cycles after its beat is accepted when ``out_ready``
-  is high. The output FIFO holds four beats, and back-pressure on the output
-  link stops acceptance on the input link without loss.
+  is high. At most four tone and read-back beats are accepted and not yet
+  taken on the output link.
+- Back-pressure on the output link stops the acceptance of tone and read-back
+  beats, without loss. Other beats are not held by it.
 
 Scan
 ----
@@ -143,7 +145,8 @@ Scan
 ``scan_en`` high selects shift, at 25 MHz. Clock gates are transparent while
 ``scan_en`` is high, and the SRAMs are disabled. Chain ``i`` runs from
 ``scan_in[i]`` to ``scan_out[i]`` without inversion, and no chain crosses
-between levels.
+between levels. Shift leaves every register and SRAM word unknown. A reset of
+at least 8 cycles must follow before function.
 
 =========  =========================  ======================  ================
 bits       chains of                  flops per chain         flops

@@ -44,10 +44,17 @@ Link rule
 Both links follow the same rule. A beat is transferred in a cycle in which
 ``valid`` and ``ready`` are both high. Once ``valid`` is high, the sender holds
 ``valid`` and every other signal of the beat stable until the transfer.
-``eq_ready`` comes from a flop and may rise while ``eq_valid`` is low. The input
-stage judges the beat offered in the previous cycle, so a beat on the
-equalizer link takes at least two cycles. ``out_valid`` never falls before the
-transfer.
+``eq_ready`` comes from a flop. It rises only in the cycle after one in which
+``eq_valid`` was high, so a beat takes at least two cycles. The sender may
+raise ``eq_valid`` in any cycle. Outside a reset ``out_valid`` never falls
+before the transfer.
+
+A reset loses every beat accepted before it and every beat in the output
+FIFO. ``eq_ready`` is low from the second cycle of ``rst_n`` low, and a beat
+taken in the first cycle is lost. ``out_valid`` can stay high or rise in the
+first three cycles of ``rst_n`` low and is low from the fourth, whether or
+not its beat was taken. A beat taken on the output link in those three
+cycles is correct.
 
 Configuration commands
 ----------------------
@@ -118,6 +125,9 @@ tone read behind tones                      the response leaves after the tones,
 out_ready low with tones and reads          no beat is accepted unless the output FIFO has
                                             room for it and for everything in flight;
                                             nothing is lost
+beat offered as a reset starts              lost if taken in the first cycle of ``rst_n``
+                                            low, otherwise not accepted until
+                                            initialisation ends
 beat offered in the first cycle after       not accepted until initialisation ends
 reset
 tone write and tone read of one tone        in acceptance order
@@ -160,3 +170,9 @@ port               dir  width  cycle  description
 ``clean_valid`` follows ``bc_valid`` by exactly seven. A partition writes the
 tone's state back at the end of cycle ``WRITEBACK_CYCLE`` of ``straiten_pkg``.
 The configuration inputs change only while no tone is in flight.
+
+``WRITEBACK_CYCLE`` is 62, 56 and 52 for ``NUM_CMAC`` of 1, 2 and 3. A tone
+index is accepted again no earlier than the first interval start after cycle
+``WRITEBACK_CYCLE`` - 3 of its last acceptance, and a forgetting-factor,
+enable or clear command no earlier than cycle ``WRITEBACK_CYCLE`` + 1 after
+the last tone.

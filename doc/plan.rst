@@ -104,6 +104,9 @@ tap ``W``          16+16  signed, value ``W`` / 8192 (range -4 to 4)
 exponent ``E``     16     0 to 63 in bits 5:0, bits 15:6 zero
 =================  =====  ==========================================================
 
+Noise is cancelled only where every least-squares tap lies within -4 to 4.
+Beyond that the taps saturate and the result is not specified.
+
 The true inverse covariance, in units of one over a sample step squared, is
 ``P = M * 2^-(E+26)``, where ``M`` is the Hermitian mantissa matrix with
 ``M[i][i] = D[i]``, ``M[i][j] = O[i][j]`` for ``i < j`` and ``M[j][i]`` the
@@ -259,6 +262,14 @@ tone starts masked, with gain 0. The top keeps ``eq_ready`` low until it has
 seen every busy port's ``init_busy`` rise and then fall, so no beat is accepted
 while the logic behind the link is in reset or initialising.
 
+A reset loses every beat accepted before it and every beat in the output
+FIFO. ``eq_ready`` is low from the second cycle of ``rst_n`` low, and a beat
+taken in the first cycle is lost. ``out_valid`` can stay high or rise in the
+first three cycles of ``rst_n`` low and is low from the fourth, whether or
+not its beat was taken. The input stage's registered reset lags ``rst_n`` by
+a cycle, so the stage also clears its ``eq_ready`` flop from the ``rst_n``
+pin. The output FIFO takes the reset two cycles after the pin.
+
 Eight cycles cover the reset pipeline of three registers, and the clearing of
 every valid flag in the spine and partition stages, before the top leaves
 reset.
@@ -271,10 +282,11 @@ Hazards
 
 The input stage decides every hazard from registers. ``eq_ready`` is a flop.
 The stage judges the beat offered in the previous cycle, which the link holds
-stable until it is accepted, so a beat takes at least two cycles. A beat is
-accepted only when all of these hold:
+stable until it is accepted, so a beat takes at least two cycles. The stage
+accepts a beat in the cycle after it has judged that all of these hold, and
+no other condition holds a beat back:
 
-- no port is initialising;
+- ``rst_n`` is high and no port is initialising;
 - a tone beat: the cycle is the first of a tone interval, no tone with the same
   index is still being updated (read-after-write interlock), and the output
   FIFO has room for every tone and response in flight and for this one;
