@@ -51,9 +51,10 @@ before the transfer.
 
 A reset loses every beat accepted before it and every beat in the output
 FIFO. ``eq_ready`` is low from the second cycle of ``rst_n`` low, and a beat
-taken in the first cycle is lost. ``out_valid`` can stay high or rise in the
-first three cycles of ``rst_n`` low and is low from the fourth, whether or
-not its beat was taken. A beat taken on the output link in those three
+taken in the first cycle is lost. The sender may withdraw or change its beat
+from the first cycle of ``rst_n`` low. ``out_valid`` can stay high or rise in
+the first three cycles of ``rst_n`` low and is low from the fourth, whether
+or not its beat was taken. A beat taken on the output link in those three
 cycles is correct.
 
 Configuration commands
