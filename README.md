@@ -352,8 +352,12 @@ RTL changed once, for the setup miss under the kit's Liberty 0.1.4
 `clean_data` (latency 15 to 16 cycles) and a step register in each update
 unit, with the hazard between an entry's write and its next read held by an
 elaboration check, run with a self-test by `make formal`, and by an
-assertion (13c362e, f51ffe2; `doc/plan.rst`, RTL freeze). The bench and its
-cases are unchanged. The die is 5,861.28 x 1,954.54 um, the outline sized for
+assertion (13c362e, f51ffe2; `doc/plan.rst`, RTL freeze). The top's input
+stage changed once, for a failing bench run: its `eq_ready` flop also takes
+the `rst_n` pin, so `eq_ready` is low from the second cycle of a reset
+(5b71d37; design review, row V2). No layout has been built with it yet. The
+bench now keeps a beat that was not taken on the link in the first reset
+cycle, and the `reset` run has resets among table writes. The die is 5,861.28 x 1,954.54 um, the outline sized for
 52% (`doc/plan.rst`, RTL freeze); in R49 the partition has 644,589 um2 of
 cells (53.70% of its core with the SRAMs) and the top 496,313 um2 of its
 own. An RTL change from here needs a reason from a report, a review or a
