@@ -297,3 +297,18 @@ were changed together for each.
        ``test_impulse_recovery``; bench runs ``disabled`` (the disabled-port
        case, after a clear) and ``ingress`` (an impulse symbol and the
        recovery after it).
+   * - V2
+     - A register read offered in the first cycle of ``rst_n`` low was taken
+       in the second and never answered. The input stage cleared its
+       ``eq_ready`` flop only from its registered reset, still high at the
+       end of the first reset cycle, so any beat judged acceptable there
+       (a read, a table write, a tone at its interval slot, a command whose
+       write-back wait ends) was taken while the stage was in reset.
+     - high
+     - The ``eq_ready`` flop also takes the ``rst_n`` pin, an input-to-register
+       path inside the 3.5 ns input budget. ``eq_ready`` is low from the
+       second cycle of ``rst_n`` low, and the beat stays on the link until
+       initialisation ends.
+     - Bench run ``reset`` (resets among table writes, a register read
+       offered in the first reset cycle); the input stage's assertion that
+       ``eq_ready`` is low while its reset is low.
