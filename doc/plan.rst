@@ -152,18 +152,73 @@ For each port ``q``, with raw sample ``x`` (I and Q separately), gain ``G`` and
 bit loading ``b`` from the tone's table word:
 
 1. Scaled sample: ``y = sat16((x * G + 512) >>> 10)``.
-2. Bits per axis: ``nI = (b + 1) >> 1`` on I and ``nQ = b >> 1`` on Q.
-3. Decision on an axis with ``n`` bits: ``d = 0`` if ``n = 0``, otherwise
-   ``d = ((y >>> (16-n)) << (16-n)) + 2^(15-n)``. The constellation is the
-   square (even ``b``) or rectangular (odd ``b``) grid of ``2^n`` equal cells
-   per axis over full scale.
-4. Decision error: ``e = y - d`` on each axis. It always fits in 16 bits.
+2. Bits per axis: ``n = (b + 1) >> 1`` on both I and Q, which is ``b/2`` for
+   even ``b``. The tone's unit is ``u = 2^(15-n)``, and every decision on an
+   axis is an odd multiple of ``u``.
+3. Decision ``d = (dI, dQ)``:
+
+   a. On each axis, ``d = 0`` if ``n = 0``, otherwise
+      ``d = ((y >>> (16-n)) << (16-n)) + 2^(15-n)``. This is the odd
+      multiple of ``u`` nearest ``y`` within ``+-(2^n - 1) u``.
+   b. Outline, for odd ``b`` of 5 or more: an axis decision beyond
+      ``+-(3 * 2^(n-2) - 1) u`` (``+-(24576 - u)``) is limited to that value,
+      with its sign kept.
+   c. Corners, for odd ``b`` of 3 or more: if both ``|dI|`` and ``|dQ|``
+      exceed ``2^(n-1) u`` (16384), the axis with the smaller ``|y|`` takes
+      ``+-(2^(n-1) - 1) u`` (``+-(16384 - u)``) with the sign of its decision,
+      and the other axis keeps its decision. On a tie Q moves.
+
+4. Decision error: ``e = y - d`` on each axis. It always fits in 16 bits,
+   because ``d`` has the sign of ``y`` and ``|d|`` is below 2\ :sup:`15`.
 5. Reference: ``ref = e`` if port ``q`` is enabled and ``b`` is not 0,
    otherwise ``ref = x``, the raw sample from before the gain. A disabled port
    or a masked tone then still gives a reference that carries the noise.
 6. Mute flag: ``mute = 1`` if ``G = 0``.
 
 The broadcast carries ``y``, ``ref``, ``b`` and ``mute`` of all four lanes.
+
+Even ``b`` decides on the square grid of ``2^(b/2)`` levels per axis. Odd
+``b`` from 5 on decides on the cross of the ITU-T G.993.2 constellation
+encoder (the one of G.992.3), which has ``2^b`` points. For ``b = 5`` these
+are ``{+-1, +-3, +-5}^2`` units without the four corners, and each larger odd
+``b`` replaces every point of the cross of ``b - 2`` by a 2x2 block. Steps 3a
+to 3c give the point of the set nearest ``y``, ties aside.
+
+For ``b = 1`` and ``b = 3`` the standard defines sets of 2 and 8 points by
+figures, which this design does not hold. It decides on supersets instead,
+the 4 points ``(+-1, +-1)`` units for ``b = 1`` and the 12 points of
+``{+-1, +-3}^2`` units without the corners for ``b = 3``. Every point of
+the standard's sets is in them, so a point with less than one unit of noise
+on each axis is decided on itself. A noisier point can be decided on a point
+that the standard does not use, where the standard's smaller set would still
+have decided it correctly. This is a limitation, not compliance.
+
+The gain maps the equalizer's unit onto the tone's unit. If one unit of the
+constellation (half the spacing of adjacent points) arrives as ``a`` raw
+steps, the gain is ``G = 1024 * u / a``.
+
+=======  ===  =======  ==========================
+``b``    n    ``u``    decision set
+=======  ===  =======  ==========================
+0        0    (none)   ``d = 0``
+1        1    16384    4 points, superset
+2        1    16384    4 points
+3        2    8192     12 points, superset
+4        2    8192     16 points
+5        3    4096     cross, 32 points
+6        3    4096     64 points
+7        4    2048     cross, 128 points
+8        4    2048     256 points
+9        5    1024     cross, 512 points
+10       5    1024     1,024 points
+11       6    512      cross, 2,048 points
+12       6    512      4,096 points
+13       7    256      cross, 8,192 points
+14       7    256      16,384 points
+15       8    128      cross, 32,768 points
+=======  ===  =======  ==========================
+
+The partition's re-slice (prediction step 4) uses the same decision.
 
 Partition: prediction and cleaned sample
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -390,6 +445,15 @@ saturation. Two register stages cut those paths:
 
 The model computes no cycles, so it is unchanged, and the testbench passes
 unchanged with ``latency_cycles`` at 16.
+
+After release 1.2 the slicer changed for row D1 of :doc:`design_review`.
+Odd bit loadings were decided on a grid whose cells were twice as wide on Q
+as on I, which no constellation of G.993.2 fits, so the decision error of a
+correct point carried data into every reference. Both axes now take
+``(b + 1) >> 1`` bits, with the outline and corner steps of the top's
+arithmetic. ``decision_slicer`` stays combinational, in the top's cycle 5 and
+after the partition's output register in cycle 14, so the pipeline offsets,
+the tone interval and the latency stay as they are.
 
 The outline is the one of ``flow/outline.mk``, sized from the first
 synthesis for 52% utilization. The final layouts, after the timing ECO,

@@ -24,6 +24,9 @@ NUM_PORTS = 4
 NUM_TONES = 512
 NUM_LANES = 3                     # references per partition
 
+OUTLINE_LIMIT = 24576             # odd b >= 5: decisions within 3/4 of full scale
+CORNER_LIMIT = 16384              # odd b >= 3: no decision beyond half scale on both axes
+
 LAMBDA_MIN = 63488                # 1 - 2^-5
 LAMBDA_MAX = 65472                # 1 - 2^-10
 LAMBDA_RESET = 64881              # 0.99
@@ -175,27 +178,57 @@ def scaled_sample(raw, gain):
 
 
 def axis_bits(bitload):
-    """Step 2: bits on the I and Q axes, (b + 1) >> 1 and b >> 1."""
-    return (bitload + 1) >> 1, bitload >> 1
+    """Step 2: bits on the I and Q axes, (b + 1) >> 1 on both."""
+    bits = (bitload + 1) >> 1
+    return bits, bits
 
 
-def decision(sample, bits):
-    """Step 3: centre of the sample's cell on an axis with ``bits`` bits."""
+def axis_decision(sample, bits):
+    """Step 3a: the odd multiple of the unit 2^(15-n) nearest the sample."""
     if bits == 0:
         return 0
     shift = 16 - bits
     return ((sample >> shift) << shift) + (1 << (15 - bits))
 
 
-def decision_error(sample, bits):
-    """Step 4 on one axis: e = y - d."""
-    return sample - decision(sample, bits)
+def outline_decision(decision_value, bitload):
+    """Step 3b: odd b of 5 or more limits each axis to 3 * 2^13 - unit."""
+    if bitload % 2 == 0 or bitload < 5:
+        return decision_value
+    unit = 1 << (15 - axis_bits(bitload)[0])
+    limit = OUTLINE_LIMIT - unit
+    return clamp(decision_value, -limit, limit)
+
+
+def corner_decision(sample, decision_value, bitload):
+    """Step 3c: odd b of 3 or more moves a corner decision onto the set.
+
+    With both axes beyond half scale, the axis of the smaller sample
+    magnitude (Q on a tie) takes the edge 2^14 - unit with its sign.
+    """
+    if bitload % 2 == 0 or bitload < 3:
+        return decision_value
+    if min(abs(decision_value[0]), abs(decision_value[1])) <= CORNER_LIMIT:
+        return decision_value
+    unit = 1 << (15 - axis_bits(bitload)[0])
+    edge = CORNER_LIMIT - unit
+    if abs(sample[1]) <= abs(sample[0]):
+        return (decision_value[0], edge if decision_value[1] > 0 else -edge)
+    return (edge if decision_value[0] > 0 else -edge, decision_value[1])
+
+
+def decision(sample, bitload):
+    """Steps 2 and 3 on a complex sample: its decision for bit loading b."""
+    bits_i, bits_q = axis_bits(bitload)
+    value = (outline_decision(axis_decision(sample[0], bits_i), bitload),
+             outline_decision(axis_decision(sample[1], bits_q), bitload))
+    return corner_decision(sample, value, bitload)
 
 
 def slice_error(sample, bitload):
-    """Steps 2 to 4 on a complex sample: its decision error for bit loading b."""
-    bits_i, bits_q = axis_bits(bitload)
-    return (decision_error(sample[0], bits_i), decision_error(sample[1], bits_q))
+    """Step 4: the decision error e = y - d on each axis."""
+    value = decision(sample, bitload)
+    return (sample[0] - value[0], sample[1] - value[1])
 
 
 def reference(raw, error, enabled, bitload):

@@ -34,6 +34,7 @@ The beats before a reset entry may be cut short by the reset.
 """
 
 import cmath
+import functools
 import math
 import pathlib
 import random
@@ -61,16 +62,50 @@ FULL_SCALE = 32768
 
 # SIGNALS
 
+def axis_levels(bitload):
+    """The decision levels of one axis for bit loading ``bitload``, in sample steps."""
+    bits = (bitload + 1) >> 1
+    if bits == 0:
+        return [0]
+    unit = 1 << (15 - bits)
+    top = (1 << bits) - 1
+    if bitload % 2 and bitload >= 5:
+        top = 3 * (1 << (bits - 2)) - 1
+    return [level * unit for level in range(-top, top + 1, 2)]
+
+
+@functools.lru_cache(maxsize=None)
+def constellation(bitload):
+    """Every point of the decision set for bit loading ``bitload``.
+
+    Even b is the square grid of 2^(b/2) levels per axis. Odd b uses
+    (b + 1) / 2 bits on both axes with the outline of the cross, and from
+    b = 3 on leaves out the points with both axes beyond half scale.
+    """
+    levels = axis_levels(bitload)
+    if bitload % 2 == 0 or bitload == 1:
+        return tuple((i, q) for i in levels for q in levels)
+    return tuple((i, q) for i in levels for q in levels if min(abs(i), abs(q)) < FULL_SCALE // 2)
+
+
 def constellation_point(rng, bitload):
-    """A random point of the decision grid for bit loading ``bitload``."""
-    point = []
-    for bits in sm.axis_bits(bitload):
-        if bits == 0:
-            point.append(0)
-            continue
-        cell = rng.randrange(1 << bits)
-        point.append(-FULL_SCALE + cell * (1 << (16 - bits)) + (1 << (15 - bits)))
-    return tuple(point)
+    """A random point of the decision set for bit loading ``bitload``.
+
+    Apart from b = 1 and 3, a point takes one draw of (b + 1) >> 1 bits and
+    one of b >> 1 bits, as the rectangular grids of release 1.2 did, so the
+    noise drawn after it stays the same in every run.
+    """
+    if bitload in (1, 3):
+        return rng.choice(constellation(bitload))
+    bits_i, bits_q = (bitload + 1) >> 1, bitload >> 1
+    if bits_q == 0:
+        return (0, 0)
+    index_i = rng.randrange(1 << bits_i)
+    index_q = rng.randrange(1 << bits_q)
+    if bitload % 2:
+        return constellation(bitload)[(index_i << bits_q) | index_q]
+    return (-FULL_SCALE + index_i * (1 << (16 - bits_i)) + (1 << (15 - bits_i)),
+            -FULL_SCALE + index_q * (1 << (16 - bits_q)) + (1 << (15 - bits_q)))
 
 
 def complex_gauss(rng, level):
@@ -141,6 +176,19 @@ def plain_line(rng, source_level=150.0, independent=12.0, sources=3):
     gains = [rng.randrange(1024, 2048) for _ in range(sm.NUM_PORTS)]
     return Line(rng, bitloads, gains, random_mix(rng, sources), source_level,
                 [independent] * sm.NUM_PORTS)
+
+
+def shared_source_line(rng, bitload):
+    """Bit loading ``bitload`` and gain 1024 on every port, with noise from one source.
+
+    The source reaches every port at a tenth of the bit loading's unit RMS,
+    with a phase of its own per port, and each port adds a tenth of that of
+    its own.
+    """
+    unit = 1 << (15 - ((bitload + 1) >> 1))
+    mix = [[cmath.rect(1.0, rng.uniform(-math.pi, math.pi))] for _ in range(sm.NUM_PORTS)]
+    return Line(rng, [bitload] * sm.NUM_PORTS, [1024] * sm.NUM_PORTS, mix, 0.1 * unit,
+                [0.01 * unit] * sm.NUM_PORTS)
 
 
 # CASE BUILDER
@@ -612,8 +660,13 @@ def correlated_lines(rng):
     return lines
 
 
+def odd_lines(rng):
+    """Tones 90 to 97: bit loadings 1, 3, ... 15, one noise source on all four ports."""
+    return {90 + index: shared_source_line(rng, 2 * index + 1) for index in range(8)}
+
+
 def build_correlated():
-    """Common (1,1,0) noise and plain correlated noise over many symbols."""
+    """Common (1,1,0) noise and plain correlated noise, then every odd bit loading."""
     rng = random.Random(1010)
     case = Case("correlated")
     lines = correlated_lines(rng)
@@ -621,6 +674,13 @@ def build_correlated():
     # The smallest lambda brings the (1,-1) direction of P to the cap within a few symbols.
     case.set_lambda(sm.LAMBDA_MIN)
     case.symbols(lines, 70)
+
+    # Points of the odd decision sets, whose decision errors carry no data
+    # once the slicer decides on them.
+    odd = odd_lines(random.Random(1313))
+    case.load(odd)
+    case.set_lambda(sm.LAMBDA_RESET)
+    case.symbols(odd, 80)
     return case
 
 

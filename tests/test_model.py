@@ -72,6 +72,22 @@ def eigenvalues(state):
 
 # TOP STEPS
 
+def unit_of(bitload):
+    return 1 << (15 - ((bitload + 1) >> 1))
+
+
+def distances(samples, points):
+    """Squared distance from every sample (rows) to every point (columns)."""
+    samples = np.asarray(samples, dtype=np.int64)
+    points = np.asarray(points, dtype=np.int64)
+    return ((samples[:, None, :] - points[None, :, :]) ** 2).sum(axis=2)
+
+
+def decided(sample, bitload):
+    error = sm.slice_error(sample, bitload)
+    return (sample[0] - error[0], sample[1] - error[1])
+
+
 def grid_error(sample, bits):
     """Error against the nearest centre of 2^bits equal cells over full scale."""
     if bits == 0:
@@ -81,26 +97,88 @@ def grid_error(sample, bits):
     return sample - (-32768 + index * cell + cell // 2)
 
 
-@pytest.mark.parametrize("bitload", range(16))
-def test_slicer_matches_grid_for_every_bitload(bitload):
+@pytest.mark.parametrize("bitload", range(0, 16, 2))
+def test_even_slicer_matches_grid(bitload):
     rng = random.Random(bitload)
-    bits_i, bits_q = (bitload + 1) // 2, bitload // 2
+    bits = bitload // 2
     samples = [-32768, -32767, -1, 0, 1, 32767] + [rng.randrange(-32768, 32768) for _ in range(300)]
     for value in samples:
         error = sm.slice_error((value, -value - 1), bitload)
-        assert error == (grid_error(value, bits_i), grid_error(-value - 1, bits_q))
-        for part, bits in zip(error, (bits_i, bits_q)):
+        assert error == (grid_error(value, bits), grid_error(-value - 1, bits))
+        for part in error:
             if bits:
                 assert -(1 << (15 - bits)) <= part < (1 << (15 - bits))
 
 
+@pytest.mark.parametrize("bitload", range(16))
+def test_every_point_decides_to_itself(bitload):
+    points = gen_cases.constellation(bitload)
+    assert len(points) == {1: 4, 3: 12}.get(bitload, 1 << bitload)
+    for point in points:
+        assert sm.slice_error(point, bitload) == (0, 0)
+
+
+@pytest.mark.parametrize("bitload", range(1, 16))
+def test_offset_under_one_unit_keeps_point(bitload):
+    rng = random.Random(30 + bitload)
+    unit = unit_of(bitload)
+    points = gen_cases.constellation(bitload)
+    edges = [-unit, -unit + 1, -1, 0, 1, unit - 1]
+    for point in rng.sample(points, min(len(points), 400)):
+        offsets = [(rng.choice(edges), rng.choice(edges)) for _ in range(4)]
+        offsets += [(rng.randrange(-unit, unit), rng.randrange(-unit, unit)) for _ in range(4)]
+        for offset in offsets:
+            sample = (point[0] + offset[0], point[1] + offset[1])
+            assert decided(sample, bitload) == point, (sample, point)
+
+
+def nearest_grid(step, low=-32768, high=32767):
+    values = list(range(low, high + 1, step)) + [high]
+    return [(i, q) for i in values for q in values]
+
+
+@pytest.mark.parametrize("bitload", [1, 3, 5, 7])
+def test_decision_is_nearest_point(bitload):
+    points = gen_cases.constellation(bitload)
+    # A coarse grid over full scale, and a fine one over a corner region
+    # where the corner and outline rules meet.
+    samples = nearest_grid(257)
+    samples += [(sign_i * i, sign_q * q)
+                for i, q in nearest_grid(97, 12000, 32767)
+                for sign_i, sign_q in ((1, 1), (-1, 1), (1, -1), (-1, -1))]
+    decisions = [decided(sample, bitload) for sample in samples]
+    index = {point: column for column, point in enumerate(points)}
+    assert all(decision in index for decision in decisions)
+    for first in range(0, len(samples), 4096):
+        block = samples[first:first + 4096]
+        table = distances(block, points)
+        chosen = table[np.arange(len(block)),
+                       [index[decision] for decision in decisions[first:first + 4096]]]
+        assert np.array_equal(chosen, table.min(axis=1))
+
+
+@pytest.mark.parametrize("bitload", range(16))
+def test_decision_error_fits_16_bits(bitload):
+    errors = []
+    for value in range(-32768, 32768):
+        for other in (-32768, 32767):
+            errors.extend(sm.slice_error((value, other), bitload))
+            errors.extend(sm.slice_error((other, value), bitload))
+    assert -32768 <= min(errors) and max(errors) <= 32767
+
+
 def test_slicer_examples():
     assert sm.slice_error((1234, -5678), 0) == (1234, -5678)
-    assert sm.slice_error((1000, 1000), 1) == (-15384, 1000)
-    assert sm.slice_error((-1000, 50), 1) == (15384, 50)
-    assert sm.slice_error((300, 300), 15) == (-84, 44)
-    assert sm.slice_error((-32768, 32767), 15) == (-128, 255)
+    assert sm.slice_error((1000, 1000), 1) == (-15384, -15384)
+    assert sm.slice_error((-1000, 50), 1) == (15384, -16334)
+    assert sm.slice_error((300, 300), 15) == (-84, -84)
     assert sm.slice_error((32767, -32768), 2) == (16383, -16384)
+    # b = 5: outline at 5 units of 4096, corner points move the smaller axis
+    assert sm.slice_error((32767, 0), 5) == (32767 - 20480, -4096)
+    assert sm.slice_error((-32768, 30000), 5) == (-32768 + 20480, 30000 - 12288)
+    assert sm.slice_error((30000, 30000), 5) == (30000 - 20480, 30000 - 12288)
+    assert sm.slice_error((-17000, 20000), 3) == (-17000 + 8192, 20000 - 24576)
+    assert sm.slice_error((-32768, -32768), 3) == (-32768 + 24576, -32768 + 8192)
 
 
 def test_gain_rounding():
@@ -373,6 +451,29 @@ def test_correlated_noise_converges():
         assert residual < uncancelled / 100
         early_uncancelled, early_residual = mean_powers(history, tone, 0, 0, 1)
         assert early_residual > early_uncancelled / 2
+
+
+@pytest.mark.parametrize("bitload", range(1, 16))
+def test_shared_source_cancelled_on_every_bitload(bitload):
+    """Points of the decision set and one noise source on all four ports.
+
+    Noise is measured against the nearest point of the set, found by search
+    and not by the slicer, over the last 60 of 200 symbols.
+    """
+    rng = random.Random(50 + bitload)
+    lines = {90: gen_cases.shared_source_line(rng, bitload)}
+    model = configured_model(lines)
+    scaled, cleaned = [], []
+    for symbol in range(200):
+        raw, _ = lines[90].symbol()
+        model.beat(sm.Beat(sm.TYPE_TONE, 0, 90, sm.pack_lanes(raw)))
+        if symbol >= 140:
+            scaled.extend(model.trace.top.scaled)
+            cleaned.extend(model.trace.cleaned)
+    points = gen_cases.constellation(bitload)
+    before = distances(scaled, points).min(axis=1).mean()
+    after = distances(cleaned, points).min(axis=1).mean()
+    assert 10 * np.log10(before / after) >= 12.0
 
 
 def test_disabled_port_and_gain0_band():
