@@ -19,10 +19,12 @@ module decision_slicer (
   logic               corner;
   logic               move_i;
   logic               move_q;
-  logic signed [15:0] limited_i;
-  logic signed [15:0] limited_q;
-  logic signed [15:0] decision_i;
-  logic signed [15:0] decision_q;
+  logic [15:0]        unit;
+  logic signed [15:0] edge_offset;     // 2^14 - unit
+  logic signed [15:0] edge_error_i;    // corner move
+  logic signed [15:0] edge_error_q;
+  logic signed [15:0] rim_error_i;     // outline
+  logic signed [15:0] rim_error_q;
 
   // BITS PER AXIS
   assign bits    = 4'((5'(bitload) + 5'd1) >> 1);
@@ -44,46 +46,55 @@ module decision_slicer (
   assign move_q = corner && magnitude_q <= magnitude_i;
   assign move_i = corner && !move_q;
 
-  // A limited axis is decided as the last sample inside its limit, whose
-  // cell centre is the limit's point for every bit loading.
-  function automatic logic signed [15:0] limit(input logic signed [15:0] sample,
-                                               input logic move,
-                                               input logic beyond);
-    if (move) begin
-      return sample[15] ? -16'sd16384 : 16'sd16383;
-    end else if (beyond) begin
-      return sample[15] ? -16'sd24576 : 16'sd24575;
-    end
-    return sample;
-  endfunction
+  // DECISION ERROR
+  // A limited axis has its decision at a fixed offset, so its error is a
+  // sum that runs beside the magnitude compare, and the move selects it last
+  // to keep the compare off the carry chain. The outline's decision lies
+  // 8192 further out than the corner's, so its error needs only the top
+  // three bits of the corner's error changed.
+  assign unit        = 16'(17'h08000 >> bits);
+  assign edge_offset = 16'sd16384 - $signed(unit);
 
-  assign limited_i = limit(sample_i, move_i, outline && beyond_i);
-  assign limited_q = limit(sample_q, move_q, outline && beyond_q);
-
-  // DECISION
-  // Keep the bits above the unit, set the unit bit and clear the rest.
-  function automatic logic signed [15:0] centre(input logic signed [15:0] sample,
-                                                input logic [3:0] width);
+  // Inside the limits the error is the sample's low bits with the cell
+  // centre removed: invert the unit bit and sign-extend from it.
+  function automatic logic signed [15:0] cell_error(input logic signed [15:0] sample,
+                                                    input logic [3:0] width);
     logic signed [15:0] result;
-    result = '0;
+    result = sample;
     if (width != 4'd0) begin
       for (int position = 0; position < 16; position++) begin
         if (position == 15 - int'(width)) begin
-          result[position] = 1'b1;
+          result[position] = ~sample[position];
         end
         if (position > 15 - int'(width)) begin
-          result[position] = sample[position];
+          result[position] = ~sample[15 - int'(width)];
         end
       end
     end
     return result;
   endfunction
 
-  assign decision_i = centre(limited_i, bits);
-  assign decision_q = centre(limited_q, bits);
+  assign edge_error_i = sample_i - (sample_i[15] ? -edge_offset : edge_offset);
+  assign edge_error_q = sample_q - (sample_q[15] ? -edge_offset : edge_offset);
+  assign rim_error_i  = {edge_error_i[15:13] + (sample_i[15] ? 3'd1 : 3'd7), edge_error_i[12:0]};
+  assign rim_error_q  = {edge_error_q[15:13] + (sample_q[15] ? 3'd1 : 3'd7), edge_error_q[12:0]};
 
-  // DECISION ERROR
-  assign error_i = sample_i - decision_i;
-  assign error_q = sample_q - decision_q;
+  always_comb begin
+    if (move_i) begin
+      error_i = edge_error_i;
+    end else if (outline && beyond_i) begin
+      error_i = rim_error_i;
+    end else begin
+      error_i = cell_error(sample_i, bits);
+    end
+
+    if (move_q) begin
+      error_q = edge_error_q;
+    end else if (outline && beyond_q) begin
+      error_q = rim_error_q;
+    end else begin
+      error_q = cell_error(sample_q, bits);
+    end
+  end
 
 endmodule
