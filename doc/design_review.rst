@@ -291,3 +291,41 @@ stays open until the specification changes.
        update rule of the specification, the model and the RTL together.
      - Model probe recorded in :doc:`verification` (Known weakness of the
        update); no test, since RTL and model agree.
+
+Decision sets
+-------------
+
+Simulation of odd bit loadings at the top's ports showed the fault below.
+It was fixed in the specification, the model and the RTL together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - D1
+     - A tone with ``b`` = 5 and ``G`` = 1024 on all four lanes, carrying
+       points of the G.993.2 cross with a unit of 4096 and one noise source
+       on every port at a tenth of a unit. Q was decided with 2 bits on
+       cells of 16384, so a point at Q of 1, 3 or 5 units got a decision
+       error of a whole unit, which is data. Every reference carried its
+       port's data, and over 200 symbols the cleaned output was 8.5 to
+       24.5 dB noisier than the input for odd ``b`` from 1 to 15, where
+       even ``b`` cancels 17 to 19 dB. No gain can map the standard's
+       points onto that grid.
+     - high
+     - Odd ``b`` takes ``(b + 1) >> 1`` bits on both axes, limited to the
+       outline of the cross, and a decision in a corner moves to the
+       nearest point of the set (:doc:`plan`, Top steps 2 and 3). The top's
+       slicer and the partitions' re-slice share the module. For ``b`` = 1
+       and 3 the sets are supersets of the standard's, and the plan says so.
+     - Model tests ``test_shared_noise_cancelled_on_every_bitload`` (17.2
+       to 19.0 dB on odd ``b``), ``test_decision_is_nearest_point``,
+       ``test_every_point_decides_to_itself``,
+       ``test_offset_under_one_unit_keeps_point`` and
+       ``test_decision_error_fits_16_bits``. Bench run ``correlated``, tones
+       90 to 97. Both failed on the previous slicer.

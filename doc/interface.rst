@@ -73,6 +73,9 @@ other   none            accepted and ignored
 The table word of a tone holds one 16-bit lane per port: lane ``q`` is bits
 ``16q+15:16q``, with the bit loading in bits ``16q+15:16q+12`` and the gain in
 bits ``16q+11:16q``.
+The bit loading selects the tone's decision set and its unit, which
+:doc:`plan` lists per bit loading (Top: gain, slicer and reference). The
+gain must bring one unit of the equalizer's constellation onto that unit.
 
 Register read addresses:
 

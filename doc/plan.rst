@@ -453,7 +453,12 @@ correct point carried data into every reference. Both axes now take
 ``(b + 1) >> 1`` bits, with the outline and corner steps of the top's
 arithmetic. ``decision_slicer`` stays combinational, in the top's cycle 5 and
 after the partition's output register in cycle 14, so the pipeline offsets,
-the tone interval and the latency stay as they are.
+the tone interval and the latency stay as they are. The errors of a limited
+axis are formed beside the magnitude compare, which selects them last. A
+synthesis of the module alone at the slow corner reads 3.2 ns from its
+inputs to its outputs and 3,627 um2 (the release 1.2 slicer 1.6 ns and
+874 um2), so each partition grows by about 2,750 um2 and the top by about
+11,000 um2. No layout has been built with this slicer yet.
 
 The outline is the one of ``flow/outline.mk``, sized from the first
 synthesis for 52% utilization. The final layouts, after the timing ECO,
