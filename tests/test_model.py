@@ -118,6 +118,14 @@ def test_every_point_decides_to_itself(bitload):
         assert sm.slice_error(point, bitload) == (0, 0)
 
 
+def test_generated_points_are_in_the_set():
+    rng = random.Random(40)
+    for bitload in range(16):
+        points = set(gen_cases.constellation(bitload))
+        for _ in range(300):
+            assert gen_cases.constellation_point(rng, bitload) in points
+
+
 @pytest.mark.parametrize("bitload", range(1, 16))
 def test_offset_under_one_unit_keeps_point(bitload):
     rng = random.Random(30 + bitload)
@@ -454,7 +462,7 @@ def test_correlated_noise_converges():
 
 
 @pytest.mark.parametrize("bitload", range(1, 16))
-def test_shared_source_cancelled_on_every_bitload(bitload):
+def test_shared_noise_cancelled_on_every_bitload(bitload):
     """Points of the decision set and one noise source on all four ports.
 
     Noise is measured against the nearest point of the set, found by search
