@@ -417,6 +417,10 @@ module update_engine
   logic [2:0][37:0]                 scaled_upper;      // B[i][j] before the capped-lane rule
   logic [NUM_CMAC-1:0]              step_load;
   logic [NUM_CMAC-1:0]              step_subtract;
+  logic [NUM_CMAC-1:0]              field_load;
+  logic [NUM_CMAC-1:0]              field_subtract;
+  logic signed [19:0]               field_re_next [NUM_CMAC];
+  logic signed [19:0]               field_im_next [NUM_CMAC];
   logic signed [19:0]               step_field_re [NUM_CMAC];
   logic signed [19:0]               step_field_im [NUM_CMAC];
   logic signed [19:0]               step_re [NUM_CMAC];
@@ -691,38 +695,45 @@ module update_engine
   // The rank-one and tap terms are added to their state fields as the
   // scalers deliver them, and clamped into their entries one cycle later.
   // Scaler fanout, adder and clamp in one cycle were the partition's
-  // deepest path.
+  // deepest path. The state field and the sign of the step are selected a
+  // cycle ahead into registers of their own, because the slot select in
+  // front of the adder was the next deepest path (run R53, -0.755 ns after
+  // the global route's repair).
   always_comb begin
     for (int unit = 0; unit < NUM_CMAC; unit++) begin
       step_load[unit] = 1'b0;
-      step_subtract[unit] = 1'b0;
-      step_field_re[unit] = '0;
-      step_field_im[unit] = '0;
+      field_load[unit] = 1'b0;
+      field_subtract[unit] = 1'b0;
+      field_re_next[unit] = '0;
+      field_im_next[unit] = '0;
     end
     for (int n = 0; n < SLOT_COUNT; n++) begin
-      automatic int cycle = int'(entry(n).slot) + 4;
+      automatic int cycle = int'(entry(n).slot) + 3;
       automatic int unit = int'(entry(n).unit);
       automatic int row = int'(entry(n).row);
       automatic int column = int'(entry(n).column);
+      if (entry(n).operation == RANK || entry(n).operation == TAP) begin
+        step_load[unit] = step_load[unit] | active[cycle + 1];
+      end
       if (active[cycle]) begin
         case (entry(n).operation)
           RANK: begin
-            step_load[unit] = 1'b1;
-            step_subtract[unit] = 1'b1;
+            field_load[unit] = 1'b1;
+            field_subtract[unit] = 1'b1;
             if (row == column) begin
-              step_field_re[unit] = step_field_re[unit] | (20'(matrix_field(cycle, row)) + DIAGONAL_LOADING);
+              field_re_next[unit] = field_re_next[unit] | (20'(matrix_field(cycle, row)) + DIAGONAL_LOADING);
             end else begin
-              step_field_re[unit] = step_field_re[unit]
+              field_re_next[unit] = field_re_next[unit]
                                   | 20'($signed(matrix_field(cycle, 3 + 2 * upper_index(row, column))));
-              step_field_im[unit] = step_field_im[unit]
+              field_im_next[unit] = field_im_next[unit]
                                   | 20'($signed(matrix_field(cycle, 4 + 2 * upper_index(row, column))));
             end
           end
           TAP: begin
-            step_load[unit] = 1'b1;
-            step_field_re[unit] = step_field_re[unit]
+            field_load[unit] = 1'b1;
+            field_re_next[unit] = field_re_next[unit]
                                 | 20'($signed(taps[level(cycle, STATE_READY)][32*row +: 16]));
-            step_field_im[unit] = step_field_im[unit]
+            field_im_next[unit] = field_im_next[unit]
                                 | 20'($signed(taps[level(cycle, STATE_READY)][32*row+16 +: 16]));
           end
           default: begin
@@ -733,7 +744,21 @@ module update_engine
   end
 
   for (genvar unit = 0; unit < NUM_CMAC; unit++) begin : steps
+    logic field_clk;
     logic step_clk;
+
+    clock_gate u_field_gate (
+      .clk     (clk),
+      .enable  (field_load[unit]),
+      .scan_en (scan_en),
+      .gclk    (field_clk)
+    );
+
+    always_ff @(posedge field_clk) begin
+      step_field_re[unit] <= field_re_next[unit];
+      step_field_im[unit] <= field_im_next[unit];
+      step_subtract[unit] <= field_subtract[unit];
+    end
 
     clock_gate u_gate (
       .clk     (clk),
