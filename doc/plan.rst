@@ -479,7 +479,11 @@ been built with them yet.
 
 - Update step 9 adds 16 LSB to each diagonal entry of ``A``, so ``M`` stays
   positive definite. The update engine adds the constant to the state field
-  of a diagonal RANK step, beside the scaler's path.
+  of a diagonal RANK step. In the first layout of these changes (run R53)
+  the slot select in front of the step adder was the partition's worst path
+  after the global route's repair (-0.736 ns), so the state field and the
+  sign of each rank-one and tap step are now selected into registers a
+  cycle ahead, and the constant is added before them.
 - The input stage's ``eq_ready`` flop also takes the ``rst_n`` pin. The
   change adds an input-to-register path within the input budget of
   ``rst_n`` and no path from an input to an output.
