@@ -945,3 +945,25 @@ cells only, without the SRAMs.
      - 0
      - 639,680 (partition)
      - ``r52_trial.rst``
+   * - R53
+     - 70da677
+     - partition
+     - first layout of the three function mends (``make signoff SIGNOFF_FLAGS=--record``), stopped in the partition's detailed route: the global route's repair stuck at -0.736 / -0.976 ns (0.1.3 / 0.1.4) on the step adder's slot select, 761 tracks over
+     - -0.736 (global route)
+     - -24.3 (repair table)
+     - +0.050 (global route)
+     - 761
+     - not run
+     - not read
+     - ``r53_step_field.rst``
+   * - sf
+     - ee044fd
+     - partition
+     - trial to global route with the step field and sign registered a cycle ahead: +0.006 / -0.211 ns after the repair, 302 tracks over
+     - +0.006 (global route)
+     - not read
+     - -0.017 (global route)
+     - 302
+     - not run
+     - not read
+     - ``r53_step_field.rst``
