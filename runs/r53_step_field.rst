@@ -40,7 +40,6 @@ both levels with 48 cycles a tone and 16 cycles of latency.
 Trial sf ran the partition alone to global route (``make -f flow/flow.mk
 grt-port_canceller FLOW_THREADS=6``) on that RTL, from 19:52 to 20:07:
 
-
 =============================================  ==============  ==============
 step (partition)                               R53 (70da677)   sf (ee044fd)
 =============================================  ==============  ==============
