@@ -307,8 +307,9 @@ few LSB. Without the loading ``A`` can be indefinite there, and steps 10 to 14
 never restore definiteness: the floor lifts only the diagonal, ``E`` climbs
 and ``O`` saturates. The loading is larger than these rounding errors
 together, so ``A`` stays positive definite, and the factor ``1/lambda``, the
-normalisation and the floor keep it so. It acts like a small regularisation
-and costs about 0.05 dB of cancellation.
+normalisation and the floor keep it so. That margin rests on model runs
+(:doc:`verification`, Definiteness of P), not on a proof. The loading acts
+like a small regularisation and costs about 0.05 dB of cancellation.
 
 The largest forgetting factor is ``1 - 2^-10`` (``L = 65472``) and the
 smallest ``1 - 2^-5`` (``L = 63488``). The top clamps a written value into
