@@ -9,8 +9,12 @@ FLOW_VARIANT ?= base
 # The standard-cell Liberty revision (flow/common/liberty.mk)
 LIBERTY_REVISION ?= 0.1.3
 # The timing ECO's rounds at each level, each a variant; the last, eco,
-# holds the final layout.
-ECO_ROUNDS_port_canceller ?= eco1 eco2 eco
+# holds the final layout. The partition's clock round, eco3, has a round
+# after it, because its reroute can lengthen a net that no round then
+# reads: in run R54 u_state_store.state_word[72] grew from 178 to 279 fF of
+# extracted wire in the clock round, and sign-off read its driver at
+# 323.1 fF against 300.
+ECO_ROUNDS_port_canceller ?= eco1 eco2 eco3 eco
 ECO_ROUNDS_straiten_nc ?= eco1 eco2 eco3 eco
 FINAL_VARIANT = eco
 OPENROAD ?= openroad

@@ -163,11 +163,11 @@ export ECO_SETUP_MARGIN = 0.10
 # Clock pin slew at slow held below sign-off's 150 ps at typical (see eco_timing.tcl).
 export ECO_CLOCK_SLEW = 0.20
 # The diagonal registers that missed setup in every round start only paths
-# with over 4 ns to spare, so the last round delays their clock gates first,
+# with over 4 ns to spare, so the clock round delays their clock gates first,
 # by pads of CLOCK_PAD_DELAY, until their inputs reach 0.15 ns. One pad,
 # 0.1 ns, is the useful skew that the clock budget leaves inside the
 # partition's window, next to the input capture registers' lead.
-export ECO_CLOCK_ROUNDS = eco
+export ECO_CLOCK_ROUNDS = eco3
 export ECO_SKEW_TARGET = 0.15
 export ECO_SKEW_MAX_PADS = 1
 # The ECO's session read the late port register of run R16 at 0.571 ns after
