@@ -674,8 +674,7 @@ repair step logs the worst setup and hold of every corner before and after it
 Sign-off's extraction still finds long routed nets much slower than the
 flow's estimates, so both levels end with a timing ECO on the routed
 database (``flow/common/eco_timing.tcl``, ``make eco-LEVEL``). It runs in
-rounds (``ECO_ROUNDS_LEVEL``: ``eco1 eco2 eco`` for the partition, ``eco1
-eco2 eco3 eco`` for the top), each a flow variant of its own that starts from the
+rounds (``ECO_ROUNDS_LEVEL``: ``eco1 eco2 eco3 eco`` at both levels), each a flow variant of its own that starts from the
 finished layout of the round before, the first from the base variant, and
 reads sign-off's own extraction of that layout at each corner. A round
 
@@ -766,8 +765,13 @@ balances its partition clock pins (Top trunk); the partition has three:
   over 200 um from its loads moves to their centre.
 
 Run first on the base layout the clock steps made 45 pads and 215 hold
-buffers and read 0.3 ns worse than a plain round (run R23), so they wait for
-the last round, where few paths are left to move.
+buffers and read 0.3 ns worse than a plain round (run R23), so in the
+partition they wait for the third round, where few paths are left to move.
+A plain round follows it, because the clock round's reroute can lengthen a
+net that no later round would read: in run R54, where the clock round was
+the last, ``u_state_store.state_word[72]`` grew from 178 to 279 fF of
+extracted wire in it, and sign-off read its driver at 323.1 fF against the
+300 fF limit.
 
 OpenROAD's setup repair crashed in the top's fourth round of run R43
 (``Signal 11`` in the global router's callback on a cell swap), also with
