@@ -166,13 +166,29 @@ bit loading ``b`` from the tone's table word:
    b. Outline, for odd ``b`` of 5 or more: an axis decision beyond
       ``+-(3 * 2^(n-2) - 1) u`` (``+-(24576 - u)``) is limited to that value,
       with its sign kept.
-   c. Corners, for odd ``b`` of 3 or more: if both ``|dI|`` and ``|dQ|``
+   c. Corners, for odd ``b`` of 5 or more: if both ``|dI|`` and ``|dQ|``
       exceed ``2^(n-1) u`` (16384), the axis with the smaller ``|y|`` takes
       ``+-(2^(n-1) - 1) u`` (``+-(16384 - u)``) with the sign of its decision,
       and the other axis keeps its decision. On a tie Q moves.
+   d. ``b = 1`` and ``b = 3`` take their own rule in place of 3a to 3c. For
+      ``b = 1`` (``u = 16384``), ``d = (u, u)`` if ``yI + yQ >= 0``,
+      otherwise ``d = (-u, -u)``. For ``b = 3`` (``u = 8192``), with
+      ``h = 2u = 16384``, the first that holds of:
 
-4. Decision error: ``e = y - d`` on each axis. It always fits in 16 bits,
-   because ``d`` has the sign of ``y`` and ``|d|`` is below 2\ :sup:`15`.
+      - ``d = (u, 3u)`` if ``yQ >= h`` and ``yI + yQ >= h``;
+      - ``d = (-3u, u)`` if ``yI < -h`` and ``yI - yQ < -h``;
+      - ``d = (-u, -3u)`` if ``yQ < -h`` and ``yI + yQ < -h``;
+      - ``d = (3u, -u)`` if ``yI >= h`` and ``yI - yQ >= h``;
+      - otherwise ``d = (+-u, +-u)``, ``+u`` on an axis where ``y >= 0``.
+
+      The four outer cases exclude each other within 16-bit samples.
+
+4. Decision error: ``e = y - d`` on each axis, and ``e = sat16(y - d)`` for
+   ``b = 1``. Apart from ``b = 1`` it always fits in 16 bits: in 3a to 3c
+   ``d`` has the sign of ``y`` and ``|d|`` is below 2\ :sup:`15`, and for
+   ``b = 3`` the rule of 3d keeps every error within ``+-(3u - 1)``. For
+   ``b = 1`` an axis whose sample lies beyond half scale on the other side
+   of its decision saturates.
 5. Reference: ``ref = e`` if port ``q`` is enabled and ``b`` is not 0,
    otherwise ``ref = x``, the raw sample from before the gain. A disabled port
    or a masked tone then still gives a reference that carries the noise.
@@ -180,21 +196,19 @@ bit loading ``b`` from the tone's table word:
 
 The broadcast carries ``y``, ``ref``, ``b`` and ``mute`` of all four lanes.
 
-Even ``b`` decides on the square grid of ``2^(b/2)`` levels per axis. Odd
-``b`` from 5 on decides on the cross of the ITU-T G.993.2 constellation
-encoder (the one of G.992.3), which has ``2^b`` points. For ``b = 5`` these
-are ``{+-1, +-3, +-5}^2`` units without the four corners, and each larger odd
-``b`` replaces every point of the cross of ``b - 2`` by a 2x2 block. Steps 3a
-to 3c give the point of the set nearest ``y``, ties aside.
-
-For ``b = 1`` and ``b = 3`` the standard defines sets of 2 and 8 points by
-figures, which this design does not hold. It decides on supersets instead,
-the 4 points ``(+-1, +-1)`` units for ``b = 1`` and the 12 points of
-``{+-1, +-3}^2`` units without the corners for ``b = 3``. Every point of
-the standard's sets is in them, so a point with less than one unit of noise
-on each axis is decided on itself. A noisier point can be decided on a point
-that the standard does not use, where the standard's smaller set would still
-have decided it correctly. This is a limitation, not compliance.
+Every ``b`` decides on the constellation of the ITU-T G.993.2 constellation
+encoder (G.993.2, section 10.3.3, Constellation mapper, which takes the
+constellations of ITU-T G.992.3, section 8.6.3, Constellation encoder), with
+``2^b`` points. Even ``b`` is the square grid of ``2^(b/2)`` levels per
+axis. ``b = 1`` is the two points ``(1, 1)`` and ``(-1, -1)`` units, and
+``b = 3`` the eight points ``(+-1, +-1)``, ``(1, 3)``, ``(-3, 1)``,
+``(-1, -3)`` and ``(3, -1)`` units, both given by figures in the standard.
+Odd ``b`` from 5 on is the cross: for ``b = 5``, ``{+-1, +-3, +-5}^2`` units
+without the four corners, and each larger odd ``b`` replaces every point of
+the cross of ``b - 2`` by a 2x2 block. Steps 3a to 3d give the point of the
+set nearest ``y``, ties aside: the two points of ``b = 1`` meet on
+``yI + yQ = 0``, and the regions of ``b = 3`` are bounded by the axes, by
+``+-2u`` on each axis and by ``+-2u`` along ``yI + yQ`` and ``yI - yQ``.
 
 The gain maps the equalizer's unit onto the tone's unit. If one unit of the
 constellation (half the spacing of adjacent points) arrives as ``a`` raw
@@ -204,9 +218,9 @@ steps, the gain is ``G = 1024 * u / a``.
 ``b``    n    ``u``    decision set
 =======  ===  =======  ==========================
 0        0    (none)   ``d = 0``
-1        1    16384    4 points, superset
+1        1    16384    2 points
 2        1    16384    4 points
-3        2    8192     12 points, superset
+3        2    8192     8 points
 4        2    8192     16 points
 5        3    4096     cross, 32 points
 6        3    4096     64 points

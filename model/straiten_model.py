@@ -25,7 +25,9 @@ NUM_TONES = 512
 NUM_LANES = 3                     # references per partition
 
 OUTLINE_LIMIT = 24576             # odd b >= 5: decisions within 3/4 of full scale
-CORNER_LIMIT = 16384              # odd b >= 3: no decision beyond half scale on both axes
+CORNER_LIMIT = 16384              # odd b >= 5: no decision beyond half scale on both axes
+SMALL_UNIT_1 = 16384              # b = 1: the unit of its two points
+SMALL_UNIT_3 = 8192               # b = 3: the unit of its eight points
 
 LAMBDA_MIN = 63488                # 1 - 2^-5
 LAMBDA_MAX = 65472                # 1 - 2^-10
@@ -202,12 +204,12 @@ def outline_decision(decision_value, bitload):
 
 
 def corner_decision(sample, decision_value, bitload):
-    """Step 3c: odd b of 3 or more moves a corner decision onto the set.
+    """Step 3c: odd b of 5 or more moves a corner decision onto the set.
 
     With both axes beyond half scale, the axis of the smaller sample
     magnitude (Q on a tie) takes the edge 2^14 - unit with its sign.
     """
-    if bitload % 2 == 0 or bitload < 3:
+    if bitload % 2 == 0 or bitload < 5:
         return decision_value
     if min(abs(decision_value[0]), abs(decision_value[1])) <= CORNER_LIMIT:
         return decision_value
@@ -218,8 +220,37 @@ def corner_decision(sample, decision_value, bitload):
     return (edge if decision_value[0] > 0 else -edge, decision_value[1])
 
 
+def small_set_decision(sample, bitload):
+    """Step 3d: b = 1 and b = 3 decide on the G.993.2 sets of 2 and 8 points.
+
+    b = 1: (1, 1) units where I + Q >= 0, else (-1, -1), with a unit of 16384.
+    b = 3: with a unit u of 8192, each outer point (1, 3), (-3, 1), (-1, -3)
+    and (3, -1) units takes the samples beyond 2u on its outer axis that
+    are also beyond 2u along I + Q (north and south) or I - Q (east and
+    west); every other sample takes the inner point (+-1, +-1) units of its
+    quadrant. ">= 2u" and "< -2u" are beyond, as in step 3a.
+    """
+    i, q = sample
+    if bitload == 1:
+        level = SMALL_UNIT_1 if i + q >= 0 else -SMALL_UNIT_1
+        return (level, level)
+    unit = SMALL_UNIT_3
+    edge = 2 * unit
+    if q >= edge and i + q >= edge:
+        return (unit, 3 * unit)
+    if i < -edge and i - q < -edge:
+        return (-3 * unit, unit)
+    if q < -edge and i + q < -edge:
+        return (-unit, -3 * unit)
+    if i >= edge and i - q >= edge:
+        return (3 * unit, -unit)
+    return (unit if i >= 0 else -unit, unit if q >= 0 else -unit)
+
+
 def decision(sample, bitload):
     """Steps 2 and 3 on a complex sample: its decision for bit loading b."""
+    if bitload in (1, 3):
+        return small_set_decision(sample, bitload)
     bits_i, bits_q = axis_bits(bitload)
     value = (outline_decision(axis_decision(sample[0], bits_i), bitload),
              outline_decision(axis_decision(sample[1], bits_q), bitload))
@@ -227,9 +258,12 @@ def decision(sample, bitload):
 
 
 def slice_error(sample, bitload):
-    """Step 4: the decision error e = y - d on each axis."""
+    """Step 4: the decision error e = y - d on each axis, saturated for b = 1."""
     value = decision(sample, bitload)
-    return (sample[0] - value[0], sample[1] - value[1])
+    error = (sample[0] - value[0], sample[1] - value[1])
+    if bitload == 1:
+        return (sat16(error[0]), sat16(error[1]))
+    return error
 
 
 def reference(raw, error, enabled, bitload):

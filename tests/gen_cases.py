@@ -78,12 +78,19 @@ def axis_levels(bitload):
 def constellation(bitload):
     """Every point of the decision set for bit loading ``bitload``.
 
-    Even b is the square grid of 2^(b/2) levels per axis. Odd b uses
-    (b + 1) / 2 bits on both axes with the outline of the cross, and from
-    b = 3 on leaves out the points with both axes beyond half scale.
+    Even b is the square grid of 2^(b/2) levels per axis. b = 1 and b = 3
+    are the two and eight points of the G.993.2 constellation encoder, and
+    odd b of 5 or more uses (b + 1) / 2 bits on both axes with the outline of
+    the cross, leaving out the points with both axes beyond half scale.
     """
+    if bitload == 1:
+        return ((16384, 16384), (-16384, -16384))
+    if bitload == 3:
+        unit = 8192
+        inner = tuple((i * unit, q * unit) for i in (-1, 1) for q in (-1, 1))
+        return inner + tuple((i * unit, q * unit) for i, q in ((1, 3), (-3, 1), (-1, -3), (3, -1)))
     levels = axis_levels(bitload)
-    if bitload % 2 == 0 or bitload == 1:
+    if bitload % 2 == 0:
         return tuple((i, q) for i in levels for q in levels)
     return tuple((i, q) for i in levels for q in levels if min(abs(i), abs(q)) < FULL_SCALE // 2)
 
@@ -189,6 +196,22 @@ def shared_source_line(rng, bitload):
     mix = [[cmath.rect(1.0, rng.uniform(-math.pi, math.pi))] for _ in range(sm.NUM_PORTS)]
     return Line(rng, [bitload] * sm.NUM_PORTS, [1024] * sm.NUM_PORTS, mix, 0.1 * unit,
                 [0.01 * unit] * sm.NUM_PORTS)
+
+
+def small_set_line(rng, bitload):
+    """Bit loading 1 or 3 and gain 1024 on every port, at the noisy end of its range.
+
+    Each port carries points of the G.993.2 set plus one common source
+    through a fixed coupling of magnitude 0.7 to 1.3, at 0.32 units RMS per
+    axis for b = 1 and 0.22 for b = 3, and its own noise at 0.02 units RMS
+    per axis.
+    """
+    unit = 1 << (15 - ((bitload + 1) >> 1))
+    common = {1: 0.32, 3: 0.30}[bitload]
+    mix = [[cmath.rect(rng.uniform(0.7, 1.3), rng.uniform(-math.pi, math.pi))]
+           for _ in range(sm.NUM_PORTS)]
+    return Line(rng, [bitload] * sm.NUM_PORTS, [1024] * sm.NUM_PORTS, mix,
+                common * unit * math.sqrt(2.0), [0.02 * unit * math.sqrt(2.0)] * sm.NUM_PORTS)
 
 
 # CASE BUILDER
@@ -688,7 +711,8 @@ def odd_lines(rng):
 
 
 def build_correlated():
-    """Common (1,1,0) noise and plain correlated noise, then every odd bit loading."""
+    """Common (1,1,0) noise and plain correlated noise, then every odd bit loading,
+    then b = 1 and b = 3 with strong common noise."""
     rng = random.Random(1010)
     case = Case("correlated")
     lines = correlated_lines(rng)
@@ -703,6 +727,12 @@ def build_correlated():
     case.load(odd)
     case.set_lambda(sm.LAMBDA_RESET)
     case.symbols(odd, 80)
+
+    # b = 1 and b = 3 at the noisy end of their range, where a decision on
+    # points outside the G.993.2 sets would put data into the references.
+    small = {98: small_set_line(random.Random(1414), 1), 99: small_set_line(random.Random(1515), 3)}
+    case.load(small)
+    case.symbols(small, 100)
     return case
 
 

@@ -98,8 +98,13 @@ def distances(samples, points):
 
 
 def decided(sample, bitload):
+    """The decision, checked against the decision error where that does not saturate."""
+    value = sm.decision(sample, bitload)
     error = sm.slice_error(sample, bitload)
-    return (sample[0] - error[0], sample[1] - error[1])
+    for part, sample_part, value_part in zip(error, sample, value):
+        if -32768 < part < 32767:
+            assert part == sample_part - value_part
+    return value
 
 
 def grid_error(sample, bits):
@@ -127,7 +132,7 @@ def test_even_slicer_matches_grid(bitload):
 @pytest.mark.parametrize("bitload", range(16))
 def test_every_point_decides_to_itself(bitload):
     points = gen_cases.constellation(bitload)
-    assert len(points) == {1: 4, 3: 12}.get(bitload, 1 << bitload)
+    assert len(points) == 1 << bitload
     for point in points:
         assert sm.slice_error(point, bitload) == (0, 0)
 
@@ -192,15 +197,25 @@ def test_decision_error_fits_16_bits(bitload):
 def test_slicer_examples():
     assert sm.slice_error((1234, -5678), 0) == (1234, -5678)
     assert sm.slice_error((1000, 1000), 1) == (-15384, -15384)
-    assert sm.slice_error((-1000, 50), 1) == (15384, -16334)
+    assert sm.slice_error((-1000, 50), 1) == (15384, 16434)
+    # b = 1: the two points meet on I + Q = 0; an error beyond 16 bits saturates
+    assert sm.slice_error((13107, -1638), 1) == (-3277, -18022)
+    assert sm.slice_error((-32767, 32767), 1) == (-32768, 16383)
+    assert sm.slice_error((32767, -32767), 1) == (16383, -32768)
     assert sm.slice_error((300, 300), 15) == (-84, -84)
     assert sm.slice_error((32767, -32768), 2) == (16383, -16384)
     # b = 5: outline at 5 units of 4096, corner points move the smaller axis
     assert sm.slice_error((32767, 0), 5) == (32767 - 20480, -4096)
     assert sm.slice_error((-32768, 30000), 5) == (-32768 + 20480, 30000 - 12288)
     assert sm.slice_error((30000, 30000), 5) == (30000 - 20480, 30000 - 12288)
-    assert sm.slice_error((-17000, 20000), 3) == (-17000 + 8192, 20000 - 24576)
-    assert sm.slice_error((-32768, -32768), 3) == (-32768 + 24576, -32768 + 8192)
+    # b = 3: the G.993.2 set of eight points, (1, 3), (-3, 1), (-1, -3), (3, -1)
+    # and (+-1, +-1) units of 8192
+    assert sm.slice_error((-17000, 20000), 3) == (-17000 + 24576, 20000 - 8192)
+    assert sm.slice_error((-32768, -32768), 3) == (-32768 + 8192, -32768 + 24576)
+    assert sm.slice_error((20000, 10000), 3) == (20000 - 8192, 10000 - 8192)
+    assert sm.slice_error((-5000, 25000), 3) == (-5000 - 8192, 25000 - 24576)
+    assert sm.slice_error((16384, 0), 3) == (16384 - 24576, 0 + 8192)
+    assert sm.slice_error((16383, 0), 3) == (16383 - 8192, 0 - 8192)
 
 
 def test_gain_rounding():
@@ -496,6 +511,37 @@ def test_shared_noise_cancelled_on_every_bitload(bitload):
     before = distances(scaled, points).min(axis=1).mean()
     after = distances(cleaned, points).min(axis=1).mean()
     assert 10 * np.log10(before / after) >= 12.0
+
+
+@pytest.mark.parametrize("bitload, seeds, least_db", [(1, range(1, 4), 19.0), (3, range(1, 7), 16.5)])
+def test_small_sets_cancel_at_their_noisiest(bitload, seeds, least_db):
+    """b = 1 and b = 3: points of the G.993.2 sets with strong common noise.
+
+    Eight tones per run, 600 symbols, measured against the nearest point of
+    the standard's set (found by search) over the last 200. b = 1 must
+    reach the least cancellation in every run, b = 3 on the mean over its runs.
+    """
+    results = []
+    for seed in seeds:
+        rng = random.Random(seed)
+        lines = {100 + index: gen_cases.small_set_line(rng, bitload) for index in range(8)}
+        model = configured_model(lines)
+        scaled, cleaned = [], []
+        for symbol in range(600):
+            for tone in sorted(lines):
+                raw, _ = lines[tone].symbol()
+                model.beat(sm.Beat(sm.TYPE_TONE, 0, tone, sm.pack_lanes(raw)))
+                if symbol >= 400:
+                    scaled.extend(model.trace.top.scaled)
+                    cleaned.extend(model.trace.cleaned)
+        points = gen_cases.constellation(bitload)
+        before = distances(scaled, points).min(axis=1).mean()
+        after = distances(cleaned, points).min(axis=1).mean()
+        results.append(10 * np.log10(before / after))
+    if bitload == 1:
+        assert min(results) >= least_db, results
+    else:
+        assert np.mean(results) >= least_db, results
 
 
 def test_disabled_port_and_gain0_band():
