@@ -779,6 +779,57 @@ if {[llength $long]} {
   unset_dont_touch [get_nets *]
 }
 
+# LONG OUTPUT WIRES
+# A level's timing view gives each output's slew at the pin, and where a weak
+# driver feeds a long wire the view's figure drifts from the level's own
+# timing (make handoff-readback allows 10%). In run R54 the top's eq_ready
+# register drove 590 um (157 fF of wire) to its port buffer, and that buffer
+# 1,300 um (392 fF) to the pin: 1.14 ns of slew on the netlist against
+# 1.02 ns on the view at slow. Where a level sets ECO_OUTPUT_WIRE_FF, every
+# net from an output port back through its buffers to the first other cell
+# whose wire is over that load gets buffers every 250 um. In R54's top the
+# next heaviest such net carried 151 fF.
+proc output_wires {limit} {
+  set slow [sta::find_scene slow]
+  set nets {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    set net [$bterm getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 4} {incr depth} {
+      if {[$net getSigType] ne "SIGNAL"} break
+      set drivers {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { lappend drivers $iterm }
+      }
+      if {[llength $drivers] != 1} break
+      set inst [[lindex $drivers 0] getInst]
+      set pin [sta::find_pin "[$inst getName]/[[[lindex $drivers 0] getMTerm] getName]"]
+      if {$pin eq "NULL" || $pin eq ""} break
+      set sta_net [get_nets -of_objects $pin]
+      if {[sta::Net_wire_capacitance $sta_net $slow max] > $limit * 1e-15} {
+        dict set nets [get_full_name $sta_net] 1
+      }
+      if {![get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] is_buffer]} break
+      set net "NULL"
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} { set net [$iterm getNet] }
+      }
+    }
+  }
+  return [get_nets -quiet [dict keys $nets]]
+}
+set outputs {}
+if {[info exists ::env(ECO_OUTPUT_WIRE_FF)] && $::env(ECO_OUTPUT_WIRE_FF) ne ""} {
+  set outputs [output_wires $::env(ECO_OUTPUT_WIRE_FF)]
+}
+utl::info FLW 991 "Buffering [llength $outputs] long nets on output ports."
+if {[llength $outputs]} {
+  set_dont_touch [get_nets *]
+  unset_dont_touch $outputs
+  repair_design -max_wire_length 250 -slew_margin 10 -cap_margin 10
+  unset_dont_touch [get_nets *]
+}
+
 # PARASITICS OF THE REPAIRS
 # repair_timing switches to detailed-routing parasitics whenever every net
 # has its wires, and each move then updates the global router's incremental

@@ -142,6 +142,10 @@ export ECO_HOLD_MARGIN = 0.10
 # HOLD LEFTOVERS), where setup keeps a nanosecond.
 export ECO_HOLD_CELL = sg13g2_dlygate4sd3_1
 export ECO_HOLD_SETUP_ROOM = 1.0
+# Output nets with over 150 fF of wire, back to the first cell that is not a
+# buffer, get buffers every 250 um (eco_timing.tcl, LONG OUTPUT WIRES). Run
+# R54's eq_ready nets carried 392 and 157 fF and the next 151 fF.
+export ECO_OUTPUT_WIRE_FF = 150
 # The first round balances the partitions' clock pins and the top's own
 # groups on sign-off's extraction of the routed trunk
 # (partition_clock_pins.tcl). A pad of drive 16 before a partition's clock
