@@ -326,11 +326,33 @@ were changed together for each.
      - Odd ``b`` takes ``(b + 1) >> 1`` bits on both axes, limited to the
        outline of the cross, and a decision in a corner moves to the
        nearest point of the set (:doc:`plan`, Top steps 2 and 3). The top's
-       slicer and the partitions' re-slice share the module. For ``b`` = 1
-       and 3 the sets are supersets of the standard's, and the plan says so.
+       slicer and the partitions' re-slice share the module. ``b`` = 1 and 3
+       follow in row D2.
      - Model tests ``test_shared_noise_cancelled_on_every_bitload`` (17.2
        to 19.0 dB on odd ``b``), ``test_decision_is_nearest_point``,
        ``test_every_point_decides_to_itself``,
        ``test_offset_under_one_unit_keeps_point`` and
        ``test_decision_error_fits_16_bits``. Bench run ``correlated``, tones
        90 to 97. Both failed on the previous slicer.
+   * - D2
+     - ``b`` = 1 and 3 were decided on supersets of the G.993.2 sets, four
+       points ``(+-1, +-1)`` and the twelve points of ``{+-1, +-3}^2``
+       without the corners. The four ``b`` = 1 regions meet on the axes, one
+       unit from each point where the standard's two regions meet on
+       ``I + Q = 0``, sqrt(2) units away, so with common noise near the top of
+       the range a first-pass decision put two units of data into the
+       references: eight ``b`` = 1 tones with 0.32 units of common noise
+       reached 14.1 to 16.4 dB of cancellation in the model, against 21.1 to
+       23.0 dB with the standard's decision.
+     - high
+     - Top step 3d: ``b`` = 1 decides ``(1, 1)`` or ``(-1, -1)`` units on the
+       sign of ``I + Q``, ``b`` = 3 the eight points ``(+-1, +-1)``,
+       ``(1, 3)``, ``(-3, 1)``, ``(-1, -3)`` and ``(3, -1)`` units by the
+       axes, ``+-2u`` on each axis and ``+-2u`` along ``I + Q`` and
+       ``I - Q``; the ``b`` = 1 error saturates (step 4).
+     - Model tests ``test_small_sets_cancel_at_their_noisiest`` (``b`` = 1
+       at least 19 dB in each of three runs, ``b`` = 3 at least 16.5 dB on
+       the mean of six; 15.5 dB on the previous rule),
+       ``test_decision_is_nearest_point`` and ``test_slicer_examples``. Bench
+       run ``correlated``, tones 98 (``b`` = 1) and 99 (``b`` = 3) with strong
+       common noise. Each failed on the previous slicer.

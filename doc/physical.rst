@@ -698,6 +698,13 @@ reads sign-off's own extraction of that layout at each corner. A round
 - removes chains of four or more single-load buffers that stand less than
   40 um apart on average, and buffers nets over 40 fF on failing paths every
   250 um (left out with ``ECO_LONG_WIRES`` = 0);
+- where a level sets ``ECO_OUTPUT_WIRE_FF`` (the top, 150 fF), buffers
+  every 250 um each net from an output port back through its buffers to
+  the first other cell whose wire is over that load: in run R54 the top's
+  ``eq_ready`` register drove 157 fF of wire to its port buffer and that
+  buffer 392 fF to the pin, and the pin's slew read 1.14 ns on the netlist
+  and 1.02 ns on the timing view at slow, beyond the 10% that ``make
+  handoff-readback`` allows;
 - repairs setup by sizing only (pin swaps too up to run R43), with ``ECO_SETUP_MARGIN``, and
   hold with ``ECO_HOLD_MARGIN`` (the flow's ``HOLD_SLACK_MARGIN`` where a
   level sets none); both margins stand for the nets that the round changes,
@@ -733,8 +740,8 @@ reads sign-off's own extraction of that layout at each corner. A round
   and warns of nets still over (``FLW-0952``). Up to run R44 it took three
   plain rounds, and R44's top went from 2 to 2 to 7 nets over in them.
 
-In the rounds named in ``ECO_CLOCK_ROUNDS`` (the partition's last, the top's
-first) clock steps come first, on sign-off's parasitics. The top's own step
+In the rounds named in ``ECO_CLOCK_ROUNDS`` (the partition's third, the
+top's first) clock steps come first, on sign-off's parasitics. The top's own step
 balances its partition clock pins (Top trunk); the partition has three:
 
 - useful skew, where a clock gate whose registers miss ``ECO_SKEW_TARGET``

@@ -488,9 +488,9 @@ saturation. Two register stages cut those paths:
 The model computes no cycles, so it is unchanged, and the testbench passes
 unchanged with ``latency_cycles`` at 16.
 
-Three later changes of the RTL fix faults of function that simulation at
-the ports showed (:doc:`design_review`, rows V1, V2 and D1). No layout has
-been built with them yet.
+Later changes of the RTL fix faults of function that simulation at the
+ports and model runs showed (:doc:`design_review`, rows V1, V2, D1 and D2).
+Run R55 is the first layout that holds all of them.
 
 - Update step 9 adds 16 LSB to each diagonal entry of ``A``, so ``M`` stays
   positive definite. The update engine adds the constant to the state field
@@ -506,14 +506,17 @@ been built with them yet.
   Q as on I, which no constellation of G.993.2 fits, so the decision error
   of a correct point carried data into every reference. Both axes now take
   ``(b + 1) >> 1`` bits, with the outline and corner steps of the top's
-  arithmetic. ``decision_slicer`` stays combinational, in the top's cycle 5
-  and after the partition's output register in cycle 14, so the pipeline
-  offsets, the tone interval and the latency stay as they are. The errors
-  of a limited axis are formed beside the magnitude compare, which selects
-  them last. A synthesis of the module alone at the slow corner reads
-  3.2 ns from its inputs to its outputs and 3,627 um2 (the earlier slicer
-  1.6 ns and 874 um2), so each partition grows by about 2,750 um2 and the
-  top by about 11,000 um2.
+  arithmetic, and ``b = 1`` and ``b = 3`` decide on the standard's two and
+  eight points (step 3d). ``decision_slicer`` stays combinational, in the
+  top's cycle 5 and after the partition's output register in cycle 14, so
+  the pipeline offsets, the tone interval and the latency stay as they are.
+  The errors of a limited axis are formed beside the magnitude compare,
+  which selects them last, and those of ``b = 3`` change only the top three
+  bits of the sample. A synthesis of the module alone at the slow corner
+  (Yosys and ABC with the slow Liberty, OpenSTA with no wire load) reads
+  3.79 ns from its inputs to its outputs and 5,330 um2 (the first slicer
+  1.6 ns and 874 um2), so each partition grows by about 4,450 um2 and the
+  top by about 17,800 um2.
 
 The outline is the one of ``flow/outline.mk``, sized from the first
 synthesis for 52% utilization. The final layouts, after the timing ECO,

@@ -967,3 +967,25 @@ cells only, without the SRAMs.
      - not run
      - not read
      - ``r53_step_field.rst``
+   * - R54
+     - ee044fd
+     - both
+     - first whole run of the three function mends and the step field register (``make signoff SIGNOFF_FLAGS=--record``): partition ``SIGNOFF FAIL`` on one capacitance pin (323.1 fF against 300) that its last round, the clock round, had rerouted; top ``SIGNOFF FAIL`` on ``levels`` alone; ``make handoff-readback`` fails on the top's ``eq_ready`` slew, ``make timing-lib014`` on the partition's -0.020 ns under 0.1.4
+     - +0.204 / +0.458
+     - 0 / 0
+     - +0.033 / +0.116
+     - 302 (partition)
+     - 0 / 0
+     - 643,960 / 510,330
+     - ``r54_function_mends.rst``
+   * - lr
+     - 5d09cfe
+     - partition
+     - trial: a plain ECO round after the partition's clock round, on a copy of R54's partition: every sign-off check passes but ``record`` (a run without ``--record``), ``electrical`` 19 of 19
+     - +0.218
+     - 0
+     - +0.034
+     - n/a
+     - 0
+     - 644,810
+     - ``r54_function_mends.rst``

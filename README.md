@@ -351,10 +351,10 @@ RTL changed once, for the setup miss under the kit's Liberty 0.1.4
 unit, with the hazard between an entry's write and its next read held by an
 elaboration check, run with a self-test by `make formal`, and by an
 assertion (13c362e, f51ffe2; `doc/plan.rst`, RTL freeze). The top's input
-stage and both levels' arithmetic then changed for three faults of
-function that simulation at the ports showed (design review, rows V1, V2
-and D1), and the update engine once more for the worst path of the first
-layout with them:
+stage and both levels' arithmetic then changed for faults of function
+that simulation at the ports and model runs showed (design review, rows
+V1, V2, D1 and D2), and the update engine once more for the worst path of
+the first layout with them:
 
 - update step 9 adds 16 LSB to each diagonal entry of `A`, so P stays
   positive definite after an update that removes nearly all of it along
@@ -363,7 +363,8 @@ layout with them:
   `eq_ready` is low from the second cycle of a reset (5b71d37);
 - odd bit loadings are decided on the G.993.2 cross, both axes at one
   unit, in the top's slicer and the partitions' re-slice (9b4e90d,
-  8498e65, 313b769);
+  8498e65, 313b769), and `b` = 1 and 3 on the standard's sets of two and
+  eight points (51fdacd);
 - the state field and sign of each rank-one and tap step are registered a
   cycle ahead of the step adder, whose slot select was the partition's
   worst path after the global route in run R53 (ee044fd,
@@ -372,7 +373,9 @@ layout with them:
 The tone interval (48 cycles) and the latency (16 cycles) are unchanged.
 The bench now keeps a beat that was not taken on the link in the first
 reset cycle, the `reset` run has resets among table writes, and the
-`disabled`, `ingress` and `correlated` runs end with the new cases.
+`disabled`, `ingress` and `correlated` runs end with the new cases (the
+last with every odd bit loading, then `b` = 1 and 3 under strong common
+noise).
 
 The die is 5,861.28 x 1,954.54 um, the outline sized for 52% (`doc/plan.rst`, RTL freeze); in R49 the partition has 644,589 um2 of
 cells (53.70% of its core with the SRAMs) and the top 496,313 um2 of its
