@@ -447,6 +447,133 @@ if {$clock_round && [info exists ::env(ECO_PORT_LATE)]} {
   utl::info FLW 967 [format "Late port registers moved: %d, mean arrival %.3f ns." $moved $mean]
 }
 
+# CLOCK OUTLIERS
+# The branches are padded to the latest on placement estimates
+# (clock_balance.tcl), and sign-off's extraction of the routed tree moves
+# some of them. In run R55 the partition's registers stood at 1.60 to 2.14
+# ns at slow, mean 1.848 ns, except u_lambda_terms.floor_value[0] and [1],
+# two pads behind a leaf buffer on a 392 fF clock net, at 2.245 ns; the one
+# SRAM without a pad, memories[2], stood at 1.545 ns, 0.1 ns ahead of the
+# other three. The two were 0.700 ns apart, and the flat skew read 0.774 ns
+# against 0.7. In the clock round a group of sinks behind a balance pad
+# that arrives over ECO_CLOCK_LATE after the registers' mean loses that pad,
+# and the pad before it while still late, where every sink of the group
+# stays after the mean less CLOCK_BALANCE_TOLERANCE and its inputs have the
+# pad's delay and ECO_SETUP_MARGIN to spare. An SRAM gets a pad where that
+# brings it nearer its aim, SRAM_CLOCK_LEAD ahead of the mean, and its read
+# data have the pad's delay and ECO_SETUP_MARGIN to spare. The earlier
+# launch and the later capture cost hold, which the round's hold repair
+# pays. Port registers, clock gates and the round's own pads are left alone.
+proc balance_pad {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { return "" }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} { return "" }
+  set inst [$driver getInst]
+  if {![regexp {^clock_pad_\d+$} [$inst getName]]} { return "" }
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} continue
+    set master [[$load getInst] getMaster]
+    if {(![$master isSequential] && ![$master isBlock]) || [string match "*slgcp*" [$master getName]]} { return "" }
+  }
+  return $inst
+}
+
+proc pad_delay {pad} {
+  set name [$pad getName]
+  return [expr {[get_property [sta::find_pin $name/X] arrival_max_rise] - [get_property [sta::find_pin $name/A] arrival_max_rise]}]
+}
+
+proc clock_sink_pin {inst} {
+  if {[[$inst getMaster] isBlock]} {
+    set iterm [$inst findITerm A_CLK]
+    return [expr {$iterm eq "NULL" ? "" : $iterm}]
+  }
+  return [clock_pin_of $inst]
+}
+
+if {$clock_round && [info exists ::env(ECO_CLOCK_LATE)]} {
+  set arrivals {}
+  set registers {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {(![$master isSequential] && ![$master isBlock]) || [string match "*slgcp*" [$master getName]]} continue
+    set iterm [clock_sink_pin $inst]
+    if {$iterm eq ""} continue
+    set arrival [get_property [sta_pin $iterm] arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e20} continue
+    dict set arrivals [$inst getName] $arrival
+    if {![$master isBlock]} { lappend registers $arrival }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+  set late [expr {$mean + $::env(ECO_CLOCK_LATE)}]
+  set early [expr {$mean - $::env(CLOCK_BALANCE_TOLERANCE)}]
+  set port_set {}
+  foreach name [port_registers] { dict set port_set $name 1 }
+  # Delays of the pads, read before any of them is taken out
+  set delays {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^clock_pad_\d+$} [$inst getName]]} { dict set delays [$inst getName] [pad_delay $inst] }
+  }
+  set removed 0
+  foreach entry [lsort -real -decreasing -index 1 [lmap {name arrival} $arrivals {list $name $arrival}]] {
+    lassign $entry name arrival
+    if {[dict get $arrivals $name] <= $late} continue
+    set inst [$block findInst $name]
+    if {[[$inst getMaster] isBlock]} continue
+    while {[dict get $arrivals $name] > $late} {
+      set pad [balance_pad [clock_sink_pin $inst]]
+      if {$pad eq ""} {
+        utl::info FLW 935 [format "%s: %.3f ns against a mean of %.3f, no balance pad to take out." $name [dict get $arrivals $name] $mean]
+        break
+      }
+      set delay [dict get $delays [$pad getName]]
+      set output [[$pad findITerm X] getNet]
+      set loads [lmap load [$output getITerms] { if {![$load isInputSignal]} continue; set load }]
+      set blocked ""
+      foreach load $loads {
+        set sink [$load getInst]
+        if {[dict exists $port_set [$sink getName]]} { set blocked "port register [$sink getName]" }
+        if {[dict get $arrivals [$sink getName]] - $delay < $early} { set blocked "[$sink getName] would be early" }
+        set room [worst_pin_slack $sink input]
+        if {$room < $delay + $::env(ECO_SETUP_MARGIN)} { set blocked [format "%s has %.3f ns of setup" [$sink getName] $room] }
+      }
+      if {$blocked ne ""} {
+        utl::info FLW 935 [format "%s: %.3f ns against a mean of %.3f, %s kept (%s)." $name [dict get $arrivals $name] $mean [$pad getName] $blocked]
+        break
+      }
+      set input [[$pad findITerm A] getNet]
+      foreach load $loads {
+        $load disconnect
+        $load connect $input
+        set sink [[$load getInst] getName]
+        dict set arrivals $sink [expr {[dict get $arrivals $sink] - $delay}]
+      }
+      utl::info FLW 936 [format "%s taken out (%.3f ns) before %d sinks, now %.3f ns against a mean of %.3f." \
+        [$pad getName] $delay [llength $loads] [dict get $arrivals $name] $mean]
+      lappend ::eco_left_nets [$input getName]
+      odb::dbInst_destroy $pad
+      odb::dbNet_destroy $output
+      incr removed
+    }
+  }
+  set aim [expr {$mean - $::env(SRAM_CLOCK_LEAD)}]
+  set padded 0
+  dict for {name arrival} $arrivals {
+    set inst [$block findInst $name]
+    if {![[$inst getMaster] isBlock] || $arrival >= $aim - $::env(CLOCK_PAD_DELAY) / 2} continue
+    set room [worst_pin_slack $inst output]
+    if {$room < $::env(CLOCK_PAD_DELAY) + $::env(ECO_SETUP_MARGIN)} {
+      utl::info FLW 937 [format "%s: %.3f ns against an aim of %.3f, no pad (%.3f ns of setup after it)." $name $arrival $aim $room]
+      continue
+    }
+    pad_clock_pin [clock_sink_pin $inst] 1
+    incr padded
+    utl::info FLW 937 [format "%s: %.3f ns against an aim of %.3f, one pad." $name $arrival $aim]
+  }
+  utl::info FLW 938 [format "Clock outliers: %d balance pads taken out, %d SRAM pads, mean arrival %.3f ns." $removed $padded $mean]
+}
+
 # The next size of a cell's own family, or none at the largest.
 proc stronger_size {cell} {
   if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} { return "" }

@@ -174,6 +174,11 @@ export ECO_SKEW_MAX_PADS = 1
 # the mean, where sign-off read 0.505 ns against its 0.5, so registers past
 # 0.40 ns are moved.
 export ECO_PORT_LATE = 0.40
+# Sinks behind a balance pad that arrive over 0.25 ns after the registers'
+# mean lose pads in the clock round (eco_timing.tcl, CLOCK OUTLIERS): a
+# branch's tolerance of 0.15 ns and one pad of useful skew, the window that
+# the clock budget gives above the mean (doc/physical.rst, Clock budget).
+export ECO_CLOCK_LATE = 0.25
 # The reset_n register drove 214 fF at sign-off over a route around the
 # port band's full upright tracks (runs R46 and R47), and the partition
 # missed setup by 0.077 ns from it. A register at its largest size that
