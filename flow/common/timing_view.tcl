@@ -130,6 +130,15 @@ proc pin_slews {file} {
   close $handle
 }
 
+# Each output's slew at the port, by edge
+proc output_slews {file} {
+  set handle [open $file w]
+  foreach port [all_outputs] {
+    puts $handle "[get_full_name $port] [get_property $port slew_max_rise] [get_property $port slew_max_fall]"
+  }
+  close $handle
+}
+
 proc clock_ports {} {
   return [lmap source [get_property [lindex [all_clocks] 0] sources] {get_full_name $source}]
 }
@@ -205,6 +214,7 @@ proc chip_arcs {model name} {
   puts $handle "signoff_conditions"
   puts $handle [list port_arcs $work/chip_$name.arcs]
   puts $handle [list pin_slews $work/chip_$name.slews]
+  puts $handle [list output_slews $work/chip_$name.output_slews]
   close $handle
   set binary [file join [file dirname [info nameofexecutable]] sta]
   if {![file executable $binary]} {
@@ -249,6 +259,7 @@ set mean_arrival [expr {$sum / $count}]
 signoff_conditions
 read_parasitics
 port_arcs $work/own.arcs
+output_slews $work/own.output_slews
 set own [read_arcs $work/own.arcs]
 set chip [chip_arcs $work/second.lib second]
 
@@ -295,16 +306,55 @@ dict for {name sides} $shifts {
   }
 }
 
+# OUTPUT SLEWS
+# The model lumps an output's port wire into its load, so it misses the
+# slew that the wire's resistance adds: run R55's top model gave eq_ready,
+# whose last buffer drives 62 fF of wire to the pin, a fall slew of 43.4 ps
+# at fast where the top's own timing read 51.8 ps. Each output's transition
+# tables are shifted by the difference at sign-off's load, as the delay
+# tables are.
+proc read_slews {file} {
+  set slews {}
+  set handle [open $file]
+  foreach line [split [read $handle] \n] {
+    if {[llength $line] == 3} {
+      lassign $line name rise fall
+      dict set slews $name [list $rise $fall]
+    }
+  }
+  close $handle
+  return $slews
+}
+set own_slews [read_slews $work/own.output_slews]
+set chip_slews [read_slews $work/chip_second.output_slews]
+set slew_shifts {}
+dict for {name values} $own_slews {
+  if {![dict exists $chip_slews $name]} {
+    utl::error FLW 939 "No output slew of $name in the chip session of the $scene view."
+  }
+  foreach edge {rise fall} own_slew $values chip_slew [dict get $chip_slews $name] {
+    if {![string is double -strict $own_slew] || ![string is double -strict $chip_slew]} {
+      utl::error FLW 939 "Output slew of $name ($edge) unread: $own_slew on the level, $chip_slew through the $scene view."
+    }
+    dict set slew_shifts $name $edge [expr {$own_slew - $chip_slew}]
+  }
+}
+
 # FINAL MODEL
-proc shift_values {line offset} {
+# A transition table (floor 0) is kept at 0 or above.
+proc shift_values {line offset {floor ""}} {
   if {![regexp {^(\s*values\(")([^"]*)("\);.*)$} $line -> head numbers tail]} {
     return $line
   }
-  return "$head[join [lmap number [split $numbers ,] {format %.5f [expr {$number + $offset}]}] ,]$tail"
+  return "$head[join [lmap number [split $numbers ,] {
+    set value [expr {$number + $offset}]
+    if {$floor ne ""} { set value [expr {max($floor, $value)}] }
+    format %.5f $value
+  }] ,]$tail"
 }
 
 proc write_group {output group pin} {
-  global shifts
+  global shifts slew_shifts
   set type ""
   foreach line $group {
     regexp {timing_type\s*:\s*(\w+)} $line -> type
@@ -326,14 +376,23 @@ proc write_group {output group pin} {
     }
     rising_edge {
       set table ""
+      set transition ""
       foreach line $group {
         if {[regexp {^\s*cell_(rise|fall)\(} $line -> edge]} {
           set table $edge
-        } elseif {[regexp {_transition\(} $line]} {
+          set transition ""
+        } elseif {[regexp {^\s*(rise|fall)_transition\(} $line -> edge]} {
           set table ""
+          set transition $edge
         }
         if {$table ne "" && [string match "*values(*" $line]} {
           set line [shift_values $line [dict get $shifts $pin delay $table]]
+        }
+        if {$transition ne "" && [string match "*values(*" $line]} {
+          if {![dict exists $slew_shifts $pin $transition]} {
+            utl::error FLW 939 "No own output slew of $pin ($transition)."
+          }
+          set line [shift_values $line [dict get $slew_shifts $pin $transition] 0.0]
         }
         puts $output $line
       }
