@@ -186,7 +186,7 @@ bit loading ``b`` from the tone's table word:
 4. Decision error: ``e = y - d`` on each axis, and ``e = sat16(y - d)`` for
    ``b = 1``. Apart from ``b = 1`` it always fits in 16 bits: in 3a to 3c
    ``d`` has the sign of ``y`` and ``|d|`` is below 2\ :sup:`15`, and for
-   ``b = 3`` the rule of 3d keeps every error within ``+-(3u - 1)``. For
+   ``b = 3`` the rule of 3d keeps every error within ``-3u`` to ``3u - 1``. For
    ``b = 1`` an axis whose sample lies beyond half scale on the other side
    of its decision saturates.
 5. Reference: ``ref = e`` if port ``q`` is enabled and ``b`` is not 0,
@@ -247,8 +247,9 @@ Partition ``p`` takes the victim ``v = y[p]``, its bit loading ``b = b[p]``, and
    ``n = (acc + 4096) >>> 13`` on each axis.
 2. Cleaned sample: ``c = sat16(v - n)`` on each axis.
 3. Output: ``c`` if port ``p`` is enabled, otherwise ``v`` unchanged.
-4. Prediction error: ``eps = c - d(c)``, with the decision ``d`` of the top's
-   slicer for bit loading ``b`` (``eps = c`` when ``b = 0``).
+4. Prediction error: ``eps`` is the decision error of Top step 4 for ``c``
+   and bit loading ``b``, so ``eps = c`` when ``b = 0`` and ``eps`` saturates
+   for ``b = 1``.
 
 Partition: update
 ~~~~~~~~~~~~~~~~~~

@@ -390,7 +390,7 @@ def clean(victim, noise):
 
 
 def prediction_error(cleaned, bitload):
-    """Prediction step 4: eps = c - d(c) with the victim's bit loading."""
+    """Prediction step 4: the decision error of Top step 4 for c and the victim's bit loading."""
     return slice_error(cleaned, bitload)
 
 
