@@ -246,6 +246,12 @@ nets (without ``-cell_check``), an ``sg13g2_buf_4`` driving every input and
 - The clock-to-output tables are nominal, and the chip's derate applies
   them as the level's own OCV timing does. They are taken with the input
   slew that the driver gives at each pin, not from an ideal edge.
+- The output transition tables are shifted, each by the difference
+  between the level's own slew at the port and the model's, both at
+  10 fF with the chip's driver and derates (from commit 33b162b). The model
+  lumps a port's wire into its load, so without the shift it missed the
+  slew that the wire's resistance adds (run R55: ``eq_ready`` 43.4 ps
+  falling at fast through the model, 51.8 ps in the top's own timing).
 - The clock pin's clock tree path arcs give the internal insertion delay
   without OCV.
 
@@ -351,9 +357,9 @@ top        fast    1,296  0.0                              0.0           0.05 fF
 =========  ======  =====  ===============================  ============  =========
 
 The worst optimism falls on clock-to-output arcs, where the two bounds
-call for shifts a few tenths of a ps apart. The output slew tables are not
-moved, and read up to 8.0% faster than the layout (``eq_ready`` falling,
-289.9 against 315.1 ps at fast). The partition's
+call for shifts a few tenths of a ps apart. In R49 the output slew tables
+were not yet shifted, and read up to 8.0% faster than the layout
+(``eq_ready`` falling, 289.9 against 315.1 ps at fast). The partition's
 ``bc_symbol``, which the partition does not read, has no arc in either.
 R48's release 1.0 models, against the same own timing, were up to 1.39 ns
 optimistic at the partition's input setup (``scan_en``), 0.39 ns at its

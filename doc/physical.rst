@@ -742,7 +742,7 @@ reads sign-off's own extraction of that layout at each corner. A round
 
 In the rounds named in ``ECO_CLOCK_ROUNDS`` (the partition's third, the
 top's first) clock steps come first, on sign-off's parasitics. The top's own step
-balances its partition clock pins (Top trunk); the partition has three:
+balances its partition clock pins (Top trunk); the partition has four:
 
 - useful skew, where a clock gate whose registers miss ``ECO_SKEW_TARGET``
   (0.15 ns) is delayed by pads at its clock input, as many as the target
@@ -769,7 +769,21 @@ balances its partition clock pins (Top trunk); the partition has three:
 - late port registers, where a port register more than ``ECO_PORT_LATE``
   (0.40 ns) after the port registers' mean moves to an earlier clock net of
   its own gate nearby, or else the first buffer up its clock path that stands
-  over 200 um from its loads moves to their centre.
+  over 200 um from its loads moves to their centre;
+- clock outliers (from commit 4b05798), where a group of sinks behind a
+  balance pad that arrives over ``ECO_CLOCK_LATE`` (0.25 ns) after the
+  registers' mean loses that pad, and the one before it while still late,
+  if every sink of the group stays after the mean less the balance
+  tolerance and has the pad's delay and the setup margin to spare at its
+  inputs, and an SRAM that one pad brings nearer its aim
+  (``SRAM_CLOCK_LEAD`` ahead of the mean) gets that pad. The branches are
+  balanced on placement estimates, and sign-off's extraction of run R55's
+  routed tree put ``u_lambda_terms.floor_value[0]`` and ``[1]``, two pads
+  behind a leaf buffer on a 392 fF clock net, at 2.245 ns, and the one SRAM
+  without a pad at 1.545 ns, against a mean of 1.848 ns: 0.700 ns inside
+  each copy and 0.774 ns of flat skew against 0.7. In run R56 the step took
+  out both pads before the floor registers and one before
+  ``u_update.active[52]``, and padded ``memories[2]``.
 
 Run first on the base layout the clock steps made 45 pads and 215 hold
 buffers and read 0.3 ns worse than a plain round (run R23), so in the
