@@ -17,6 +17,40 @@ items that stay open are listed at the end (Open items). Figures that rest
 on an abstract or a timing model rather than on the layout are marked as
 estimates.
 
+Main line, run R56
+------------------
+
+The main line's RTL adds the mends of function (README, RTL freeze), with
+the same ports, tone interval (48 cycles) and latency (16 cycles), and is
+laid out in run R56: ``make signoff SIGNOFF_FLAGS=--record`` on commit
+1d58c1c, resumed from run R55's layouts before the partition's clock round
+(``runs/r56_clock_outliers.rst``). No release has been made on it. Its
+figures that a chip team reads first, each from R56:
+
+============================================  ===================================
+item                                          R56
+============================================  ===================================
+sign-off, partition / top                     ``SIGNOFF PASS`` / ``SIGNOFF PASS``,
+                                              release bars pass at both
+top, setup at slow / hold at fast             +0.350 / +0.111 ns
+partition, setup at slow / hold at fast       +0.278 / +0.015 ns
+flat insertion, latest sink, slow / fast      4.844 / 2.386 ns
+flat skew over every sink, slow / fast        0.564 / 0.329 ns
+flat, under the kit's Liberty 0.1.4           met: copies +0.084 / +0.077 ns,
+                                              top +0.108 / +0.060 ns, skew 0.566 ns
+partition alone under 0.1.4                   hold -0.016 ns at ``scan_in[0]``
+                                              (open, README)
+timing models against the layout             every port arc at most 0.2 ps
+                                              optimistic, 0.0 ps pessimistic;
+                                              output slews within 0.0 ps
+static IR drop, top / partition               0.085% / 0.113%
+power, top (partitions by their models)       90.10 mW, 18.76 mW a partition
+============================================  ===================================
+
+The hand-off of a ``make signoff`` on the main line is built the same way
+as release 1.1's, with the output slew shift of the models (Timing models)
+added. Every other figure in these notes is R49's unless a run is named.
+
 Outline and pins
 ----------------
 

@@ -314,7 +314,9 @@ lead was then cut to 0.20 ns, and the top's first ECO round pads the pins
 that sign-off's extraction of the routed trunk reads early (Top trunk). The
 partition's window still reads 0.09 ns over its budget of 0.45 ns, which
 the skew's margin of 0.15 ns (0.70 against the window and the pins' 0.1 ns)
-takes.
+takes. In run R56 the window inside each partition reads 0.480 ns and the
+flat skew 0.564 ns at slow, insertion 4.844 ns; run R55, before the clock
+round's clock outliers step, read 0.700 and 0.774 ns.
 
 The margin under 5.1 ns covers the gap between the flow's estimate and
 sign-off's extraction, which was 0.2 ns on the trunk of run R35. The

@@ -449,10 +449,10 @@ that decided each part, are in :doc:`physical`.
   pins within 0.1 ns of each other; 2.3 ns from a partition pin to its
   latest sink; a window of 0.45 ns inside the partition, which the top's
   own registers share; 4.8 ns of insertion, 0.3 ns under the limit of 5.1,
-  and 0.7 ns of skew over every flop and SRAM. The release run R49
-  measured 4.769 ns of insertion and 0.683 ns of skew at slow, and
-  0.436 ns of skew at fast (``make flat-timing``; R48: 4.685, 0.586 and
-  0.353 ns; R45: 4.707, 0.608 and 0.325 ns).
+  and 0.7 ns of skew over every flop and SRAM. Run R56 measured 4.844 ns
+  of insertion and 0.564 ns of skew at slow, and 0.329 ns of skew at fast
+  (``make flat-timing``; the release run R49: 4.769, 0.683 and 0.436 ns;
+  R48: 4.685, 0.586 and 0.353 ns).
 
 RTL freeze
 ----------
@@ -491,7 +491,7 @@ unchanged with ``latency_cycles`` at 16.
 
 Later changes of the RTL fix faults of function that simulation at the
 ports and model runs showed (:doc:`design_review`, rows V1, V2, D1 and D2).
-Run R55 is the first layout that holds all of them.
+Runs R55 and R56 lay all of them out.
 
 - Update step 9 adds 16 LSB to each diagonal entry of ``A``, so ``M`` stays
   positive definite. The update engine adds the constant to the state field
@@ -529,9 +529,9 @@ quantity                       value                   run
 =============================  ======================  ====================
 partition outline              1,422.72 x 1,674.54 um  ``flow/outline.mk``
 die outline                    5,861.28 x 1,954.54 um  ``flow/outline.mk``
-partition cell area            644,589 um2             R49 (as R48)
-partition utilization          53.70%                  R49 (as R48)
-top cell area, own cells       496,313 um2             R49 (R48: 496,271)
+partition cell area            642,830 um2             R56 (R49: 644,589)
+partition utilization          53.62%                  R56 (R49: 53.70%)
+top cell area, own cells       521,370 um2             R56 (R49: 496,313)
 =============================  ======================  ====================
 
 The top's figure counts its standard cells without fill, the partitions and

@@ -989,3 +989,25 @@ cells only, without the SRAMs.
      - 0
      - 644,810
      - ``r54_function_mends.rst``
+   * - R55
+     - c73052c
+     - both
+     - first whole run of every function mend with the ``b`` = 1 and 3 sets (``make signoff SIGNOFF_FLAGS=--record``): both levels ``SIGNOFF PASS`` and their release bars pass; ``make flat-timing`` fails on skew (0.774 ns against 0.7), ``make handoff-readback`` on the top model's output slews, ``make timing-lib014`` on the partition's hold alone (-0.024 ns)
+     - +0.294 / +0.302
+     - 0 / 0
+     - +0.008 / +0.115
+     - 379 (partition)
+     - 0 / 0
+     - 642,700 / 518,280
+     - ``r55_small_sets.rst``
+   * - R56
+     - 1d58c1c
+     - both
+     - R55 resumed before the partition's clock round with the clock outliers step and the output slew shift (``make signoff SIGNOFF_FLAGS=--record``): both levels ``SIGNOFF PASS`` and their release bars pass; flat skew 0.564 ns, read-back passes; ``make timing-lib014`` fails on the partition's hold alone (-0.016 ns at ``scan_in[0]``)
+     - +0.278 / +0.350
+     - 0 / 0
+     - +0.015 / +0.111
+     - 379 (partition, R55's)
+     - 0 / 0
+     - 642,830 / 521,370
+     - ``r56_clock_outliers.rst``

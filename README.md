@@ -8,84 +8,83 @@ it, and updates a per-tone 3x3 RLS predictor. It is built in IHP SG13G2 at
 115 MHz as a top level, `straiten_nc`, with four copies of one hardened
 partition, `port_canceller`, and 17 512x64 SRAMs.
 
-![The top level after routing and its ECO rounds, run R49 (commit 7ebf33a)](runs/layout_straiten_nc.png)
+![The top level after routing and its ECO rounds, run R56 (commit 1d58c1c)](runs/layout_straiten_nc.png)
 
-**The main line holds the work of release 1.2, not yet signed off.** It
-changes the RTL (a register stage in the prediction path and a step
-register in the update chain, 13c362e, for the partition's setup miss
-under the kit's Liberty 0.1.4) and the partition's flow: repair against
-0.1.4's slow corner beside 0.1.3's from placement on
-(`REPAIR_BOTH_REVISIONS`), removal of the repair's buffer chains after the
-clock tree, the SRAM write registers and their ties moved to the drivers of
-their inputs, estimates for the nets that the ECO's repairs make, and the
-top's tree aimed at the partition's derived latency. No release run of it
-has ended yet. R50 and R51 stopped in the partition's detailed route behind
-global-route overflow from the moved registers' ties
-(`runs/r50_r51_tie_overflow.rst`); R52 stopped in the partition's clock
-round on a clock pad left without a load, and was resumed on the fix as a
-trial (`runs/r52_trial.rst`). In R52 the partition ends `SIGNOFF PASS`
-(setup +0.133 ns, hold +0.043 ns, latency 16 cycles) and meets timing
-alone under 0.1.4 too (setup +0.038 ns, hold +0.014 ns); R52's top and
-flat figures are in its record as far as they came. The figures below are
-release 1.1's, run R49 on commit 7ebf33a, and the latency in the table is
-R49's RTL's (15 cycles; the release 1.2 RTL gives 16 in the bench).
-
-**Both levels are signed off by the sign-off command in run R49**, and
-release 1.1 is made on it. R49 is one `make signoff SIGNOFF_FLAGS=--record`
-on a clean checkout of commit 7ebf33a with the locked limits beside it,
-from start to end in 3 hours 22 minutes: the partition ends `SIGNOFF PASS`
-(setup +0.140 ns, hold +0.099 ns) and the top `SIGNOFF PASS` (setup
-+0.393 ns, hold +0.104 ns), with `lock` compared at both levels, and
+**Both levels of the main line are signed off by the sign-off command in
+run R56**, on commit 1d58c1c. Its RTL holds every mend of function found
+since release 1.1 (RTL freeze below): P's definiteness in the update, the
+VDSL2 constellation for every bit loading, `b` = 1 and 3 on the G.993.2
+sets of two and eight points, and `eq_ready` low from a reset's second
+cycle. R56 is `make signoff SIGNOFF_FLAGS=--record` with the locked limits
+beside it, resumed in run R55's build folder from the layout of the
+partition's second ECO round, since 1d58c1c changes nothing before the
+partition's clock round (`runs/r56_clock_outliers.rst`): the partition's
+clock round and last round, both levels' views, the top's whole flow from
+synthesis and every check ran anew. The partition ends `SIGNOFF PASS`
+(setup +0.278 ns, hold +0.015 ns) and the top `SIGNOFF PASS` (setup
++0.350 ns, hold +0.111 ns), with `lock` compared at both levels, and
 `signoff run --release` passes at both levels on the same results. The
-project's own checks within `make signoff` pass on R49, all but one:
-`make timing-lib014` fails on the partition's setup miss of 0.150 ns under
-the kit's standard-cell Liberty 0.1.4, which stands in `signoff/pending`
-after three attempts (Closed and open), so `make signoff` ended with a
-failing status. `make drc-extra`, run by hand on R49's GDS, fails on the
-kit's off-grid pin markers inside its SRAM cells. The record is
-`runs/r49_release.rst`. Release 1.0 stays at commit e3f7307 (run R48,
-`runs/r48_release.rst`).
+project's own checks within `make signoff` pass, flat timing under both
+Liberty revisions and the hand-off read-back among them, all but one:
+`make timing-lib014` fails on the partition's hold alone under the kit's
+Liberty 0.1.4, -0.016 ns at its first scan input, which stands in
+`signoff/pending` (Closed and open), so `make signoff` ended with a
+failing status. `make drc-extra` was not run on R55 or R56; R49's result
+stands below.
+
+R55, the whole run of commit c73052c before it, signed off both levels as
+well, and failed three of the project's checks: flat skew (0.774 ns
+against 0.7), the top model's output slews in the read-back, and the same
+partition hold under 0.1.4 (-0.024 ns). Commits 4b05798 and 33b162b mend
+the first two, and R56 shows them (`runs/r55_small_sets.rst`). Every ECO
+round of both levels runs inside `make`; no ECO or metal script is kept
+outside the build.
+
+Release 1.1 stays at commit 7ebf33a (run R49, `runs/r49_release.rst`),
+made on the RTL before the mends of function, and release 1.0 at commit
+e3f7307 (run R48, `runs/r48_release.rst`). No release has been made on the
+main line's RTL yet.
 
 ## Targets and results
 
-Every figure is from run R49 (commit 7ebf33a, `runs/r49_release.rst`).
+Every figure is from run R56 (commit 1d58c1c, `runs/r56_clock_outliers.rst`).
 Slack is sign-off's, at the slow corner (1.08 V, 125 C) for setup and the
 fast corner (1.32 V, -40 C) for hold, with 5% OCV and 0.26 ns of setup
 uncertainty, on sign-off's extraction. Flat figures are `make flat-timing`.
 
-| target | limit | R49 (7ebf33a) | source |
+| target | limit | R56 (1d58c1c) | source |
 |---|---|---|---|
-| partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS` (29 passed, `lock` compared) | `signoff run`, `runs/excerpts/r49_partition_signoff.txt` |
-| top sign-off | `SIGNOFF PASS` | `SIGNOFF PASS` (30 passed, `lock` compared) | `signoff run`, `runs/excerpts/r49_top_signoff.txt` |
-| release bars | pass | `SIGNOFF PASS` at both levels (partition 30 passed, top 31 passed) | `signoff run --release`, `runs/excerpts/r49_release.txt` |
-| clock 8.70 ns, partition | setup and hold met | setup +0.140 ns, hold +0.099 ns | sign-off |
-| clock 8.70 ns, top | setup and hold met | setup +0.393 ns, hold +0.104 ns | sign-off |
+| partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS` (29 passed, `lock` compared) | `signoff run`, `runs/excerpts/r56_partition_signoff.txt` |
+| top sign-off | `SIGNOFF PASS` | `SIGNOFF PASS` (30 passed, `lock` compared) | `signoff run`, `runs/excerpts/r56_top_signoff.txt` |
+| release bars | pass | `SIGNOFF PASS` at both levels (partition 30 passed, top 31 passed) | `signoff run --release`, `runs/excerpts/r56_partition_release.txt`, `runs/excerpts/r56_release.txt` |
+| clock 8.70 ns, partition | setup and hold met | setup +0.278 ns, hold +0.015 ns | sign-off |
+| clock 8.70 ns, top | setup and hold met | setup +0.350 ns, hold +0.111 ns | sign-off |
 | tone rate | one tone every 48 cycles (`NUM_CMAC` = 1) | 48 cycles | bench |
-| latency without back-pressure | 18 cycles | 15 cycles | bench |
+| latency without back-pressure | 18 cycles | 16 cycles | bench |
 | die area, top / partition | 11,460,000 / 2,385,000 um2 | 11,456,106 / 2,382,402 um2 | goals |
 | mutants caught, all / control | 85% / 70% | top 86.7% / 100%, partition 96.7% / 95% | mutants |
-| coverage, lines / branches | 90% / 90% | top 100% / 100%, partition 99.3% / 99.0% | coverage |
-| slew, capacitance, fanout | Liberty's, clock pins 150 ps | met at both levels (clock pins 98.8 and 90.8 ps) | electrical, clocks |
-| port register skew, partition | 0.5 ns from the mean | 0.254 ns | clocks |
-| partition utilization | 52 +- 2% | 53.70% | `make check-layout`, `runs/excerpts/r49_layout_fourstate.txt` |
+| coverage, lines / branches | 90% / 90% | top 99.8% / 99.2%, partition 99.1% / 98.3% | coverage |
+| slew, capacitance, fanout | Liberty's, clock pins 150 ps | met at both levels (clock pins 98.6 and 95.0 ps) | electrical, clocks |
+| port register skew, partition | 0.5 ns from the mean | 0.228 ns | clocks |
+| partition utilization | 52 +- 2% | 53.62% | `make check-layout`, `runs/excerpts/r56_layout_checks.txt` |
 | channels between partitions | 40 um | 30.24 um | `make check-layout` |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | no line over 5 um (widest 4.000 um) | `make check-layout` |
-| static IR drop | 3% (2.0% partition, 1.0% top) | partition 0.098%; top 0.119% | ir |
+| static IR drop | 3% (2.0% partition, 1.0% top) | partition 0.113%; top 0.085% | ir |
 | DRC, LVS | clean | clean at both levels (the top without the kit's extra rules) | drc, lvs |
-| antenna | ratio 200 | met at both levels; the top's check now reads the partition's pin antenna figures (no note) | antenna |
-| strict antenna deck, top GDS | ratio 220 | 10 markers, worst 201.3, none over (30.6 min) | `make antenna-strict`, `runs/excerpts/r49_antenna_strict_scan.txt` |
-| back-end rules beyond sign-off's DRC | no marker | own minimum-area deck: none; kit's back-end tables: 5,120 off-grid Metal1 pin markers, all inside the kit's SRAM cells, so the check fails (36.6 min) | `make drc-extra`, `runs/excerpts/r49_drc_extra.txt` |
+| antenna | ratio 200 | met at both levels | antenna |
+| strict antenna deck, top GDS | ratio 220 | 40 markers, worst 203.7, none over (28.1 min) | `make antenna-strict`, `runs/excerpts/r56_layout_checks.txt` |
+| back-end rules beyond sign-off's DRC | no marker | not run on R56; on R49's GDS: own minimum-area deck none, kit's back-end tables 5,120 off-grid Metal1 pin markers, all inside the kit's SRAM cells, so the check fails | `make drc-extra`, `runs/excerpts/r49_drc_extra.txt` |
 | scan shift | all 24 chains | 24 of 24 | `make scan-shift` |
-| setup, flat | 8.70 ns | +0.14 ns in every partition context, +0.393 ns at the top | `make flat-timing`, `runs/excerpts/r49_flat_timing.txt` |
-| hold, flat | 0 | +0.099 ns in the partitions, +0.010 ns at the top | `make flat-timing` |
-| insertion delay, flat | 5.1 ns | 4.769 ns at slow, 2.336 ns at fast | `make flat-timing` |
-| skew, flat | 0.7 ns | 0.683 ns at slow, 0.436 ns at fast | `make flat-timing` |
-| setup and hold under the kit's Liberty 0.1.4 | met at both levels and flat | top alone +0.211 / +0.067 ns, flat top +0.210 / +0.009 ns, flat insertion 4.809 ns and skew 0.694 ns: met; partition and every copy: setup -0.150 ns, missed (`signoff/pending`), hold +0.071 ns | `make timing-lib014`, `runs/excerpts/r49_timing_lib014.txt` |
-| timing models against the layout | never optimistic, at most 50 ps pessimistic | every port arc of both levels at slow, typical and fast: at most 0.2 ps optimistic (0.5 ps allowed for the shared clock-to-output table), 0.0 ps pessimistic; hand-off SDC slacks equal to sign-off's | `make handoff-readback`, `runs/excerpts/r49_handoff_readback.txt` |
-| port budgets, flat | the partition's revised SDC | inside them in every context, least margin 0.116 ns | `make flat-budgets`, `runs/excerpts/r49_flat_budgets.txt` |
+| setup, flat | 8.70 ns | +0.278 ns in every partition context, +0.350 ns at the top | `make flat-timing`, `runs/excerpts/r56_flat_timing.txt` |
+| hold, flat | 0 | +0.101 ns in the partitions, +0.059 ns at the top | `make flat-timing` |
+| insertion delay, flat | 5.1 ns | 4.844 ns at slow, 2.386 ns at fast | `make flat-timing` |
+| skew, flat | 0.7 ns | 0.564 ns at slow, 0.329 ns at fast | `make flat-timing` |
+| setup and hold under the kit's Liberty 0.1.4 | met at both levels and flat | top alone +0.108 / +0.101 ns, flat: copies +0.084 / +0.077 ns, top +0.108 / +0.060 ns, insertion 4.874 ns, skew 0.566 ns: met; partition alone: setup +0.084 ns, hold -0.016 ns, missed (`signoff/pending`) | `make timing-lib014`, `runs/excerpts/r56_timing_lib014.txt` |
+| timing models against the layout | never optimistic, at most 50 ps pessimistic | every port arc of both levels at slow, typical and fast: at most 0.2 ps optimistic (0.5 ps allowed for the shared clock-to-output table), 0.0 ps pessimistic; output slews within 0.0 ps; hand-off SDC slacks equal to sign-off's | `make handoff-readback`, `runs/excerpts/r56_handoff_readback.txt` |
+| port budgets, flat | the partition's revised SDC | inside them in every context | `make flat-budgets` |
 | four-state reset | no unknown control output | `eq_ready` and `out_valid` known for 1,200 cycles after reset | `make fourstate` |
-| power, partition / top | | 18.98 / 90.70 mW (the top's counts the partitions by their models) | power |
-| planned size, partition / top's own | 20,000 / 10,000 cells | 37,629 / 18,187 logic cells, buffers and ties aside (37,516 / 18,335 at the first synthesis, R01) | size |
+| power, partition / top | | 18.76 / 90.10 mW (the top's counts the partitions by their models) | power |
+| planned size, partition / top's own | 40,000 / 20,000 cells | 37,179 / 20,837 logic cells, buffers and ties aside (37,516 / 18,335 at the first synthesis, R01) | size |
 
 Earlier passes and their figures are in `runs/runs.rst` and the run records
 of `runs/`.
@@ -111,6 +110,42 @@ slack to spare toward its loads, a port register only as far as the port
 band's edge (27621cb, de1ad22). In R48 and R49 that step moved `reset_n`
 196.9 um toward its loads (`runs/r48_release.rst`; R46 and R47 in
 `runs/r46_r47_closure.rst`).
+
+Closed on the main line and shown in R55 and R56 (`runs/r55_small_sets.rst`,
+`runs/r56_clock_outliers.rst`):
+
+- **The mends of function** (design review, rows V1, V2, D1 and D2; RTL
+  freeze). Both whole runs lay them out, with the tone interval of 48
+  cycles and the latency of 16.
+- **The partition's setup under the kit's Liberty 0.1.4.** R49 missed it by
+  0.150 ns. With the register stages of 13c362e and ee044fd and the
+  partition's repair against 0.1.4's slow corner from placement on, R56's
+  partition meets setup under 0.1.4 alone by +0.084 ns (R55 +0.102 ns).
+  Its hold under 0.1.4 alone is still open (below).
+- **Flat skew.** R55 read 0.774 ns against 0.7, from the partition's own
+  tree: two registers two balance pads behind a leaf buffer on a 392 fF
+  clock net at 2.245 ns and one SRAM without a pad at 1.545 ns, 0.700 ns
+  apart in each copy. The partition's clock round now takes out balance
+  pads before groups of sinks that sign-off's extraction reads over
+  0.25 ns after the mean and pads an SRAM that one pad brings nearer its
+  aim (4b05798, `doc/physical.rst`); R56 reads 0.480 ns in each copy and
+  0.564 ns flat at slow. R49's thin flat figures (skew 0.683 / 0.694 ns,
+  top hold +0.010 ns at `out_data[99]`) are gone with the derated view
+  latency and the top's group pads, which the whole runs from R54 on
+  hold: in R56 the top's flat hold is +0.059 ns.
+- **Output slews of the timing models.** The models lumped a port's wire
+  into its load, so the top's `eq_ready`, which now has 62 fF of wire after
+  its last buffer, read 43.4 ps through the fast model against 51.8 ps in
+  the top's own timing in R55, and the read-back failed. The output
+  transition tables are shifted to the level's own slew as the delay
+  tables are (33b162b); R56's read-back passes with every output slew
+  within 0.0 ps.
+- **The partition's capacitance pin after the clock round** (R54's
+  `state_word[72]`, 323.1 fF against 300): a plain round now follows the
+  clock round, and R55 and R56 pass `electrical` at both levels.
+- **`eq_ready`'s slew at the top** (R54's read-back, 1,141 ps on the
+  netlist): the top's ECO buffers output nets with over 150 fF of wire
+  (c73052c).
 
 Closed for release 1.1 and shown in R49 (`runs/r49_release.rst`):
 
@@ -147,56 +182,32 @@ Closed for release 1.1 and shown in R49 (`runs/r49_release.rst`):
 
 Open, each in `signoff/pending` or listed here with its figure:
 
-- **The partition under the kit's standard-cell Liberty 0.1.4.** The flow
-  and sign-off read the flow platform's Liberty (0.1.3). The kit's 0.1.4
-  opens each input pin's capacitance into a range 5 to 25% wider
-  (`runs/liberty_revisions.rst`). R49 under each revision, setup at slow
-  and hold at fast in `func` (sign-off for each level alone under 0.1.3,
-  `make level-timing-LEVEL` under 0.1.4, `make flat-timing` under both;
-  `runs/excerpts/r49_timing_lib014.txt`):
+- **The partition's hold under the kit's standard-cell Liberty 0.1.4.**
+  The flow and sign-off read the flow platform's Liberty (0.1.3). The
+  kit's 0.1.4 opens each input pin's capacitance into a range 5 to 25%
+  wider (`runs/liberty_revisions.rst`). R56 under each revision, setup at
+  slow and hold at fast in `func` (sign-off for each level alone under
+  0.1.3, `make level-timing-LEVEL` under 0.1.4, `make flat-timing` under
+  both; `runs/excerpts/r56_timing_lib014.txt`):
 
-  | R49 | setup, 0.1.3 | setup, 0.1.4 | hold, 0.1.3 | hold, 0.1.4 |
+  | R56 | setup, 0.1.3 | setup, 0.1.4 | hold, 0.1.3 | hold, 0.1.4 |
   |---|---|---|---|---|
-  | partition | +0.140 ns | -0.150 ns | +0.099 ns | +0.071 ns |
-  | top alone | +0.393 ns | +0.211 ns | +0.104 ns | +0.067 ns |
-  | flat, partition copies | +0.140 ns | -0.150 ns | +0.099 ns | +0.071 ns |
-  | flat, top | +0.393 ns | +0.210 ns | +0.010 ns | +0.009 ns |
+  | partition | +0.278 ns | +0.084 ns | +0.015 ns | -0.016 ns |
+  | top alone | +0.350 ns | +0.108 ns | +0.111 ns | +0.101 ns |
+  | flat, partition copies | +0.278 ns | +0.084 ns | +0.101 ns | +0.077 ns |
+  | flat, top | +0.350 ns | +0.108 ns | +0.059 ns | +0.060 ns |
 
-  The top, whose ECO rounds repair against both revisions' corners, meets
-  both. The partition misses setup under 0.1.4 by 0.150 ns, from
-  `u_update.units[0].u_scaler_re.result[2]` to
-  `u_update.entries[0].diagonal_value[13]`, so `make timing-lib014` fails
-  and the chip must time the block with 0.1.3. Three different attempts to
-  close it missed, each worse under 0.1.3 than R48 (`runs/r48_liberty_014.rst`):
-  one round with both revisions' scenes on R48's layout read -1.492 to
-  -0.203 ns (trials eco4l to eco4n), a buffer after each heavy last gate
-  at its largest size -0.557 ns (eco4b), and the three rounds again from
-  the base layout with both revisions' scenes -0.894 ns and -0.987 ns
-  (r48p, r48q), where the same rounds with one revision's scenes gave
-  R48's +0.140 ns again (r48r). Every repair against 0.1.4 reroutes nets
-  through the full port band into the output registers `clean_data[*]`,
-  and the congestion map puts all 336 overflow tracks of the partition's
-  global route in the port band and none at the cut rows under the SRAM
-  column (`runs/excerpts/r48_congestion_map.txt`), so those rows stay cut.
-  The partition's rounds repair against 0.1.3 alone, and the miss stands
-  in `signoff/pending` (`timing-lib014`). R49's partition is R48's layout
-  again, so the figure is R48's.
-- **Thin flat figures.** The flat skew over every sink under 0.1.4 is
-  0.694 ns against 0.7 (0.683 ns under 0.1.3; R48 0.586 ns), between the
-  partition's latest register and the top's earliest, and the flat hold of
-  the top's output `out_data[99]` at fast is +0.010 ns under 0.1.3 and
-  +0.009 ns under 0.1.4 (R48 +0.046 ns). Both are met. Neither is judged
-  by sign-off, which times the top with the partition's models (+0.104 ns
-  of hold at the top); the ECO rounds do not read the flat run. The cause
-  of the change from R48 is the partition's latency in its release 1.1
-  views, 1.729 ns without the SDC's derates against 1.801 ns in R48's,
-  which aimed the top's tree 0.07 ns early, and the top's east groups,
-  left 0.25 and 0.30 ns early once the first ECO round padded the
-  partition clock pins alone (`runs/sk_flat_skew.rst`). The main line
-  derates the view latency (`PARTITION_CLOCK_DERATE`) and pads the top's
-  groups in that round too; trial sk1, R49's top rebuilt so, read 0.590 /
-  0.602 ns of flat skew and +0.116 / +0.119 ns of flat hold at
-  `out_data[99]` under 0.1.3 / 0.1.4. No release run has it yet.
+  The partition alone misses hold under 0.1.4 by 0.016 ns (R55: 0.024 ns)
+  from its input `scan_in[0]`, with its minimum input budget, to the `SCD`
+  pin of `u_update.u_normaliser.matrix_fields[137]`, so `make
+  timing-lib014` fails and stands in `signoff/pending`. Under 0.1.3 the
+  same path holds +0.015 ns. The ECO's hold repair leaves it without a
+  delay cell, because its setup at slow, 0.93 ns, is under the 1.0 ns of
+  room that a hold cell needs (`FLW-0956`), and the partition's rounds
+  repair against 0.1.3's corners alone, since both revisions' scenes there
+  rerouted nets through the full port band (`runs/r48_liberty_014.rst`).
+  In the flat run, with the top's driver in place of the budget, every
+  copy holds +0.077 ns under 0.1.4, so the chip timed flat meets it.
 - **The ECO's scenes of 0.1.4.** The top's ECO reads the 0.1.4 Liberty as
   further corners beside 0.1.3's in one session. OpenSTA warns that both
   libraries share a name (`STA-1140`) and that a few arcs of 0.1.4 find no
@@ -216,7 +227,7 @@ Open, each in `signoff/pending` or listed here with its figure:
   the routed layout, is not affected. On the main line such nets take
   their placement estimates after the read (`FLW-0926`, `FLW-0927`; in
   R52's partition clock round three nets, such as `net10478` at 7.0 fF
-  estimated against 2.7 fF as read). No release run has it yet.
+  estimated against 2.7 fF as read). The whole runs R55 and R56 have it.
 - **Back-end rules beyond sign-off's DRC.** Sign-off's DRC of the top
   leaves out the kit's extra rule set (`decks.extra_rules = false`), as the
   command allows above 10,000 cells; run in full it had not ended after 74
@@ -242,8 +253,9 @@ Open, each in `signoff/pending` or listed here with its figure:
 Release 1.1 is made on run R49, one `make signoff SIGNOFF_FLAGS=--record`
 of commit 7ebf33a on a clean checkout with the locked limits beside it,
 from start to end in one session (`runs/r49_release.rst`).
-`runs/signoff.csv`, the layout pictures and the `r49_*` excerpts come from
-that run. Release 1.0 stays at commit e3f7307 (run R48), and `make
+At commit 7ebf33a `runs/signoff.csv` and the layout pictures come from that
+run; on the main line they are R56's. The `r49_*` excerpts come from R49.
+Release 1.0 stays at commit e3f7307 (run R48), and `make
 signoff` on a checkout of that commit rebuilds it.
 
 - Sign-off: the partition `SIGNOFF PASS` (29 passed) and the top `SIGNOFF
@@ -290,7 +302,7 @@ What changes since 1.0:
 Release 1.0 is made on run R48, the `make signoff SIGNOFF_FLAGS=--record`
 of commit e3f7307 on a clean checkout (`runs/r48_release.rst`). Its
 `runs/signoff.csv` and layout pictures stand at that commit; on the main
-line they are R49's.
+line they are R56's.
 
 - Sign-off: the partition `SIGNOFF PASS` (28 passed) and the top
   `SIGNOFF PASS` (30 passed). `signoff run --release` at both levels, on
@@ -377,8 +389,8 @@ reset cycle, the `reset` run has resets among table writes, and the
 last with every odd bit loading, then `b` = 1 and 3 under strong common
 noise).
 
-The die is 5,861.28 x 1,954.54 um, the outline sized for 52% (`doc/plan.rst`, RTL freeze); in R49 the partition has 644,589 um2 of
-cells (53.70% of its core with the SRAMs) and the top 496,313 um2 of its
+The die is 5,861.28 x 1,954.54 um, the outline sized for 52% (`doc/plan.rst`, RTL freeze); in R56 the partition has 642,830 um2 of
+cells (53.62% of its core with the SRAMs) and the top 521,370 um2 of its
 own. An RTL change from here needs a reason from a report, a review or a
 failing test.
 
@@ -441,7 +453,8 @@ register never changes after the first edge (with a self-test on a bad
 copy of the RTL), and `make ci` runs it too. `make signoff
 SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` from its whole runs and
 runs `signoff run --release` at both levels, for the run that a release is
-made on; R49 took 3 hours 22 minutes at 8 threads.
+made on; R49 took 3 hours 22 minutes at 8 threads, and R55, with the
+mends of function, 4 hours 13 minutes.
 
 `make drc-extra` runs, on the top's final GDS and within 90 minutes, the
 project's own minimum-area deck (rules M1.d to M5.d, which the kit holds
